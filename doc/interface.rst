@@ -13,7 +13,7 @@ Table format
 
 A table entry is 64 bits: valid (bit 63), key (bits 62:31) and payload (bits
 30:0). Each slice holds ``WAYS`` ways of 256 entries and a stash of 8 entries.
-``WAYS`` is 4 in this release. Key ``k`` can live in way ``w`` only at address
+``WAYS`` is 5 in this release, so the block holds 40 macros. Key ``k`` can live in way ``w`` only at address
 ``H3_w(k)``, or in the stash.
 
 ``H3_w`` is an 8-bit H3 hash. Its seed is a 32 x 8 bit matrix, stored as 32
@@ -273,6 +273,12 @@ with the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then
 both high). A transfer that gets ERROR has no effect. Reads return data in the
 data phase. Writes take ``hwdata`` in the data phase.
 
+A write to ``PHASE_REQ`` is the one exception: it takes one wait state, because
+its response depends on the code in ``hwdata``, which arrives only in the data
+phase. It then completes with OKAY, or with the two-cycle ERROR. A
+``PHASE_REQ`` write refused because a request is in progress or the core is in
+reset gets ERROR with no wait state.
+
 Every transfer must be a 32-bit access (``hsize`` = 2) to an aligned address.
 Other sizes, unaligned addresses, unmapped addresses and writes to read-only
 registers get ERROR.
@@ -299,7 +305,7 @@ registers get ERROR.
      - ``PHASE_REQ``
      - RW
      - 0
-     - Write [2:0]: requested phase code (0 to 3). Read [2:0]: last code written with OKAY
+     - Write [2:0]: requested phase code (0 to 3); bits 31:3 are ignored. Read [2:0]: last code written with OKAY
    * - 0x00C
      - ``PHASE_STATUS``
      - RO
@@ -419,7 +425,7 @@ Shift-IR and Shift-DR. Boundary scan is not implemented.
      - Bypass. Each Update-IR that loads this code starts one BIST run
    * - 1001
      - ``BIST_STATUS``
-     - ``2 + 8 WAYS`` bits, captured in Capture-DR: [0] done, [1] running, [2 + 4 s + w] fail of way ``w`` of slice ``s``
+     - ``2 + 8 WAYS`` bits, captured in Capture-DR: [0] done, [1] running, [2 + WAYS s + w] fail of way ``w`` of slice ``s``
    * - 1111 and all others
      - ``BYPASS``
      - 1 bit, captures 0

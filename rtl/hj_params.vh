@@ -1,6 +1,6 @@
 // Sizing shared by every level
 `ifndef HJ_PARAMS_VH
 `define HJ_PARAMS_VH
-`define HJ_WAYS 4
+`define HJ_WAYS 5
 `define HJ_LANES 8
 `endif
