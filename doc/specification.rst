@@ -1,0 +1,837 @@
+Specification
+=============
+
+Lynchet-HJ is one join unit of the accelerator. It sits between a column-scan
+unit to the west and an aggregation unit to the east, takes up to eight fact
+rows (key and row ID) in every core cycle and returns one result per row (row
+ID, payload and hit) a fixed number of cycles later. The results come from a
+dimension table with unique keys, held as a cuckoo hash table. Each of the
+eight lanes has its own copy of the table in a hardened slice (``hj_slice``),
+so the block is eight identical slices stacked in one column under a top
+(``hj_top``), with the top's logic in strips to the west, east and south.
+Production test is part of the design from the first RTL: balanced scan, March
+C- BIST of every SRAM and an IEEE 1149.1 TAP.
+
+What is seen at the ports and registers (timing of rows and results, the
+insert order, phase changes, the register map, the TAP instructions and the
+resets) is given in the Interface specification, and is not repeated here.
+This document describes how the block is built and derives its sizes and
+budgets. The design is in ASAP7 and runs at 1.06 GHz. All figures marked as
+estimates are taken before the first synthesis, and they will be replaced by
+measured ones.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Levels
+     - ``hj_slice`` (hardened, instances ``u_slice_0`` to ``u_slice_7``) and
+       ``hj_top``
+   * - Clocks
+     - ``clk_core`` (943.3 ps, 1.0601 GHz), ``hclk`` (2 ns, AHB) and ``tck``
+       (20 ns, JTAG), all mutually asynchronous
+   * - Resets (top ports, active low)
+     - ``rst_core_n``, ``hresetn``, ``trst_n``
+   * - Modes
+     - ``func``, ``bist``, ``shift``
+   * - Corners
+     - The kit's SS (setup and power, 0.63 V, 100 C), FF (hold) and TT
+   * - Sizing parameter
+     - ``WAYS``, the hash ways in a slice, 4 in this release (3 to 5 allowed)
+   * - Modules
+     - Prefix ``hj_``, one module per file in ``rtl/``
+
+Probe pipeline
+--------------
+
+A probe row goes through six registers between the west and east pins. The
+table follows a row that is valid at the west pins in cycle ``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Edge
+     - Where
+     - Work
+   * - n
+     - Top, west strip
+     - Ingress register and phase check
+   * - n+1
+     - Slice, west edge
+     - Slice input register (valid, key, row ID)
+   * - n+2
+     - Slice
+     - The ``WAYS`` hashes drive the SRAM addresses. The stash compares the key
+       with all 8 entries and registers hit and payload.
+   * - n+3
+     - Slice
+     - Each way's read data is compared with the key and merged with the
+       stash result. Hit and payload are registered.
+   * - n+4
+     - Slice, east edge
+     - Slice output register
+   * - n+5
+     - Top, east strip
+     - Egress register. The result is at the east pins in cycle n+6.
+
+The latency is therefore 6 cycles for every lane, against the limit of 10. We
+keep the 4 spare cycles for the floorplan. The aggregation unit aligns results
+by cycle, so a stage added to one lane must be added to every lane, and the far
+slices get no extra flops of their own.
+
+Every probe reads all ``WAYS`` macros of its slice. In the sustained-probe
+workload every lane takes a probe in every cycle, so all 32 macros are read in
+every cycle. This workload sets the power budget below.
+
+Insert engine
+-------------
+
+Build rows arrive on lane 0 only. The ingress register of lane 0 feeds the
+broadcast pipeline (``hj_build_bcast``), whose middle stage is placed at
+mid-column in the west strip. From there slice 0 and slice 7 are equally far
+away, and every slice takes the same row in the same cycle. Each slice then
+inserts the row into its own copy, and because the eight engines are
+deterministic and start from the same state, the copies stay identical. The
+order of the insert cases and the displacement rule are given in the Interface
+specification (section *Build and insert*).
+
+A row takes a read cycle and a write cycle. In the read cycle all ways are read
+at the row's hashed addresses, and the stash compares the row's key through its
+probe port, which is idle in BUILD. The stash compare is what finds a key that
+an earlier displacement chain left in the stash, so the new payload overwrites
+it instead of creating a second copy of the key. A displacement takes three
+cycles. In the first, the registered victim key is hashed and drives the
+address of the alternate way ``(v + 1) mod WAYS``. In the second the read data
+is registered, and in the third the victim is written. A row therefore takes
+``2 + 3d`` cycles for ``d`` displacements, and the next row starts in the
+following cycle when one is queued, so the engine never idles while its queue
+holds a row.
+
+Each slice has an 8-entry build queue. The top holds lane 0 ready with a credit
+counter that mirrors slice 0's queue. A row takes a credit only when it passes
+the phase check, so rows dropped for a wrong phase bit never leak credits. The
+credit round trip is about 8 cycles (ingress register, broadcast stage, slice
+input register, queue write, dequeue, the dequeue pulse at the slice's east
+edge, its return to the counter in the west strip, and the ready register). At
+one row every two cycles the engine needs 8 / 2 = 4 credits to stay busy. The
+queue of 8 entries gives twice that.
+
+The top compares the insert status outputs (``ins_*``) of the eight slices in
+every cycle and sets the sticky copy-mismatch flag on any difference. This is a
+cheap check that the copies are still identical, since two copies that diverge
+will soon displace or stash differently.
+
+Phases
+------
+
+The core phase is IDLE, CLEAR, BUILD, PROBE or BIST, and it is held in
+``hj_core_ctrl``. The phase code is carried to the ingress lanes and the slices
+through pipelines of equal depth, so every lane and slice changes phase in the
+same cycle.
+
+A phase change runs as follows. The core takes a request only in IDLE, BUILD or
+PROBE. A request that arrives during CLEAR is held until CLEAR, including its
+seed load, has finished, and a request that arrives during BIST is held until
+the CLEAR that follows BIST has finished. This keeps a request from cutting a
+CLEAR short and leaving stale entries valid. Once the request is taken, the
+core lowers every lane's ready through the phase pipeline and waits a fixed
+drain count. The count covers the ready distribution, the probe latency and
+the return of the slices' status, and it stays within the 40-cycle bound of the
+Interface specification. In BUILD the core also waits until every build queue
+is empty and every insert engine is idle. All slices then switch in the same
+cycle and the new phase raises its readies. Rows accepted before ready fell are
+handled in the old phase, so no row is accepted on the switching edge. Only
+after the new phase has been delivered to the ``hclk`` domain (see `Clock
+domain crossings`_) is the request acknowledged.
+
+CLEAR sweeps the 256 addresses of every way, writing each entry invalid in one
+cycle per address, empties the stash, resets the round-robin pointers and loads
+the seed shadow into every slice. The core then goes to IDLE by itself. The core
+also runs CLEAR by itself after ``rst_core_n`` and after BIST.
+
+Seeds
+~~~~~
+
+Software writes the AHB seed registers (``hj_ahb_regs``) in IDLE and then
+requests CLEAR. In the cycle of the switch to CLEAR the core captures the seed
+registers once into a seed shadow in the top's core domain, and CLEAR then
+broadcasts the shadow to all slices through a pipeline of equal depth, so
+every slice loads the same bits in the same cycle (``cfg_seed_*``, one 32-bit
+word per cycle). An automatic CLEAR broadcasts the shadow as it stands.
+
+The seed registers must not change while the core copies them. The AHB slave
+therefore refuses seed writes with ERROR from the phase request until its
+acknowledge, and whenever the core is not IDLE or is in reset (the exact rule
+is in the Interface specification, section *AHB registers*). The rule also
+refuses a seed write whose address phase follows an accepted ``PHASE_REQ``
+write. With AHB pipelining that address phase is decoded in the same cycle as
+the request's data phase, before the pending flag is set.
+
+The seed registers and the shadow have no reset, so a reset of one domain
+cannot change a seed in the middle of a copy. Seeds are undefined until
+software writes them. We chose this over a reset value because all-zero seeds
+hash every key to address 0, and a table built with them holds only ``WAYS``
+plus 8 keys.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Unit
+     - Job
+   * - Slice
+     - ``hj_insert``
+     - Build queue, insert and displacement state machine, victim register,
+       round-robin pointer, overflow and the CLEAR sweep
+   * - Slice
+     - ``hj_h3_hash``
+     - One seeded H3 hash. A slice has ``WAYS`` of them, used by the probe,
+       the row being inserted and the victim.
+   * - Slice
+     - ``hj_seed_regs``
+     - The slice's copy of all seeds (``WAYS`` x 256 bits), written from the
+       top's configuration bus
+   * - Slice
+     - ``hj_stash``
+     - Eight entries with a probe compare port and an insert port
+   * - Slice
+     - ``hj_hit_merge``
+     - The compare of each way's read data and the merge of the ``WAYS`` read
+       ports and the stash
+   * - Slice
+     - ``hj_sram_way``
+     - Wrapper of one ``fakeram_256x64`` with the mux between the functional
+       and BIST inputs
+   * - Slice
+     - ``hj_bist``
+     - March C- engine for the slice's macros, with a sticky fail flag for
+       each macro
+   * - Top
+     - ``hj_ingress``
+     - Ingress registers of each lane, phase check and ready
+   * - Top
+     - ``hj_build_bcast``
+     - Broadcast pipeline of lane 0 and the credit counter
+   * - Top
+     - ``hj_egress``
+     - Egress registers of each lane
+   * - Top
+     - ``hj_core_ctrl``
+     - Phase state machine, CLEAR, seed shadow and copy-mismatch flag
+   * - Top
+     - ``hj_counters``
+     - The counters of the register map (probe and hit counts 64 bits) and
+       their snapshot
+   * - Top
+     - ``hj_ahb_regs``
+     - AHB-Lite slave on ``hclk``: seeds, phase request and status, counter
+       snapshot
+   * - Top
+     - ``hj_tap``
+     - IEEE 1149.1 TAP with the IDCODE, BYPASS, BIST and BIST_STATUS
+       instructions
+   * - Top
+     - ``hj_bist_ctrl``
+     - BIST start to the slices and the collection of done and fail
+   * - Both
+     - ``hj_sync``, ``hj_reset_sync``, ``hj_clock_gate``, ``hj_lockup``
+     - Wrappers for synchronizers, reset synchronizers, clock gates (ICG) and
+       scan lockup latches
+
+The slice datapath (``hj_insert``, ``hj_h3_hash`` and ``hj_hit_merge``) is the
+hardest part and is written first.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Drives
+   * - ``clk_core``
+     - 943.3 ps
+     - 28 ps, 8 ps
+     - Every slice, the west and east strips, phase control, counters and the
+       seed shadow
+   * - ``hclk``
+     - 2,000 ps
+     - 60 ps (3%), 8 ps
+     - AHB slave and seed registers in the south strip
+   * - ``tck``
+     - 20,000 ps
+     - 600 ps (3%), 8 ps
+     - TAP in the south strip
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - Mission mode. ``scan_en`` and ``test_mode`` are 0, and the clocks run as
+       in the table above.
+   * - ``bist``
+     - The clocks of ``func``, with the SRAM wrappers' input mux held on the
+       BIST side, so that the March C- paths are timed at 1.06 GHz. ``func``
+       holds the mux on the functional side.
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` are 1. All three clocks run at 100 MHz
+       (10 ns) with one waveform and are timed together, with 300 ps (3%)
+       setup and 8 ps hold uncertainty, so paths through the lockup latches get
+       setup and hold checks.
+
+Resets
+~~~~~~
+
+Flip-flops have a synchronous reset or none, because the kit's scan flops have
+no asynchronous reset. The exceptions are the reset synchronizers and the TAP
+flops named below.
+
+``rst_core_n`` is asserted asynchronously and is synchronized into
+``clk_core`` by ``hj_reset_sync`` (asserted at once, released after two
+edges). The synchronized reset resets the top's core domain and reaches the
+slices' ``rst_n`` through a pipeline of equal depth, so all slices leave reset
+in the same cycle. ``clk_core`` must run during the reset.
+
+``hresetn`` is released synchronously to ``hclk``, as AMBA requires, so it is
+timed as an AHB input and used directly as the synchronous reset of the
+``hclk`` domain. A synchronizer would cost two cycles, and a transfer in the
+first cycle after the release would then be completed with OKAY by the reset
+value of ``hreadyout`` and lost.
+
+``trst_n`` resets the TAP controller (to Test-Logic-Reset), the instruction
+register (to IDCODE) and the BIST start flop asynchronously and directly, with
+or without ``tck`` running, as IEEE 1149.1 requires. These flops use the kit's
+asynchronous set-reset flop (``DFFASRHQNx1``). ``tms`` is high when ``trst_n``
+is released, and recovery and removal of those flops are timed against
+``tck``, so the controller follows ``tms`` from the first rising edge of
+``tck``. A reset synchronizer here would make the TAP ignore the first two
+edges after the release.
+
+Each reset also reaches the other domains that share a handshake with it,
+through an ``hj_reset_sync`` that asserts at once. ``rst_core_n`` goes into
+``hclk`` (``CORE_RESET`` and the AHB side of the phase, status and snapshot
+handshakes) and into ``tck`` (the BIST start handshake). ``hresetn`` and
+``trst_n`` go into ``clk_core``. Because assertion is immediate, even the
+shortest allowed reset is seen in every domain, and the synchronized copy stays
+asserted until two edges of the receiving clock after the release. The
+minimum lengths in the Interface specification (section *Resets*) therefore
+only have to give the resetting domain's own synchronous flops enough edges.
+Four ``clk_core`` cycles cover the core domain and the reset pipeline to the
+slices, and two ``hclk`` cycles cover the ``hclk`` domain, whose flops take
+``hresetn`` directly. ``trst_n`` acts asynchronously, so 10 ns is enough with
+or without ``tck``.
+
+In ``test_mode`` each ``hj_reset_sync`` passes its reset pin straight through,
+so scan controls every reset.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+All crossings are in the top, because the slice has one clock. Every request
+between domains is a four-phase level handshake through ``hj_sync``, and a
+sender raises a new request only when its synchronized acknowledge is low. A
+multi-bit value is held stable by its sender and captured once by the
+receiver, qualified by the synchronized request or acknowledge. No multi-bit
+code passes through a plain synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``hclk``
+     - ``clk_core``
+     - Phase request, snapshot request
+     - Four-phase request through ``hj_sync``
+   * - ``hclk``
+     - ``clk_core``
+     - Phase code, seed registers
+     - Held stable, no reset, captured once on the synchronized request (the
+       seeds at the switch to CLEAR)
+   * - ``clk_core``
+     - ``hclk``
+     - Phase and snapshot acknowledges
+     - ``hj_sync``
+   * - ``clk_core``
+     - ``hclk``
+     - Phase status (phase code, overflow and mismatch flags)
+     - Held stable, with its own four-phase handshake that the core starts
+       after every change
+   * - ``clk_core``
+     - ``hclk``
+     - Counter snapshot
+     - Held stable in the core with no reset, captured into ``hclk`` registers
+       on the synchronized acknowledge
+   * - ``clk_core``
+     - ``hclk``, ``tck``
+     - Core in reset
+     - ``hj_reset_sync``
+   * - ``tck``
+     - ``clk_core``
+     - BIST start
+     - Four-phase request through ``hj_sync``
+   * - ``clk_core``
+     - ``tck``
+     - BIST done and running, fail flags
+     - Done and running through ``hj_sync``. The fail flags are held and read
+       only while the synchronized done is high.
+
+Two rules keep a reset of one domain from corrupting a value that the other
+domain is capturing. First, the held phase code and the held counter snapshot
+have no reset, and each is loaded only while its handshake is idle and its
+sender is out of reset. A reset can then drop a request, but never change the
+value under a capture that is already under way. The ``PHASE_REQ`` read-back,
+which resets to 0, is kept in its own register for this reason. Second, the
+phase status crosses as a held value with its own handshake rather than through
+synchronizers. A 3-bit code through plain synchronizers can be read for one
+cycle as a third code, for example IDLE on the way from BIST (4) to CLEAR (1).
+If the status changes while a delivery is in flight, the core starts the next
+delivery once the current one has completed. A phase request is acknowledged
+only after the delivery that carries its phase has completed, so software
+never sees ``REQ_PENDING`` fall before ``PHASE`` shows the new phase. After
+``hresetn`` ends, the core delivers its status again.
+
+Every synchronizer input and every held value is bounded by a
+``set_max_delay -ignore_clock_latency`` of one period of the faster clock, with
+``set_false_path -hold``, so a held value settles before its qualifier has
+passed two synchronizer flops.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+Every functional flop of both levels is a scan flop (``SDFHx1`` or larger). The
+flops kept out of the chains are the two flops of each of the five reset
+synchronizers and the TAP's asynchronously reset flops (four controller state
+bits, four instruction bits and the BIST start flop), about 19 in all. The scan
+insertion report lists them.
+
+There are 16 top-level channels. Each slice has two segments whose lengths
+differ by at most one flop. Channel ``i`` runs from ``scan_in[i]`` through a
+share of the top's flops into segment ``i mod 2`` of slice ``i div 2`` and back
+to ``scan_out[i]``. For example, channel 5 enters segment 1 of ``u_slice_2``.
+The top's flops are divided among the channels so that the channels differ by
+under 1% of the mean, against the 5% limit. With the flop counts estimated
+below, a channel is about 1,320 slice flops plus 280 top flops, about 1,600 in
+all, and a load takes about 16 us at 100 MHz (estimate).
+
+Within each channel's top share, flops are grouped by clock domain and then
+ordered by placement, at both levels, so that stitch wire stays under 10% of
+routed signal wire. A lockup latch (``DLLx1``, transparent while its clock is
+low) goes at every slice entry, every slice exit and every change of clock
+domain in a chain. The latch is clocked by the launching side, so the entry
+latch is placed in the top and the exit latch in the slice. A latch on the
+capturing clock would close on the same edge as the launch and add no hold
+margin.
+
+``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``, so their
+flops are falling-edge scan flops (``SDFLx1``). They are placed at the head of
+their channel, straight after ``scan_in``. A falling-edge flop after a
+rising-edge flop would take the same bit in the same shift cycle, while at the
+head of the chain it takes its own. Clock gates take ``scan_en`` on their test
+enable, so every flop is clocked during shift.
+
+BIST
+~~~~
+
+Each slice has one March C- engine (``hj_bist``) that tests its ``WAYS``
+macros in parallel at 1.06 GHz, with all-zero and all-one data. March C- makes
+10 operations at each address, so a run takes 2,560 cycles, or 2.41 us. The
+engine compares read data a cycle after the read and sets the sticky fail flag
+of the macro on any mismatch.
+
+A run starts from the TAP. Each Update-IR that loads ``BIST`` raises the BIST
+start request in the ``tck`` domain. The request crosses into ``clk_core``,
+waits for IDLE behind any pending phase request, and ``hj_bist_ctrl`` then
+sends a one-cycle ``bist_start`` to all slices through a pipeline of equal
+depth. Done, running and the fail flags are collected in the top and stay set
+until the next start, so a tester can read the status at any time after the
+run. A run is never repeated without a new Update-IR. A fixed-time tester
+pattern that starts BIST with the core in IDLE waits at least 128 ``tck``
+cycles (2.56 us) in Run-Test/Idle after the Update-IR before it reads
+``BIST_STATUS``. This covers the 2.41 us run and about 150 core cycles for the
+crossing and the start pipeline.
+
+The kit's model of ``fakeram_256x64`` ORs each write into the array and starts
+unknown, so March C- would fail every macro with it. The project therefore has
+its own model of the macro, in which a write overwrites, a read with chip
+enable low returns unknown, and one chosen instance can carry a stuck-at bit.
+It is named as the macro's model for sign-off and used in every simulation.
+
+TAP
+~~~
+
+``hj_tap`` is a standard IEEE 1149.1 controller with a 4-bit instruction
+register and the instructions of the Interface specification (section *TAP*).
+``BIST`` selects the bypass register, and ``BIST_STATUS`` selects a register of
+``2 + 8 WAYS`` bits that is loaded in Capture-DR. The TAP is clocked by
+``tck`` alone and meets the rest of the design only through the BIST start and
+status crossings above.
+
+Floorplan and clocking
+----------------------
+
+Slice
+~~~~~
+
+The slice is a 2:1 rectangle, long from west to east, with a core of about
+144 x 72 um at 54% utilization and a die of about 147 x 73 um (derived under
+`Budgets`_), routed on M1 to M6. All its inputs are on the west edge and are
+registered there, and all its outputs leave from registers at the east edge.
+
+The SRAM pins (139 signal pins on M4) are all on the macro's west edge. The
+four macros are therefore placed along the north edge in two facing pairs, way
+0 mirrored (``FN``) to face way 1 across a common channel, and way 2 mirrored
+to face way 3 across a second one. Ways 1 and 2 sit back to back, and every
+macro has a keep-out of 1.08 um. Each channel holds the address and write-data
+muxes, the compare of each way and the hold buffers that the macro pins need.
+The floorplan sizes it from those cells, five hold buffers and one mux cell for
+each macro input and one compare cell for each output, at half fill. That is
+about 48 um\ :sup:`2` for each macro, or a channel of about 6.8 um with the
+keep-outs (estimate). The macro row is then about 83 um wide and is centred,
+leaving about 32 um on each side for the input and output registers. The band
+of about 29 um south of the macros carries the probe pipeline from the input
+registers through the hashes and the stash to the merge and output
+registers.
+
+Signal pins are on M4, spread evenly between the core margins in data-flow
+order. The power grid has M1 and M2 rails at 0.54 um and M5 and M6 straps at
+5.4 um, and the M6 straps are the supply pins. The macros' own M4 supply bars
+are crossed by M5 straps that the M6 straps join. The ``clk_core`` pin is at
+mid-height on the west edge, and the slice's own tree drives the flops and the
+four macro clock pins.
+
+Top
+~~~
+
+The eight slices are stacked in one column, slice 0 at the south, all in the
+same orientation (``R0``). The west strip (12 um) holds the ingress registers
+and the broadcast pipeline, the east strip (12 um) the egress registers, and
+the south strip (24 um) the AHB slave, counters, phase control, seed shadow,
+the collection of the slices' insert and BIST status, the TAP and the scan
+ports. The channels between slices are 4 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Position (um, from the south-west corner)
+   * - Slice ``i``
+     - x = 12, y = 24 + 77.44 i (the slice die of 73.44 um and a 4 um
+       channel)
+   * - Die
+     - About 171 x 640
+   * - ``clk_core``, ``rst_core_n``
+     - West edge, in the channel between slices 3 and 4 (y about 332)
+
+The ingress pins of lane ``i`` are on the west edge within the height of slice
+``i``, and its egress pins on the east edge likewise, so no lane's path is
+longer than another's. The AHB, JTAG and scan pins are on the south edge.
+
+Top signals route up to M7. M8 and M9 carry the power mesh. The M8 straps are
+laid over the slices' M6 supply pins, at their 5.4 um pitch, and joined to them
+by via stacks spaced to leave M7 tracks free. The strips have the slice's
+pattern of rails and straps (M1, M2, M5 and M6), joined to the mesh. The supply
+comes from one bump array at 50 um pitch over the whole block, VDD and VSS
+alternating in a checkerboard. The bumps are given to sign-off as source points
+on the M9 straps under them. Over 171 x 640 um that is 4 columns of 13 bumps,
+about 52 bumps with 26 for each rail.
+
+The ``clk_core`` root is at the pin, at mid-height on the west edge. Its trunk
+runs north and south in the west strip to each slice's clock pin and to the
+strip's flops, and down into the south strip. A branch crosses to the east
+strip in the channel between slices 3 and 4 and runs north and south there to
+the egress registers. The top's tree treats each slice clock pin as a sink with
+the slice's own insertion delay. ``hclk`` and ``tck`` drive only the south
+strip, from their pins on the south edge.
+
+Budgets
+-------
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization counts cells and macros over the core area. The planned 21,000
+cells are about 2,800 um\ :sup:`2` (estimate), and four macros of
+16.72 x 42 um add 4 x 702.2 = 2,809 um\ :sup:`2`. At 54% utilization the core
+is then 5,609 / 0.54 = 10,387 um\ :sup:`2`. A 2:1 rectangle of that area has a
+height of sqrt(10,387 / 2) = 72.1 um and a width of 144.1 um, so the slice is
+about 144 x 72 um.
+
+The floorplan computes the same outline from the synthesized cell area, with
+flops counted as the scan flops that they become. It makes the die 2:1, insets
+the core by a margin of 1.08 um (four rows) on every side, and snaps the core
+height to pairs of rows so that the rails alternate correctly. With the
+planned area that gives a core of 144.72 x 71.28 um (54.4%) and a die of
+146.88 x 73.44 um (estimate). The outline will follow the first synthesis.
+
+Top outline, strips and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the slice die, the top is 12 + 146.9 + 12 = 171 um wide and
+24 + 8 x 73.44 + 7 x 4 = 640 um high (estimate). Counting the slice core alone,
+it would be 168 x 630 um. The channels are 4 um against the limit of 12 um. All
+slice pins are on the west and east edges, so no signal runs between slices,
+and a channel holds only the top's rows, taps and, between slices 3 and 4, the
+clock branch to the east strip.
+
+The strip widths come from area in the south and from wiring at the sides.
+With the flop estimates below, the south strip holds about 3,230 flops, about
+1,180 um\ :sup:`2`, and about 1,950 um\ :sup:`2` of cells with their logic
+(estimate). That is about 48% of its 24 x 171 = 4,104 um\ :sup:`2`, most of it
+in the seed registers and the seed shadow. The side strips hold about 690 flops
+(west) and 520 (east), under 10% of their 12 x 616 um. We keep them at 12 um so
+that each lane's registers sit within a few microns of both its pins and its
+slice, and so that the vertical broadcast bus (about 110 wires) and the clock
+trunk have room beside the registers and their hold buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Level
+     - Edge
+     - Pins
+     - Length and pitch
+   * - Top
+     - West
+     - 538
+     - 67 for each lane within the 73 um of its slice (about 1.1 um apart),
+       plus ``clk_core`` and ``rst_core_n``
+   * - Top
+     - East
+     - 520
+     - 65 for each lane within the 73 um of its slice
+   * - Top
+     - South
+     - 128
+     - AHB 88, JTAG 6 and scan 34 on 171 um (about 1.3 um apart)
+   * - Slice
+     - West
+     - 179
+     - On 71 um (about 0.4 um apart, 8 M4 tracks)
+   * - Slice
+     - East
+     - 77
+     - On 71 um
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port delays count from the mean clock arrival at the port
+registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Ports
+     - Delay outside
+     - Left for the block
+   * - ``ing*`` inputs
+     - 425 ps
+     - 943.3 - 425 - 28 = 490 ps to the ingress register
+   * - ``ing*_ready``, ``egr*``
+     - 375 ps
+     - 943.3 - 375 - 28 = 540 ps from the register's clock to the pin
+   * - AHB inputs and outputs, ``hresetn``
+     - 1,000 ps
+     - 2,000 - 1,000 - 60 = 940 ps
+   * - ``tms``, ``tdi``, ``trst_n``
+     - 10,000 ps
+     - 20,000 - 10,000 - 600 = 9,400 ps (``trst_n`` against recovery and
+       removal)
+   * - ``tdo``, ``tdo_en``
+     - 10,000 ps after the falling edge
+     - 9,400 ps from the falling-edge launch to the pin
+   * - Scan ports in ``shift``
+     - 5,000 ps
+     - 10,000 - 5,000 - 300 = 4,700 ps
+
+``tdo`` and ``tdo_en`` have their output delay referenced to the falling edge
+of ``tck`` (``-clock_fall``), because they are launched on that edge. Against
+the rising edge, the capture at 20 ns less the 10 ns output delay would leave
+no time after the launch at 10 ns, and the path would fail by about 0.7 ns at
+SS.
+``rst_core_n`` reaches only its reset synchronizers and is bounded by a
+``set_max_delay`` of one ``clk_core`` period.
+
+The slice's ports are budgeted inside one ``clk_core`` period as well. Every
+slice input is captured at the west edge and every output leaves a register at
+the east edge, so the slice needs about 80 ps at an input and 130 ps at an
+output. The top gets what its side of each path needs at SS, with the full
+100 ps of skew between a top flop and a slice flop, and some margin. The
+longest top legs are the broadcast, about 300 um from the mid-column stage to
+slice 0 or slice 7, and the status outputs, up to about 620 um from slice 7 to
+the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice ports
+     - Budget for the top
+     - Left in the slice
+   * - ``probe_*``
+     - 300 ps
+     - 615 ps
+   * - ``build_*``, ``cfg_*``, ``bist_start``, ``rst_n``
+     - 500 ps
+     - 415 ps
+   * - ``res_*``
+     - 300 ps
+     - 615 ps
+   * - ``ins_*``, ``bist_done``, ``bist_fail``
+     - 600 ps
+     - 315 ps
+
+The slice's scan ports are referenced to the falling edge, because the lockup
+latches on either side are transparent while the clock is low. The minimum
+delays are 0, and hold across the boundary is judged by the project's flat
+timing across the hierarchy. These budgets are estimates, checked by the same
+flat timing.
+
+Slice critical paths
+~~~~~~~~~~~~~~~~~~~~
+
+Each of these paths has 943.3 - 28 = 915 ps less the setup time of its end
+point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Note
+   * - Victim register, hash and address mux to the next way's SRAM address
+     - A 32-input AND-XOR tree for each address bit, in the first cycle of a
+       displacement
+   * - SRAM read data through the compare and the merge to the hit register
+     - Four 32-bit compares and a merge of the four ways and the stash, beside
+       the path above
+   * - SRAM read data to the insert write (case selection and write data)
+     - About 600 ps (estimate)
+
+The SRAM's Liberty view exists only for one typical corner, so every path that
+starts or ends at a macro is an estimate until it is timed with sign-off's
+derate for typical-only views.
+
+Clock skew
+~~~~~~~~~~
+
+The core skew limit of 100 ps is measured flat through both levels, from the
+top's strip flops to the flops inside every slice. The slice port budgets above
+allow the whole 100 ps at the boundary.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply at 1.25 times the sustained-probe power. Static
+drop is linear in current, so at the sustained-probe power itself the limit is
+3% / 1.25 = 2.4%. The drops of the two levels add, so we share it out as 0.6%
+in the slice and 1.8% in the top. At SS (0.63 V) that is 15.1 mV in all, 3.8 mV
+in the slice and 11.3 mV in the top. The slice is judged from its M6 supply
+pins and the top from the bumps. The power is that of the testbench's
+sustained-probe workload at SS.
+
+Macro power
+~~~~~~~~~~~
+
+Each macro read in every cycle counts 2.0 mW (estimate). In the sustained-probe
+workload all 32 are read in every cycle, which gives 64 mW for the macros of
+the block. The kit's
+SRAM Liberty already carries a clock-pin energy of 1.345 pJ on each clock edge,
+which is 2 x 1.345 pJ x 1.06 GHz = 2.85 mW per macro, and sign-off adds its
+``macro_mw`` on top. Without a fix each macro would count about 4.85 mW, and
+both IR shares would be judged on about 91 mW that the 2.0 mW figure does not
+contain. The flow therefore gives sign-off a copy of that Liberty, made at run
+time, with the power groups removed and the timing unchanged. Each macro then
+counts exactly 2.0 mW. The copy is made in ``build/`` and never committed.
+
+Cells
+~~~~~
+
+The planned sizes are 21,000 cells for the slice and 15,000 for the top. The
+sign-off ceilings (42,000 and 30,000) are twice those on purpose, because
+synthesis settings alone move the count by about half. The planned size is held
+by ``WAYS`` and by the project's own count against 21,000 and 15,000. The flop
+counts below (with ``WAYS`` = 4) are the firmer part of the estimate, and the
+rest is hashes, compares, muxes and buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Group
+     - Flops
+     - Made of
+   * - Slice seeds
+     - 1,024
+     - ``WAYS`` x 256 bits
+   * - Slice stash
+     - 512
+     - 8 entries of 64 bits
+   * - Slice build queue
+     - 512
+     - 8 entries of 63 bits and pointers
+   * - Slice pipeline registers
+     - 410
+     - Input, stash, merge and output registers
+   * - Slice insert engine and BIST
+     - 180
+     - Row and victim registers, state, sweep and March C- counters
+   * - **Slice total**
+     - **2,640**
+     - About 960 um\ :sup:`2` of scan flops
+   * - Top west strip
+     - 690
+     - Ingress (8 x 67), broadcast and configuration stages
+   * - Top east strip
+     - 520
+     - Egress (8 x 65)
+   * - Top south strip
+     - 3,230
+     - Seed registers and shadow (2 x 1,024), counters and two snapshot copies
+       (3 x 288), status collection, AHB slave, phase control, TAP and BIST
+       control
+   * - **Top total**
+     - **4,440**
+     - About 1,600 um\ :sup:`2` of scan flops
+
+Other targets
+~~~~~~~~~~~~~
+
+SLVT cells are at most 25% of the cells. Hold buffers are under 8% of the cell
+area. The 16 scan channels are within 5% of their mean, and stitch wire is
+under 10% of routed signal wire at each level. The limits of each level are in
+``signoff/hj_slice.limits.toml`` and ``signoff/hj_top.limits.toml``, and the
+project's own scripts check the targets that sign-off does not measure (see the
+Verification plan).

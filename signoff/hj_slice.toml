@@ -1,0 +1,79 @@
+include = "signoff/hj_slice.limits.toml"
+design = "designs/hj_slice.json"
+
+[files]
+synth = "build/hj_slice/synth/1_synth.v"
+odb = "build/hj_slice/final/6_final.odb"
+gds = "build/hj_slice/final/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hj_slice_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hj_slice_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hj_slice_shift.sdc"]
+
+# Port budgets as the slice's SDC derives them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "probe_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "build_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "ins_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.689]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]

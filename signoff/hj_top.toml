@@ -1,0 +1,63 @@
+include = "signoff/hj_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hj_top/synth/1_synth.v"
+odb = "build/hj_top/final/6_final.odb"
+gds = "build/hj_top/final/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "hj_slice"
+lef = "build/hj_slice/hj_slice.lef"
+gds = "build/hj_slice/final/6_final.gds"
+lib = { slow = "build/hj_slice/hj_slice_slow.lib", fast = "build/hj_slice/hj_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hj_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hj_top_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hj_top_shift.sdc"]
+
+# Scan channels, every mode
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+
+# Functional ports in shift
+[[timing.port]]
+name = "ing*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "egr*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "t*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
