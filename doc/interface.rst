@@ -518,8 +518,10 @@ Where requests meet
 Slice ports
 -----------
 
-The slice has one clock. Every input is registered at its west edge and every
-output comes from a register at its east edge. The top drives all slices from
+The slice has one clock. Every input but ``rst_n`` is registered at its west
+edge, and every output comes from a register at its east edge. ``rst_n`` is
+the synchronous reset of the slice's flops and comes from a register of the
+top's broadcast pipeline. The top drives all slices from
 pipelines of equal depth, so all eight see the same build, configuration and
 BIST inputs in the same cycle.
 
