@@ -67,9 +67,7 @@
     "files": [
       "tb/hj_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -82,7 +80,7 @@
       "+test=ahb",
       "+test=seeds",
       "+test=tap",
-      "+test=bist_fail",
+      "+test=bist_fail +stuck_macro=u_slice_5.g_way_2 +stuck_bit=17 +stuck_value=1",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_tap",

@@ -46,8 +46,7 @@
       "tb/hj_tb.sv"
     ],
     "inc": [
-      "rtl",
-      "tb"
+      "rtl"
     ],
     "data": [
       "tests/cases"
@@ -62,7 +61,7 @@
       "+test=ahb",
       "+test=seeds",
       "+test=tap",
-      "+test=bist_fail",
+      "+test=bist_fail +stuck_macro=u_slice_5.g_way_2 +stuck_bit=17 +stuck_value=1",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_tap",

@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the corner named
+(setup at SS, hold at FF), area is the synthesized standard-cell area in um2
+without the macros, and "overflow" is the global router's estimate. A dash means that the
+stage did not produce the figure. Each run has a record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - 001
+     - hj_slice
+     - 3eb1c96
+     - synthesis (quick, WAYS 4 and 5)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,610 / 9,716
+     - 1,704 / 1,919
+   * - 002
+     - hj_slice
+     - 2872009
+     - placement
+     - -4.99
+     - -5.07
+     - +8.75
+     - 0
+     - \-
+     - 14,298
+     - 2,028
+   * - 003
+     - hj_top
+     - 2872009
+     - floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17,064
+     - 2,479
+
+.. toctree::
+   :maxdepth: 1
+
+   001-ways
+   002-slice-placement
+   003-top-floorplan

@@ -1,0 +1,128 @@
+// Behavioural model of the 256x64 single-port SRAM macro
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] mem [0:255];
+
+    // Stuck-at fault, chosen by plusargs
+    reg          stuck_enable;
+    reg [63:0]   stuck_mask;
+    reg [63:0]   stuck_level;
+    reg [8*256-1:0] stuck_path;
+    reg [8*256-1:0] own_path;
+    integer      stuck_bit;
+    integer      stuck_value;
+    integer      index;
+
+    // Reduces a hierarchical name to its alphanumeric tokens, each followed
+    // by one dot, so "g_way[2].u_ram" and the flattened escaped form
+    // "\g_way[2].u_ram " or "g_way_2_/u_ram" compare equal.
+    function [8*256-1:0] canonical;
+        input [8*256-1:0] text;
+        reg [7:0] char;
+        reg       pending;
+        integer   position;
+        begin
+            canonical = {8*256{1'b0}};
+            pending = 1'b1;
+            for (position = 255; position >= 0; position = position - 1) begin
+                char = text[8*position +: 8];
+                if ((char >= "0" && char <= "9") || (char >= "a" && char <= "z") || (char >= "A" && char <= "Z")) begin
+                    if (pending)
+                        canonical = {canonical[8*255-1:0], 8'h2e};
+                    canonical = {canonical[8*255-1:0], char};
+                    pending = 1'b0;
+                end else if (char != 8'h00) begin
+                    pending = 1'b1;
+                end
+            end
+            canonical = {canonical[8*255-1:0], 8'h2e};
+        end
+    endfunction
+
+    function contains;
+        input [8*256-1:0] haystack;
+        input [8*256-1:0] needle;
+        integer needle_length;
+        integer haystack_length;
+        integer start;
+        integer position;
+        reg     same;
+        begin
+            needle_length = 0;
+            haystack_length = 0;
+            for (position = 0; position < 256; position = position + 1) begin
+                if (needle[8*position +: 8] != 8'h00)
+                    needle_length = position + 1;
+                if (haystack[8*position +: 8] != 8'h00)
+                    haystack_length = position + 1;
+            end
+            contains = 1'b0;
+            if (needle_length > 1) begin
+                for (start = 0; start + needle_length <= haystack_length; start = start + 1) begin
+                    same = 1'b1;
+                    for (position = 0; position < needle_length; position = position + 1)
+                        if (haystack[8*(start + position) +: 8] != needle[8*position +: 8])
+                            same = 1'b0;
+                    if (same)
+                        contains = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    initial begin
+        for (index = 0; index < 256; index = index + 1)
+            mem[index] = {64{1'bx}};
+        rd_out = {64{1'bx}};
+
+        stuck_enable = 1'b0;
+        stuck_mask = 64'd0;
+        stuck_level = 64'd0;
+        stuck_path = {8*256{1'b0}};
+        stuck_bit = 0;
+        stuck_value = 0;
+        if ($value$plusargs("stuck_macro=%s", stuck_path)) begin
+            if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+                stuck_bit = 0;
+            if (!$value$plusargs("stuck_value=%d", stuck_value))
+                stuck_value = 0;
+            $sformat(own_path, "%m");
+            if (contains(canonical(own_path), canonical(stuck_path))) begin
+                stuck_enable = 1'b1;
+                stuck_mask = 64'd1 << stuck_bit;
+                stuck_level = (stuck_value != 0) ? stuck_mask : 64'd0;
+                $display("fakeram_256x64: bit %0d stuck at %0d in %m", stuck_bit, stuck_value != 0);
+            end
+        end
+    end
+
+    // A read returns the old word; a write overwrites it. Unknown controls
+    // with ce high corrupt the whole array, as the macro gives no guarantee then.
+    always @(posedge clk) begin
+        if (ce_in === 1'b1) begin
+            if ((^addr_in === 1'bx) || (^we_in === 1'bx)) begin
+                for (index = 0; index < 256; index = index + 1)
+                    mem[index] <= {64{1'bx}};
+                rd_out <= {64{1'bx}};
+            end else begin
+                rd_out <= stuck_enable ? ((mem[addr_in] & ~stuck_mask) | stuck_level) : mem[addr_in];
+                if (we_in)
+                    mem[addr_in] <= stuck_enable ? ((wd_in & ~stuck_mask) | stuck_level) : wd_in;
+            end
+        end else if (ce_in === 1'b0) begin
+            rd_out <= {64{1'bx}};
+        end else begin
+            for (index = 0; index < 256; index = index + 1)
+                mem[index] <= {64{1'bx}};
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,2554 @@
+// Self-checking top-level testbench of hj_top; +test=NAME selects the run
+`timescale 1ns/1ps
+
+module hj_tb;
+
+    localparam int LANES = 8;
+    localparam int WAYS = 5;
+    localparam int SEED_WORDS = 8 * WAYS;
+    localparam int LATENCY = 6;
+    localparam int CREDITS = 8;
+    localparam int STATUS_BITS = 2 + 8 * WAYS;
+
+    localparam int PHASE_IDLE = 0;
+    localparam int PHASE_CLEAR = 1;
+    localparam int PHASE_BUILD = 2;
+    localparam int PHASE_PROBE = 3;
+    localparam int PHASE_BIST = 4;
+
+    localparam bit [11:0] REG_ID = 12'h000;
+    localparam bit [11:0] REG_CONFIG = 12'h004;
+    localparam bit [11:0] REG_PHASE_REQ = 12'h008;
+    localparam bit [11:0] REG_PHASE_STATUS = 12'h00C;
+    localparam bit [11:0] REG_SNAPSHOT = 12'h010;
+    localparam bit [11:0] REG_PROBES_LO = 12'h020;
+    localparam bit [11:0] REG_PROBES_HI = 12'h024;
+    localparam bit [11:0] REG_HITS_LO = 12'h028;
+    localparam bit [11:0] REG_HITS_HI = 12'h02C;
+    localparam bit [11:0] REG_BUILDS = 12'h030;
+    localparam bit [11:0] REG_DISPLACEMENTS = 12'h034;
+    localparam bit [11:0] REG_STASHED = 12'h038;
+    localparam bit [11:0] REG_OVERFLOWS = 12'h03C;
+    localparam bit [11:0] REG_PHASE_ERRORS = 12'h040;
+    localparam bit [11:0] REG_SEED = 12'h100;
+
+    localparam bit [31:0] ID_VALUE = 32'h484A_0100;
+    localparam bit [31:0] CONFIG_VALUE = 32'h0020_0858;
+    localparam bit [31:0] IDCODE_VALUE = 32'h1484_A001;
+
+    localparam bit [3:0] IR_IDCODE = 4'b0001;
+    localparam bit [3:0] IR_BIST = 4'b1000;
+    localparam bit [3:0] IR_BIST_STATUS = 4'b1001;
+    localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+    // PHASE_STATUS fields
+    localparam int ST_PENDING = 4;
+    localparam int ST_CORE_RESET = 5;
+    localparam int ST_VALID = 6;
+    localparam int ST_SNAP_PENDING = 7;
+    localparam int ST_OVERFLOW = 8;
+    localparam int ST_MISMATCH = 9;
+
+    // Clocks and resets
+    real  core_period_ns;
+    logic clk_core;
+    logic hclk;
+    logic tck;
+    bit   tck_running;
+    logic rst_core_n;
+    logic hresetn;
+    logic trst_n;
+
+    // West and east pins
+    logic        ing_valid   [LANES];
+    wire         ing_ready   [LANES];
+    logic [31:0] ing_key     [LANES];
+    logic [31:0] ing_row     [LANES];
+    logic        ing_phase   [LANES];
+    wire         egr_valid   [LANES];
+    wire  [31:0] egr_row     [LANES];
+    wire  [30:0] egr_payload [LANES];
+    wire         egr_hit     [LANES];
+
+    // South pins
+    logic        hsel;
+    logic [11:0] haddr;
+    logic [1:0]  htrans;
+    logic        hwrite;
+    logic [2:0]  hsize;
+    logic [31:0] hwdata;
+    wire         hready;
+    wire  [31:0] hrdata;
+    wire         hreadyout;
+    wire         hresp;
+    logic        tms;
+    logic        tdi;
+    wire         tdo;
+    wire         tdo_en;
+    logic [15:0] scan_in;
+    wire  [15:0] scan_out;
+    logic        scan_en;
+    logic        test_mode;
+
+    // One slave on the bus
+    assign hready = hreadyout;
+
+    hj_top dut (
+        .clk_core(clk_core),
+        .rst_core_n(rst_core_n),
+        .ing0_valid(ing_valid[0]),
+        .ing0_ready(ing_ready[0]),
+        .ing0_key(ing_key[0]),
+        .ing0_row(ing_row[0]),
+        .ing0_phase(ing_phase[0]),
+        .ing1_valid(ing_valid[1]),
+        .ing1_ready(ing_ready[1]),
+        .ing1_key(ing_key[1]),
+        .ing1_row(ing_row[1]),
+        .ing1_phase(ing_phase[1]),
+        .ing2_valid(ing_valid[2]),
+        .ing2_ready(ing_ready[2]),
+        .ing2_key(ing_key[2]),
+        .ing2_row(ing_row[2]),
+        .ing2_phase(ing_phase[2]),
+        .ing3_valid(ing_valid[3]),
+        .ing3_ready(ing_ready[3]),
+        .ing3_key(ing_key[3]),
+        .ing3_row(ing_row[3]),
+        .ing3_phase(ing_phase[3]),
+        .ing4_valid(ing_valid[4]),
+        .ing4_ready(ing_ready[4]),
+        .ing4_key(ing_key[4]),
+        .ing4_row(ing_row[4]),
+        .ing4_phase(ing_phase[4]),
+        .ing5_valid(ing_valid[5]),
+        .ing5_ready(ing_ready[5]),
+        .ing5_key(ing_key[5]),
+        .ing5_row(ing_row[5]),
+        .ing5_phase(ing_phase[5]),
+        .ing6_valid(ing_valid[6]),
+        .ing6_ready(ing_ready[6]),
+        .ing6_key(ing_key[6]),
+        .ing6_row(ing_row[6]),
+        .ing6_phase(ing_phase[6]),
+        .ing7_valid(ing_valid[7]),
+        .ing7_ready(ing_ready[7]),
+        .ing7_key(ing_key[7]),
+        .ing7_row(ing_row[7]),
+        .ing7_phase(ing_phase[7]),
+        .egr0_valid(egr_valid[0]),
+        .egr0_row(egr_row[0]),
+        .egr0_payload(egr_payload[0]),
+        .egr0_hit(egr_hit[0]),
+        .egr1_valid(egr_valid[1]),
+        .egr1_row(egr_row[1]),
+        .egr1_payload(egr_payload[1]),
+        .egr1_hit(egr_hit[1]),
+        .egr2_valid(egr_valid[2]),
+        .egr2_row(egr_row[2]),
+        .egr2_payload(egr_payload[2]),
+        .egr2_hit(egr_hit[2]),
+        .egr3_valid(egr_valid[3]),
+        .egr3_row(egr_row[3]),
+        .egr3_payload(egr_payload[3]),
+        .egr3_hit(egr_hit[3]),
+        .egr4_valid(egr_valid[4]),
+        .egr4_row(egr_row[4]),
+        .egr4_payload(egr_payload[4]),
+        .egr4_hit(egr_hit[4]),
+        .egr5_valid(egr_valid[5]),
+        .egr5_row(egr_row[5]),
+        .egr5_payload(egr_payload[5]),
+        .egr5_hit(egr_hit[5]),
+        .egr6_valid(egr_valid[6]),
+        .egr6_row(egr_row[6]),
+        .egr6_payload(egr_payload[6]),
+        .egr6_hit(egr_hit[6]),
+        .egr7_valid(egr_valid[7]),
+        .egr7_row(egr_row[7]),
+        .egr7_payload(egr_payload[7]),
+        .egr7_hit(egr_hit[7]),
+        .hclk(hclk),
+        .hresetn(hresetn),
+        .hsel(hsel),
+        .haddr(haddr),
+        .htrans(htrans),
+        .hwrite(hwrite),
+        .hsize(hsize),
+        .hwdata(hwdata),
+        .hready(hready),
+        .hrdata(hrdata),
+        .hreadyout(hreadyout),
+        .hresp(hresp),
+        .tck(tck),
+        .tms(tms),
+        .tdi(tdi),
+        .tdo(tdo),
+        .tdo_en(tdo_en),
+        .trst_n(trst_n),
+        .scan_in(scan_in),
+        .scan_out(scan_out),
+        .scan_en(scan_en),
+        .test_mode(test_mode)
+    );
+
+    // Table model, the same policy as model/hj_model.py. Needed where the
+    // rows that reach the table depend on run-time timing.
+    class TableModel;
+        bit [7:0]    seed [WAYS][32];
+        bit          way_valid [WAYS][256];
+        bit [31:0]   way_key [WAYS][256];
+        bit [30:0]   way_payload [WAYS][256];
+        bit          stash_valid [8];
+        bit [31:0]   stash_key [8];
+        bit [30:0]   stash_payload [8];
+        int          pointer;
+        bit          overflow_flag;
+        int unsigned displacements;
+        int unsigned stashed;
+        int unsigned overflows;
+        bit [31:0]   keys [$];
+
+        function bit [7:0] hash(int way, bit [31:0] key);
+            bit [7:0] value;
+            value = 8'h00;
+            for (int index = 0; index < 32; index++)
+                if (key[index])
+                    value ^= seed[way][index];
+            return value;
+        endfunction
+
+        function void load_seeds(bit [31:0] words [SEED_WORDS]);
+            for (int way = 0; way < WAYS; way++)
+                for (int m = 0; m < 8; m++)
+                    for (int b = 0; b < 4; b++)
+                        seed[way][4 * m + b] = words[8 * way + m][8 * b +: 8];
+        endfunction
+
+        function void clear();
+            for (int way = 0; way < WAYS; way++)
+                for (int address = 0; address < 256; address++)
+                    way_valid[way][address] = 1'b0;
+            for (int index = 0; index < 8; index++)
+                stash_valid[index] = 1'b0;
+            pointer = 0;
+            overflow_flag = 1'b0;
+            keys.delete();
+        endfunction
+
+        function void reset_counters();
+            displacements = 0;
+            stashed = 0;
+            overflows = 0;
+        endfunction
+
+        function void copy_from(TableModel other);
+            seed = other.seed;
+            way_valid = other.way_valid;
+            way_key = other.way_key;
+            way_payload = other.way_payload;
+            stash_valid = other.stash_valid;
+            stash_key = other.stash_key;
+            stash_payload = other.stash_payload;
+            pointer = other.pointer;
+            overflow_flag = other.overflow_flag;
+            displacements = other.displacements;
+            stashed = other.stashed;
+            overflows = other.overflows;
+            keys = other.keys;
+        endfunction
+
+        // Returns the number of displacements
+        function int insert(bit [31:0] key, bit [30:0] payload);
+            bit [7:0]  address [WAYS];
+            int        way;
+            int        count;
+            bit [31:0] victim_key;
+            bit [30:0] victim_payload;
+            bit [7:0]  slot;
+            bit        resident_valid;
+            bit [31:0] resident_key;
+            bit [30:0] resident_payload;
+
+            for (int w = 0; w < WAYS; w++)
+                address[w] = hash(w, key);
+
+            for (int w = 0; w < WAYS; w++)
+                if (way_valid[w][address[w]] && way_key[w][address[w]] == key) begin
+                    way_payload[w][address[w]] = payload;
+                    return 0;
+                end
+
+            for (int index = 0; index < 8; index++)
+                if (stash_valid[index] && stash_key[index] == key) begin
+                    stash_payload[index] = payload;
+                    return 0;
+                end
+
+            keys.push_back(key);
+            for (int w = 0; w < WAYS; w++)
+                if (!way_valid[w][address[w]]) begin
+                    way_valid[w][address[w]] = 1'b1;
+                    way_key[w][address[w]] = key;
+                    way_payload[w][address[w]] = payload;
+                    return 0;
+                end
+
+            way = pointer;
+            victim_key = way_key[way][address[way]];
+            victim_payload = way_payload[way][address[way]];
+            way_key[way][address[way]] = key;
+            way_payload[way][address[way]] = payload;
+            pointer = (way + 1) % WAYS;
+            count = 0;
+            forever begin
+                way = (way + 1) % WAYS;
+                slot = hash(way, victim_key);
+                resident_valid = way_valid[way][slot];
+                resident_key = way_key[way][slot];
+                resident_payload = way_payload[way][slot];
+                way_valid[way][slot] = 1'b1;
+                way_key[way][slot] = victim_key;
+                way_payload[way][slot] = victim_payload;
+                count++;
+                displacements++;
+                if (!resident_valid)
+                    return count;
+                victim_key = resident_key;
+                victim_payload = resident_payload;
+                if (count == 32) begin
+                    for (int index = 0; index < 8; index++)
+                        if (!stash_valid[index]) begin
+                            stash_valid[index] = 1'b1;
+                            stash_key[index] = victim_key;
+                            stash_payload[index] = victim_payload;
+                            stashed++;
+                            return count;
+                        end
+                    overflows++;
+                    overflow_flag = 1'b1;
+                    return count;
+                end
+            end
+        endfunction
+
+        function void probe(bit [31:0] key, output bit hit, output bit [30:0] payload);
+            bit [7:0] slot;
+            hit = 1'b0;
+            payload = 31'd0;
+            for (int w = 0; w < WAYS; w++) begin
+                slot = hash(w, key);
+                if (way_valid[w][slot] && way_key[w][slot] == key) begin
+                    hit = 1'b1;
+                    payload = way_payload[w][slot];
+                    return;
+                end
+            end
+            for (int index = 0; index < 8; index++)
+                if (stash_valid[index] && stash_key[index] == key) begin
+                    hit = 1'b1;
+                    payload = stash_payload[index];
+                    return;
+                end
+        endfunction
+
+        function bit [31:0] pick_key();
+            if (keys.size() == 0)
+                return $urandom;
+            return keys[$urandom_range(keys.size() - 1)];
+        endfunction
+    endclass
+
+    TableModel model;
+    TableModel alt_model;
+    bit        use_alt;
+    bit        all_match_model;
+    bit        all_match_alt;
+
+    // Seeds as software last wrote them, and the core's shadow
+    bit [31:0] seed_regs [SEED_WORDS];
+    bit [31:0] seed_shadow [SEED_WORDS];
+    bit        shadow_known;
+
+    // Reporting
+    string test_name;
+    int    errors;
+    int    max_errors;
+    bit    run_done;
+
+    function automatic void finish_run();
+        if (run_done)
+            return;
+        run_done = 1'b1;
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $finish;
+    endfunction
+
+    function automatic void fail(string message);
+        if (run_done)
+            return;
+        errors++;
+        $display("BENCH FAIL at %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, message);
+        if (errors >= max_errors)
+            finish_run();
+    endfunction
+
+    function automatic void note(string message);
+        $display("[%0.3f ns] %s", $realtime, message);
+    endfunction
+
+    // Clocks, unrelated, with non-harmonic start offsets
+    initial begin
+        core_period_ns = 0.9433;
+        if ($value$plusargs("period_ns=%f", core_period_ns))
+            ;
+        clk_core = 1'b0;
+        #0.37;
+        forever begin
+            clk_core = 1'b1;
+            #(core_period_ns / 2.0);
+            clk_core = 1'b0;
+            #(core_period_ns / 2.0);
+        end
+    end
+
+    initial begin
+        hclk = 1'b0;
+        #0.71;
+        forever begin
+            hclk = 1'b1;
+            #1.0;
+            hclk = 1'b0;
+            #1.0;
+        end
+    end
+
+    initial begin
+        tck = 1'b0;
+        #3.3;
+        forever begin
+            if (tck_running) begin
+                tck = 1'b1;
+                #10.0;
+                tck = 1'b0;
+                #10.0;
+            end else begin
+                #1.3;
+            end
+        end
+    end
+
+    int unsigned core_cycle;
+    int unsigned hclk_cycle;
+
+    always @(posedge hclk)
+        hclk_cycle++;
+
+    // Stimulus and expected values from tests/cases
+    bit [95:0] case_build [0:1023];
+    bit [63:0] case_probe [0:2047];
+    bit [31:0] case_seeds [0:SEED_WORDS-1];
+    bit [31:0] case_summary [0:9];
+    int        case_rows;
+    int        case_probes;
+
+    task automatic load_case(string name);
+        for (int index = 0; index < 10; index++)
+            case_summary[index] = 32'd0;
+        $readmemh({"tests/cases/", name, "_seeds.hex"}, case_seeds);
+        $readmemh({"tests/cases/", name, "_build.hex"}, case_build);
+        $readmemh({"tests/cases/", name, "_probe.hex"}, case_probe);
+        $readmemh({"tests/cases/", name, "_summary.hex"}, case_summary);
+        case_rows = case_summary[0];
+        case_probes = case_summary[1];
+        if (case_rows == 0 || case_probes == 0)
+            fail($sformatf("case %s could not be read from tests/cases", name));
+    endtask
+
+    // Lane sources
+    localparam int SOURCE_OFF = 0;
+    localparam int SOURCE_CASE_PROBE = 1;
+    localparam int SOURCE_CASE_BUILD = 2;
+    localparam int SOURCE_RANDOM = 3;
+    localparam int SOURCE_SAME = 4;
+    localparam int SOURCE_HITS = 5;
+    localparam int SOURCE_WRONG = 6;
+    localparam int SOURCE_BUILD = 7;
+
+    int        source [LANES];
+    int        random_valid_pct;
+    int        random_build_pct [LANES];
+    int        probe_cursor [LANES];
+    int        build_cursor;
+    bit [31:0] same_key;
+    bit [31:0] extra_keys [$];
+
+    bit        row_live [LANES];
+    bit        row_taken [LANES];
+    bit [31:0] row_key [LANES];
+    bit [31:0] row_id [LANES];
+    bit        row_phase [LANES];
+    bit        row_from_case [LANES];
+    bit        row_case_hit [LANES];
+    bit [30:0] row_case_payload [LANES];
+    int        row_case_count [LANES];
+    bit        row_waited [LANES];
+
+    // Expected results, one ring per lane
+    localparam int RING = 32;
+    int unsigned ring_cycle [LANES][RING];
+    bit [31:0]   ring_row [LANES][RING];
+    bit          ring_hit [LANES][RING];
+    bit [30:0]   ring_payload [LANES][RING];
+    bit          ring_alt_hit [LANES][RING];
+    bit [30:0]   ring_alt_payload [LANES][RING];
+    int          ring_head [LANES];
+    bit          ring_optional [LANES];
+    int          ring_count [LANES];
+
+    // Port rules and bench counts
+    bit          checks_on;
+    bit          allow_build;
+    bit          allow_probe;
+    bit          probe_steady;
+    int          phase_now;
+    int unsigned count_probes;
+    int unsigned count_hits;
+    int unsigned count_builds;
+    int unsigned count_phase_errors;
+    int          measured_latency;
+    bit [7:0]    ready_vector;
+    bit [7:0]    ready_sampled;
+    bit          ready_low_seen;
+    int unsigned first_probe_ready_cycle;
+    int unsigned first_build_ready_cycle;
+
+    // Build log for the credit figure
+    int unsigned build_log_cycle [4096];
+    bit          build_log_waited [4096];
+    int          build_log_count [4096];
+    int          build_log_size;
+
+    // Rate window of the workload
+    bit          rate_window;
+    int unsigned rate_accepted;
+    int unsigned rate_results;
+    int unsigned rate_first_accept;
+    int unsigned rate_last_accept;
+    int unsigned rate_first_result;
+    int unsigned rate_last_result;
+
+    // Counter history for snapshot consistency
+    bit          history_on;
+    int unsigned history_start;
+    int unsigned history_probes [8192];
+    int unsigned history_hits [8192];
+
+    // Core reset requests from the tests, carried out by the lane process
+    int          core_reset_left;
+    int unsigned core_reset_release_cycle;
+
+    function automatic void clear_rings();
+        for (int lane = 0; lane < LANES; lane++) begin
+            ring_head[lane] = 0;
+            ring_count[lane] = 0;
+            ring_optional[lane] = 1'b0;
+        end
+    endfunction
+
+    // Results already in the pipeline when a core reset starts may still come
+    // out while the reset travels to the slices; each must then be the right
+    // one, and none is required.
+    function automatic void on_core_reset();
+        for (int lane = 0; lane < LANES; lane++)
+            ring_optional[lane] = (ring_count[lane] != 0);
+        model.clear();
+        model.reset_counters();
+        model.load_seeds(seed_shadow);
+        use_alt = 1'b0;
+        count_probes = 0;
+        count_hits = 0;
+        count_builds = 0;
+        count_phase_errors = 0;
+        allow_build = 1'b0;
+        allow_probe = 1'b0;
+        probe_steady = 1'b0;
+        phase_now = PHASE_CLEAR;
+        build_log_size = 0;
+        rate_window = 1'b0;
+    endfunction
+
+    function automatic bit [31:0] new_row_id(int lane);
+        return $urandom;
+    endfunction
+
+    function automatic void next_row(int lane);
+        bit [63:0] vector;
+        bit [95:0] build_vector;
+        row_live[lane] = 1'b0;
+        row_from_case[lane] = 1'b0;
+        row_waited[lane] = 1'b0;
+        row_taken[lane] = 1'b0;
+        case (source[lane])
+            SOURCE_CASE_PROBE: begin
+                vector = case_probe[probe_cursor[lane] % case_probes];
+                probe_cursor[lane]++;
+                row_live[lane] = 1'b1;
+                row_key[lane] = vector[31:0];
+                row_id[lane] = new_row_id(lane);
+                row_phase[lane] = 1'b0;
+                row_from_case[lane] = 1'b1;
+                row_case_hit[lane] = vector[63];
+                row_case_payload[lane] = vector[62:32];
+            end
+            SOURCE_CASE_BUILD: begin
+                if (build_cursor < case_rows) begin
+                    build_vector = case_build[build_cursor];
+                    build_cursor++;
+                    row_live[lane] = 1'b1;
+                    row_key[lane] = build_vector[63:32];
+                    row_id[lane] = build_vector[31:0];
+                    row_phase[lane] = 1'b1;
+                    row_from_case[lane] = 1'b1;
+                    row_case_count[lane] = int'(build_vector[95:80]);
+                end
+            end
+            SOURCE_RANDOM: begin
+                if ($urandom_range(99) < random_valid_pct) begin
+                    row_live[lane] = 1'b1;
+                    row_id[lane] = new_row_id(lane);
+                    if ($urandom_range(99) < random_build_pct[lane]) begin
+                        row_phase[lane] = 1'b1;
+                        row_key[lane] = ($urandom_range(9) == 0) ? model.pick_key() : $urandom;
+                    end else begin
+                        row_phase[lane] = 1'b0;
+                        row_key[lane] = ($urandom_range(99) < 60) ? model.pick_key() : $urandom;
+                    end
+                end
+            end
+            SOURCE_BUILD: begin
+                row_live[lane] = 1'b1;
+                row_id[lane] = new_row_id(lane);
+                row_phase[lane] = 1'b1;
+                row_key[lane] = $urandom;
+            end
+            SOURCE_SAME: begin
+                row_live[lane] = 1'b1;
+                row_id[lane] = new_row_id(lane);
+                row_phase[lane] = 1'b0;
+                row_key[lane] = same_key;
+            end
+            SOURCE_HITS: begin
+                row_live[lane] = 1'b1;
+                row_id[lane] = new_row_id(lane);
+                row_phase[lane] = 1'b0;
+                row_key[lane] = model.pick_key();
+            end
+            SOURCE_WRONG: begin
+                row_live[lane] = 1'b1;
+                row_id[lane] = new_row_id(lane);
+                row_phase[lane] = 1'b0;
+                row_key[lane] = $urandom;
+            end
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void push_expected(int lane, bit hit, bit [30:0] payload, bit alt_hit, bit [30:0] alt_payload);
+        int slot;
+        if (ring_count[lane] == RING) begin
+            fail($sformatf("lane %0d: more than %0d results outstanding", lane, RING));
+            return;
+        end
+        slot = (ring_head[lane] + ring_count[lane]) % RING;
+        ring_cycle[lane][slot] = core_cycle;
+        ring_row[lane][slot] = row_id[lane];
+        ring_hit[lane][slot] = hit;
+        ring_payload[lane][slot] = hit ? payload : 31'd0;
+        ring_alt_hit[lane][slot] = alt_hit;
+        ring_alt_payload[lane][slot] = alt_hit ? alt_payload : 31'd0;
+        ring_count[lane]++;
+    endfunction
+
+    function automatic void accept_row(int lane, bit probe_phase);
+        bit        hit;
+        bit [30:0] payload;
+        bit        alt_hit;
+        bit [30:0] alt_payload;
+        int        count;
+
+        if (row_phase[lane] && !probe_phase) begin
+            count = model.insert(row_key[lane], row_id[lane][30:0]);
+            if (use_alt)
+                void'(alt_model.insert(row_key[lane], row_id[lane][30:0]));
+            if (row_from_case[lane] && count != row_case_count[lane])
+                fail($sformatf("bench model gives %0d displacements for key %h, the case file %0d",
+                               count, row_key[lane], row_case_count[lane]));
+            count_builds++;
+            if (build_log_size < 4096) begin
+                build_log_cycle[build_log_size] = core_cycle;
+                build_log_waited[build_log_size] = row_waited[lane];
+                build_log_count[build_log_size] = count;
+                build_log_size++;
+            end
+        end else if (!row_phase[lane] && probe_phase) begin
+            model.probe(row_key[lane], hit, payload);
+            if (row_from_case[lane] && (hit != row_case_hit[lane] || (hit && payload != row_case_payload[lane])))
+                fail($sformatf("bench model gives hit %0d payload %h for key %h, the case file hit %0d payload %h",
+                               hit, payload, row_key[lane], row_case_hit[lane], row_case_payload[lane]));
+            alt_hit = hit;
+            alt_payload = payload;
+            if (use_alt)
+                alt_model.probe(row_key[lane], alt_hit, alt_payload);
+            push_expected(lane, hit, payload, alt_hit, alt_payload);
+            count_probes++;
+            if (rate_window) begin
+                if (rate_accepted == 0)
+                    rate_first_accept = core_cycle;
+                rate_last_accept = core_cycle;
+                rate_accepted++;
+            end
+        end else begin
+            count_phase_errors++;
+        end
+    endfunction
+
+    function automatic void check_egress();
+        int          slot;
+        int          latency;
+        bit          match_model;
+        bit          match_alt;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (egr_valid[lane] === 1'b1) begin
+                if (ring_count[lane] == 0) begin
+                    fail($sformatf("lane %0d: result with no accepted probe (row %h hit %0d)",
+                                   lane, egr_row[lane], egr_hit[lane]));
+                    continue;
+                end
+                slot = ring_head[lane];
+                latency = core_cycle - ring_cycle[lane][slot];
+                if (measured_latency < 0)
+                    measured_latency = latency;
+                else if (latency != measured_latency)
+                    fail($sformatf("lane %0d: latency %0d, earlier results %0d", lane, latency, measured_latency));
+                if (latency != LATENCY)
+                    fail($sformatf("lane %0d: result after %0d cycles, the specification's latency is %0d",
+                                   lane, latency, LATENCY));
+                if (egr_row[lane] !== ring_row[lane][slot])
+                    fail($sformatf("lane %0d: row %h, expected %h", lane, egr_row[lane], ring_row[lane][slot]));
+                match_model = (egr_hit[lane] === ring_hit[lane][slot]) && (egr_payload[lane] === ring_payload[lane][slot]);
+                match_alt = (egr_hit[lane] === ring_alt_hit[lane][slot]) && (egr_payload[lane] === ring_alt_payload[lane][slot]);
+                if (!match_model && !(use_alt && match_alt))
+                    fail($sformatf("lane %0d row %h: hit %0d payload %h, expected hit %0d payload %h",
+                                   lane, egr_row[lane], egr_hit[lane], egr_payload[lane],
+                                   ring_hit[lane][slot], ring_payload[lane][slot]));
+                if (!match_model)
+                    all_match_model = 1'b0;
+                if (!match_alt)
+                    all_match_alt = 1'b0;
+                if (egr_hit[lane] === 1'b1 && !ring_optional[lane])
+                    count_hits++;
+                ring_head[lane] = (slot + 1) % RING;
+                ring_count[lane]--;
+                if (ring_count[lane] == 0)
+                    ring_optional[lane] = 1'b0;
+                if (rate_window) begin
+                    if (rate_results == 0)
+                        rate_first_result = core_cycle;
+                    rate_last_result = core_cycle;
+                    rate_results++;
+                end
+            end else if (egr_valid[lane] !== 1'b0) begin
+                fail($sformatf("lane %0d: egress valid unknown", lane));
+            end
+            if (ring_count[lane] != 0 && core_cycle > ring_cycle[lane][ring_head[lane]] + LATENCY) begin
+                if (!ring_optional[lane])
+                    fail($sformatf("lane %0d: no result for row %h accepted in cycle %0d",
+                                   lane, ring_row[lane][ring_head[lane]], ring_cycle[lane][ring_head[lane]]));
+                ring_head[lane] = (ring_head[lane] + 1) % RING;
+                ring_count[lane]--;
+                if (ring_count[lane] == 0)
+                    ring_optional[lane] = 1'b0;
+            end
+        end
+    endfunction
+
+    function automatic void check_ready();
+        ready_vector = 8'h00;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (ing_ready[lane] === 1'b1)
+                ready_vector[lane] = 1'b1;
+            else if (ing_ready[lane] !== 1'b0)
+                fail($sformatf("lane %0d: ready unknown", lane));
+        end
+        if (ready_vector != 8'h00 && ready_vector != 8'h01 && ready_vector != 8'hFF)
+            fail($sformatf("ready pattern %b fits no phase", ready_vector));
+        if (ready_vector == 8'h01 && !allow_build)
+            fail($sformatf("lane 0 ready alone outside BUILD (bench phase %0d)", phase_now));
+        if (ready_vector == 8'hFF && !allow_probe)
+            fail($sformatf("every lane ready outside PROBE (bench phase %0d)", phase_now));
+        if (probe_steady && ready_vector != 8'hFF)
+            fail($sformatf("PROBE lanes stalled, ready %b", ready_vector));
+        if (rst_core_n !== 1'b1 && ready_vector != 8'h00)
+            fail($sformatf("ready %b during a core reset", ready_vector));
+        if (ready_vector == 8'h00)
+            ready_low_seen = 1'b1;
+        if (ready_vector == 8'hFF && first_probe_ready_cycle == 0)
+            first_probe_ready_cycle = core_cycle;
+        if (ready_vector == 8'h01 && first_build_ready_cycle == 0)
+            first_build_ready_cycle = core_cycle;
+    endfunction
+
+    // Lane process. Inputs change at the falling edge, so each value set here
+    // is the one that the next rising edge samples, and ready for that edge
+    // is already known.
+    always @(negedge clk_core) begin
+        bit       probe_phase;
+        core_cycle++;
+
+        if (checks_on) begin
+            check_egress();
+            check_ready();
+        end else begin
+            ready_vector = 8'h00;
+        end
+
+        case ($urandom_range(2))
+            0: same_key = model.pick_key();
+            1: same_key = (extra_keys.size() != 0) ? extra_keys[$urandom_range(extra_keys.size() - 1)] : model.pick_key();
+            default: same_key = $urandom;
+        endcase
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (!row_live[lane] || row_taken[lane] || source[lane] == SOURCE_OFF)
+                next_row(lane);
+            ing_valid[lane] = row_live[lane];
+            ing_key[lane] = row_live[lane] ? row_key[lane] : $urandom;
+            ing_row[lane] = row_live[lane] ? row_id[lane] : $urandom;
+            ing_phase[lane] = row_live[lane] ? row_phase[lane] : $urandom_range(1);
+        end
+
+        probe_phase = (ready_vector == 8'hFF);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (row_live[lane] && ready_vector[lane]) begin
+                accept_row(lane, probe_phase);
+                row_taken[lane] = 1'b1;
+            end else if (row_live[lane]) begin
+                row_waited[lane] = 1'b1;
+            end
+        end
+
+        if (history_on) begin
+            history_probes[(core_cycle - history_start) % 8192] = count_probes;
+            history_hits[(core_cycle - history_start) % 8192] = count_hits;
+        end
+
+        if (core_reset_left > 0) begin
+            core_reset_left--;
+            if (core_reset_left == 0) begin
+                rst_core_n = 1'b1;
+                core_reset_release_cycle = core_cycle;
+            end
+        end
+
+        ready_sampled = ready_vector;
+    end
+
+    // Ready must not follow valid within the cycle
+    always @(posedge clk_core) begin
+        if (checks_on && rst_core_n === 1'b1)
+            for (int lane = 0; lane < LANES; lane++)
+                if ((ing_ready[lane] === 1'b1) != ready_sampled[lane])
+                    fail($sformatf("lane %0d: ready changed within the cycle after valid was driven", lane));
+    end
+
+    // AHB-Lite master. Transfers in the queue run back to back; the address
+    // and control of a transfer are driven at the falling edge before the
+    // rising edge that takes them, hwdata one cycle later.
+    localparam int AHB_MAX = 256;
+    bit        ahb_write_q [AHB_MAX];
+    bit [11:0] ahb_addr_q [AHB_MAX];
+    bit [2:0]  ahb_size_q [AHB_MAX];
+    bit [31:0] ahb_wdata_q [AHB_MAX];
+    bit        ahb_error_q [AHB_MAX];
+    int        ahb_cycles_q [AHB_MAX];
+    bit [31:0] ahb_rdata_q [AHB_MAX];
+    int unsigned ahb_done_cycle_q [AHB_MAX];
+    bit        ahb_release_reset;
+    bit        ahb_last_write_phase_ok;
+
+    // One engine process runs every transfer, so the bench's many AHB calls
+    // stay small.
+    bit ahb_busy;
+    int ahb_count;
+
+    task automatic ahb_run(int count);
+        ahb_count = count;
+        ahb_busy = 1'b1;
+        wait (!ahb_busy);
+    endtask
+
+    initial begin
+        ahb_busy = 1'b0;
+        forever begin
+            wait (ahb_busy);
+            ahb_engine(ahb_count);
+            ahb_busy = 1'b0;
+        end
+    end
+
+    task automatic ahb_engine(int count);
+        int presented;
+        int data_slot;
+        int completed;
+        int data_cycles;
+        bit error_first;
+        bit ready_now;
+        bit resp_now;
+        bit [31:0] read_now;
+        bit phase_write;
+        presented = 0;
+        phase_write = 1'b0;
+        data_slot = -1;
+        completed = 0;
+        data_cycles = 0;
+        error_first = 1'b0;
+        while (completed < count) begin
+            @(negedge hclk);
+            if (ahb_release_reset) begin
+                hresetn = 1'b1;
+                ahb_release_reset = 1'b0;
+            end
+            if (data_slot >= 0 && data_cycles == 0)
+                hwdata = ahb_write_q[data_slot] ? ahb_wdata_q[data_slot] : $urandom;
+            ready_now = (hreadyout === 1'b1);
+            resp_now = (hresp === 1'b1);
+            read_now = hrdata;
+            if (hreadyout !== 1'b1 && hreadyout !== 1'b0)
+                fail("AHB: hreadyout unknown");
+            if (data_slot >= 0) begin
+                data_cycles++;
+                if (ready_now) begin
+                    if (resp_now) begin
+                        if (!error_first)
+                            fail($sformatf("AHB: ERROR at %h without the first cycle with hreadyout low", ahb_addr_q[data_slot]));
+                        ahb_error_q[data_slot] = 1'b1;
+                    end else begin
+                        if (error_first)
+                            fail($sformatf("AHB: first ERROR cycle at %h followed by OKAY", ahb_addr_q[data_slot]));
+                        if (data_cycles != (phase_write ? 2 : 1))
+                            fail($sformatf("AHB: OKAY at %h after %0d wait states", ahb_addr_q[data_slot], data_cycles - 1));
+                        ahb_error_q[data_slot] = 1'b0;
+                        ahb_rdata_q[data_slot] = read_now;
+                    end
+                    ahb_done_cycle_q[data_slot] = core_cycle;
+                    ahb_cycles_q[data_slot] = data_cycles;
+                    completed++;
+                    data_slot = -1;
+                    error_first = 1'b0;
+                end else if (resp_now) begin
+                    if (error_first)
+                        fail($sformatf("AHB: ERROR at %h with more than one cycle of hreadyout low", ahb_addr_q[data_slot]));
+                    error_first = 1'b1;
+                end else if (phase_write && data_cycles == 1) begin
+                    // PHASE_REQ writes take their one wait state
+                end else begin
+                    fail($sformatf("AHB: wait state at %h", ahb_addr_q[data_slot]));
+                    if (data_cycles > 8) begin
+                        ahb_error_q[data_slot] = 1'b1;
+                        completed++;
+                        data_slot = -1;
+                    end
+                end
+            end
+            if (ready_now && presented < count) begin
+                hsel = 1'b1;
+                htrans = 2'b10;
+                haddr = ahb_addr_q[presented];
+                hwrite = ahb_write_q[presented];
+                hsize = ahb_size_q[presented];
+                data_slot = presented;
+                data_cycles = 0;
+                phase_write = ahb_write_q[presented] && ahb_addr_q[presented] == REG_PHASE_REQ;
+                presented++;
+            end else begin
+                hsel = 1'b0;
+                htrans = 2'b00;
+                hwrite = 1'b0;
+            end
+        end
+    endtask
+
+    task automatic ahb_single(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size,
+                              output bit [31:0] rdata, output bit error);
+        ahb_write_q[0] = write;
+        ahb_addr_q[0] = addr;
+        ahb_size_q[0] = size;
+        ahb_wdata_q[0] = wdata;
+        ahb_run(1);
+        rdata = ahb_rdata_q[0];
+        error = ahb_error_q[0];
+    endtask
+
+    task automatic ahb_read(bit [11:0] addr, output bit [31:0] data, output bit error);
+        ahb_single(1'b0, addr, 32'd0, 3'd2, data, error);
+    endtask
+
+    task automatic ahb_write(bit [11:0] addr, bit [31:0] data, output bit error);
+        bit [31:0] unused;
+        ahb_single(1'b1, addr, data, 3'd2, unused, error);
+    endtask
+
+    task automatic expect_read(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+        bit [31:0] data;
+        bit        error;
+        ahb_read(addr, data, error);
+        if (error)
+            fail($sformatf("%s: read of %h got ERROR", what, addr));
+        else if ((data & mask) !== (expected & mask))
+            fail($sformatf("%s: %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
+    endtask
+
+    task automatic expect_write(bit [11:0] addr, bit [31:0] data, bit expect_error, string what);
+        bit error;
+        ahb_write(addr, data, error);
+        if (error != expect_error)
+            fail($sformatf("%s: write of %h to %h got %s", what, data, addr, error ? "ERROR" : "OKAY"));
+    endtask
+
+    task automatic read_status(output bit [31:0] status);
+        bit error;
+        ahb_read(REG_PHASE_STATUS, status, error);
+        if (error)
+            fail("PHASE_STATUS read got ERROR");
+    endtask
+
+    task automatic write_seeds(bit [31:0] words [SEED_WORDS]);
+        for (int index = 0; index < SEED_WORDS; index++) begin
+            ahb_write_q[index] = 1'b1;
+            ahb_addr_q[index] = REG_SEED + 12'(4 * index);
+            ahb_size_q[index] = 3'd2;
+            ahb_wdata_q[index] = words[index];
+        end
+        ahb_run(SEED_WORDS);
+        for (int index = 0; index < SEED_WORDS; index++) begin
+            if (ahb_error_q[index])
+                fail($sformatf("seed word %0d write got ERROR in IDLE", index));
+            else
+                seed_regs[index] = words[index];
+        end
+    endtask
+
+    task automatic random_seed_words(output bit [31:0] words [SEED_WORDS]);
+        for (int index = 0; index < SEED_WORDS; index++)
+            words[index] = $urandom;
+    endtask
+
+    // Polls PHASE_STATUS until no request is pending and a phase is valid
+    task automatic wait_settled(output bit [31:0] status, input int limit_hclk);
+        int unsigned start;
+        start = hclk_cycle;
+        forever begin
+            read_status(status);
+            if (!status[ST_PENDING] && status[ST_VALID] && !status[ST_CORE_RESET] && !status[ST_SNAP_PENDING]
+                    && status[2:0] != PHASE_CLEAR && status[2:0] != PHASE_BIST)
+                break;
+            if (hclk_cycle - start > limit_hclk) begin
+                fail($sformatf("PHASE_STATUS %h: no settled phase after %0d hclk cycles", status, limit_hclk));
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_phase(int code, int limit_hclk);
+        bit [31:0] status;
+        int unsigned start;
+        start = hclk_cycle;
+        forever begin
+            read_status(status);
+            if (!status[ST_PENDING] && status[ST_VALID] && !status[ST_CORE_RESET] && status[2:0] == code)
+                break;
+            if (hclk_cycle - start > limit_hclk) begin
+                fail($sformatf("PHASE_STATUS %h: phase %0d not reached after %0d hclk cycles", status, code, limit_hclk));
+                break;
+            end
+        end
+    endtask
+
+    // Ready patterns that a phase may show
+    function automatic void set_phase_rules(int code);
+        phase_now = code;
+        allow_build = (code == PHASE_BUILD);
+        allow_probe = (code == PHASE_PROBE);
+        probe_steady = (code == PHASE_PROBE);
+    endfunction
+
+    // Runs one phase request to its acknowledge. CLEAR then waits for IDLE
+    // unless told otherwise.
+    task automatic request_phase(int code, bit wait_for_idle = 1'b1);
+        bit          error;
+        bit [31:0]   status;
+        int          origin;
+        int unsigned write_cycle;
+        origin = phase_now;
+        probe_steady = 1'b0;
+        if (code == PHASE_BUILD)
+            allow_build = 1'b1;
+        if (code == PHASE_PROBE)
+            allow_probe = 1'b1;
+        first_probe_ready_cycle = 0;
+        first_build_ready_cycle = 0;
+        ready_low_seen = 1'b0;
+        ahb_write(REG_PHASE_REQ, code, error);
+        write_cycle = core_cycle;
+        if (error) begin
+            fail($sformatf("PHASE_REQ %0d got ERROR", code));
+            return;
+        end
+        forever begin
+            read_status(status);
+            if (!status[ST_PENDING])
+                break;
+            if (core_cycle - write_cycle > 20000) begin
+                fail($sformatf("phase request %0d not acknowledged", code));
+                return;
+            end
+        end
+        if (!(status[2:0] == code || (code == PHASE_CLEAR && status[2:0] == PHASE_IDLE)))
+            fail($sformatf("phase request %0d acknowledged with PHASE_STATUS %h", code, status));
+        if (code == PHASE_CLEAR) begin
+            seed_shadow = seed_regs;
+            shadow_known = 1'b1;
+            model.clear();
+            model.load_seeds(seed_shadow);
+            set_phase_rules(PHASE_CLEAR);
+            if (wait_for_idle) begin
+                wait_phase(PHASE_IDLE, 4000);
+                phase_now = PHASE_IDLE;
+            end
+        end else begin
+            set_phase_rules(code);
+        end
+
+        // The switch follows the request within 40 core cycles (plus the crossing),
+        // and a request for the current phase lowers ready on the way
+        if (code == PHASE_PROBE && origin == PHASE_PROBE && !ready_low_seen)
+            fail("PROBE requested in PROBE: ready never fell");
+        if (code == PHASE_PROBE && origin == PHASE_IDLE) begin
+            if (first_probe_ready_cycle == 0 || first_probe_ready_cycle - write_cycle > 40 + 8)
+                fail($sformatf("PROBE ready %0d cycles after the request", first_probe_ready_cycle - write_cycle));
+        end
+    endtask
+
+    // Counters through a snapshot
+    bit [31:0] snap [16];
+
+    task automatic take_snapshot();
+        bit [31:0] data;
+        bit        error;
+        int unsigned start;
+        ahb_write(REG_SNAPSHOT, 32'h1, error);
+        if (error)
+            fail("SNAPSHOT write got ERROR");
+        start = hclk_cycle;
+        forever begin
+            ahb_read(REG_SNAPSHOT, data, error);
+            if (!data[0] && data[1])
+                break;
+            if (hclk_cycle - start > 400) begin
+                fail($sformatf("snapshot not completed, SNAPSHOT reads %h", data));
+                break;
+            end
+        end
+        for (int index = 0; index < 9; index++) begin
+            ahb_read(REG_PROBES_LO + 12'(4 * index), snap[index], error);
+            if (error)
+                fail($sformatf("counter read %h got ERROR", REG_PROBES_LO + 12'(4 * index)));
+        end
+    endtask
+
+    task automatic check_counters(string what);
+        take_snapshot();
+        if ({snap[1], snap[0]} != 64'(count_probes))
+            fail($sformatf("%s: PROBES %0d, bench counted %0d", what, {snap[1], snap[0]}, count_probes));
+        if ({snap[3], snap[2]} != 64'(count_hits))
+            fail($sformatf("%s: HITS %0d, bench counted %0d", what, {snap[3], snap[2]}, count_hits));
+        if (snap[4] != count_builds)
+            fail($sformatf("%s: BUILDS %0d, bench counted %0d", what, snap[4], count_builds));
+        if (snap[5] != model.displacements)
+            fail($sformatf("%s: DISPLACEMENTS %0d, model %0d", what, snap[5], model.displacements));
+        if (snap[6] != model.stashed)
+            fail($sformatf("%s: STASHED %0d, model %0d", what, snap[6], model.stashed));
+        if (snap[7] != model.overflows)
+            fail($sformatf("%s: OVERFLOWS %0d, model %0d", what, snap[7], model.overflows));
+        if (snap[8] != count_phase_errors)
+            fail($sformatf("%s: PHASE_ERRORS %0d, bench counted %0d", what, snap[8], count_phase_errors));
+    endtask
+
+    task automatic check_flags(string what);
+        bit [31:0] status;
+        read_status(status);
+        if (status[ST_MISMATCH])
+            fail($sformatf("%s: copy mismatch flag set", what));
+        if (status[ST_OVERFLOW] != model.overflow_flag)
+            fail($sformatf("%s: overflow flag %0d, model %0d", what, status[ST_OVERFLOW], model.overflow_flag));
+    endtask
+
+    task automatic core_cycles(int count);
+        repeat (count) @(negedge clk_core);
+    endtask
+
+    task automatic sources_off();
+        for (int lane = 0; lane < LANES; lane++)
+            source[lane] = SOURCE_OFF;
+    endtask
+
+    // Waits until every lane has stopped and every expected result came out
+    task automatic drain();
+        int outstanding;
+        sources_off();
+        for (int wait_count = 0; wait_count < 200; wait_count++) begin
+            @(negedge clk_core);
+            outstanding = 0;
+            for (int lane = 0; lane < LANES; lane++)
+                outstanding += ring_count[lane] + (row_live[lane] && !row_taken[lane] ? 1 : 0);
+            if (outstanding == 0 && wait_count > 2)
+                return;
+            if (wait_count > 20)
+                for (int lane = 0; lane < LANES; lane++)
+                    if (row_live[lane] && !row_taken[lane])
+                        row_live[lane] = 1'b0;
+        end
+        fail("lanes did not drain");
+    endtask
+
+    // Probes the same keys on every lane and checks them against the model
+    task automatic check_copies(int cycles);
+        bit [31:0] status;
+        for (int lane = 0; lane < LANES; lane++)
+            source[lane] = SOURCE_SAME;
+        core_cycles(cycles);
+        drain();
+        read_status(status);
+        if (status[ST_MISMATCH])
+            fail("copy mismatch flag set");
+    endtask
+
+    // Runs a build of the loaded case on lane 0 with valid held high
+    task automatic run_case_build();
+        build_cursor = 0;
+        build_log_size = 0;
+        source[0] = SOURCE_CASE_BUILD;
+        for (int wait_count = 0; wait_count < 200000; wait_count++) begin
+            @(negedge clk_core);
+            if (build_cursor >= case_rows && (!row_live[0] || row_taken[0]))
+                break;
+        end
+        source[0] = SOURCE_OFF;
+        core_cycles(2);
+        if (build_log_size != case_rows)
+            fail($sformatf("%0d build rows accepted, the case has %0d", build_log_size, case_rows));
+    endtask
+
+    // Credit figure: from the first acceptance that waited for a credit to
+    // the last, against 2 + 3 d for the rows started in that span. Row j
+    // takes the credit that row j - CREDITS returns when it starts.
+    function automatic int build_extra_cycles();
+        int first;
+        int last;
+        int expected;
+        first = -1;
+        for (int index = CREDITS; index < build_log_size; index++)
+            if (build_log_waited[index]) begin
+                first = index;
+                break;
+            end
+        last = build_log_size - 1;
+        if (first < 0 || last <= first) begin
+            fail("build: no acceptance waited for a credit");
+            return 1000000;
+        end
+        expected = 0;
+        for (int index = first - CREDITS; index < last - CREDITS; index++)
+            expected += 2 + 3 * build_log_count[index];
+        return int'(build_log_cycle[last] - build_log_cycle[first]) - expected;
+    endfunction
+
+    // JTAG. TMS and TDI change on the falling edge, TDO is sampled on the rising edge.
+    realtime last_tck_fall;
+    realtime trst_fall_time;
+    bit      tap_checks_on;
+
+    always @(negedge tck)
+        last_tck_fall = $realtime;
+
+    always @(negedge trst_n)
+        trst_fall_time = $realtime;
+
+    always @(tdo or tdo_en) begin
+        if (tap_checks_on && trst_n === 1'b1 && $realtime != last_tck_fall && $realtime != trst_fall_time)
+            fail($sformatf("TDO or tdo_en changed away from a falling tck edge (tdo %b tdo_en %b)", tdo, tdo_en));
+    end
+
+    task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value, output bit tdo_en_value);
+        @(negedge tck);
+        tms = tms_value;
+        tdi = tdi_value;
+        @(posedge tck);
+        tdo_value = (tdo === 1'b1);
+        tdo_en_value = (tdo_en === 1'b1);
+        if (tdo_en === 1'b1 && tdo !== 1'b0 && tdo !== 1'b1)
+            fail("TDO unknown while enabled");
+    endtask
+
+    task automatic tap_idle(int count);
+        bit out_bit;
+        bit out_en;
+        repeat (count) tap_step(1'b0, 1'b0, out_bit, out_en);
+    endtask
+
+    task automatic tap_reset_by_tms();
+        bit out_bit;
+        bit out_en;
+        repeat (5) tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+    endtask
+
+    // From Run-Test/Idle through Shift-xR and back to Run-Test/Idle
+    task automatic tap_shift(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+        bit out_bit;
+        bit out_en;
+        data_out = 64'd0;
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        if (ir)
+            tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        for (int index = 0; index < length; index++) begin
+            tap_step(index == length - 1, data_in[index], out_bit, out_en);
+            data_out[index] = out_bit;
+            if (!out_en)
+                fail($sformatf("tdo_en low in Shift-%s", ir ? "IR" : "DR"));
+        end
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        if (out_en)
+            fail("tdo_en high outside a shift state");
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+    endtask
+
+    task automatic tap_load_ir(bit [3:0] code);
+        bit [63:0] captured;
+        tap_shift(1'b1, 4, {60'd0, code}, captured);
+        if (captured[3:0] != 4'b0001)
+            fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+    endtask
+
+    task automatic read_bist_status(output bit [STATUS_BITS-1:0] status);
+        bit [63:0] pattern;
+        bit [63:0] captured;
+        tap_load_ir(IR_BIST_STATUS);
+        pattern = {$urandom, $urandom};
+        tap_shift(1'b0, STATUS_BITS + 6, pattern, captured);
+        status = captured[STATUS_BITS-1:0];
+        if (captured[STATUS_BITS +: 6] != pattern[5:0])
+            fail($sformatf("BIST_STATUS register is not %0d bits long", STATUS_BITS));
+        if (!status[0] && status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b: fail bits set while done is 0", status));
+    endtask
+
+    task automatic start_bist();
+        tap_load_ir(IR_BIST);
+    endtask
+
+    // Waits for a BIST run to end and the core to be back in IDLE, and
+    // counts how often the core entered BIST on the way
+    task automatic watch_bist(int limit_core_cycles, output int entries, output bit [31:0] last_status);
+        bit [31:0]   status;
+        bit          in_bist;
+        int unsigned start;
+        entries = 0;
+        in_bist = 1'b0;
+        start = core_cycle;
+        while (core_cycle - start < limit_core_cycles) begin
+            read_status(status);
+            if (status[ST_VALID] && status[2:0] == PHASE_BIST && !in_bist)
+                entries++;
+            in_bist = status[ST_VALID] && status[2:0] == PHASE_BIST;
+            last_status = status;
+        end
+    endtask
+
+    // Polls until BIST has come and gone and the core is in IDLE again
+    task automatic wait_bist_done(int limit_core_cycles, output int entries);
+        bit [31:0]   status;
+        bit          in_bist;
+        int unsigned start;
+        entries = 0;
+        in_bist = 1'b0;
+        start = core_cycle;
+        forever begin
+            read_status(status);
+            if (status[ST_VALID] && status[2:0] == PHASE_BIST && !in_bist)
+                entries++;
+            in_bist = status[ST_VALID] && status[2:0] == PHASE_BIST;
+            if (entries > 0 && status[ST_VALID] && status[2:0] == PHASE_IDLE && !status[ST_PENDING])
+                break;
+            if (core_cycle - start > limit_core_cycles) begin
+                fail($sformatf("BIST not finished, PHASE_STATUS %h, %0d entries", status, entries));
+                break;
+            end
+        end
+    endtask
+
+    // Leaves the TAP in Update-IR with the new instruction; the caller steps on to Run-Test/Idle
+    task automatic tap_ir_to_update(bit [3:0] code);
+        bit out_bit;
+        bit out_en;
+        bit [3:0] captured;
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        for (int index = 0; index < 4; index++) begin
+            tap_step(index == 3, code[index], out_bit, out_en);
+            captured[index] = out_bit;
+        end
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        if (captured != 4'b0001)
+            fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    endtask
+
+    // Core reset at the next falling clk_core edge, released by the lane process
+    task automatic core_reset_now(int cycles);
+        @(negedge clk_core);
+        #0.01;
+        ready_sampled = 8'h00;
+        rst_core_n = 1'b0;
+        on_core_reset();
+        core_reset_left = cycles;
+        note($sformatf("core reset for %0d cycles", cycles));
+    endtask
+
+    task automatic start_up();
+        bit [31:0] status;
+        sources_off();
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = 12'h000;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        hwdata = 32'd0;
+        tms = 1'b1;
+        tdi = 1'b0;
+        scan_in = 16'h0000;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        rst_core_n = 1'b0;
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        tck_running = 1'b1;
+        on_core_reset();
+        #40.0;
+        @(negedge tck);
+        #1.0;
+        trst_n = 1'b1;
+        @(negedge hclk);
+        hresetn = 1'b1;
+        @(negedge clk_core);
+        #0.01;
+        rst_core_n = 1'b1;
+        checks_on = 1'b1;
+        tap_checks_on = 1'b1;
+        wait_settled(status, 4000);
+        if (status[2:0] != PHASE_IDLE)
+            fail($sformatf("after reset PHASE_STATUS is %h, expected IDLE", status));
+        set_phase_rules(PHASE_IDLE);
+        tap_idle(1);
+    endtask
+
+    task automatic program_random_seeds();
+        bit [31:0] words [SEED_WORDS];
+        random_seed_words(words);
+        write_seeds(words);
+        request_phase(PHASE_CLEAR);
+    endtask
+
+    task automatic build_random_rows(int rows);
+        int target;
+        int unsigned start;
+        target = build_log_size + rows;
+        source[0] = SOURCE_BUILD;
+        start = core_cycle;
+        while (build_log_size < target) begin
+            @(negedge clk_core);
+            if (core_cycle - start > 200 * rows + 1000) begin
+                fail($sformatf("only %0d of %0d build rows accepted", rows - (target - build_log_size), rows));
+                break;
+            end
+        end
+        source[0] = SOURCE_OFF;
+        core_cycles(2);
+    endtask
+
+    task automatic random_traffic(int build_pct_lane0, int build_pct_others);
+        random_valid_pct = 100;
+        for (int lane = 0; lane < LANES; lane++) begin
+            random_build_pct[lane] = (lane == 0) ? build_pct_lane0 : build_pct_others;
+            source[lane] = SOURCE_RANDOM;
+        end
+    endtask
+
+    function automatic void print_figure_rate();
+        real accept_rate;
+        real result_rate;
+        if (rate_accepted < 2 || rate_results < 2) begin
+            fail("probe rate: too few probes");
+            return;
+        end
+        accept_rate = real'(rate_accepted) / real'(rate_last_accept - rate_first_accept + 1);
+        result_rate = real'(rate_results) / real'(rate_last_result - rate_first_result + 1);
+        $display("FIGURE probe_rate %0.3f", (accept_rate < result_rate) ? accept_rate : result_rate);
+        if (rate_accepted != rate_results)
+            fail($sformatf("%0d probes accepted, %0d results", rate_accepted, rate_results));
+    endfunction
+
+    // ---------------------------------------------------------------- workload
+    task automatic test_workload();
+        start_up();
+        load_case("workload");
+        write_seeds(case_seeds);
+        request_phase(PHASE_CLEAR);
+        request_phase(PHASE_BUILD);
+        run_case_build();
+        request_phase(PHASE_PROBE);
+
+        measured_latency = -1;
+        rate_accepted = 0;
+        rate_results = 0;
+        rate_window = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            probe_cursor[lane] = lane * case_probes / LANES;
+            source[lane] = SOURCE_CASE_PROBE;
+        end
+        core_cycles(2200);
+        drain();
+        rate_window = 1'b0;
+        print_figure_rate();
+        $display("FIGURE probe_latency %0d", measured_latency);
+
+        check_counters("workload");
+        check_flags("workload");
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // ------------------------------------------------------------------- build
+    task automatic run_case_table(string name, bit figure);
+        int extra;
+        start_up();
+        load_case(name);
+        write_seeds(case_seeds);
+        request_phase(PHASE_CLEAR);
+        request_phase(PHASE_BUILD);
+        run_case_build();
+        extra = build_extra_cycles();
+        request_phase(PHASE_PROBE);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            probe_cursor[lane] = lane * case_probes / LANES;
+            source[lane] = SOURCE_CASE_PROBE;
+        end
+        core_cycles(case_probes);
+        drain();
+
+        if (model.displacements != case_summary[2] || model.stashed != case_summary[3] || model.overflows != case_summary[4])
+            fail($sformatf("bench model counts %0d/%0d/%0d, the case file %0d/%0d/%0d",
+                           model.displacements, model.stashed, model.overflows,
+                           case_summary[2], case_summary[3], case_summary[4]));
+        check_counters(name);
+        check_flags(name);
+        if (figure) begin
+            if (case_summary[3] == 0 || case_summary[4] == 0 || case_summary[7] != 32)
+                fail("build case lacks a full chain, a stash entry or an overflow");
+            $display("FIGURE build_extra_cycles %0d", extra);
+        end
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // ------------------------------------------------------------------- phase
+    task automatic test_phase();
+        int unsigned errors_before;
+        int          extra;
+        int          entries;
+        bit [STATUS_BITS-1:0] bist_status;
+        start_up();
+        program_random_seeds();
+
+        // Wrong-phase rows on lane 0 take no credit
+        request_phase(PHASE_BUILD);
+        errors_before = count_phase_errors;
+        source[0] = SOURCE_WRONG;
+        for (int wait_count = 0; wait_count < 400 && count_phase_errors - errors_before < 3 * CREDITS; wait_count++)
+            @(negedge clk_core);
+        source[0] = SOURCE_OFF;
+        if (count_phase_errors - errors_before < 3 * CREDITS)
+            fail("wrong-phase rows on lane 0 in BUILD were not all accepted");
+        build_log_size = 0;
+        build_random_rows(64);
+        extra = build_extra_cycles();
+        if (extra > 0)
+            fail($sformatf("build after wrong-phase rows: %0d cycles over 2 + 3 d per row", extra));
+        request_phase(PHASE_PROBE);
+        check_copies(32);
+        check_counters("wrong-phase rows");
+
+        // Requests against live traffic, one cycle later each time
+        for (int offset = 0; offset < 8; offset++) begin
+            request_phase(PHASE_BUILD);
+            random_traffic(80, 5);
+            core_cycles(12 + offset);
+            request_phase(PHASE_PROBE);
+            core_cycles(8 + offset);
+            request_phase(PHASE_BUILD);
+            core_cycles(16);
+            request_phase(PHASE_PROBE);
+            check_copies(24);
+            random_traffic(20, 5);
+            core_cycles(4 + offset);
+            request_phase(PHASE_PROBE);
+            core_cycles(4 + offset);
+            request_phase(PHASE_IDLE);
+            drain();
+            request_phase(PHASE_PROBE);
+            random_traffic(20, 5);
+            core_cycles(4 + offset);
+            request_phase(PHASE_CLEAR);
+            drain();
+        end
+        check_counters("phase changes");
+
+        // A request made during CLEAR waits until CLEAR has finished
+        request_phase(PHASE_BUILD);
+        build_random_rows(40);
+        request_phase(PHASE_PROBE);
+        check_copies(16);
+        extra_keys = model.keys;
+        request_phase(PHASE_CLEAR, 1'b0);
+        source[0] = SOURCE_BUILD;
+        request_phase(PHASE_BUILD);
+        build_random_rows(24);
+        request_phase(PHASE_PROBE);
+        check_copies(64);
+
+        // A request made during BIST waits until the CLEAR after BIST
+        extra_keys = model.keys;
+        request_phase(PHASE_IDLE);
+        start_bist();
+        fork
+            begin
+                bit [31:0] status;
+                int unsigned start;
+                start = core_cycle;
+                forever begin
+                    read_status(status);
+                    if (status[2:0] == PHASE_BIST || core_cycle - start > 2000)
+                        break;
+                end
+                if (status[2:0] != PHASE_BIST)
+                    fail("BIST start from the TAP did not reach the core");
+            end
+        join
+        model.clear();
+        set_phase_rules(PHASE_BIST);
+        source[0] = SOURCE_BUILD;
+        request_phase(PHASE_BUILD);
+        build_random_rows(24);
+        request_phase(PHASE_PROBE);
+        check_copies(64);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b after a clean run", bist_status));
+        extra_keys.delete();
+        check_counters("phase");
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // --------------------------------------------------------------------- ahb
+    task automatic raw_transfer(bit select, bit [1:0] trans, bit [11:0] addr, bit [31:0] data);
+        @(negedge hclk);
+        hsel = select;
+        htrans = trans;
+        haddr = addr;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        @(negedge hclk);
+        hwdata = data;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("transfer with hsel %0d htrans %b was answered with hreadyout %b hresp %b",
+                           select, trans, hreadyout, hresp));
+    endtask
+
+    task automatic test_ahb();
+        bit [31:0]   status;
+        bit [31:0]   data;
+        bit          error;
+        bit [31:0]   words [SEED_WORDS];
+        bit [11:0]   unmapped [10];
+        bit [11:0]   read_only [13];
+        int          difference;
+        int          first_difference;
+        int          probe_index;
+        int          hit_index;
+
+        start_up();
+
+        // Reset values
+        expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        expect_read(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
+        expect_read(REG_PHASE_REQ, 32'd0, 32'hFFFF_FFFF, "PHASE_REQ reset value");
+        expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS in IDLE");
+        expect_read(REG_SNAPSHOT, 32'd0, 32'hFFFF_FFFF, "SNAPSHOT reset value");
+        for (int index = 0; index < 9; index++)
+            expect_read(REG_PROBES_LO + 12'(4 * index), 32'd0, 32'hFFFF_FFFF, "counter reset value");
+
+        // Unmapped, unaligned, wrong size, read-only
+        unmapped = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h0FC, 12'h1A0, 12'h1FC, 12'h800, 12'hFFC};
+        foreach (unmapped[index]) begin
+            ahb_read(unmapped[index], data, error);
+            if (!error)
+                fail($sformatf("read of unmapped %h got OKAY", unmapped[index]));
+            expect_write(unmapped[index], 32'hFFFF_FFFF, 1'b1, "unmapped");
+        end
+        for (int offset = 1; offset < 4; offset++) begin
+            ahb_read(REG_ID + 12'(offset), data, error);
+            if (!error)
+                fail($sformatf("unaligned read at %h got OKAY", REG_ID + 12'(offset)));
+            expect_write(REG_SEED + 12'(offset), 32'h1234_5678, 1'b1, "unaligned seed");
+            expect_write(REG_PHASE_REQ + 12'(offset), 32'h3, 1'b1, "unaligned PHASE_REQ");
+        end
+        random_seed_words(words);
+        write_seeds(words);
+        for (int size = 0; size < 8; size++) begin
+            if (size == 2)
+                continue;
+            ahb_single(1'b0, REG_ID, 32'd0, 3'(size), data, error);
+            if (!error)
+                fail($sformatf("read of size %0d got OKAY", size));
+            ahb_single(1'b1, REG_SEED + 12'h04, ~words[1], 3'(size), data, error);
+            if (!error)
+                fail($sformatf("seed write of size %0d got OKAY", size));
+        end
+        read_only = '{REG_ID, REG_CONFIG, REG_PHASE_STATUS, REG_PROBES_LO, REG_PROBES_HI, REG_HITS_LO, REG_HITS_HI,
+                      REG_BUILDS, REG_DISPLACEMENTS, REG_STASHED, REG_OVERFLOWS, REG_PHASE_ERRORS, REG_ID};
+        foreach (read_only[index])
+            expect_write(read_only[index], 32'h0000_0003, 1'b1, "read-only register");
+        expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+        expect_read(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after writes");
+        for (int index = 0; index < SEED_WORDS; index++)
+            expect_read(REG_SEED + 12'(4 * index), words[index], 32'hFFFF_FFFF, "seed read back");
+
+        // Phase codes above 3 and transfers that are not taken
+        for (int code = 4; code < 8; code++) begin
+            expect_write(REG_PHASE_REQ, code, 1'b1, "PHASE_REQ code above 3");
+            if (ahb_cycles_q[0] != 3)
+                fail($sformatf("PHASE_REQ code %0d refused in %0d cycles, expected a wait state and the two-cycle ERROR",
+                               code, ahb_cycles_q[0]));
+        end
+        raw_transfer(1'b1, 2'b00, REG_PHASE_REQ, 32'd3);
+        raw_transfer(1'b1, 2'b01, REG_PHASE_REQ, 32'd3);
+        raw_transfer(1'b0, 2'b10, REG_PHASE_REQ, 32'd3);
+        expect_read(REG_PHASE_REQ, 32'd0, 32'h7, "PHASE_REQ after refused writes");
+        expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS after refused writes");
+
+        // A second request, a snapshot and a seed write while one is pending
+        request_phase(PHASE_CLEAR);
+        allow_build = 1'b1;
+        ahb_write_q[0] = 1'b1;  ahb_addr_q[0] = REG_PHASE_REQ;    ahb_wdata_q[0] = PHASE_BUILD;
+        ahb_write_q[1] = 1'b1;  ahb_addr_q[1] = REG_PHASE_REQ;    ahb_wdata_q[1] = PHASE_PROBE;
+        ahb_write_q[2] = 1'b0;  ahb_addr_q[2] = REG_PHASE_STATUS; ahb_wdata_q[2] = 0;
+        ahb_write_q[3] = 1'b1;  ahb_addr_q[3] = REG_SEED;         ahb_wdata_q[3] = ~words[0];
+        ahb_write_q[4] = 1'b1;  ahb_addr_q[4] = REG_SNAPSHOT;     ahb_wdata_q[4] = 1;
+        ahb_write_q[5] = 1'b1;  ahb_addr_q[5] = REG_SNAPSHOT;     ahb_wdata_q[5] = 1;
+        ahb_write_q[6] = 1'b0;  ahb_addr_q[6] = REG_SNAPSHOT;     ahb_wdata_q[6] = 0;
+        ahb_write_q[7] = 1'b0;  ahb_addr_q[7] = REG_PHASE_REQ;    ahb_wdata_q[7] = 0;
+        for (int index = 0; index < 8; index++)
+            ahb_size_q[index] = 3'd2;
+        ahb_run(8);
+        if (ahb_error_q[0])
+            fail("PHASE_REQ BUILD got ERROR");
+        if (!ahb_error_q[1])
+            fail("second PHASE_REQ while one is pending got OKAY");
+        else if (ahb_cycles_q[1] != 2)
+            fail($sformatf("PHASE_REQ refused while pending took %0d cycles, expected ERROR with no wait state", ahb_cycles_q[1]));
+        if (!ahb_rdata_q[2][ST_PENDING])
+            fail($sformatf("PHASE_STATUS %h right after a request shows nothing pending", ahb_rdata_q[2]));
+        if (!ahb_error_q[3])
+            fail("seed write during a phase request got OKAY");
+        if (ahb_error_q[4])
+            fail("SNAPSHOT got ERROR");
+        if (!ahb_error_q[5])
+            fail("second SNAPSHOT while one is pending got OKAY");
+        if (!ahb_rdata_q[6][0])
+            fail($sformatf("SNAPSHOT reads %h right after a request, pending expected", ahb_rdata_q[6]));
+        if (ahb_rdata_q[7][2:0] != PHASE_BUILD)
+            fail($sformatf("PHASE_REQ reads %0d, last OKAY code %0d", ahb_rdata_q[7][2:0], PHASE_BUILD));
+        wait_phase(PHASE_BUILD, 2000);
+        set_phase_rules(PHASE_BUILD);
+        expect_write(REG_SEED, ~words[0], 1'b1, "seed write in BUILD");
+        expect_read(REG_SEED, words[0], 32'hFFFF_FFFF, "seed after refused writes");
+        expect_read(REG_SNAPSHOT, 32'h2, 32'h3, "SNAPSHOT after completion");
+
+        // Snapshots while every lane counts
+        build_random_rows(96);
+        request_phase(PHASE_PROBE);
+        expect_write(REG_SEED, ~words[0], 1'b1, "seed write in PROBE");
+        for (int lane = 0; lane < LANES; lane++)
+            source[lane] = SOURCE_HITS;
+        core_cycles(20);
+        first_difference = 1000;
+        for (int round = 0; round < 5; round++) begin
+            history_start = core_cycle + 1;
+            history_on = 1'b1;
+            core_cycles(2);
+            take_snapshot();
+            history_on = 1'b0;
+            probe_index = -1;
+            hit_index = -1;
+            for (int index = 0; index < core_cycle - history_start && index < 8192; index++) begin
+                if (history_probes[index] == snap[0] && probe_index < 0)
+                    probe_index = index;
+                if (history_hits[index] == snap[2] && hit_index < 0)
+                    hit_index = index;
+            end
+            if (snap[1] != 0 || snap[3] != 0 || probe_index < 0 || hit_index < 0) begin
+                fail($sformatf("snapshot PROBES %0d HITS %0d matches no cycle of the traffic", snap[0], snap[2]));
+                continue;
+            end
+            difference = probe_index - hit_index;
+            if (difference > 6 || difference < -6)
+                fail($sformatf("snapshot PROBES and HITS taken %0d cycles apart", difference));
+            if (first_difference == 1000)
+                first_difference = difference;
+            else if (difference != first_difference)
+                fail($sformatf("snapshot skew between PROBES and HITS moved from %0d to %0d cycles", first_difference, difference));
+        end
+        drain();
+        check_counters("quiet snapshot");
+        check_flags("ahb");
+        request_phase(PHASE_IDLE);
+        expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS back in IDLE");
+    endtask
+
+    // ------------------------------------------------------------------- seeds
+    task automatic test_seeds();
+        bit [31:0]   words [SEED_WORDS];
+        bit [31:0]   next_words [SEED_WORDS];
+        bit [31:0]   expected_regs [SEED_WORDS];
+        int          lead_writes;
+        int          trail_writes;
+        int          first_okay;
+        int          word;
+        int unsigned request_cycle;
+        int extra;
+
+        start_up();
+        program_random_seeds();
+
+        for (int iteration = 0; iteration < 4; iteration++) begin
+            random_seed_words(next_words);
+            lead_writes = iteration;
+            trail_writes = 100;
+            for (int index = 0; index < lead_writes; index++) begin
+                ahb_write_q[index] = 1'b1;
+                ahb_addr_q[index] = REG_SEED + 12'(4 * index);
+                ahb_wdata_q[index] = next_words[index];
+            end
+            ahb_write_q[lead_writes] = 1'b1;
+            ahb_addr_q[lead_writes] = REG_PHASE_REQ;
+            ahb_wdata_q[lead_writes] = PHASE_CLEAR;
+            for (int index = 0; index < trail_writes; index++) begin
+                word = (lead_writes + index) % SEED_WORDS;
+                ahb_write_q[lead_writes + 1 + index] = 1'b1;
+                ahb_addr_q[lead_writes + 1 + index] = REG_SEED + 12'(4 * word);
+                ahb_wdata_q[lead_writes + 1 + index] = next_words[word] ^ index;
+            end
+            for (int index = 0; index <= lead_writes + trail_writes; index++)
+                ahb_size_q[index] = 3'd2;
+            ahb_run(lead_writes + 1 + trail_writes);
+
+            expected_regs = seed_regs;
+            for (int index = 0; index < lead_writes; index++) begin
+                if (ahb_error_q[index])
+                    fail($sformatf("seed write %0d before the CLEAR request got ERROR", index));
+                else
+                    expected_regs[index] = next_words[index];
+            end
+            if (ahb_error_q[lead_writes])
+                fail("PHASE_REQ CLEAR got ERROR");
+            request_cycle = ahb_done_cycle_q[lead_writes];
+            seed_shadow = expected_regs;
+            if (!ahb_error_q[lead_writes + 1])
+                fail("seed write right after the PHASE_REQ write got OKAY");
+            first_okay = -1;
+            for (int index = 0; index < trail_writes; index++) begin
+                word = (lead_writes + index) % SEED_WORDS;
+                if (!ahb_error_q[lead_writes + 1 + index]) begin
+                    if (first_okay < 0)
+                        first_okay = index;
+                    expected_regs[word] = next_words[word] ^ index;
+                end else if (first_okay >= 0) begin
+                    fail($sformatf("seed write %0d got ERROR after an earlier one got OKAY", index));
+                end
+            end
+            if (first_okay < 0)
+                fail("no seed write got OKAY after the CLEAR");
+            else if (ahb_done_cycle_q[lead_writes + 1 + first_okay] - request_cycle < 256)
+                fail($sformatf("seed write accepted %0d core cycles after the CLEAR request, before the sweep ended",
+                               ahb_done_cycle_q[lead_writes + 1 + first_okay] - request_cycle));
+            seed_regs = expected_regs;
+            shadow_known = 1'b1;
+            model.clear();
+            model.load_seeds(seed_shadow);
+            wait_phase(PHASE_IDLE, 4000);
+            set_phase_rules(PHASE_IDLE);
+            for (int index = 0; index < SEED_WORDS; index++)
+                expect_read(REG_SEED + 12'(4 * index), seed_regs[index], 32'hFFFF_FFFF, "seed read back");
+
+            // The table hashes with the seeds captured at the request
+            request_phase(PHASE_BUILD);
+            expect_write(REG_SEED + 12'h10, 32'h0, 1'b1, "seed write in BUILD");
+            build_random_rows(48);
+            request_phase(PHASE_PROBE);
+            expect_write(REG_SEED + 12'h10, 32'h0, 1'b1, "seed write in PROBE");
+            check_copies(48);
+            request_phase(PHASE_IDLE);
+        end
+
+        // Seeds written once give a full table
+        load_case("seeds_full");
+        write_seeds(case_seeds);
+        request_phase(PHASE_CLEAR);
+        request_phase(PHASE_BUILD);
+        run_case_build();
+        extra = build_extra_cycles();
+        if (extra > 0)
+            fail($sformatf("full-table build: %0d cycles over 2 + 3 d per row", extra));
+        request_phase(PHASE_PROBE);
+        for (int lane = 0; lane < LANES; lane++) begin
+            probe_cursor[lane] = lane * case_probes / LANES;
+            source[lane] = SOURCE_CASE_PROBE;
+        end
+        core_cycles(case_probes);
+        drain();
+        check_counters("seeds");
+        check_flags("seeds");
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // --------------------------------------------------------------------- tap
+    task automatic test_tap();
+        bit [63:0] pattern;
+        bit [63:0] captured;
+        bit        out_bit;
+        bit        out_en;
+        bit [3:0]  ir_bits;
+        bit [STATUS_BITS-1:0] bist_status;
+        bit [31:0] last_status;
+        int        entries;
+        int unsigned start;
+
+        start_up();
+
+        // Release with TMS high, then 0,1,1,0,0 from the first edge reaches Shift-IR
+        @(negedge tck);
+        #2.0;
+        trst_n = 1'b0;
+        tms = 1'b1;
+        #4.0;
+        if (tdo_en !== 1'b0)
+            fail("tdo_en high while trst_n is low");
+        trst_n = 1'b1;
+        #2.0;
+        tms = 1'b0;
+        @(posedge tck);
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        for (int index = 0; index < 4; index++) begin
+            tap_step(index == 3, IR_IDCODE[index], out_bit, out_en);
+            ir_bits[index] = out_bit;
+            if (!out_en)
+                fail("tdo_en low in Shift-IR after a TRST release");
+        end
+        if (ir_bits != 4'b0001)
+            fail($sformatf("Shift-IR after TRST shifted out %b, expected the capture value 0001", ir_bits));
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+
+        // IDCODE after Test-Logic-Reset, then through its instruction
+        tap_reset_by_tms();
+        pattern = {$urandom, $urandom};
+        tap_shift(1'b0, 40, pattern, captured);
+        if (captured[31:0] != IDCODE_VALUE || captured[39:32] != pattern[7:0])
+            fail($sformatf("IDCODE after reset shifted %h, expected %h and 32 bits", captured[39:0], IDCODE_VALUE));
+        tap_load_ir(IR_IDCODE);
+        tap_shift(1'b0, 40, pattern, captured);
+        if (captured[31:0] != IDCODE_VALUE || captured[39:32] != pattern[7:0])
+            fail($sformatf("IDCODE shifted %h", captured[39:0]));
+
+        // BYPASS for its own code and for unused codes
+        for (int code = 0; code < 16; code++) begin
+            if (code == IR_IDCODE || code == IR_BIST || code == IR_BIST_STATUS)
+                continue;
+            tap_load_ir(4'(code));
+            pattern = {$urandom, $urandom};
+            tap_shift(1'b0, 24, pattern, captured);
+            if (captured[0] != 1'b0 || captured[23:1] != pattern[22:0])
+                fail($sformatf("instruction %b: bypass shifted %h for %h", code[3:0], captured[23:0], pattern[23:0]));
+        end
+
+        // BIST held for twice the run time: one run, status read once
+        start = core_cycle;
+        start_bist();
+        watch_bist(2 * 3200, entries, last_status);
+        if (entries != 1)
+            fail($sformatf("BIST instruction held: %0d runs, expected one", entries));
+        if (last_status[2:0] != PHASE_IDLE)
+            fail($sformatf("PHASE_STATUS %h after BIST, expected IDLE", last_status));
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b after the held run", bist_status));
+
+        // TRST with TCK stopped, then IDCODE at once
+        tap_load_ir(IR_BYPASS);
+        @(negedge tck);
+        tck_running = 1'b0;
+        #3.0;
+        trst_n = 1'b0;
+        #12.0;
+        if (tdo_en !== 1'b0)
+            fail("tdo_en high during TRST");
+        tms = 1'b1;
+        trst_n = 1'b1;
+        #5.0;
+        tck_running = 1'b1;
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        pattern = {$urandom, $urandom};
+        tap_shift(1'b0, 40, pattern, captured);
+        if (captured[31:0] != IDCODE_VALUE)
+            fail($sformatf("IDCODE after TRST with TCK stopped shifted %h", captured[31:0]));
+
+        expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS after the TAP tests");
+    endtask
+
+    // --------------------------------------------------------------- bist_fail
+    function automatic int number_after(string text, string token);
+        int value;
+        int position;
+        value = -1;
+        for (int index = 0; index + token.len() <= text.len(); index++) begin
+            if (text.substr(index, index + token.len() - 1) == token) begin
+                position = index + token.len();
+                while (position < text.len() && (text[position] < "0" || text[position] > "9"))
+                    position++;
+                value = 0;
+                while (position < text.len() && text[position] >= "0" && text[position] <= "9") begin
+                    value = 10 * value + (text[position] - "0");
+                    position++;
+                end
+                return value;
+            end
+        end
+        return value;
+    endfunction
+
+    task automatic test_bist_fail();
+        string path;
+        int    slice;
+        int    way;
+        int    entries;
+        bit [STATUS_BITS-1:0] bist_status;
+        bit [STATUS_BITS-1:0] expected;
+
+        if (!$value$plusargs("stuck_macro=%s", path)) begin
+            fail("bist_fail needs +stuck_macro=, +stuck_bit= and +stuck_value=");
+            return;
+        end
+        slice = number_after(path, "u_slice_");
+        way = number_after(path, "g_way");
+        if (slice < 0 || slice > 7 || way < 0 || way >= WAYS) begin
+            fail($sformatf("cannot tell slice and way from +stuck_macro=%s", path));
+            return;
+        end
+
+        start_up();
+        start_bist();
+        tap_idle(10);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b10)
+            fail($sformatf("BIST_STATUS %b while BIST runs, expected running only", bist_status));
+        wait_bist_done(20000, entries);
+        read_bist_status(bist_status);
+        expected = '0;
+        expected[0] = 1'b1;
+        expected[2 + WAYS * slice + way] = 1'b1;
+        if (bist_status != expected)
+            fail($sformatf("BIST_STATUS %b, expected %b (slice %0d way %0d only)", bist_status, expected, slice, way));
+        else
+            note($sformatf("BIST names slice %0d way %0d", slice, way));
+    endtask
+
+    // ----------------------------------------------------------------- resets
+    // Random traffic for a random time from a fresh table
+    task automatic random_start();
+        request_phase(PHASE_BUILD);
+        random_traffic(90, 10);
+        core_cycles($urandom_range(40, 300));
+        request_phase(PHASE_PROBE);
+        random_traffic(10, 10);
+        core_cycles($urandom_range(20, 200));
+    endtask
+
+    // Functional check after a reset: a few rows, then every lane probes the same keys
+    task automatic table_check(string what);
+        drain();
+        if (phase_now != PHASE_BUILD)
+            request_phase(PHASE_BUILD);
+        build_random_rows(24);
+        request_phase(PHASE_PROBE);
+        check_copies(24);
+        check_counters(what);
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // After a core reset: IDLE, or the phase of a request that was taken
+    task automatic settle_after_core_reset(int expected_phase);
+        bit [31:0] status;
+        if (expected_phase == PHASE_BUILD)
+            allow_build = 1'b1;
+        wait_settled(status, 6000);
+        if (status[2:0] != expected_phase)
+            fail($sformatf("after a core reset PHASE_STATUS %h, expected phase %0d", status, expected_phase));
+        set_phase_rules(expected_phase);
+    endtask
+
+    task automatic test_reset_core();
+        bit        error;
+        bit [31:0] status;
+        bit [STATUS_BITS-1:0] bist_status;
+        int        phase_after;
+        int        entries;
+        int        offsets [$];
+        bit [31:0] last_status;
+
+        start_up();
+        program_random_seeds();
+        random_start();
+
+        note("reset_core: phase request handshake");
+        for (int offset = 0; offset < 40; offset++) begin
+            if (phase_now != PHASE_BUILD)
+                request_phase(PHASE_BUILD);
+            random_traffic(70, 10);
+            core_cycles($urandom_range(2, 12));
+            allow_probe = 1'b1;
+            probe_steady = 1'b0;
+            ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+            if (error)
+                fail("PHASE_REQ PROBE got ERROR");
+            core_cycles(offset);
+            core_reset_now(4);
+
+            // In reset a core-side write gets ERROR; in the first cycle after
+            // it a request is taken or refused, and then carried out or not
+            phase_after = PHASE_IDLE;
+            if (offset % 4 == 0) begin
+                read_status(status);
+                if (!status[ST_CORE_RESET])
+                    fail($sformatf("PHASE_STATUS %h during a core reset", status));
+            end else if (offset % 4 == 2) begin
+                ahb_write(REG_SNAPSHOT, 32'h1, error);
+                if (!error)
+                    fail("SNAPSHOT write during a core reset got OKAY");
+            end else begin
+                wait (rst_core_n === 1'b1);
+                ahb_write(REG_PHASE_REQ, PHASE_BUILD, error);
+                if (!error)
+                    phase_after = PHASE_BUILD;
+            end
+            wait (rst_core_n === 1'b1);
+            sources_off();
+            settle_after_core_reset(phase_after);
+            if (offset % 10 == 9)
+                table_check("after a core reset during a phase request");
+        end
+
+        note("reset_core: snapshot handshake");
+        for (int offset = 0; offset < 12; offset++) begin
+            ahb_write(REG_SNAPSHOT, 32'h1, error);
+            if (error)
+                fail("SNAPSHOT got ERROR");
+            core_cycles(offset);
+            core_reset_now(4);
+            @(posedge rst_core_n);
+            settle_after_core_reset(PHASE_IDLE);
+            if (offset % 4 == 3)
+                check_counters("after a core reset during a snapshot");
+        end
+
+        note("reset_core: BIST start handshake");
+        offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 10, 14, 20, 30, 45, 65, 90};
+        foreach (offsets[index]) begin
+            tap_ir_to_update(IR_BIST);
+            core_cycles(offsets[index]);
+            core_reset_now(4);
+            @(posedge rst_core_n);
+
+            // The TAP went on from Update-IR with TMS high, so bring it back by TMS
+            tap_reset_by_tms();
+            settle_after_core_reset(PHASE_IDLE);
+            watch_bist(600, entries, last_status);
+            if (entries != 0)
+                fail($sformatf("BIST ran after a core reset %0d cycles after its start", offsets[index]));
+            if (index % 5 == 4) begin
+                read_bist_status(bist_status);
+                if (bist_status[1:0] != 2'b00)
+                    fail($sformatf("BIST_STATUS %b after a core reset, done and running must read 0", bist_status));
+            end
+        end
+
+        // Both handshakes still work
+        start_bist();
+        wait_bist_done(20000, entries);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b after the core resets", bist_status));
+        model.clear();
+        table_check("after the core resets");
+    endtask
+
+    task automatic hclk_reset_pulse();
+        @(negedge hclk);
+        hresetn = 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        repeat (2) begin
+            @(negedge hclk);
+            if (hreadyout !== 1'b1 || hresp !== 1'b0)
+                fail($sformatf("AHB answers hreadyout %b hresp %b during hresetn", hreadyout, hresp));
+        end
+        ahb_release_reset = 1'b1;
+    endtask
+
+    task automatic test_reset_ahb();
+        bit        error;
+        bit [31:0] status;
+        bit [31:0] data;
+        int        old_phase;
+        int        new_phase;
+        int        kind;
+
+        start_up();
+        program_random_seeds();
+        random_start();
+
+        // Phase request in flight, in mid-traffic
+        for (int offset = 0; offset < 24; offset++) begin
+            old_phase = phase_now;
+            new_phase = (old_phase == PHASE_PROBE) ? PHASE_BUILD : PHASE_PROBE;
+            random_traffic(60, 10);
+            core_cycles($urandom_range(2, 10));
+            allow_build = 1'b1;
+            allow_probe = 1'b1;
+            probe_steady = 1'b0;
+            ahb_write(REG_PHASE_REQ, new_phase, error);
+            if (error)
+                fail("PHASE_REQ got ERROR");
+            repeat (offset) @(negedge hclk);
+            hclk_reset_pulse();
+
+            // First cycle after the release
+            kind = offset % 3;
+            if (kind == 0) begin
+                ahb_read(REG_ID, data, error);
+                if (error || data != ID_VALUE)
+                    fail($sformatf("ID read in the first cycle after hresetn: %h, error %0d", data, error));
+                expect_read(REG_PROBES_LO, 32'd0, 32'hFFFF_FFFF, "counter copy after hresetn");
+                expect_read(REG_PHASE_REQ, 32'd0, 32'h7, "PHASE_REQ after hresetn");
+            end else if (kind == 1) begin
+                ahb_write(REG_PHASE_REQ, new_phase, error);
+                if (error)
+                    fail("PHASE_REQ in the first cycle after hresetn got ERROR");
+            end else begin
+                ahb_write(REG_SNAPSHOT, 32'h1, error);
+                if (error)
+                    fail("SNAPSHOT in the first cycle after hresetn got ERROR");
+            end
+            wait_settled(status, 6000);
+            if (kind == 1 && status[2:0] != new_phase)
+                fail($sformatf("request after hresetn not carried out, PHASE_STATUS %h", status));
+            if (status[2:0] != old_phase && status[2:0] != new_phase)
+                fail($sformatf("PHASE_STATUS %h after hresetn, expected phase %0d or %0d", status, old_phase, new_phase));
+            set_phase_rules(status[2:0]);
+            if (kind == 2)
+                expect_read(REG_SNAPSHOT, 32'h2, 32'h3, "SNAPSHOT after hresetn");
+        end
+        drain();
+        if (phase_now != PHASE_PROBE)
+            request_phase(PHASE_PROBE);
+        check_copies(32);
+        check_counters("after AHB resets during phase requests");
+
+        // Snapshot in flight, counters at rest
+        for (int offset = 0; offset < 8; offset++) begin
+            ahb_write(REG_SNAPSHOT, 32'h1, error);
+            if (error)
+                fail("SNAPSHOT got ERROR");
+            repeat (offset) @(negedge hclk);
+            hclk_reset_pulse();
+            check_counters("snapshot after hresetn");
+        end
+
+        // Seeds survive hresetn
+        for (int index = 0; index < SEED_WORDS; index++)
+            expect_read(REG_SEED + 12'(4 * index), seed_regs[index], 32'hFFFF_FFFF, "seed after hresetn");
+        check_copies(32);
+        request_phase(PHASE_IDLE);
+    endtask
+
+    task automatic trst_pulse();
+        trst_n = 1'b0;
+        #5.0;
+        if (tdo_en !== 1'b0)
+            fail("tdo_en high during TRST");
+        #5.2;
+        @(negedge tck);
+        #1.0;
+        tms = 1'b1;
+        trst_n = 1'b1;
+    endtask
+
+    task automatic test_reset_tap();
+        bit [STATUS_BITS-1:0] bist_status;
+        bit [31:0] status;
+        bit [63:0] captured;
+        bit        out_bit;
+        bit        out_en;
+        bit        done_before;
+        int        entries;
+        int        offsets [$];
+        int unsigned start;
+        bit        seen_idle;
+        bit        in_bist;
+
+        start_up();
+        program_random_seeds();
+        random_start();
+        drain();
+        request_phase(PHASE_IDLE);
+        done_before = 1'b0;
+
+        offsets = '{0, 1, 2, 3, 4, 5, 8, 12, 20, 40, 80};
+
+        foreach (offsets[index]) begin
+            tap_ir_to_update(IR_BIST);
+            core_cycles(offsets[index]);
+            trst_pulse();
+
+            // The first edge after the release follows TMS
+            #2.0;
+            tms = 1'b0;
+            @(posedge tck);
+            tap_load_ir(IR_IDCODE);
+            tap_shift(1'b0, 32, 64'd0, captured);
+            if (captured[31:0] != IDCODE_VALUE)
+                fail($sformatf("IDCODE after trst_n shifted %h", captured[31:0]));
+
+            // The start runs once or not at all
+            entries = 0;
+            in_bist = 1'b0;
+            seen_idle = 1'b0;
+            start = core_cycle;
+            forever begin
+                read_status(status);
+                if (status[2:0] == PHASE_BIST && !in_bist)
+                    entries++;
+                in_bist = (status[2:0] == PHASE_BIST);
+                if (entries == 0 && core_cycle - start > 800)
+                    break;
+                if (entries > 0 && status[2:0] == PHASE_IDLE && !seen_idle) begin
+                    seen_idle = 1'b1;
+                    start = core_cycle;
+                end
+                if (seen_idle && core_cycle - start > 600)
+                    break;
+                if (core_cycle - start > 8000) begin
+                    fail("BIST did not end after trst_n");
+                    break;
+                end
+            end
+            if (entries > 1)
+                fail($sformatf("BIST ran %0d times after trst_n %0d cycles after its start", entries, offsets[index]));
+            read_bist_status(bist_status);
+            if (entries == 1) begin
+                done_before = 1'b1;
+                if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+                    fail($sformatf("BIST_STATUS %b after a run", bist_status));
+            end else if (bist_status[1] || bist_status[0] != done_before) begin
+                fail($sformatf("BIST_STATUS %b after a dropped start", bist_status));
+            end
+            if (entries == 1)
+                model.clear();
+        end
+
+        // TRST while BIST runs
+        start_bist();
+        tap_idle(30);
+        trst_pulse();
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        wait_bist_done(20000, entries);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b after trst_n during the run", bist_status));
+        model.clear();
+        table_check("after TAP resets");
+    endtask
+
+    task automatic test_reset_all();
+        bit [31:0] words [SEED_WORDS];
+        start_up();
+        program_random_seeds();
+        for (int iteration = 0; iteration < 4; iteration++) begin
+            random_start();
+            if (iteration % 2 == 1)
+                tap_ir_to_update(IR_BIST);
+            core_cycles($urandom_range(0, 40));
+            fork
+                core_reset_now(4);
+                begin
+                    @(negedge hclk);
+                    hresetn = 1'b0;
+                    hsel = 1'b0;
+                    htrans = 2'b00;
+                    repeat (2) @(negedge hclk);
+                    hresetn = 1'b1;
+                end
+                begin
+                    trst_n = 1'b0;
+                    tms = 1'b1;
+                    #10.0;
+                    trst_n = 1'b1;
+                end
+            join
+            sources_off();
+            settle_after_core_reset(PHASE_IDLE);
+            tap_idle(1);
+        end
+
+        // Full sequence
+        random_seed_words(words);
+        write_seeds(words);
+        request_phase(PHASE_CLEAR);
+        request_phase(PHASE_BUILD);
+        build_random_rows(96);
+        request_phase(PHASE_PROBE);
+        random_traffic(0, 0);
+        core_cycles(200);
+        check_copies(48);
+        check_counters("after all resets");
+        check_flags("after all resets");
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // ------------------------------------------------------------------- main
+    realtime watchdog_ns;
+
+    initial begin
+        model = new();
+        alt_model = new();
+        model.clear();
+        model.reset_counters();
+        alt_model.clear();
+        use_alt = 1'b0;
+        all_match_model = 1'b1;
+        all_match_alt = 1'b1;
+        errors = 0;
+        if (!$value$plusargs("max_errors=%d", max_errors))
+            max_errors = 12;
+        run_done = 1'b0;
+        ready_sampled = 8'h00;
+        checks_on = 1'b0;
+        tap_checks_on = 1'b0;
+        core_cycle = 0;
+        hclk_cycle = 0;
+        core_reset_left = 0;
+        history_on = 1'b0;
+        rate_window = 1'b0;
+        measured_latency = -1;
+        shadow_known = 1'b0;
+        ahb_release_reset = 1'b0;
+        tck_running = 1'b1;
+        random_valid_pct = 100;
+        build_cursor = 0;
+        build_log_size = 0;
+        last_tck_fall = 0;
+        trst_fall_time = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            source[lane] = SOURCE_OFF;
+            random_build_pct[lane] = 0;
+            probe_cursor[lane] = 0;
+            row_live[lane] = 1'b0;
+            row_taken[lane] = 1'b0;
+            ing_valid[lane] = 1'b0;
+            ing_key[lane] = 32'd0;
+            ing_row[lane] = 32'd0;
+            ing_phase[lane] = 1'b0;
+        end
+        for (int index = 0; index < SEED_WORDS; index++) begin
+            seed_regs[index] = 32'd0;
+            seed_shadow[index] = 32'd0;
+        end
+        clear_rings();
+        set_phase_rules(PHASE_IDLE);
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        case (test_name)
+            "workload", "ahb", "duplicate": watchdog_ns = 40000.0;
+            "build", "bist_fail": watchdog_ns = 60000.0;
+            default: watchdog_ns = 1500000.0;
+        endcase
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+                finish_run();
+            end
+        join_none
+
+        note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
+        case (test_name)
+            "workload": test_workload();
+            "build": run_case_table("build", 1'b1);
+            "duplicate": run_case_table("duplicate", 1'b0);
+            "phase": test_phase();
+            "ahb": test_ahb();
+            "seeds": test_seeds();
+            "tap": test_tap();
+            "bist_fail": test_bist_fail();
+            "reset_core": test_reset_core();
+            "reset_ahb": test_reset_ahb();
+            "reset_tap": test_reset_tap();
+            "reset_all": test_reset_all();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        core_cycles(20);
+        finish_run();
+    end
+
+endmodule
