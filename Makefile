@@ -16,7 +16,7 @@ model-test:
 
 cases-check:
 	python3 model/gen_cases.py --out build/cases
-	diff -r --exclude='.*' tests/cases build/cases
+	for file in build/cases/*; do cmp "$$file" "tests/cases/$$(basename $$file)" || exit 1; done
 
 # Testbench on the RTL at both levels
 bench:

@@ -11,4 +11,5 @@ and a JTAG TAP.
    specification
    interface
    verification
+   integration
    design_review

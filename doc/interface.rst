@@ -299,7 +299,7 @@ registers get ERROR.
    * - 0x004
      - ``CONFIG``
      - RO
-     - see text
+     - 0x0020_0858
      - [3:0] lanes (8), [7:4] ``WAYS``, [15:8] stash entries (8), [23:16] displacement limit (32)
    * - 0x008
      - ``PHASE_REQ``

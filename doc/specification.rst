@@ -16,9 +16,10 @@ What is seen at the ports and registers (timing of rows and results, the
 insert order, phase changes, the register map, the TAP instructions and the
 resets) is given in the Interface specification, and is not repeated here.
 This document describes how the block is built and derives its sizes and
-budgets. The design is in ASAP7 and runs at 1.06 GHz. All figures marked as
-estimates are taken before the first synthesis, and they will be replaced by
-measured ones.
+budgets. The design is in ASAP7 and runs at 1.06 GHz. A figure that a flow
+run has measured names that run (for example "run 002"), and the runs are
+recorded in the project's run table. A figure taken before layout, or one that
+rests on the SRAM's typical-only timing view, is marked as an estimate.
 
 Names
 -----
@@ -42,7 +43,9 @@ Names
    * - Corners
      - The kit's SS (setup and power, 0.63 V, 100 C), FF (hold) and TT
    * - Sizing parameter
-     - ``WAYS``, the hash ways in a slice, 4 in this release (3 to 5 allowed)
+     - ``WAYS``, the hash ways in a slice, 5 in this release (3 to 5 allowed).
+       The plan had 4. Run 001 chose 5, the value in the allowed range that
+       brings the slice nearest its estimate of 21,000 cells.
    * - Modules
      - Prefix ``hj_``, one module per file in ``rtl/``
 
@@ -86,7 +89,7 @@ by cycle, so a stage added to one lane must be added to every lane, and the far
 slices get no extra flops of their own.
 
 Every probe reads all ``WAYS`` macros of its slice. In the sustained-probe
-workload every lane takes a probe in every cycle, so all 32 macros are read in
+workload every lane takes a probe in every cycle, so all 40 macros are read in
 every cycle. This workload sets the power budget below.
 
 Insert engine
@@ -199,8 +202,8 @@ Units
        the row being inserted and the victim.
    * - Slice
      - ``hj_seed_regs``
-     - The slice's copy of all seeds (``WAYS`` x 256 bits), written from the
-       top's configuration bus
+     - The slice's copy of all seeds (``WAYS`` x 256 bits, 1,280 bits), written
+       from the top's configuration bus
    * - Slice
      - ``hj_stash``
      - Eight entries with a probe compare port and an insert port
@@ -427,21 +430,27 @@ Scan
 Every functional flop of both levels is a scan flop (``SDFHx1`` or larger). The
 flops kept out of the chains are the two flops of each of the five reset
 synchronizers and the TAP's asynchronously reset flops (four controller state
-bits, four instruction bits and the BIST start flop), about 19 in all. The scan
-insertion report lists them.
+bits, four instruction bits and the BIST start flop), 19 in all, the
+``DFFASRHQNx1`` flops of the top's netlist (run 003). The channel definition
+lists them as ``nonscan``.
 
 There are 16 top-level channels. Each slice has two segments whose lengths
 differ by at most one flop. Channel ``i`` runs from ``scan_in[i]`` through a
-share of the top's flops into segment ``i mod 2`` of slice ``i div 2`` and back
-to ``scan_out[i]``. For example, channel 5 enters segment 1 of ``u_slice_2``.
-The top's flops are divided among the channels so that the channels differ by
-under 1% of the mean, against the 5% limit. With the flop counts estimated
-below, a channel is about 1,320 slice flops plus 280 top flops, about 1,600 in
-all, and a load takes about 16 us at 100 MHz (estimate).
+share of the top's flops and the entry latch ``u_scan_entry_<i>`` into segment
+``i mod 2`` of slice ``i div 2`` and from its exit latch straight to
+``scan_out[i]``. For example, channel 5 enters segment 1 of ``u_slice_2``. The
+top's flops are divided among the channels so that whole channels differ by
+one flop at most, against the 5% limit. The synthesized netlists hold 3,187
+flops in a slice (run 002, segments of 1,594 and 1,593) and 5,028 scan flops in
+the top (run 003). A channel is then 1,593 or 1,594 slice flops plus about 314
+top flops, 1,908 in all, and a load takes about 19 us at 100 MHz (estimate
+until the top is stitched).
 
-Within each channel's top share, flops are grouped by clock domain and then
-ordered by placement, at both levels, so that stitch wire stays under 10% of
-routed signal wire. A lockup latch (``DLLx1``, transparent while its clock is
+Within each channel's top share, flops are grouped by clock domain, with the
+``clk_core`` group last so that the share ends on the entry latch's clock, and
+each group is ordered by placement. The slice's segments are ordered by
+placement as well, so that stitch wire stays under 10% of routed signal wire at
+both levels. A lockup latch (``DLLx1``, transparent while its clock is
 low) goes at every slice entry, every slice exit and every change of clock
 domain in a chain. The latch is clocked by the launching side, so the entry
 latch is placed in the top and the exit latch in the slice. A latch on the
@@ -488,9 +497,9 @@ TAP
 ``hj_tap`` is a standard IEEE 1149.1 controller with a 4-bit instruction
 register and the instructions of the Interface specification (section *TAP*).
 ``BIST`` selects the bypass register, and ``BIST_STATUS`` selects a register of
-``2 + 8 WAYS`` bits that is loaded in Capture-DR. The TAP is clocked by
-``tck`` alone and meets the rest of the design only through the BIST start and
-status crossings above.
+``2 + 8 WAYS`` bits (42 bits) that is loaded in Capture-DR. The TAP is clocked
+by ``tck`` alone and meets the rest of the design only through the BIST start
+and status crossings above.
 
 Floorplan and clocking
 ----------------------
@@ -498,42 +507,65 @@ Floorplan and clocking
 Slice
 ~~~~~
 
-The slice is a 2:1 rectangle, long from west to east, with a core of about
-144 x 72 um at 54% utilization and a die of about 147 x 73 um (derived under
-`Budgets`_), routed on M1 to M6. All its inputs are on the west edge and are
-registered there, and all its outputs leave from registers at the east edge.
+The slice is a 2:1 rectangle, long from west to east, with a die of
+149.04 x 74.52 um and a core of 146.88 x 72.36 um at 54.3% utilization (run
+002, derived under `Budgets`_), routed on M1 to M6. Its inputs are on the west
+edge and are registered there, except ``rst_n``, which is the synchronous reset
+of every flop. All its outputs leave from registers at the east edge.
+
+.. figure:: images/hj_slice_placed.png
+   :width: 100%
+
+   The placed slice of run 002, north up. The five SRAMs stand along the north
+   edge, and the probe pipeline fills the band below them.
 
 The SRAM pins (139 signal pins on M4) are all on the macro's west edge. The
-four macros are therefore placed along the north edge in two facing pairs, way
-0 mirrored (``FN``) to face way 1 across a common channel, and way 2 mirrored
-to face way 3 across a second one. Ways 1 and 2 sit back to back, and every
-macro has a keep-out of 1.08 um. Each channel holds the address and write-data
-muxes, the compare of each way and the hold buffers that the macro pins need.
-The floorplan sizes it from those cells, five hold buffers and one mux cell for
-each macro input and one compare cell for each output, at half fill. That is
-about 48 um\ :sup:`2` for each macro, or a channel of about 6.8 um with the
-keep-outs (estimate). The macro row is then about 83 um wide and is centred,
-leaving about 32 um on each side for the input and output registers. The band
-of about 29 um south of the macros carries the probe pipeline from the input
-registers through the hashes and the stash to the merge and output
-registers.
+five macros are therefore placed along the north edge in way order from west
+to east. Even ways are mirrored (``FN``, which OpenROAD calls ``MY``) and odd
+ways are not (``R0``), so way 0 faces way 1 across a common channel and way 2
+faces way 3 across a second one. Ways 1 and 2, and ways 3 and 4, sit back to
+back with only their keep-outs of 1.08 um between them. Way 4 has no partner.
+It is mirrored like the other even ways, so its pins face east into the logic
+in front of the output registers.
 
-Signal pins are on M4, spread evenly between the core margins in data-flow
-order. The power grid has M1 and M2 rails at 0.54 um and M5 and M6 straps at
-5.4 um, and the M6 straps are the supply pins. The macros' own M4 supply bars
-are crossed by M5 straps that the M6 straps join. The ``clk_core`` pin is at
-mid-height on the west edge, and the slice's own tree drives the flops and the
-four macro clock pins.
+Each channel holds the address and write-data muxes, the compare of each way
+and the hold buffers that the macro pins need. The floorplan script sizes it
+from those cells, five hold buffers and one mux cell for each of the 74 macro
+inputs and one compare cell for each of the 64 outputs, at half fill. That is
+47.9 um\ :sup:`2` for each macro, so a channel between two 42 um macros is
+4.56 um of cells, or 6.75 um with both keep-outs (run 002). The macro row,
+5 x 16.72 + 2 x 6.75 + 2 x 2.16 = 101.4 um wide, is centred and leaves about
+22.7 um on each side for the input and output registers. The macros' south
+edges are at y = 31.39 um, so the band below them is 29.2 um high up to the
+keep-out. It carries the probe pipeline from the input registers through the
+hashes and the stash to the merge and output registers. In run 002 the placed
+density in the channels was 0.39 and the global router saw no overflow, so no
+placement blockages were needed.
+
+Signal pins are on M4, spread evenly over the core height in data-flow order,
+179 on the west edge and 78 on the east edge. ``clk_core`` and ``rst_n`` are in
+the middle of the west edge. The power grid has M1 and M2 rails at 0.54 um and
+M5 and M6 straps at 5.4 um. The M6 straps, 0.288 um wide with VDD and VSS
+alternating 2.7 um apart, are the supply pins. The macros' own M4 supply bars
+are crossed by M5 straps at 2.7 um, which the M6 straps join. The slice's own
+clock tree drives the flops and the five macro clock pins from ``clk_core``. No
+recorded run has built it yet.
 
 Top
 ~~~
 
 The eight slices are stacked in one column, slice 0 at the south, all in the
-same orientation (``R0``). The west strip (12 um) holds the ingress registers
-and the broadcast pipeline, the east strip (12 um) the egress registers, and
-the south strip (24 um) the AHB slave, counters, phase control, seed shadow,
-the collection of the slices' insert and BIST status, the TAP and the scan
-ports. The channels between slices are 4 um wide.
+same orientation (``R0``), at a pitch of 81.0 um with channels of 6.48 um (run
+003). The plan had 4 um channels. The pitch is rounded up to a whole number of
+the 5.4 um strap pitch (15 pitches), so that the top's M8 straps lie over the
+same M6 supply pins of every slice, and that widens each channel to 6.48 um,
+still well within the 12 um limit. The west strip (12 um) holds the ingress
+registers and the broadcast pipeline, the east strip (12 um) the egress
+registers, and the south strip (24 um) the AHB slave with the seed registers,
+the counters, phase control with the seed shadow, the collection of the slices'
+insert and BIST status, the TAP and the scan ports. The broadcast's register
+stage is held in a band 40 um high at the middle of the column in the west
+strip, as far from slice 0 as from slice 7.
 
 .. list-table::
    :header-rows: 1
@@ -542,33 +574,40 @@ ports. The channels between slices are 4 um wide.
    * - Item
      - Position (um, from the south-west corner)
    * - Slice ``i``
-     - x = 12, y = 24 + 77.44 i (the slice die of 73.44 um and a 4 um
-       channel)
+     - x = 12.04, y = 24.05 + 81.0 i, each slice snapped to the M4 track grid
+       (within 0.024 um)
    * - Die
-     - About 171 x 640
+     - 173.12 x 666.63
    * - ``clk_core``, ``rst_core_n``
-     - West edge, in the channel between slices 3 and 4 (y about 332)
+     - West edge at mid-height (y about 333.1 and 333.6), inside the span of
+       lane 3, whose west pins leave 2 um free for them
 
 The ingress pins of lane ``i`` are on the west edge within the height of slice
 ``i``, and its egress pins on the east edge likewise, so no lane's path is
-longer than another's. The AHB, JTAG and scan pins are on the south edge.
+longer than another's. Both use M4. The AHB, JTAG and scan pins are on the
+south edge, on M5.
 
-Top signals route up to M7. M8 and M9 carry the power mesh. The M8 straps are
-laid over the slices' M6 supply pins, at their 5.4 um pitch, and joined to them
-by via stacks spaced to leave M7 tracks free. The strips have the slice's
-pattern of rails and straps (M1, M2, M5 and M6), joined to the mesh. The supply
+Top signals route up to M7. M8 and M9 carry the power mesh, in straps 1.6 um
+wide. The M8 straps run west to east at the slices' 5.4 um pitch, VDD over the
+slices' VDD pins and VSS over their VSS pins. M7 connector straps (0.16 um
+wide, a VDD and VSS pair every 10.8 um) join the slices' M6 pins to the M8
+straps above them, and take about 3% of the M7 tracks over a slice. The M9
+straps run south to north, a VDD and VSS pair every 10.8 um, and are the top's
+supply pins. The strips have the slice's rails and M5 straps, joined to the
+mesh. In run 003 the mesh passed ``check_power_grid`` on both nets. The supply
 comes from one bump array at 50 um pitch over the whole block, VDD and VSS
-alternating in a checkerboard. The bumps are given to sign-off as source points
-on the M9 straps under them. Over 171 x 640 um that is 4 columns of 13 bumps,
-about 52 bumps with 26 for each rail.
+alternating in a checkerboard, given to sign-off as source points on the M9
+straps under each bump. Over 173.1 x 666.6 um that is 4 columns of 14 bumps,
+56 bumps with 28 for each rail. Their positions are in the Integration notes.
 
 The ``clk_core`` root is at the pin, at mid-height on the west edge. Its trunk
 runs north and south in the west strip to each slice's clock pin and to the
 strip's flops, and down into the south strip. A branch crosses to the east
-strip in the channel between slices 3 and 4 and runs north and south there to
-the egress registers. The top's tree treats each slice clock pin as a sink with
-the slice's own insertion delay. ``hclk`` and ``tck`` drive only the south
-strip, from their pins on the south edge.
+strip and runs north and south there to the egress registers. The top's tree
+treats each slice clock pin as a sink with the slice's own insertion delay and
+is balanced against it afterwards. ``hclk`` and ``tck`` drive only the south
+strip, from their pins on the south edge. No recorded run has built the top's
+clock tree yet.
 
 Budgets
 -------
@@ -576,39 +615,43 @@ Budgets
 Slice outline
 ~~~~~~~~~~~~~
 
-Utilization counts cells and macros over the core area. The planned 21,000
-cells are about 2,800 um\ :sup:`2` (estimate), and four macros of
-16.72 x 42 um add 4 x 702.2 = 2,809 um\ :sup:`2`. At 54% utilization the core
-is then 5,609 / 0.54 = 10,387 um\ :sup:`2`. A 2:1 rectangle of that area has a
-height of sqrt(10,387 / 2) = 72.1 um and a width of 144.1 um, so the slice is
-about 144 x 72 um.
-
-The floorplan computes the same outline from the synthesized cell area, with
-flops counted as the scan flops that they become. It makes the die 2:1, insets
-the core by a margin of 1.08 um (four rows) on every side, and snaps the core
-height to pairs of rows so that the rails alternate correctly. With the
-planned area that gives a core of 144.72 x 71.28 um (54.4%) and a die of
-146.88 x 73.44 um (estimate). The outline will follow the first synthesis.
+Utilization counts cells and macros over the core area. The plan's estimate of
+21,000 cells (about 2,800 um\ :sup:`2`) with four macros gave a core of about
+144 x 72 um. The floorplan script computes the outline from the synthesized
+cell area instead, with flops counted as the scan flops that they become. In
+run 002 that is 2,260 um\ :sup:`2` of cells, and five macros of 16.72 x 42 um
+add 5 x 702.2 = 3,511 um\ :sup:`2`. At 54% the core must then be
+5,771 / 0.54 = 10,688 um\ :sup:`2`. The die is 2:1 and the core is inset by a
+margin of 1.08 um (four rows) on every side, so a core of height h is
+2 h + 2.16 um wide, and (2 h + 2.16) h = 10,688 gives h = 72.6 um. Snapped to
+pairs of rows, so that the rails alternate correctly, the core is
+146.88 x 72.36 um (54.3%) and the die 149.04 x 74.52 um. With its taps the
+floorplan is at 54.8%, and placement with its repairs ended at 55.4% (run 002).
 
 Top outline, strips and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the slice die, the top is 12 + 146.9 + 12 = 171 um wide and
-24 + 8 x 73.44 + 7 x 4 = 640 um high (estimate). Counting the slice core alone,
-it would be 168 x 630 um. The channels are 4 um against the limit of 12 um. All
-slice pins are on the west and east edges, so no signal runs between slices,
-and a channel holds only the top's rows, taps and, between slices 3 and 4, the
-clock branch to the east strip.
+The top is 12.04 + 149.04 + 12.04 = 173.1 um wide and
+24.03 + 7 x 81.0 + 74.52 + 1.08 = 666.6 um high (run 003), where 24.03 um is
+the south strip on the row grid and 1.08 um the north margin. The plan's
+outline of about 168 x 630 um grows by the fifth way and the wider channels.
+The channels are 6.48 um against the limit of 12 um. All slice pins are on the
+west and east edges, so no signal runs between slices, and a channel holds only
+the top's rows and taps and the buffers of long nets that cross the column.
 
-The strip widths come from area in the south and from wiring at the sides.
-With the flop estimates below, the south strip holds about 3,230 flops, about
-1,180 um\ :sup:`2`, and about 1,950 um\ :sup:`2` of cells with their logic
-(estimate). That is about 48% of its 24 x 171 = 4,104 um\ :sup:`2`, most of it
-in the seed registers and the seed shadow. The side strips hold about 690 flops
-(west) and 520 (east), under 10% of their 12 x 616 um. We keep them at 12 um so
-that each lane's registers sit within a few microns of both its pins and its
-slice, and so that the vertical broadcast bus (about 110 wires) and the clock
-trunk have room beside the registers and their hold buffers.
+The strip widths come from area in the south and from wiring at the sides. In
+the run 003 floorplan the south strip's units hold 2,353 um\ :sup:`2` of cells,
+with flops counted as scan flops, most of it in the seed registers, the seed
+shadow and the counters. The strip's rows between the core margin and the
+slices' halo are 171.0 x 22.4 um, or 3,830 um\ :sup:`2`, so the strip is 61%
+full before any buffer is added, against a placement density of 60%. It is the
+tightest part of the top and may have to grow when the top is placed. The west
+strip holds 278 um\ :sup:`2` (ingress and broadcast) and the east strip
+215 um\ :sup:`2` (egress), each in about 6,690 um\ :sup:`2` of rows, under 5%.
+We keep them at 12 um so that each lane's registers sit within a few microns of
+both its pins and its slice, and so that the vertical broadcast bus (about 110
+wires) and the clock trunk have room beside the registers and their hold
+buffers.
 
 Pins
 ~~~~
@@ -624,24 +667,24 @@ Pins
    * - Top
      - West
      - 538
-     - 67 for each lane within the 73 um of its slice (about 1.1 um apart),
+     - 67 for each lane within the 74.5 um of its slice (about 1.1 um apart),
        plus ``clk_core`` and ``rst_core_n``
    * - Top
      - East
      - 520
-     - 65 for each lane within the 73 um of its slice
+     - 65 for each lane within the 74.5 um of its slice
    * - Top
      - South
      - 128
-     - AHB 88, JTAG 6 and scan 34 on 171 um (about 1.3 um apart)
+     - AHB 88, JTAG 6 and scan 34 on 171 um (about 1.34 um apart)
    * - Slice
      - West
      - 179
-     - On 71 um (about 0.4 um apart, 8 M4 tracks)
+     - On 72.4 um (about 0.40 um apart, 8 M4 tracks)
    * - Slice
      - East
-     - 77
-     - On 71 um
+     - 78
+     - On 72.4 um (about 0.93 um apart)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -665,31 +708,44 @@ registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
    * - AHB inputs and outputs, ``hresetn``
      - 1,000 ps
      - 2,000 - 1,000 - 60 = 940 ps
-   * - ``tms``, ``tdi``, ``trst_n``
+   * - ``tms``, ``tdi``
      - 10,000 ps
-     - 20,000 - 10,000 - 600 = 9,400 ps (``trst_n`` against recovery and
-       removal)
+     - 20,000 - 10,000 - 600 = 9,400 ps
    * - ``tdo``, ``tdo_en``
      - 10,000 ps after the falling edge
      - 9,400 ps from the falling-edge launch to the pin
-   * - Scan ports in ``shift``
+   * - ``rst_core_n``, ``trst_n``
+     - None (asynchronous)
+     - One ``clk_core`` period (943.3 ps) to every pin that they reach, and
+       10,943.3 ps from ``trst_n`` to ``tdo_en``
+   * - Scan ports in ``func`` and ``bist``
+     - 189 ps (a fifth of the period)
+     - ``scan_out`` is not timed in these modes, because the tester strobes it
+       only during a shift
+   * - AHB and JTAG ports in ``shift``
      - 5,000 ps
-     - 10,000 - 5,000 - 300 = 4,700 ps
+     - Half the 10 ns period
+   * - Scan ports in ``shift``
+     - 2,000 ps
+     - 10,000 - 2,000 - 300 = 7,700 ps
 
 ``tdo`` and ``tdo_en`` have their output delay referenced to the falling edge
 of ``tck`` (``-clock_fall``), because they are launched on that edge. Against
 the rising edge, the capture at 20 ns less the 10 ns output delay would leave
 no time after the launch at 10 ns, and the path would fail by about 0.7 ns at
-SS.
-``rst_core_n`` reaches only its reset synchronizers and is bounded by a
-``set_max_delay`` of one ``clk_core`` period.
+SS. ``rst_core_n`` reaches only its reset synchronizers and, through a gate,
+every ``ing*_ready``. ``trst_n`` clears the TAP's asynchronously reset flops
+and turns ``tdo_en`` off through a gate. Both are bounded by
+``set_max_delay`` so that the reset trees stay short.
 
 The slice's ports are budgeted inside one ``clk_core`` period as well. Every
-slice input is captured at the west edge and every output leaves a register at
-the east edge, so the slice needs about 80 ps at an input and 130 ps at an
-output. The top gets what its side of each path needs at SS, with the full
+slice input but ``rst_n`` is captured at the west edge and every output leaves
+a register at the east edge, so the slice needs little of the cycle at its
+pins. At the first placement (run 002, clocks ideal) it used at most 225 ps
+at an input and 215 ps at an output. ``rst_n`` fans out to every flop and used
+380 ps. The top gets what its side of each path needs at SS, with the full
 100 ps of skew between a top flop and a slice flop, and some margin. The
-longest top legs are the broadcast, about 300 um from the mid-column stage to
+longest top legs are the broadcast, about 320 um from the mid-column stage to
 slice 0 or slice 7, and the status outputs, up to about 620 um from slice 7 to
 the south strip.
 
@@ -703,9 +759,12 @@ the south strip.
    * - ``probe_*``
      - 300 ps
      - 615 ps
-   * - ``build_*``, ``cfg_*``, ``bist_start``, ``rst_n``
+   * - ``build_*``, ``cfg_*``, ``bist_start``
      - 500 ps
      - 415 ps
+   * - ``rst_n``
+     - 450 ps
+     - 465 ps
    * - ``res_*``
      - 300 ps
      - 615 ps
@@ -714,10 +773,14 @@ the south strip.
      - 315 ps
 
 The slice's scan ports are referenced to the falling edge, because the lockup
-latches on either side are transparent while the clock is low. The minimum
-delays are 0, and hold across the boundary is judged by the project's flat
-timing across the hierarchy. These budgets are estimates, checked by the same
-flat timing.
+latches on either side are transparent while the clock is low. ``scan_in`` has
+250 ps for the top's entry latch, which is placed beside the west edge.
+``scan_out`` has 500 ps for the wire to the top's ``scan_out`` pin in the south
+strip (up to 650 um) plus a fifth of the period for the tester, which is
+689 ps in ``func`` and ``bist`` and 2,500 ps in ``shift``. The minimum delays
+are 0, and hold across the boundary is judged by the project's flat timing
+across the hierarchy. These budgets are estimates, checked by the same flat
+timing.
 
 Slice critical paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -735,14 +798,19 @@ point.
      - A 32-input AND-XOR tree for each address bit, in the first cycle of a
        displacement
    * - SRAM read data through the compare and the merge to the hit register
-     - Four 32-bit compares and a merge of the four ways and the stash, beside
+     - Five 32-bit compares and a merge of the five ways and the stash, beside
        the path above
-   * - SRAM read data to the insert write (case selection and write data)
-     - About 600 ps (estimate)
+   * - SRAM read data to the insert write (case selection, write data and chip
+       enable)
+     - The worst path of run 002: 240 ps of SRAM clock-to-output, a compare
+       tree and the insert engine's write decision, 12 cells in all, to the
+       ``ce_in`` pin of way 1 at 870 ps, 5.0 ps short at placement with ideal
+       clocks (estimate)
 
 The SRAM's Liberty view exists only for one typical corner, so every path that
 starts or ends at a macro is an estimate until it is timed with sign-off's
-derate for typical-only views.
+derate for typical-only views. Our SDC derates the macro by 10% instead of 5%
+for the same reason.
 
 Clock skew
 ~~~~~~~~~~
@@ -766,15 +834,15 @@ Macro power
 ~~~~~~~~~~~
 
 Each macro read in every cycle counts 2.0 mW (estimate). In the sustained-probe
-workload all 32 are read in every cycle, which gives 64 mW for the macros of
-the block. The kit's
-SRAM Liberty already carries a clock-pin energy of 1.345 pJ on each clock edge,
-which is 2 x 1.345 pJ x 1.06 GHz = 2.85 mW per macro, and sign-off adds its
+workload all 40 are read in every cycle, which gives 80 mW for the macros of
+the block, 10 mW in each slice. The kit's SRAM Liberty already carries a
+clock-pin energy of 1.345 pJ on each clock edge, which is
+2 x 1.345 pJ x 1.06 GHz = 2.85 mW per macro, and sign-off adds its
 ``macro_mw`` on top. Without a fix each macro would count about 4.85 mW, and
-both IR shares would be judged on about 91 mW that the 2.0 mW figure does not
-contain. The flow therefore gives sign-off a copy of that Liberty, made at run
-time, with the power groups removed and the timing unchanged. Each macro then
-counts exactly 2.0 mW. The copy is made in ``build/`` and never committed.
+both IR shares would be judged on about 114 mW that the 2.0 mW figure does not
+contain. Sign-off therefore gets a copy of that Liberty, made at run time, with
+the power groups removed and the timing unchanged. Each macro then counts
+exactly 2.0 mW. The copy is made in ``build/`` and never committed.
 
 Cells
 ~~~~~
@@ -782,9 +850,16 @@ Cells
 The planned sizes are 21,000 cells for the slice and 15,000 for the top. The
 sign-off ceilings (42,000 and 30,000) are twice those on purpose, because
 synthesis settings alone move the count by about half. The planned size is held
-by ``WAYS`` and by the project's own count against 21,000 and 15,000. The flop
-counts below (with ``WAYS`` = 4) are the firmer part of the estimate, and the
-rest is hashes, compares, muxes and buffers.
+by ``WAYS`` and by the project's own count against 21,000 and 15,000.
+
+Run 001 synthesized the slice with a quick script at four and five ways (8,610
+and 9,716 cells), both far below the estimate, so ``WAYS`` was set to 5. The
+flow's synthesis gives 13,935 cells for the slice (run 002, 14,298 after
+placement), a third under the estimate, and 17,064 cells for the top's own
+logic (run 003), 14% over. The estimate assumed about 18,000 logic cells beside
+the flops, and the hashes, compares and muxes map to fewer and larger ASAP7
+cells than that. Nothing was added to reach a size. The flops of the
+synthesized netlists are counted below.
 
 .. list-table::
    :header-rows: 1
@@ -794,44 +869,47 @@ rest is hashes, compares, muxes and buffers.
      - Flops
      - Made of
    * - Slice seeds
-     - 1,024
+     - 1,280
      - ``WAYS`` x 256 bits
    * - Slice stash
      - 512
      - 8 entries of 64 bits
    * - Slice build queue
-     - 512
+     - about 520
      - 8 entries of 63 bits and pointers
-   * - Slice pipeline registers
-     - 410
-     - Input, stash, merge and output registers
-   * - Slice insert engine and BIST
-     - 180
-     - Row and victim registers, state, sweep and March C- counters
+   * - Slice pipeline, insert engine and BIST
+     - about 875
+     - Input, stash, merge and output registers, row and victim registers,
+       state, sweep and March C- counters
    * - **Slice total**
-     - **2,640**
-     - About 960 um\ :sup:`2` of scan flops
+     - **3,187**
+     - Run 002
    * - Top west strip
-     - 690
-     - Ingress (8 x 67), broadcast and configuration stages
+     - 532
+     - Ingress registers of the eight lanes
+   * - Top broadcast stage
+     - 117
+     - The broadcast stage at mid-column and the credit counter
    * - Top east strip
      - 520
-     - Egress (8 x 65)
+     - Egress registers (8 x 65)
    * - Top south strip
-     - 3,230
-     - Seed registers and shadow (2 x 1,024), counters and two snapshot copies
-       (3 x 288), status collection, AHB slave, phase control, TAP and BIST
-       control
+     - 3,878
+     - AHB slave with the seed registers (1,670), phase control with the seed
+       shadow (1,412), counters and their snapshot (626), BIST control (94),
+       TAP (66) and reset synchronizers (10)
    * - **Top total**
-     - **4,440**
-     - About 1,600 um\ :sup:`2` of scan flops
+     - **5,047**
+     - Run 003, with the 19 asynchronously reset flops that stay out of scan
 
 Other targets
 ~~~~~~~~~~~~~
 
-SLVT cells are at most 25% of the cells. Hold buffers are under 8% of the cell
-area. The 16 scan channels are within 5% of their mean, and stitch wire is
-under 10% of routed signal wire at each level. The limits of each level are in
-``signoff/hj_slice.limits.toml`` and ``signoff/hj_top.limits.toml``, and the
-project's own scripts check the targets that sign-off does not measure (see the
-Verification plan).
+SLVT cells are at most 25% of the cells. Synthesis maps to LVT and RVT only,
+because with SLVT allowed 28% to 36% of the slice's cells came out SLVT (run
+002), and the later repairs may still use SLVT. Hold buffers are under 8% of
+the cell area. The 16 scan channels are within 5% of their mean, and stitch
+wire is under 10% of routed signal wire at each level. The limits of each level
+are in ``signoff/hj_slice.limits.toml`` and ``signoff/hj_top.limits.toml``, and
+the project's own scripts check the targets that sign-off does not measure (see
+the Verification plan).

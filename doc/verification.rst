@@ -4,24 +4,101 @@ Verification plan
 The block is verified at the top level by one self-checking testbench
 (``tb/hj_tb.sv``, module ``hj_tb``). It drives ``hj_top`` only through its
 ports, as the Interface specification describes them, and it is written from
-that specification, independently of the RTL. Every result, register read and
-TAP shift is checked against the reference model (``model/hj_model.py``),
-which implements the table format, the hashes and the insert order of the
-Interface specification. ``model/gen_cases.py`` writes the seeds, rows and
-expected results from the model into ``tests/cases/``, where the testbench
-reads them.
+that specification, independently of the RTL. The reference model
+(``model/hj_model.py``) implements the table format, the hashes and the insert
+order of the Interface specification, and ``model/gen_cases.py`` writes four
+cases from it into ``tests/cases/``: seeds, build rows with the displacements
+that each must make, probe keys with their expected results, and a summary of
+the counts. Where the rows that reach the table depend on timing (random
+traffic, phase changes, resets), the testbench keeps its own copy of the same
+table model and follows the rows that the ports actually accepted.
 
 The slice is not tested on its own. Sign-off judges it where it stands in the
 top's testbench (instance ``dut.u_slice_0``), and its power comes from the
 top's sustained-probe workload. Every simulation uses the project's own model
-of ``fakeram_256x64``, because the kit's model ORs writes into the array.
+of ``fakeram_256x64``, because the kit's model ORs writes into the array. The
+project's model can give one instance a stuck-at bit, chosen by the plusargs
+``+stuck_macro=``, ``+stuck_bit=`` and ``+stuck_value=``.
 
-A run is chosen with ``+test=NAME``. It stops at the first mismatch and prints
-what it expected and what it saw. Flops start from random values before the
-first reset, so no run depends on a power-on state. Every reset in a run lasts
-exactly its minimum length from the Interface specification (section
-*Resets*), so the bench tests the shortest reset that the specification
-allows.
+Results of the runs and checks below are kept in ``runs/`` (the run table and
+its records) and in the README's table of targets. This document gives none.
+
+How a run works
+---------------
+
+A run is chosen with ``+test=NAME``. It prints ``BENCH FAIL`` with the time,
+the core cycle, what it expected and what it saw for each mismatch, and stops
+after 12 of them (``+max_errors=N`` changes the count). A run that ends
+without a failure prints ``BENCH PASS``. A watchdog ends a run that hangs,
+after 40 us (``workload``, ``ahb``, ``duplicate``), 60 us (``build``,
+``bist_fail``) or 1.5 ms (the others). The three clocks run at 943.3 ps, 2 ns
+and 20 ns from unrelated start offsets, and ``tck`` can be stopped. Lane inputs
+change on the falling edge of ``clk_core``, AHB and JTAG inputs on the falling
+edge of their clock.
+
+Every run starts the same way. The three resets are asserted together for at
+least 40 ns and released in the order ``trst_n``, ``hresetn``, ``rst_core_n``,
+each on its own clock, and the run waits until ``PHASE_STATUS`` shows IDLE
+after the automatic CLEAR. The testbench sets no flop values of its own before
+that reset. Resets inside a run have these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Length in the runs
+   * - ``rst_core_n``
+     - Exactly 4 ``clk_core`` cycles, asserted just after a falling edge
+   * - ``hresetn``
+     - Exactly 2 ``hclk`` cycles in ``reset_all``. In ``reset_ahb`` 3 cycles,
+       released at the falling edge where the first transfer after the reset
+       is driven.
+   * - ``trst_n``
+     - 10 ns in ``reset_all``. In ``reset_tap`` 11.2 to about 31 ns, released
+       1 ns after a falling edge of ``tck``. In ``tap`` 12 ns with ``tck``
+       stopped, and once 4 ns with ``tck`` running, which is shorter than the
+       minimum of the Interface specification.
+
+These checks hold in every run, on every cycle, from the end of the first
+reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Where
+     - Check
+   * - East pins
+     - Every result has the row ID, hit and payload that the model gives for
+       its probe, exactly 6 core cycles after the probe was accepted, on the
+       same lane. No result comes without a probe and no probe goes without a
+       result. ``egr*_valid`` is never unknown. Results that were already in
+       the pipeline when a core reset started may be missing, but any that
+       come out must be right.
+   * - Ready
+     - The readies show one of three patterns: no lane, lane 0 alone (only
+       while BUILD is allowed) or every lane (only while PROBE is allowed).
+       None is unknown, all are low during a core reset, none changes within
+       the cycle after valid is driven, and in PROBE no lane is ever stalled.
+   * - AHB
+     - An OKAY transfer has no wait state (``PHASE_REQ`` writes one), ERROR
+       takes exactly two cycles with ``hreadyout`` low in the first, and
+       ``hreadyout`` is never unknown.
+   * - Phase requests
+     - When ``REQ_PENDING`` falls, ``PHASE`` already shows the requested phase
+       (for CLEAR, CLEAR or IDLE). From IDLE, PROBE raises every ready
+       within 48 core cycles of the request, which is the 40 of the Interface
+       specification plus the crossing. A request for PROBE in PROBE
+       lowers ready on the way.
+   * - TAP
+     - ``tdo`` and ``tdo_en`` change only on a falling edge of ``tck`` or when
+       ``trst_n`` falls. ``tdo_en`` is high in every Shift-IR and Shift-DR
+       cycle and low once the shift has ended. ``tdo`` is never unknown while
+       enabled. Every instruction load shifts out 0001 from Capture-IR.
+   * - BIST status
+     - ``BIST_STATUS`` is exactly 42 bits long, and its fail bits read 0
+       while done is 0.
 
 Testbench runs
 --------------
@@ -34,103 +111,159 @@ Testbench runs
      - Stimulus and checks
      - Covers
    * - ``workload``
-     - Seeds are written, a table is built, and then every lane offers a probe
-       in every cycle for at least 2,000 cycles, about half of them hits. Every
-       result is checked, every latency must be exactly 6 cycles and no ready
-       may fall. The counters are read through a snapshot. The run prints
-       ``probe_rate`` and ``probe_latency`` and its activity is the
-       sustained-probe workload for power and IR drop.
+     - The case ``workload`` (400 rows, 32-bit seeds) is built with lane 0
+       valid held high. Then every lane offers a probe in every cycle for
+       2,200 cycles, from the case's 2,048 probe keys (about 60% hits) at a
+       different offset on each lane, about 17,600 probes in all. Every
+       result is checked, every latency must be 6 and no ready may fall. The
+       counters are then read through a snapshot and compared with the
+       testbench's counts, and the overflow and copy-mismatch flags with the
+       model. The run prints ``probe_rate`` and ``probe_latency``, and its
+       activity is the sustained-probe workload for power and IR drop.
      - R15, rate and latency goals
    * - ``build``
-     - First, more wrong-phase rows than there are credits are sent on lane 0
-       in BUILD. Then a build with lane 0 valid held high fills the table far
-       enough to force displacement chains, stash entries and an overflow.
-       Ready must never be high without a credit, the counters must match the
-       model and every key is then probed on all eight lanes. The run prints
-       ``build_extra_cycles``. Seeds are always written before the build.
-     - R13, R14, R16
+     - The case ``build`` uses seeds on the low six key bits only, so that
+       its 214 rows make 320 displacements, more than eight chains of 32,
+       8 stash entries and 2 overflows. The run fails if the case lacks a full
+       chain, a stash entry or an overflow. The rows are sent on lane 0 with
+       valid held high, and every displacement count of the testbench's model
+       must match the case. Then all 214 keys and 64 absent keys are probed on
+       every lane, the counters must match the model and the overflow flag
+       must be set. The run prints ``build_extra_cycles``.
+     - R16
    * - ``duplicate``
-     - A build forces a key into the stash, and the same key then arrives again
-       with a new payload. The same is done for a key that sits in a way, and
-       for two rows with the same key back to back. A probe must return the
-       newest payload, as a single hit, on every lane.
+     - The case ``duplicate`` (seeds on five key bits) builds until one key
+       is stashed, then sends a key twice back to back, the stashed key again,
+       a key that sits in a way twice, the stashed key once more, and 24 more
+       rows so that a second copy of a key would change the chains. Every key
+       is probed on every lane, and the three repeated keys four more times
+       each. A probe must return the newest payload as a single hit.
      - R4
    * - ``phase``
-     - A phase request is made at every cycle offset against live traffic on
-       all lanes, for BUILD to PROBE, PROBE to BUILD, PROBE to CLEAR, PROBE to
-       IDLE and for the phase that is already current. No accepted row may be
-       lost or changed, no row may be accepted on the switching edge, and the
-       switch must come within 40 cycles. Requests are also made during CLEAR
-       and during BIST, and must wait until CLEAR, or the CLEAR after BIST, has
-       finished, with every old key missing afterwards. ``PHASE_STATUS`` is
-       read in every ``hclk`` cycle from BIST to IDLE, and must never show a
-       phase that the core did not pass through, nor drop ``REQ_PENDING``
-       before it shows the new phase.
-     - R1, C1, C3
+     - First, 24 probe rows (three times the credits) are sent on lane 0 in
+       BUILD and must all be accepted and counted as phase errors. A build of
+       64 rows with lane 0 held high must then take no cycle beyond 2 a row
+       and 3 a displacement, and the copies and counters are checked. Second,
+       for eight offsets, one core cycle later each time, requests are made
+       against random traffic on all lanes: BUILD to PROBE, PROBE to BUILD,
+       PROBE to PROBE, PROBE to IDLE and PROBE to CLEAR. Every accepted row
+       must give the model's result, and the copies are compared by probing
+       the same key on every lane. Third, BUILD is requested while CLEAR runs,
+       and again while BIST runs, and must wait until the CLEAR, or the CLEAR
+       after BIST, has finished. Keys from before must then miss, and after
+       BIST, ``BIST_STATUS`` must show done with no fail.
+     - R1, R14, C1
    * - ``ahb``
-     - Every register is read after reset, and ``ID`` and ``CONFIG`` are
-       checked. Every
-       ERROR case of the Interface specification is tried (size, alignment,
-       unmapped and read-only addresses, a phase code above 3, a request or a
-       snapshot while one is pending), and each must give the two-cycle ERROR
-       response and have no effect. OKAY transfers, back to back, must have no
-       wait state. A snapshot taken during traffic must match the model's
-       counters in a single cycle.
+     - Every register is read after reset and must hold its reset value
+       (``ID`` and ``CONFIG`` included). Every ERROR case of the Interface
+       specification is tried: ten unmapped addresses, unaligned reads and
+       writes, every size but 32 bits, writes to each read-only register,
+       ``PHASE_REQ`` codes 4 to 7 (one wait state, then ERROR), a second
+       ``PHASE_REQ`` (ERROR with no wait state) or ``SNAPSHOT`` while one is
+       pending, and seed writes during a request, in BUILD and in PROBE. Each
+       refused transfer must change nothing. Transfers with ``hsel`` low or
+       ``htrans`` IDLE or BUSY must be ignored. Five snapshots taken while
+       every lane probes must each show ``PROBES`` and ``HITS`` as the
+       testbench counted them in one cycle, the same distance apart every
+       time.
      - Register map, access rules
    * - ``seeds``
-     - Seed writes are made in every cycle around a CLEAR request, from before
-       the ``PHASE_REQ`` write to after its acknowledge. Each must get OKAY or
-       ERROR exactly as the Interface specification states, and seeds must read
-       back as written. After the CLEAR, every lane must return the same
-       result for the same key, as the model computes it with the written
-       seeds.
+     - In four rounds, 0 to 3 seed writes, a ``PHASE_REQ`` write of CLEAR
+       and 100 seed writes follow back to back. The write right after the
+       request must get ERROR, the later ones ERROR until the first OKAY and
+       OKAY after it, and the first OKAY must come at least 256 core cycles
+       after the request. Seeds must read back as accepted, writes in BUILD
+       and PROBE must get ERROR, and a table of 48 rows built afterwards must
+       hash with the seeds that were captured at the request, on every lane.
+       Last, the case ``seeds_full`` builds 960 rows (three quarters of the
+       1,280 entries) on seeds written once, with no cycle beyond 2 a row and
+       3 a displacement, and probes 400 keys.
      - R2, R13
    * - ``tap``
-     - ``trst_n`` is pulsed with ``tck`` stopped and IDCODE is shifted out
-       from the first ``tck`` edge after the release. Capture-IR, BYPASS,
-       unused codes and ``tdo_en`` are checked, and ``tdo`` must change only on
-       the falling edge. The ``BIST`` instruction is then held for twice the
-       run time. ``PHASE_STATUS`` must show BIST exactly once, and a single
-       read of ``BIST_STATUS`` must show done, not running and no fail.
+     - ``trst_n`` is pulsed and Shift-IR is reached from the first ``tck``
+       edge after the release. IDCODE is read after a reset by TMS and through
+       its instruction. Every other code must act as BYPASS (one bit,
+       capturing 0). The ``BIST`` instruction is then held for 6,400 core
+       cycles, twice the run time. ``PHASE_STATUS`` must show BIST exactly
+       once and then IDLE, and a single read of ``BIST_STATUS`` must show
+       done, not running and no fail. Last, ``trst_n`` is pulsed with ``tck``
+       stopped, and IDCODE is shifted out straight after ``tck`` restarts.
      - R5, R6, C4
    * - ``bist_fail``
-     - One macro model is given a stuck-at bit. After a BIST run,
-       ``BIST_STATUS`` must name exactly that macro, the fail bits must read 0
-       while done is 0, and a second start must clear and set them again.
+     - One macro model is given a stuck-at bit (sign-off uses slice 5, way 2,
+       bit 17 at 1). After the BIST start, ``BIST_STATUS`` must show running
+       alone, and after the run, done and exactly the fail bit of that macro
+       (bit 2 + 5 s + w).
      - R7
    * - ``reset_core``
-     - ``rst_core_n`` is asserted alone, during PROBE and BUILD traffic and in
-       every cycle of the phase, status, snapshot and BIST start handshakes.
-       During the
-       reset no lane may be ready, core-side writes must get ERROR and
-       ``CORE_RESET`` must read 1. A request in progress must be dropped, a
-       running BIST abandoned, and the core must run CLEAR and reach IDLE. A
-       build after the reset without new seed writes must use the old seeds.
-       Counter registers must read either the old snapshot or a whole new one.
-       A phase request is made in the first ``hclk`` cycle after
-       ``CORE_RESET`` falls.
-     - R2, R3, C2
+     - After random build and probe traffic, ``rst_core_n`` is asserted 0 to
+       39 core cycles after a ``PHASE_REQ`` write of PROBE made during BUILD
+       traffic. In turn the run checks that ``CORE_RESET`` reads 1 during the
+       reset, that a ``SNAPSHOT`` write gets ERROR during it, or that a
+       ``PHASE_REQ`` write in the first ``hclk`` cycle after ``rst_core_n``
+       rises is carried out if it gets OKAY (ERROR is accepted too). The core
+       must settle in IDLE, or in the requested phase, and every tenth time a
+       build and probes check the table and counters with the seeds of before
+       the reset. Next, the reset is made 0 to 11 cycles after a snapshot
+       request, and every fourth time a new snapshot must match what the
+       testbench counted since the reset. Next, it is made at 15 offsets from 0
+       to 90 core cycles after an Update-IR of ``BIST``. BIST must not run in
+       the 600 core cycles after the reset, and done and running must read 0.
+       Last, a BIST run and a table check must pass.
+     - R3, C2
    * - ``reset_ahb``
-     - ``hresetn`` is asserted alone, during traffic and in every cycle of each
-       handshake.
-       The core must keep its phase and its table, and probes must keep
-       hitting. A request in progress must be carried out or dropped, never
-       corrupted, and the core must deliver its phase again. An AHB write and
-       a read in the first ``hclk`` cycle after the release must be taken.
-     - R2, R3, R5, C2, C3
+     - ``hresetn`` is asserted 0 to 23 ``hclk`` cycles after a phase request
+       made during random traffic. During the reset the slave must answer
+       OKAY and ready. In the first cycle after it, an ``ID`` read, a
+       ``PHASE_REQ`` write or a ``SNAPSHOT`` write must be taken, and the
+       counter copy and ``PHASE_REQ`` must read 0. The core must end in the old
+       or the new phase, and in the new one after a request made straight
+       after the reset. The copies and counters are then checked. Next, the
+       reset is made 0 to 7 cycles after a snapshot request, and the counters
+       are checked afterwards. The seeds must read back unchanged.
+     - R3, R5, C2, C3
    * - ``reset_tap``
-     - ``trst_n`` is asserted alone, with ``tck`` running and stopped, in every
-       cycle of the BIST start crossing and during a run. A start that has not
-       reached the core must be carried out once or dropped, and a running BIST
-       must finish and report as usual. IDCODE is read straight after the
-       release.
-     - R3, R5
+     - ``trst_n`` is asserted 0 to 80 core cycles after an Update-IR of
+       ``BIST``, with ``tck`` running. IDCODE must be read straight after the
+       release, BIST must run once or not at all, and ``BIST_STATUS`` must
+       show done with no fail after a run, or stay as it was after a dropped
+       start. Then ``trst_n`` is asserted during a run, which must finish and
+       report as usual, and a table check follows.
+     - R3, R5, C4
    * - ``reset_all``
-     - The three resets are asserted together from random flop values and
-       released together and in each order. The block must then come up as
-       after power on, through the automatic CLEAR, seed writes, a CLEAR
-       request, a build, probes and a BIST run.
+     - Four times, after random traffic (and in two of them an Update-IR of
+       ``BIST``), the three resets are asserted together, each for its
+       minimum length, and the core must settle in IDLE. Then new seeds, a
+       CLEAR, a build of 96 rows and probe traffic must work, with the copies,
+       counters and flags checked.
      - R3
+
+What the testbench does not do
+------------------------------
+
+The following are part of this plan and are not done yet:
+
+* ``bist_fail`` makes one BIST run. It does not start a second run to show
+  that the fail bits are cleared and set again.
+* No run reads ``PHASE_STATUS`` in every ``hclk`` cycle from BIST to IDLE, and
+  no run checks that it never shows a phase that the core did not pass
+  through. The runs only poll it.
+* ``reset_all`` releases the three resets in one order, the one that their
+  lengths give, and not in each order. Its start state is that of random
+  traffic, not random flop values.
+* No run resets a domain during the seed copy of a CLEAR, and no reset is
+  swept over the delivery of the phase status to ``hclk`` on its own.
+  ``rst_core_n`` is swept over 40, 12 and 15 offsets of the phase request,
+  snapshot and BIST start handshakes, ``hresetn`` over 24 and 8 offsets, and
+  ``trst_n`` over 11, rather than over every cycle of each handshake.
+* Seed writes are not tried during a core reset, and no phase request is made
+  in the first ``hclk`` cycle after ``CORE_RESET`` falls.
+* No run checks that the counter registers show either the old snapshot or a
+  whole new one when a core reset hits a snapshot in flight.
+* Phase requests are made at eight successive offsets against random traffic,
+  not at every offset of the phase pipeline.
+* ``reset_tap`` asserts ``trst_n`` with ``tck`` running only. ``trst_n`` with
+  ``tck`` stopped is tried once, in ``tap``.
 
 Figures
 -------
@@ -139,115 +272,132 @@ The testbench prints these lines, and sign-off holds them to the top's goals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 44 14 14
+   :widths: 30 52 18
 
    * - Line
      - Figure
      - Bound
-     - Measured
    * - ``FIGURE probe_rate X``
      - In ``workload``, the smaller of the accepted probes per cycle (first to
        last acceptance) and the results per cycle (first to last result)
      - At least 8.0
-     - Not run yet
    * - ``FIGURE probe_latency X``
      - Cycles from the west pins to the east pins, the same for every row
      - At most 10
-     - Not run yet
    * - ``FIGURE build_extra_cycles X``
      - In ``build`` with lane 0 valid held high, in steady state (from the
        first acceptance that waited for a credit to the last), the measured
        cycles less 2 for each row and 3 for each displacement of the rows
-       inserted in that window
+       started in that span
      - At most 0
-     - Not run yet
 
 Sign-off
 --------
 
 The installed ``signoff`` command judges both levels with
 ``signoff/hj_slice.toml`` and ``signoff/hj_top.toml``. It runs the testbench on
-the RTL and the netlists, coverage and mutants, equivalence, clock domain
-crossings, timing in every mode at the slow and fast corners, the electrical
-rules, the layout, the power grid and static IR drop, and DRC and LVS. CI runs
-the lock, design and bench checks on every landing, and ``signoff run
---early`` on each level. Mutants are added from the first landing whose
-testbench passes, and coverage from RTL freeze. ``make signoff`` rebuilds both
-levels from a clean checkout and runs every check. These sign-off results cover
-review findings:
+the RTL, and on the netlists from three random starts and from all ones,
+coverage and mutants, equivalence, clock domain crossings, timing in every mode
+at the slow and fast corners, the electrical rules, the layout, the power grid
+and static IR drop, and DRC and LVS. CI runs the lock, design and bench checks
+on every landing, and ``signoff run --early`` on each level. Mutants are added
+from the first landing whose testbench passes, and coverage from RTL freeze.
+``make signoff`` will rebuild both levels from a clean checkout and run every
+check, the project's own included. These sign-off checks cover review findings:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 70 30
 
    * - Check
      - Covers
-     - Result
    * - Setup and hold of ``tdo`` and ``tdo_en`` in ``func`` and ``bist``
      - R8
-     - Not run yet
    * - Slice power, with 2.0 mW for each macro in the instance power report
      - R9
-     - Not run yet
    * - Top static IR drop from the checkerboard bump sources
      - R10
-     - Not run yet
-   * - Cell count of each level after the first synthesis
-     - R11
-     - Not run yet
    * - Hold in ``shift`` at FF across the slice boundary
      - R12
-     - Not run yet
 
 Project checks
 --------------
 
-The project's own scripts cover what the ``signoff`` command does not measure.
-They run in ``make signoff`` after sign-off, except the floorplan check, which
-runs in CI after global placement.
+The project's own scripts cover what the ``signoff`` command does not
+measure. The first seven are collected as ``own-checks`` in
+``scripts/checks.mk``. Of these, ``sram_power_free_lib.py`` and
+``bump_sources.py`` write views that sign-off reads, and the other five run on
+the final netlists and databases after sign-off. A check whose input is
+missing fails. Every script but the documents check has a damaged input in
+``tests/cases/`` (most of them in ``tests/cases/checks/``) that it must
+reject.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 12 12
+   :widths: 24 60 16
 
-   * - Check
-     - What it checks
+   * - Script
+     - What it does
      - Covers
-     - Result
-   * - Scan shift simulation
-     - Shifts a pattern through each of the 16 channels of the final
-       netlists in ``shift`` and checks every bit at ``scan_out`` after the
-       expected number of cycles, including the ``SDFL`` flops of ``tdo`` and
-       the lockup latches. Reports each chain's length against the 5% balance
-       limit.
-     - R8, R12
-     - Not run yet
-   * - Four-state reset simulation
-     - A short Icarus run from unknown state through the three resets. No
-       control output (``ing*_ready``, ``egr*_valid``, ``hreadyout``,
-       ``hresp``, ``tdo_en``) may be unknown after reset.
+   * - ``xcheck.py``
+     - Four-state reset simulation (Icarus) of each level's final netlist.
+       The resets are asserted together and each is released after its
+       minimum length. For 1,000 core cycles no control output
+       (``ing*_ready``, ``egr*_valid``, ``hreadyout``, ``hresp`` and
+       ``tdo_en`` at the top, ``res_valid``, ``ins_*`` and ``bist_done`` in
+       the slice) may be unknown on any clock edge after its reset ends.
      - R7
-     - Not run yet
-   * - BIST netlist simulation
-     - Runs March C- through the TAP on the final netlists of both levels, once
-       clean and once with a stuck-at bit in one macro, which must be named.
+   * - ``flat_timing.tcl``
+     - OpenSTA on ``hj_top`` with the eight slice netlists linked in and each
+       level's extracted parasitics, in every mode of the top's configuration,
+       setup at SS and hold at FF. It reports the worst path across a slice
+       boundary and writes the ``clk_core`` arrival at every register for the
+       skew target.
+     - R12, port budgets
+   * - ``targets.py``
+     - Reads both final databases and sign-off reports and judges the targets
+       that sign-off does not: SLVT share, hold-buffer area, slice utilization,
+       top channels, core skew, macro power, the sum of both levels' IR drop,
+       scan balance and stitch wire. It reports the cell counts against 21,000
+       and 15,000.
+     - R9, R11, targets
+   * - ``sram_power_free_lib.py``
+     - Writes the run-time copy of the kit's ``fakeram_256x64`` Liberty without
+       its power groups, and checks that every timing group is unchanged and
+       that OpenSTA then gives the macro no power.
+     - R9
+   * - ``bump_sources.py``
+     - Lays the 50 um checkerboard bump array over the top's outline, turns
+       each bump into feed points on the M9 straps of its rail under a 16 um
+       pad, and fails if a bump has no strap of its rail. It writes the
+       sign-off fragment of power sources and checks that the top's
+       configuration still reads with it.
+     - R10
+   * - ``bist_netlist_sim.py``
+     - Icarus simulation of the final netlists of both levels through the
+       TAP: IDCODE, then ``BIST``, 128 ``tck`` cycles in Run-Test/Idle and
+       one read of ``BIST_STATUS``. A clean run must show done and no fail,
+       and a run with a stuck bit in one macro must name exactly that macro.
      - R6, R7
-     - Not run yet
-   * - Flat timing
-     - Times the top with the slice netlists in place, in every mode and
-       corner, including the slice port budgets and the core skew of 100 ps
-       through both levels.
-     - R12
-     - Not run yet
-   * - Targets
-     - SLVT share (at most 25% of cells), hold buffers (under 8% of cell
-       area), scan balance (within 5%), stitch wire (under 10% of signal wire)
-       and cell counts against 21,000 and 15,000.
-     - R11
-     - Not run yet
-   * - Floorplan
-     - Holds the placed design and the flow's settings to the floorplan and
-       scan targets: utilization, keep-outs, pin sides, macro orientation,
-       chains and routing layers.
+   * - ``scan_shift_sim.py``
+     - Shifts random bits through every channel of a level's stitched netlist
+       at 100 MHz, with the slice segments expanded at the top. Each
+       ``scan_out`` is checked for 64 cycles after the channel's declared
+       length, and four snapshots of every flop in successive cycles find a
+       flop that is missing, extra or out of place. It also checks the channel
+       file's own counts and inversions.
+     - R8, R12
+   * - ``check_floorplan.tcl``
+     - Holds a placed level and its flow settings to the floorplan targets:
+       slice utilization 54% within 3 points, the 2:1 outline, routing and
+       supply layers, pin edges and lane spans, clock and reset pins at
+       mid-height, the SRAMs in way order on the north edge with even ways
+       ``FN`` and odd ways ``R0``, keep-outs, and the top's column of slices
+       with channels up to 12 um. CI runs it after the slice's placement and
+       the top's floorplan.
      - Floorplan
-     - Not run yet
+   * - ``check_docs.py``
+     - Parses every reStructuredText file under ``doc/`` and fails on any
+       warning or on a toctree entry without a file. CI runs it as
+       ``make docs-check``.
+     - Documents

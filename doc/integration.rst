@@ -1,0 +1,246 @@
+Integration notes
+=================
+
+Lynchet-HJ is delivered as one hard block, ``hj_top``, of 173.1 x 666.6 um
+(run 003). It holds eight hardened slices (``hj_slice``, instances
+``u_slice_0`` to ``u_slice_7``) in one column, slice 0 at the south, with the
+top's own logic in strips to the west, east and south. The column-scan unit
+abuts the west edge and the aggregation unit the east edge. Lane ``i`` enters
+and leaves within the height of slice ``i``, that is between
+y = 24.05 + 81.0 i and y = 98.57 + 81.0 i um from the south-west corner, on
+M4. The AHB-Lite, JTAG and scan pins are on the south edge, on M5, and
+``clk_core`` and ``rst_core_n`` are at mid-height on the west edge. Signals
+route up to M7, and the supply mesh is on M8 and M9. What the ports and
+registers do is in the Interface specification, and how the block is built in
+the Specification.
+
+Hand-off views
+--------------
+
+The Makefile will build these views from the final databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - View
+     - Content
+     - Source in the flow
+   * - GDS
+     - Full layout of ``hj_top``, the slices included
+     - ``flow/final.tcl`` writes each level's GDS with KLayout from its final
+       DEF, the top's with the slice's GDS merged in
+   * - LEF
+     - Abstract of ``hj_top``: outline, pins and blockages
+     - ``flow/abstract.tcl``, which today runs for the slice only
+   * - Liberty
+     - Timing model of ``hj_top``, one file per corner: slow (SS, 0.63 V,
+       100 C) and fast (FF)
+     - ``flow/abstract.tcl`` on extracted parasitics, as for the slice
+   * - Netlist
+     - Verilog of ``hj_top`` and ``hj_slice``, with scan stitched
+     - The final netlists that sign-off writes from the routed databases
+   * - SPEF
+     - Parasitics of each level, extracted from the final layout
+     - ``flow/final.tcl``
+   * - SDC
+     - One file per mode: ``constraints/hj_top_func.sdc``,
+       ``hj_top_bist.sdc`` and ``hj_top_shift.sdc``
+     - Written by hand
+
+Netlist simulation needs the project's model of ``fakeram_256x64``
+(``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and
+starts unknown, so BIST fails every macro with it.
+
+Clocks
+------
+
+The block makes no clock of its own. All three clocks are inputs, driven by
+the chip in ``func`` and ``bist`` and by the tester in ``shift``. They are
+mutually asynchronous except in ``shift``, where they run with one waveform.
+Their uncertainties and the port budgets are in the Specification (sections
+*Clocks and modes* and *Port budgets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Clock
+     - Pin
+     - ``func``, ``bist``
+     - ``shift``
+     - Drives
+   * - ``clk_core``
+     - West edge, mid-height
+     - 943.3 ps
+     - 10 ns
+     - The slices, the west and east strips and the core domain of the south
+       strip
+   * - ``hclk``
+     - South edge
+     - 2 ns
+     - 10 ns
+     - AHB slave and seed registers
+   * - ``tck``
+     - South edge
+     - 20 ns
+     - 10 ns
+     - TAP
+
+``clk_core`` must keep running while ``rst_core_n`` is asserted.
+
+Resets and test controls
+------------------------
+
+The block has three active-low resets, one for each clock domain. Their
+minimum lengths, what each resets and what it leaves running are given in the
+Interface specification (section *Resets*). What the chip must provide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Pin
+     - Requirement
+   * - ``rst_core_n``
+     - West edge, mid-height
+     - Asserted asynchronously at any time. It is synchronized inside, and
+       ``clk_core`` must run during it.
+   * - ``hresetn``
+     - South edge
+     - Released synchronously to ``hclk``, as AMBA requires. It is timed as
+       an AHB input and used without a synchronizer.
+   * - ``trst_n``
+     - South edge
+     - Asynchronous, with or without ``tck``. ``tms`` must be high when it is
+       released.
+
+``scan_en`` and ``test_mode`` must be low in mission mode and during BIST. For
+a scan test ``test_mode`` is held high throughout and ``scan_en`` is high while
+shifting. With ``test_mode`` high every reset bypasses its synchronizer, so
+the tester controls all three resets directly.
+
+Scan channels
+-------------
+
+There are 16 channels, ``scan_in[i]`` to ``scan_out[i]``. Channel ``i`` runs
+through a share of the top's flops, ending with its ``clk_core`` flops, into
+the entry lockup latch ``u_scan_entry_<i>``, then through segment ``i mod 2``
+of slice ``i div 2`` and its exit latch to ``scan_out[i]``. The channels differ
+in length by one flop at most, about 1,908 flops each (estimate until the top
+is stitched), so a load takes about 1,908 shift cycles at 100 MHz. The two
+falling-edge flops of ``tdo`` and ``tdo_en`` head the channel that holds them.
+Nineteen asynchronously reset flops (the reset synchronizers and the TAP
+controller, instruction register and BIST start flop) are not in any chain.
+
+The flow writes the channel definition at the stitch stage, after global
+placement, from the placed database. The top's file is
+``build/hj_top/scan_channels.txt``. It names each slice segment and refers to
+the slice's own file, ``build/hj_slice/scan_channels.txt``, for the flops
+inside it, so the two files together define every channel. Both have the same
+format, one channel after another:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Line
+     - Meaning
+   * - ``channel <index> <scan_in> <scan_out> flops <count> shift <cycles> inversion <0|1> head <edge> lockups <count>``
+     - Starts a channel. ``flops`` counts every flop in it, segments
+       included, and ``shift`` is the cycle in which a bit that ``scan_in``
+       took in cycle 0 appears at ``scan_out``, inverted when ``inversion`` is
+       1. ``head`` is the clock edge of the first flop.
+   * - ``flop <instance> <cell> <clock> <rise|fall>``
+     - A scan flop, in shift order from ``scan_in``. The scan flops have only
+       a QN output, so each one inverts.
+   * - ``lockup <instance> <cell> <clock> low``
+     - A lockup latch, transparent while its clock is low
+   * - ``segment <instance> <scan_in pin> <scan_out pin> <block> flops <count>``
+     - A hardened block's segment, as that block's own file lists it
+       (top only)
+   * - ``end``
+     - Ends the channel
+   * - ``nonscan <instance> <cell> <clock>``
+     - A sequential cell kept out of the chains, listed after the last
+       channel
+
+Lines that start with ``#`` are comments, and the file's first line names the
+level and the script that wrote it. For example, the slice's first segment
+begins and ends like this:
+
+.. code-block:: text
+
+   channel 0 scan_in[0] scan_out[0] flops 1594 shift 1594 inversion 0 head rise lockups 1
+     flop seed_data_q\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_L clk_core rise
+     ...
+     lockup u_scan_exit_0/u_latch DLLx2_ASAP7_75t_R clk_core low
+   end
+
+In the top's file that segment appears inside channel 0 as
+``segment u_slice_0 scan_in[0] scan_out[0] hj_slice flops 1594``.
+
+TAP and BIST
+------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+scan. Its instruction map, the IDCODE value and the layout of the
+``BIST_STATUS`` register (42 bits, with one fail bit for each of the 40
+macros) are in the Interface specification (section *TAP*). The wait that a
+fixed-time tester pattern needs between the BIST start and the status read is
+derived in the Specification (section *BIST*).
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on the M9 straps, 1.6 um wide and
+running the full height of the block, one VDD and one VSS strap in every
+10.8 um. They feed the top's M8 mesh and, through it and M7 connectors, the M6
+supply pins of every slice. There is no other supply connection.
+
+The block is fed from one bump array at 50 um pitch over its whole area, VDD
+and VSS alternating in a checkerboard. The array is centred on the outline,
+4 columns by 14 rows, 56 bumps with 28 for each rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value (um, from the south-west corner)
+   * - Bump centres
+     - x = 11.56 + 50 c (c = 0 to 3), y = 8.32 + 50 r (r = 0 to 13)
+   * - Rail
+     - VDD where r + c is even, so the south-west bump is VDD
+   * - Pad
+     - Taken as 16 um square for the IR-drop analysis, since no pad size is
+       given. A smaller pad feeds fewer points of the straps and gives a
+       larger drop.
+
+The static IR drop inside the block is held to 2.4% of the supply at the
+sustained-probe power, 0.6% in the slice and 1.8% in the top (see the
+Specification, section *Static IR drop*).
+
+Not yet delivered
+-----------------
+
+The block is not signed off. What exists is the full RTL and its testbench,
+the constraints of all three modes, the slice placed (run 002) and the top
+synthesized and floorplanned (run 003). In particular:
+
+* None of the hand-off views above has been built, except the SDC. The top's
+  flow has no abstract stage yet, so its LEF and Liberty have no source.
+* The SDC files take the port delays from the mean clock arrival at the port
+  registers through a Tcl procedure of the sign-off tool. A copy for integration
+  needs those arrivals written in.
+* The top has not been stitched, so its channel definition does not exist,
+  and the channel length above is an estimate.
+* No recorded run has yet built the clock tree or the routing of either
+  level, and neither has had sign-off timing, IR-drop analysis, DRC or LVS.
+  The outline of run 003 may still change when the top is placed, because its
+  south strip is the tightest part of the top.
+* The scan shift and BIST simulations of the final netlists have not run.
+* The README lists the open items of the RTL, among them a case where it does
+  not yet follow the reset rules of the Interface specification: a BIST start
+  made shortly before a core reset.
