@@ -30,7 +30,7 @@ mutants:
 # Constraints and taps before routing
 early: slice-global-place top-synth
 	$(SIGNOFF) signoff/hj_slice.toml --early build/hj_slice/3_1_global_place.odb --out build/signoff/ci_slice_early
-	$(SIGNOFF) signoff/hj_top.toml --early build/hj_top/1_synth.v --out build/signoff/ci_top_early
+	$(SIGNOFF) signoff/hj_top.toml --early build/hj_top/orfs/results/asap7/hj_top/base/1_2_yosys.v --out build/signoff/ci_top_early
 
 docs-check:
 	python3 scripts/check_docs.py doc

@@ -180,12 +180,18 @@ module hj_tap #(
 
     always @(negedge tck) begin
         tdo_q <= tdo_next;
-        tdo_en_q <= (state == SHIFT_IR) | (state == SHIFT_DR);
+    end
+
+    // The enable flop is reset by TRST directly, so tdo_en falls as TRST
+    // asserts, even with tck stopped, and is never unknown after it.
+    always @(negedge tck or negedge tap_rst_n) begin
+        if (!tap_rst_n)
+            tdo_en_q <= 1'b0;
+        else
+            tdo_en_q <= (state == SHIFT_IR) | (state == SHIFT_DR);
     end
 
     assign tdo = tdo_q;
-
-    // The enable is also forced off by TRST, which may arrive with tck stopped
-    assign tdo_en = tdo_en_q & tap_rst_n;
+    assign tdo_en = tdo_en_q;
 
 endmodule

@@ -1426,6 +1426,10 @@ module hj_tb;
         #0.01;
         ready_sampled = 8'h00;
         rst_core_n = 1'b0;
+        // The simulator (5.046) loses this falling edge for the asynchronous
+        // reset flops when the caller waits on rst_core_n in the same time
+        // step, so we let one delta pass before returning.
+        #0;
         on_core_reset();
         core_reset_left = cycles;
         note($sformatf("core reset for %0d cycles", cycles));

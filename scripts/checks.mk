@@ -1,0 +1,44 @@
+# signoff-own: the project's checks of what signoff does not measure, on
+# the final netlists and databases of both levels
+
+SLICE_FINAL = build/signoff/hj_slice/layout/final.v
+TOP_FINAL = build/signoff/hj_top/layout/final.v
+OWN_CHECKS = own-views own-xcheck own-flat-timing own-targets own-bist own-scan
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Views that the sign-off configurations read: the SRAM Liberty without
+# power and the top's bump feed points
+own-views:
+	@status=0; \
+	python3 scripts/sram_power_free_lib.py || status=1; \
+	python3 scripts/bump_sources.py || status=1; \
+	exit $$status
+
+own-xcheck:
+	python3 scripts/xcheck.py
+
+own-flat-timing:
+	FLAT_JOBS=4 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# The skew target reads the clock arrivals of the last flat run
+own-targets:
+	python3 scripts/targets.py
+
+own-bist:
+	python3 scripts/bist_netlist_sim.py
+
+own-scan:
+	@status=0; \
+	python3 scripts/scan_shift_sim.py hj_slice --netlist $(SLICE_FINAL) || status=1; \
+	python3 scripts/scan_shift_sim.py hj_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL) || status=1; \
+	exit $$status
+
+# Every check runs, in this order, even when an earlier one fails
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
+	echo "own-checks passed"

@@ -1,0 +1,307 @@
+# Flat timing of hj_top with the slices' netlists in place
+# Run: sta -no_init -exit scripts/flat_timing.tcl
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+set out build/checks/flat_timing
+set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
+set corners {SS setup FF hold}
+set slices 8
+
+proc env_or { name default } {
+  expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }
+}
+
+proc read_file { path } {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_file { path text } {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# A level's sign-off run holds its final netlist and extracted parasitics.
+# FLAT_SIGNOFF_TOP and FLAT_SIGNOFF_SLICE may name the folder of another run.
+proc signoff_folder { level } {
+  env_or FLAT_SIGNOFF_[string toupper [string map {hj_ ""} $level]] build/signoff/$level
+}
+
+# The final netlist, else the newest netlist of the level that exists
+proc netlist { level } {
+  set final [signoff_folder $level]/layout/final.v
+  set candidates [list $final]
+  if { [regexp -line {^synth = "([^"]+)"} [read_file signoff/$level.toml] -> synth] } {
+    lappend candidates $synth
+  }
+  lappend candidates build/$level/orfs/results/asap7/$level/base/1_2_yosys.v
+  foreach candidate $candidates {
+    if { [file exists $candidate] } {
+      return [list $candidate $final]
+    }
+  }
+  return [list "" $final]
+}
+
+proc parasitics { level corner } {
+  return [signoff_folder $level]/parasitics/$corner.spef
+}
+
+# Modes and their SDC files as the top's sign-off configuration lists them,
+# unless FLAT_SDC_<mode> replaces them
+proc modes { } {
+  set text [read_file signoff/hj_top.toml]
+  set found {}
+  foreach {- name files} [regexp -all -inline {\[\[mode\]\]\s*name = "(\w+)"\s*sdc = \[([^\]]*)\]} $text] {
+    set sdc [env_or FLAT_SDC_$name [regsub -all {[",]} $files " "]]
+    lappend found $name $sdc
+  }
+  return $found
+}
+
+# The kit's libraries of every Vt at a corner. The sequential ones are
+# run-time copies without the clock gates' 'when' on their clock arcs,
+# because OpenSTA passes no edge through a gate whose enable is held at 1
+# and would leave the gated registers untimed.
+proc libraries { corner } {
+  global platform out
+  set libs {}
+  foreach vt {R L SL} {
+    foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+    set seq asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    set copy $out/liberty/$seq
+    if { ![file exists $copy] } {
+      file mkdir $out/liberty
+      set text [read_file $platform/lib/NLDM/$seq]
+      set count [regsub -all -line {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {\1} text]
+      if { $count == 0 } {
+        error "no clock gate condition found in $seq"
+      }
+      write_file $copy "/* Written by scripts/flat_timing.tcl: $seq without the ICG clock arc conditions */\n$text"
+    }
+    lappend libs $copy
+  }
+  lappend libs $platform/lib/NLDM/fakeram_256x64.lib
+  return $libs
+}
+
+proc ps { seconds } {
+  format %.1f [expr { $seconds * 1e12 }]
+}
+
+proc worker { mode corner } {
+  global out slices corners
+  set check [dict get $corners $corner]
+  set folder $out/${mode}_$corner
+  set side [expr { $check eq "setup" ? "max" : "min" }]
+
+  suppress_msg 1212
+  foreach lib [libraries $corner] {
+    read_liberty $lib
+  }
+  read_verilog [lindex [netlist hj_slice] 0]
+  read_verilog [lindex [netlist hj_top] 0]
+  link_design hj_top
+  if { [llength [get_cells -quiet u_slice_0/*]] == 0 } {
+    error "u_slice_0 holds no cells, so the slice netlist did not link into the top"
+  }
+
+  # Parasitics: the top's, then the slice's under each instance
+  set spef [parasitics hj_top $corner]
+  if { [file exists $spef] } {
+    read_spef $spef
+  }
+  set spef [parasitics hj_slice $corner]
+  if { [file exists $spef] } {
+    for { set index 0 } { $index < $slices } { incr index } {
+      read_spef -path u_slice_$index $spef
+    }
+  }
+
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  set unannotated [expr { [regexp {Found (\d+) unannotated} $annotation -> count] ? $count : 0 }]
+  set partial [expr { [regexp {Found (\d+) partially} $annotation -> count] ? $count : 0 }]
+  puts "ANNOTATION $unannotated $partial"
+
+  set ::clock_tree_built 1
+  foreach sdc [dict get [modes] $mode] {
+    read_sdc $sdc
+  }
+
+  # Slack
+  set wns [sta::worst_slack_cmd $side]
+  set tns [sta::total_negative_slack_cmd $side]
+  set violations [sta::endpoint_violation_count $side]
+  set endpoints [sta::endpoint_count]
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $folder/paths.rpt
+
+  # Worst path that crosses a slice boundary
+  set boundary [get_pins -quiet u_slice_*/*]
+  set crossing NA
+  if { [llength $boundary] } {
+    foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1] {
+      set crossing [ps [$path_end slack]]
+    }
+    report_checks -through $boundary -path_delay $side -group_path_count 5 -format full_clock_expanded \
+      > $folder/boundary.rpt
+  }
+  puts "RESULT $mode $corner $check [ps $wns] [ps $tns] $violations $endpoints $crossing"
+
+  # Clock arrival at every core register, top and slices, for the skew target
+  if { $mode eq "func" } {
+    set inputs {}
+    set final 1
+    foreach level {hj_top hj_slice} {
+      lassign [netlist $level] used wanted
+      set spef [parasitics $level $corner]
+      set final [expr { $final && $used eq $wanted && [file exists $spef] }]
+      lappend inputs $used [expr { [file exists $spef] ? $spef : "no parasitics" }]
+    }
+    set handle [open $folder/clock_arrivals.tsv w]
+    puts $handle "# Written by scripts/flat_timing.tcl: clk_core arrival at every register clock pin in ps, $corner"
+    puts $handle "# inputs: [expr { $final ? "final" : "stand-in" }] [join $inputs ", "]"
+    puts $handle "pin\tcell\tlate_rise\tearly_rise"
+    set to_ps [expr { [sta::unit_scale time] / 1e-12 }]
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+      if { ![regexp {^(SDF|DFF|DHL|DLL)} $cell] } {
+        continue
+      }
+      set late [format %.2f [expr { [get_property $pin arrival_max_rise] * $to_ps }]]
+      set early [format %.2f [expr { [get_property $pin arrival_min_rise] * $to_ps }]]
+      puts $handle "[get_full_name $pin]\t$cell\t$late\t$early"
+      incr count
+    }
+    close $handle
+    puts "ARRIVALS $count"
+  }
+}
+
+if { [info exists ::env(FLAT_WORKER)] } {
+  if { [catch { worker {*}$::env(FLAT_WORKER) } message] } {
+    puts "ERROR $message"
+    exit 1
+  }
+  exit 0
+}
+
+# Inputs: a missing final file fails, and the run goes on with what exists
+puts "flat_timing: hj_top with $slices slice netlists, setup at SS and hold at FF"
+set failures 0
+set passes 0
+
+proc result { ok name text } {
+  global failures passes
+  if { $ok } {
+    incr passes
+  } else {
+    incr failures
+  }
+  puts [format "%s  %s: %s" [expr { $ok ? "PASS" : "FAIL" }] $name $text]
+}
+
+set runnable 1
+set complete 1
+foreach level {hj_top hj_slice} {
+  lassign [netlist $level] used final
+  if { $used eq "" } {
+    result 0 $level/netlist "missing $final, and no other netlist of $level exists"
+    set runnable 0
+  } elseif { $used ne $final } {
+    result 0 $level/netlist "missing $final, timing $used in its place"
+  } else {
+    puts "      $level netlist $used"
+  }
+  foreach {corner check} $corners {
+    if { ![file exists [parasitics $level $corner]] } {
+      set complete 0
+      result 0 $level/parasitics/$corner "missing [parasitics $level $corner], timing without wire parasitics"
+    }
+  }
+}
+# FLAT_MODES may pick some of the modes
+set mode_list [modes]
+if { [info exists ::env(FLAT_MODES)] } {
+  set mode_list [dict filter $mode_list script {name files} { expr { $name in $::env(FLAT_MODES) } }]
+}
+if { [dict size $mode_list] == 0 } {
+  result 0 modes "no mode found in signoff/hj_top.toml"
+  set runnable 0
+}
+if { !$runnable } {
+  puts "$passes passed, $failures failed"
+  exit 1
+}
+
+# One sta session for each mode and corner, FLAT_JOBS at a time
+set jobs [expr { min(max([env_or FLAT_JOBS 2], 1), 4) }]
+set queue {}
+dict for {mode files} $mode_list {
+  foreach {corner check} $corners {
+    lappend queue [list $mode $corner]
+    file mkdir $out/${mode}_$corner
+  }
+}
+file delete -force $out/liberty
+libraries SS
+libraries FF
+set script [file normalize [info script]]
+set running {}
+set finished {}
+while { [llength $queue] || [llength $running] } {
+  while { [llength $running] < $jobs && [llength $queue] } {
+    set job [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set ::env(FLAT_WORKER) $job
+    set log $out/[join $job _]/sta.log
+    lappend running [list $job [open "|sta -no_init -no_splash -exit -threads 1 $script >& $log" w]]
+  }
+  # Waits for the oldest session; the others keep running meanwhile
+  lassign [lindex $running 0] job channel
+  set running [lrange $running 1 end]
+  catch { close $channel }
+  lappend finished $job
+}
+unset ::env(FLAT_WORKER)
+
+# Results
+puts [format "      %-6s %-6s %-6s %10s %12s %10s %10s" mode corner check "WNS (ps)" "TNS (ps)" failing boundary]
+foreach job $finished {
+  lassign $job mode corner
+  set log $out/${mode}_$corner/sta.log
+  set text [read_file $log]
+  set pattern {^RESULT \S+ \S+ (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$}
+  if { ![regexp -line $pattern $text -> check wns tns violations endpoints crossing] } {
+    set reason [expr { [regexp -line {^ERROR (.*)$} $text -> message] ? $message : "no result" }]
+    result 0 $mode/$corner "sta failed: $reason (see $log)"
+    continue
+  }
+  puts [format "      %-6s %-6s %-6s %10s %12s %10s %10s" $mode $corner $check $wns $tns \
+    "$violations/$endpoints" $crossing]
+  result [expr { $wns >= 0 && $violations == 0 }] $mode/$corner/$check "worst slack $wns ps, total $tns ps,\
+    $violations of $endpoints endpoints failing, worst across a slice boundary $crossing ps"
+  if { [regexp -line {^ANNOTATION (\d+) (\d+)$} $text -> unannotated partial] } {
+    if { $complete } {
+      result [expr { $unannotated == 0 }] $mode/$corner/parasitics \
+        "$unannotated drivers without parasitics, $partial partly annotated"
+    } else {
+      puts "      $unannotated drivers without parasitics, $partial partly annotated"
+    }
+  }
+  if { [regexp -line {^ARRIVALS (\d+)$} $text -> count] } {
+    puts "      clock arrivals at $count core registers in $out/${mode}_$corner/clock_arrivals.tsv"
+  }
+}
+puts "$passes passed, $failures failed"
+exit [expr { $failures > 0 || $passes == 0 }]
