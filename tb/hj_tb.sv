@@ -477,6 +477,7 @@ module hj_tb;
     localparam int SOURCE_HITS = 5;
     localparam int SOURCE_WRONG = 6;
     localparam int SOURCE_BUILD = 7;
+    localparam int SOURCE_LIST = 8;
 
     int        source [LANES];
     int        random_valid_pct;
@@ -485,6 +486,9 @@ module hj_tb;
     int        build_cursor;
     bit [31:0] same_key;
     bit [31:0] extra_keys [$];
+
+    // Directed rows, {phase, key, row} each
+    bit [64:0] lane_list [LANES][$];
 
     bit        row_live [LANES];
     bit        row_taken [LANES];
@@ -652,6 +656,12 @@ module hj_tb;
                 row_id[lane] = new_row_id(lane);
                 row_phase[lane] = 1'b0;
                 row_key[lane] = $urandom;
+            end
+            SOURCE_LIST: begin
+                if (lane_list[lane].size() != 0) begin
+                    {row_phase[lane], row_key[lane], row_id[lane]} = lane_list[lane].pop_front();
+                    row_live[lane] = 1'b1;
+                end
             end
             default: ;
         endcase
@@ -1577,6 +1587,263 @@ module hj_tb;
                 fail("build case lacks a full chain, a stash entry or an overflow");
             $display("FIGURE build_extra_cycles %0d", extra);
         end
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // ------------------------------------------------------------------- stash
+    TableModel plan_model;
+    TableModel trial_model;
+
+    // Seeds that hash key bits 7:0 alone, one rotation per way, so keys that
+    // share their low byte meet at the same address of every way and keys
+    // with different low bytes never meet
+    function automatic void low_byte_seeds(int turn, output bit [31:0] words [SEED_WORDS]);
+        for (int index = 0; index < SEED_WORDS; index++)
+            words[index] = 32'd0;
+        for (int way = 0; way < WAYS; way++)
+            for (int row = 0; row < 8; row++)
+                words[8 * way + row / 4][8 * (row % 4) +: 8] = 8'(1 << ((row + way + turn) % 8));
+    endfunction
+
+    function automatic bit [31:0] key_with_low(bit [7:0] low, bit [31:0] avoid [$]);
+        bit [31:0] key;
+        forever begin
+            key = {24'($urandom), low};
+            if (!(key inside {avoid}))
+                return key;
+        end
+    endfunction
+
+    // Six keys with one low byte fill the five ways at their addresses, and
+    // the sixth sends a full chain of 32 displacements around them. Which
+    // row's key ends in the stash depends only on the low byte and the
+    // table, so a trial insert finds it and that row then gets the wanted
+    // key and payload.
+    function automatic void plan_group(bit [7:0] low, bit [31:0] want_key, bit [30:0] want_payload,
+                                       inout bit [31:0] keys [$], inout bit [30:0] payloads [$]);
+        bit [31:0] group_keys [6];
+        bit [30:0] group_payloads [6];
+        bit [31:0] avoid [$];
+        int        entry;
+        int        chosen;
+        int        count;
+
+        entry = -1;
+        for (int index = 7; index >= 0; index--)
+            if (!plan_model.stash_valid[index])
+                entry = index;
+
+        avoid = keys;
+        avoid.push_back(want_key);
+        for (int row = 0; row < 6; row++) begin
+            group_keys[row] = key_with_low(low, avoid);
+            group_payloads[row] = 31'($urandom);
+            avoid.push_back(group_keys[row]);
+        end
+
+        chosen = -1;
+        if (entry >= 0) begin
+            trial_model.copy_from(plan_model);
+            for (int row = 0; row < 6; row++)
+                void'(trial_model.insert(group_keys[row], group_payloads[row]));
+            for (int row = 0; row < 6; row++)
+                if (trial_model.stash_valid[entry] && trial_model.stash_key[entry] == group_keys[row])
+                    chosen = row;
+            if (chosen < 0) begin
+                fail($sformatf("stash plan: group %h left no key in stash entry %0d", low, entry));
+                return;
+            end
+            group_keys[chosen] = want_key;
+            group_payloads[chosen] = want_payload;
+        end
+
+        for (int row = 0; row < 6; row++) begin
+            count = plan_model.insert(group_keys[row], group_payloads[row]);
+            if (count != ((row == 5) ? 32 : 0))
+                fail($sformatf("stash plan: row %0d of group %h makes %0d displacements", row, low, count));
+            keys.push_back(group_keys[row]);
+            payloads.push_back(group_payloads[row]);
+        end
+        if (entry >= 0 && (plan_model.stash_key[entry] != want_key || plan_model.stash_payload[entry] != want_payload))
+            fail($sformatf("stash plan: entry %0d holds %h, wanted %h", entry, plan_model.stash_key[entry], want_key));
+    endfunction
+
+    task automatic queue_build(bit [31:0] key, bit [30:0] payload);
+        lane_list[0].push_back({1'b1, key, 1'($urandom), payload});
+        source[0] = SOURCE_LIST;
+    endtask
+
+    // Returns in the cycle after the last listed row is accepted
+    task automatic wait_lists(int limit);
+        int unsigned start;
+        bit          pending;
+        start = core_cycle;
+        forever begin
+            @(negedge clk_core);
+            pending = 1'b0;
+            for (int lane = 0; lane < LANES; lane++)
+                if (lane_list[lane].size() != 0 || (row_live[lane] && !row_taken[lane]))
+                    pending = 1'b1;
+            if (!pending)
+                break;
+            if (core_cycle - start > limit) begin
+                fail("directed rows were not all accepted");
+                for (int lane = 0; lane < LANES; lane++)
+                    lane_list[lane].delete();
+                break;
+            end
+        end
+    endtask
+
+    // Every lane probes every key, each lane from its own starting point
+    task automatic probe_all(bit [31:0] keys [$]);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = 0; index < keys.size(); index++)
+                lane_list[lane].push_back({1'b0, keys[(index + lane * 7) % keys.size()], 32'($urandom)});
+            source[lane] = SOURCE_LIST;
+        end
+        wait_lists(keys.size() + 100);
+        drain();
+    endtask
+
+    // Lower bound on the cycle in which the last insert of the build log
+    // ends: every row starts no earlier than its acceptance, and no earlier
+    // than the end of the row before it
+    function automatic int unsigned insert_end_bound();
+        int unsigned finish;
+        finish = 0;
+        for (int index = 0; index < build_log_size; index++) begin
+            if (build_log_cycle[index] > finish)
+                finish = build_log_cycle[index];
+            finish += 2 + 3 * build_log_count[index];
+        end
+        return finish;
+    endfunction
+
+    // Fills the stash with one group per entry, plus groups past a full
+    // stash, and ends BUILD as soon as the last row is taken
+    task automatic fill_stash(int turn, bit [7:0] lows [$], bit [31:0] want_keys [8], bit [30:0] want_payloads [8],
+                              int end_phase, output bit [31:0] keys [$], output bit [30:0] payloads [$]);
+        bit [31:0]   words [SEED_WORDS];
+        int unsigned bound;
+
+        low_byte_seeds(turn, words);
+        write_seeds(words);
+        request_phase(PHASE_CLEAR);
+        plan_model.copy_from(model);
+        keys.delete();
+        payloads.delete();
+        foreach (lows[group])
+            plan_group(lows[group], (group < 8) ? want_keys[group] : 32'd0,
+                       (group < 8) ? want_payloads[group] : 31'd0, keys, payloads);
+
+        request_phase(PHASE_BUILD);
+        build_log_size = 0;
+        foreach (keys[index])
+            queue_build(keys[index], payloads[index]);
+        wait_lists(200 * keys.size());
+        request_phase(end_phase);
+        source[0] = SOURCE_OFF;
+        bound = insert_end_bound();
+        if (end_phase == PHASE_PROBE && first_probe_ready_cycle < bound)
+            fail($sformatf("PROBE ready in cycle %0d, before the last insert can end in cycle %0d",
+                           first_probe_ready_cycle, bound));
+        if (end_phase == PHASE_PROBE && first_probe_ready_cycle > bound + 40 + 8)
+            fail($sformatf("PROBE ready %0d cycles after the earliest end of the last insert, over 40 plus 8",
+                           first_probe_ready_cycle - bound));
+        check_counters("right after a chain at the end of BUILD");
+
+        for (int entry = 0; entry < 8; entry++)
+            if (!model.stash_valid[entry] || model.stash_key[entry] != want_keys[entry]
+                    || model.stash_payload[entry] != want_payloads[entry])
+                fail($sformatf("stash entry %0d holds key %h payload %h in the bench model, wanted %h %h", entry,
+                               model.stash_key[entry], model.stash_payload[entry], want_keys[entry], want_payloads[entry]));
+    endtask
+
+    // Writes every stashed key again with a new payload, and one key from
+    // the ways of each group, whose other ways at its addresses are all in
+    // use, so both must be overwritten in place
+    task automatic overwrite_stash(int order, bit [30:0] new_payloads [8], bit [31:0] keys [$]);
+        int entry;
+        int row;
+        request_phase(PHASE_BUILD);
+        for (int step = 0; step < 8; step++) begin
+            entry = order ? 7 - step : step;
+            row = 6 * entry + (step % 5);
+            if (keys[row] == model.stash_key[entry])
+                row = 6 * entry + (step % 5) + 1;
+            queue_build(keys[row], 31'($urandom));
+            queue_build(model.stash_key[entry], new_payloads[entry]);
+        end
+        wait_lists(4000);
+        source[0] = SOURCE_OFF;
+        request_phase(PHASE_PROBE);
+        check_counters("payload overwrites");
+    endtask
+
+    task automatic test_stash();
+        bit [7:0]  lows [$];
+        bit [31:0] first_keys [8];
+        bit [30:0] first_payloads [8];
+        bit [31:0] second_keys [8];
+        bit [30:0] second_payloads [8];
+        bit [30:0] new_payloads [8];
+        bit [31:0] keys [$];
+        bit [30:0] payloads [$];
+        bit [31:0] probe_keys [$];
+        bit [7:0]  low;
+
+        plan_model = new();
+        trial_model = new();
+
+        // Random low bytes and free key bits; the second fill stores the
+        // complement of every key, so each stash bit holds 0 and 1 in turn
+        while (lows.size() < 8) begin
+            low = 8'($urandom);
+            if (!(low inside {lows}) && !(~low inside {lows}))
+                lows.push_back(low);
+        end
+        for (int entry = 0; entry < 8; entry++) begin
+            first_keys[entry] = {24'($urandom), lows[entry]};
+            first_payloads[entry] = 31'($urandom);
+            second_keys[entry] = ~first_keys[entry];
+            second_payloads[entry] = ~first_payloads[entry];
+        end
+
+        note("stash: first fill, PROBE requested at the end of the last chain");
+        fill_stash(0, lows, first_keys, first_payloads, PHASE_PROBE, keys, payloads);
+        set_phase_rules(PHASE_PROBE);
+        probe_keys = keys;
+        for (int entry = 0; entry < 8; entry++)
+            probe_keys.push_back(key_with_low(lows[entry], keys));
+        probe_all(probe_keys);
+
+        note("stash: payload overwrite of every entry");
+        for (int entry = 0; entry < 8; entry++)
+            new_payloads[entry] = ~first_payloads[entry];
+        overwrite_stash(0, new_payloads, keys);
+        probe_all(probe_keys);
+        check_flags("first stash fill");
+
+        note("stash: second fill, complement keys, one overflow, IDLE requested at the end");
+        for (int entry = 0; entry < 8; entry++)
+            lows[entry] = ~lows[entry];
+        do
+            low = 8'($urandom);
+        while (low inside {lows});
+        lows.push_back(low);
+        request_phase(PHASE_IDLE);
+        fill_stash(3, lows, second_keys, second_payloads, PHASE_IDLE, keys, payloads);
+        request_phase(PHASE_PROBE);
+        probe_keys = keys;
+        for (int entry = 0; entry < 8; entry++)
+            probe_keys.push_back(key_with_low(lows[entry], keys));
+        probe_all(probe_keys);
+        for (int entry = 0; entry < 8; entry++)
+            new_payloads[entry] = 31'($urandom);
+        overwrite_stash(1, new_payloads, keys);
+        probe_all(probe_keys);
+        check_flags("second stash fill");
         request_phase(PHASE_IDLE);
     endtask
 
@@ -2539,7 +2806,10 @@ module hj_tb;
         case (test_name)
             "workload": test_workload();
             "build": run_case_table("build", 1'b1);
-            "duplicate": run_case_table("duplicate", 1'b0);
+            "duplicate": begin
+                run_case_table("duplicate", 1'b0);
+                test_stash();
+            end
             "phase": test_phase();
             "ahb": test_ahb();
             "seeds": test_seeds();
