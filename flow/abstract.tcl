@@ -1,10 +1,10 @@
-# Abstract and timing view of the placed slice, one corner a session, since
+# Abstract and timing view of the routed slice, one corner a session, since
 # with both loaded the fast view gets the slow clock-to-output
 
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(ABSTRACT_CORNER)
 read_libraries $corner
-read_db $level_dir/3_place.odb
+read_db $level_dir/final/6_final.odb
 
 # The top drives the pins itself, and a driving cell in the view would be
 # counted into every arc, so the view is written from the SDC without it.
@@ -17,9 +17,12 @@ set sink [open $view_sdc w]
 puts $sink "# Written by flow/abstract.tcl from $::env(FLOW_SDC) without set_driving_cell"
 puts $sink $constraints
 close $sink
+set ::clock_tree_built 1
 strict read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 write_timing_model -library_name ${level}_${corner} -cell_name $level $level_dir/${level}_${corner}.lib
 if { $corner eq "slow" } {

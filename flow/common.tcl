@@ -36,6 +36,9 @@ proc strict { args } {
 proc read_constraints { } {
   strict read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if { [info exists ::signal_wire_layers] } {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
 }
 
 # Cell counts by kind and threshold voltage, macros apart
@@ -90,4 +93,19 @@ proc core_utilization { } {
 proc write_stage_db { name } {
   write_db $::level_dir/$name.odb
   puts "Wrote $::level_dir/$name.odb"
+}
+
+# Late clock arrival at every clock pin of a register or macro, which is the
+# slow corner's: spread, and the spread of the middle nine tenths
+proc report_clock_arrivals { } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  set low [lindex $arrivals [expr { $count / 20 }]]
+  set high [lindex $arrivals [expr { $count - 1 - $count / 20 }]]
+  puts [format "Clock arrival at %d pins: %.1f to %.1f ps, middle 90%% %.1f to %.1f ps" \
+    $count [lindex $arrivals 0] [lindex $arrivals end] $low $high]
 }

@@ -48,8 +48,22 @@ foreach inst [$block getInsts] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Regions of the level's floorplan, where it has them, once the port
+# buffers exist
 buffer_ports
-global_placement -timing_driven -density $place_density
+if { [file exists $::env(FLOW_DIR)/$level/regions.tcl] } {
+  source $::env(FLOW_DIR)/$level/regions.tcl
+}
+global_placement {*}$global_place_args -density $place_density
+
+# The regions only steer global placement. Kept, they would bar from the
+# strips every buffer that repair adds later.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 read_libraries
-read_db $level_dir/3_1_global_place.odb
+read_db $level_dir/3_2_stitch.odb
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,7 +14,7 @@ unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
-detailed_placement
+detailed_placement {*}$detailed_place_args
 optimize_mirroring
 check_placement -verbose
 

@@ -18,6 +18,12 @@ RTL = os.path.join(ROOT, "rtl")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 THREADS = int(os.environ.get("FLOW_THREADS", "8"))
 
+# With HJ_SLICE_VIEWS=placed the top is synthesized against views of the
+# placed slice (flow/placed_views.tcl, run by make), so that CI can check the
+# top's constraints without routing the slice first
+SLICE_VIEWS = os.environ.get("HJ_SLICE_VIEWS", "routed") != "placed"
+PLACED_VIEWS = os.path.join(ROOT, "build", "hj_slice", "placed_views")
+
 # The platform bars *x1p*, *xp*, SDF* and ICG* already. DFFHQx4 and DFFLQx4
 # have no scan twin, so they are barred too and flops map to DFFHQNx1 and
 # DFFLQNx1, which are swapped to SDFH and SDFL later.
@@ -33,11 +39,13 @@ CORE_PERIOD = 943.3
 
 LEVELS = {
     "hj_slice": {
-        "stages": ["synth", "floorplan", "global_place", "place", "abstract"],
+        "stages": ["synth", "floorplan", "global_place", "stitch", "place", "cts", "global_route",
+                   "route", "eco", "final", "abstract"],
         "blackboxes": [],
     },
     "hj_top": {
-        "stages": ["synth", "floorplan"],
+        "stages": ["synth", "floorplan", "global_place", "stitch", "place", "cts", "global_route",
+                   "route", "eco", "final"],
         "blackboxes": ["hj_slice"],
     },
 }
@@ -166,12 +174,17 @@ class Stage:
             files += sources + includes + [os.path.join(FLOW, level, "config.mk"), sdc_file(level)]
             settings += [f"dont_use={DONT_USE}", f"synth_dont_use={SYNTH_DONT_USE}", tool_versions()]
             if level == "hj_top":
-                settings.append("slice=" + Stage("hj_slice", "abstract").stored_key())
+                settings.append("slice=" + (Stage("hj_slice", "abstract").stored_key() if SLICE_VIEWS else "placed"))
+                if not SLICE_VIEWS:
+                    files += [os.path.join(PLACED_VIEWS, name)
+                              for name in ("hj_slice.lef", "hj_slice_slow.lib", "hj_slice_fast.lib")]
         else:
             files += [sdc_file(level), os.path.join(FLOW, "common.tcl"),
                       os.path.join(FLOW, level, "settings.tcl")]
             files += STAGE_SCRIPTS[self.name](level)
             settings.append("previous=" + self.previous().stored_key())
+            if self.name == "stitch" and not os.path.exists(SCAN_STITCH):
+                settings.append("scan_stitch=absent")
         return files, settings
 
     def key(self):
@@ -190,7 +203,14 @@ class Stage:
             "synth": [os.path.join(results, "1_synth.odb"), os.path.join(results, "1_2_yosys.v")],
             "floorplan": [os.path.join(self.dir, "2_floorplan.odb")],
             "global_place": [os.path.join(self.dir, "3_1_global_place.odb")],
+            "stitch": [os.path.join(self.dir, "3_2_stitch.odb")],
             "place": [os.path.join(self.dir, "3_place.odb")],
+            "cts": [os.path.join(self.dir, "4_cts.odb")],
+            "global_route": [os.path.join(self.dir, "5_1_global_route.odb")],
+            "route": [os.path.join(self.dir, "5_2_route.odb")],
+            "eco": [os.path.join(self.dir, "5_3_eco.odb")],
+            "final": [os.path.join(self.dir, "final", name) for name in
+                      ("6_final.odb", "6_final.def", "6_final.gds")],
             "abstract": [os.path.join(self.dir, f"{self.level}.lef"),
                          os.path.join(self.dir, f"{self.level}_slow.lib"),
                          os.path.join(self.dir, f"{self.level}_fast.lib")],
@@ -231,6 +251,7 @@ class Stage:
                 f"VERILOG_FILES={' '.join(sources)}",
                 f"VERILOG_INCLUDE_DIRS={RTL}",
                 f"SDC_FILE={sdc_file(self.level)}",
+                *([] if SLICE_VIEWS or self.level != "hj_top" else [f"SLICE_VIEWS={PLACED_VIEWS}"]),
                 target]
 
     def run_synth(self):
@@ -262,22 +283,47 @@ class Stage:
         if self.name == "floorplan":
             script = os.path.join(FLOW, self.level, "floorplan.tcl")
         command = ["openroad", "-exit", "-no_init", "-threads", str(THREADS), script]
-        if self.name != "abstract":
+        if self.name not in SESSIONS:
             return run_logged(command, os.path.join(self.dir, "logs", f"{self.name}.log"), env)
-        for corner in ("slow", "fast"):
-            env["ABSTRACT_CORNER"] = corner
-            status = run_logged(command, os.path.join(self.dir, "logs", f"abstract_{corner}.log"), env)
+        variable, values = SESSIONS[self.name]
+        for value in values:
+            env[variable] = value
+            status = run_logged(command, os.path.join(self.dir, "logs", f"{self.name}_{value}.log"), env)
             if status != 0:
                 break
         return status
+
+
+# Written separately; the stitch stage sources it once it exists
+SCAN_STITCH = os.path.join(FLOW, "scan_stitch.tcl")
+
+
+def existing(*paths):
+    return [path for path in paths if os.path.exists(path)]
+
+
+# Stages that run their script in several sessions, one for each value
+SESSIONS = {
+    "eco": ("ECO_STEP", ["extract", "repair"]),
+    "abstract": ("ABSTRACT_CORNER", ["slow", "fast"]),
+    "placed_views": ("ABSTRACT_CORNER", ["slow", "fast"]),
+}
 
 
 STAGE_SCRIPTS = {
     "floorplan": lambda level: [os.path.join(FLOW, level, "floorplan.tcl"),
                                 os.path.join(FLOW, level, "pdn.tcl"),
                                 os.path.join(FLOW, "scan_swap.tcl")],
-    "global_place": lambda level: [os.path.join(FLOW, "global_place.tcl")],
+    "global_place": lambda level: [os.path.join(FLOW, "global_place.tcl")]
+    + existing(os.path.join(FLOW, level, "regions.tcl")),
+    "stitch": lambda level: [os.path.join(FLOW, "stitch.tcl")] + existing(SCAN_STITCH),
     "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
+    "cts": lambda level: [os.path.join(FLOW, "cts.tcl")],
+    "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
+    "route": lambda level: [os.path.join(FLOW, "route.tcl")],
+    "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],
+    "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py"),
+                            os.path.join(FLOW, "liberty_timing_only.py")],
     "abstract": lambda level: [os.path.join(FLOW, "abstract.tcl")],
 }
 
@@ -287,7 +333,7 @@ def bring_up(level, name, force):
     previous = stage.previous()
     if previous:
         bring_up(level, previous.name, False)
-    if stage.name == "synth" and level == "hj_top":
+    if stage.name == "synth" and level == "hj_top" and SLICE_VIEWS:
         bring_up("hj_slice", "abstract", False)
     if force or not stage.up_to_date():
         stage.execute()
@@ -301,6 +347,9 @@ def main():
     parser.add_argument("stage")
     parser.add_argument("--force", action="store_true", help="run the stage even when its key matches")
     args = parser.parse_args()
+    if args.level == "hj_slice" and args.stage == "placed_views":
+        bring_up("hj_slice", "place", False)
+        sys.exit(Stage("hj_slice", "placed_views").run_openroad())
     if args.stage not in LEVELS[args.level]["stages"]:
         parser.error(f"{args.level} has the stages {', '.join(LEVELS[args.level]['stages'])}")
     bring_up(args.level, args.stage, args.force)

@@ -2,13 +2,29 @@ include = "signoff/hj_slice.limits.toml"
 design = "designs/hj_slice.json"
 
 [files]
-synth = "build/hj_slice/synth/1_synth.v"
+synth = "build/hj_slice/orfs/results/asap7/hj_slice/base/1_2_yosys.v"
 odb = "build/hj_slice/final/6_final.odb"
 gds = "build/hj_slice/final/6_final.gds"
 
+# The flow's copy of the kit's Liberty has no internal or leakage power, so
+# that each macro counts only its macro_mw
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
+lib = { slow = "build/hj_slice/fakeram_256x64_timing.lib", typical = "build/hj_slice/fakeram_256x64_timing.lib", fast = "build/hj_slice/fakeram_256x64_timing.lib" }
+
+[[allow]]
+what = "latch"
+names = ["u_scan_exit_*"]
+reason = "scan lockup latches at the end of each segment, transparent while clk_core is low; in func and bist they pass a flop that nobody samples"
+
+# The chains are stitched after global placement; SI and the exit latches'
+# D are rewired, and scan_en holds every flop on its functional input
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement in the flow, after synthesis"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,10 @@
-include = "signoff/hj_top.limits.toml"
+include = ["signoff/hj_top.limits.toml", "signoff/hj_top_slice_$slice.toml"]
 design = "design.json"
 patience = 4
+
+# The slice as its routed views, or as its RTL alone for an early run in CI
+[vars]
+slice = "views"
 
 [files]
 synth = "build/hj_top/synth/1_synth.v"
@@ -10,12 +14,6 @@ gds = "build/hj_top/final/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
-
-[[macro]]
-name = "hj_slice"
-lef = "build/hj_slice/hj_slice.lef"
-gds = "build/hj_slice/final/6_final.gds"
-lib = { slow = "build/hj_slice/hj_slice_slow.lib", fast = "build/hj_slice/hj_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -24,6 +24,28 @@ set strap_pitch 5.4
 set m6_strap_width 0.288
 
 # Placement
+set global_place_args {-timing_driven}
 set place_density 0.60
 set signal_layers M2-M6
 set clock_layers M4-M6
+set detailed_place_args {}
+
+# Clock tree. The SRAM clock pins join the register tree after it is built.
+set detached_clock_masters [list $macro_master]
+set detached_clock_pin clk
+set detached_clock_mode leaf
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 30
+set cts_cluster_diameter 30
+
+# Timing repair margins (ps). Hold inside a block reads a few ps worse in
+# flat timing than alone, so the block keeps that much in hand.
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+# Fill of each threshold voltage, since a row takes the implant of its cells
+set fill_cells $::env(FILL_CELLS)
+set block_gds {}
+set timing_only_libraries [list $::env(PLATFORM_DIR)/lib/NLDM/$macro_master.lib]

@@ -43,7 +43,8 @@ set channel [expr { $slice_pitch - $slice_height }]
 set slice_x [expr { $site_width * ceil($west_strip / $site_width) }]
 set slice_y [expr { $row_height * ceil($south_strip / $row_height) }]
 set die_width [expr { $site_width * ceil(($slice_x + $slice_width + $east_strip) / $site_width) }]
-set die_height [expr { $slice_y + ($slice_count - 1) * $slice_pitch + $slice_height + $north_margin }]
+# The top slice is snapped to the M4 tracks below, up to half a track higher
+set die_height [expr { $slice_y + ($slice_count - 1) * $slice_pitch + $slice_height + $north_margin + 0.024 }]
 set die_height [expr { $row_height * ceil($die_height / $row_height) }]
 puts [format "Die %.3f x %.3f um; slices %.3f x %.3f um at a pitch of %.2f um, channels %.2f um" \
   $die_width $die_height $slice_width $slice_height $slice_pitch $channel]

@@ -5,7 +5,7 @@ set slice_master hj_slice
 set slice_count 8
 set west_strip 12.0
 set east_strip 12.0
-set south_strip 24.0
+set south_strip 30.0
 set north_margin 1.08
 set core_margin 1.08
 set slice_channel 4.0
@@ -23,7 +23,56 @@ set connector_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 10.8
 
-# Placement
+# Placement. Units go to their strips by instance name, the first pattern
+# that matches deciding; the broadcast stage sits in a band at mid-column.
+set strip_units {
+  u_ingress/* west
+  u_scan_entry_* west
+  u_build_bcast/* broadcast
+  u_egress/* east
+  u_* south
+}
+set broadcast_band 40.0
 set place_density 0.60
+
+# Timing-driven placement adds buffers that join no region, and the placer
+# keeps them out of every region, so they would land in the channels far
+# from their nets. Repair after placement puts them where the nets run.
+set global_place_args {}
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# The nets that repair cares about run the column's length on M7 and cross
+# the strips on M6, so wires are estimated on those layers until they are
+# routed
+set signal_wire_layers {M6 M7}
+
+# Repair buffers on the long nets across the column land over a slice, up to
+# half a slice from the nearest channel or strip, so legalization may move
+# them that far (um)
+set detailed_place_args {-max_displacement {80 45}}
+
+# Clock tree. The builder's own balance reads the slices' insertion delay
+# wrongly, so their clock pins get a branch of their own, balanced against
+# that delay afterwards in steps of one delay buffer (ps).
+set detached_clock_masters [list $slice_master]
+set detached_clock_pin clk_core
+set detached_clock_mode branch
+set block_timing_view $::env(SLICE_DIR)/${slice_master}_slow.lib
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20.0
+set clock_delay_stages_max 16
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 30
+set cts_cluster_diameter 30
+
+# Timing repair margins (ps)
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+# Fill of each threshold voltage, since a row takes the implant of its cells
+set fill_cells $::env(FILL_CELLS)
+set block_gds [list $::env(SLICE_DIR)/final/6_final.gds]
+set timing_only_libraries {}

@@ -1,0 +1,232 @@
+# Clock tree, timing repair on the built tree, and detailed placement
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $level_dir/3_place.odb
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The platform's clock wire is M2-like at 51 ohm/um. The tree runs on M5 and
+# M6, at 19 ohm/um and less.
+set_wire_rc -clock -layer M5
+
+# The builder would put macro clock pins on a tree of their own, clocked well
+# ahead of the flops, so they leave the net here and join the register tree
+# once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $detached_clock_masters } {
+    continue
+  }
+  set iterm [$inst findITerm $detached_clock_pin]
+  set net [$iterm getNet]
+  if { $net ne "NULL" } {
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock pins detached for the tree: [llength $detached]"
+
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+proc center_of { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc add_buffer { master name input output x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc drives_flops { inst } {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { [string match SDF* [[[$load getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+if { $detached_clock_mode eq "leaf" } {
+  # Each macro clock pin gets a buffer of its own beside it, fed by the net
+  # that feeds the nearest register leaf, so that it is clocked with the
+  # flops around it. Hung on a leaf net instead, the pin would sit 50 um and
+  # more from that leaf's buffer, since it is at the macro's far corner.
+  foreach entry $detached {
+    lassign $entry iterm root
+    set macro [$iterm getInst]
+    lassign [center_of [$iterm getBBox]] pin_x pin_y
+    set leaf ""
+    set leaf_distance 0
+    foreach inst [$block getInsts] {
+      if { ![string match "clkbuf_leaf_*_${root}*" [$inst getName]] || ![drives_flops $inst] } {
+        continue
+      }
+      lassign [center_of [$inst getBBox]] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $leaf eq "" || $distance < $leaf_distance } {
+        set leaf $inst
+        set leaf_distance $distance
+      }
+    }
+    if { $leaf eq "" } {
+      error "No register leaf of $root for [$macro getName]"
+    }
+
+    # Just outside the keep-out on the pin's side, one row below the core top
+    set box [$macro getBBox]
+    set halo [ord::microns_to_dbu $macro_keepout]
+    if { $pin_x < ([$box xMin] + [$box xMax]) / 2 } {
+      set x [expr { [$box xMin] - $halo - [[$leaf getMaster] getWidth] }]
+    } else {
+      set x [expr { [$box xMax] + $halo }]
+    }
+    set y [expr { min($pin_y, [$core yMax] - $row_height) }]
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+    add_buffer [[$leaf getMaster] getName] $name [[$leaf findITerm A] getNet] ${name}_net $x $y
+    $iterm connect [$block findNet ${name}_net]
+    puts [format "  %s/%s on %s, fed like %s (%.1f um from the pin)" [$macro getName] \
+      [[$iterm getMTerm] getName] $name [$leaf getName] [ord::dbu_to_microns $leaf_distance]]
+  }
+} elseif { [llength $detached] > 0 } {
+  # Hardened blocks: their clock pins get a tree of their own from the root.
+  # Then the early side, that tree or the registers' one, is delayed stage by
+  # stage until the blocks' flops, at the pin's arrival plus the insertion
+  # delay that the block's timing view states, are clocked with the top's
+  # registers (slow corner).
+  set view [open $block_timing_view]
+  set text [read $view]
+  close $view
+  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
+    error "No max_clock_tree_path in $block_timing_view"
+  }
+  set pins [lmap entry $detached { lindex $entry 0 }]
+  set root [$block findNet [lindex $detached 0 1]]
+  lassign [center_of [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
+  set port_x [expr { max($port_x, [$core xMin]) }]
+  set branch [add_buffer [lindex $cts_buffers end] clkbuf_blocks_root $root clknet_blocks $port_x $port_y]
+
+  # The branch is a binary tree built by halving the pins in their order
+  # along the column, each buffer at the middle of the pins that it drives,
+  # so that it is balanced by its shape. The builder can't be run a second
+  # time on this net (CTS-0065).
+  proc build_branch { pins net depth } {
+    if { [llength $pins] <= 2 } {
+      foreach iterm $pins {
+        $iterm connect $net
+      }
+      return
+    }
+    set pins [lsort -command { apply { { a b } {
+      expr { [lindex [center_of [$a getBBox]] 1] - [lindex [center_of [$b getBBox]] 1] }
+    } } } $pins]
+    set half [expr { [llength $pins] / 2 }]
+    foreach part [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] side {0 1} {
+      set x 0
+      set y 0
+      foreach iterm $part {
+        lassign [center_of [$iterm getBBox]] pin_x pin_y
+        set x [expr { $x + $pin_x / [llength $part] }]
+        set y [expr { $y + $pin_y / [llength $part] }]
+      }
+      set x [expr { max(round($x) - [ord::microns_to_dbu 4.0], [[[ord::get_db_block] getCoreArea] xMin]) }]
+      set name clkbuf_blocks_${depth}_[$net getName]_$side
+      add_buffer [lindex $::cts_buffers end] $name $net ${name}_net $x [expr { round($y) }]
+      build_branch $part [[ord::get_db_block] findNet ${name}_net] [expr { $depth + 1 }]
+    }
+  }
+  build_branch $pins [$block findNet clknet_blocks] 1
+
+  set block_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if { [lsearch -exact $block_pins $pin] < 0 } {
+      lappend register_pins $pin
+    }
+  }
+  set_wire_rc -clock -layer M5
+  for { set stage 0 } { $stage <= $clock_delay_stages_max } { incr stage } {
+    estimate_parasitics -placement
+    set registers [mean_arrival $register_pins]
+    set blocks [expr { [mean_arrival $block_pins] + $insertion }]
+    puts [format "Clock balance: registers %.1f ps, block flops %.1f ps (%.1f ps inside)" \
+      $registers $blocks $insertion]
+    if { abs($registers - $blocks) < $clock_delay_step / 2 || $stage == $clock_delay_stages_max } {
+      break
+    }
+    set name clkbuf_delay_$stage
+    if { $registers > $blocks } {
+      add_buffer $clock_delay_cell $name [[$branch findITerm A] getNet] ${name}_net $port_x $port_y
+      [$branch findITerm A] connect [$block findNet ${name}_net]
+    } else {
+      set loads [lsearch -all -inline -not -exact [$root getITerms] [$branch findITerm A]]
+      add_buffer $clock_delay_cell $name $root ${name}_net $port_x $port_y
+      foreach iterm $loads {
+        $iterm connect [$block findNet ${name}_net]
+      }
+    }
+  }
+}
+global_connect
+
+# Timing on the tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_arrivals
+report_checks -path_delay min -scenes fast -group_path_count 50 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/cts_hold_before_repair.rpt
+report_checks -path_delay max -scenes slow -group_path_count 50 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/cts_setup_before_repair.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair: setup at SS, hold at FF with a margin
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement {*}$detailed_place_args
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/cts_hold.rpt
+report_checks -path_delay max -scenes slow -format full_clock_expanded
+report_checks -path_delay min -scenes fast -format full_clock_expanded
+report_clock_arrivals
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_cell_mix "Clock tree"
+puts [format "Utilization %.1f%%" [expr { 100.0 * [core_utilization] }]]
+write_stage_db 4_cts

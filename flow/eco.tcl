@@ -1,0 +1,60 @@
+# Hold repair on the routed database. The first session extracts it; the
+# second reads those parasitics and repairs. Extraction drops the router's
+# patches, so the repair works on a database that was never extracted.
+#
+# Inserted buffers would need an incremental detailed route, which on this
+# database stopped on a pin of an untouched net (DRT-1231). The repair
+# instead moves the launching flop of each failing path to a slower
+# threshold voltage. The flavours share their layout, so the wires stay.
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $level_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set parasitics $level_dir/5_2_route.spef
+
+if { $::env(ECO_STEP) eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $parasitics
+  exit
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $parasitics
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Hold margin (ps) on extracted parasitics, which are close to sign-off's
+set margin 2.0
+set db [ord::get_db]
+set swapped {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+  set start [get_property $path startpoint]
+  if { [get_property $start is_port] } {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
+  set name [[$inst getMaster] getName]
+  if { [lsearch -exact $swapped [$inst getName]] >= 0 || ![regsub {_L$} $name {_R} slower] } {
+    continue
+  }
+  $inst swapMaster [$db findMaster $slower]
+  if { [get_property [get_pins [$inst getName]/QN] slack_max] < 0 } {
+    $inst swapMaster [$db findMaster $name]
+    continue
+  }
+  lappend swapped [$inst getName]
+  puts "ECO: [$inst getName] $name to $slower"
+}
+puts "ECO: [llength $swapped] flops to a slower threshold voltage"
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_stage_db 5_3_eco
