@@ -54,9 +54,22 @@ stage did not produce the figure. Each run has a record below the table.
      - 17,064
      - 2,479
 
+   * - 004
+     - hj_slice
+     - 54c3be2
+     - routed, final database and GDS
+     - +33.99
+     - 0
+     - -0.73
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+
 .. toctree::
    :maxdepth: 1
 
    001-ways
    002-slice-placement
    003-top-floorplan
+   004-slice-route

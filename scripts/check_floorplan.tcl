@@ -3,6 +3,9 @@
 # SETTINGS may name another settings file in place of flow/LEVEL/settings.tcl.
 
 set level $::env(LEVEL)
+
+# The level's settings read the flow's variables, which synthesis wrote
+source build/$level/orfs/objects/asap7/$level/base/vars.tcl
 set settings [expr { [info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level/settings.tcl" }]
 source $settings
 read_db $::env(DB)

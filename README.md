@@ -13,10 +13,11 @@ south (AHB-Lite registers, counters, phase control, JTAG TAP and BIST
 collection). Production test is built in: scan flops on both levels, March C-
 BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
-![Placed hj_slice](doc/images/hj_slice_placed.png)
+![Routed hj_slice](doc/images/hj_slice_routed.png)
 
-The placed slice (run 002): five SRAMs along the north edge in facing pairs,
-the probe pipeline in the band below them, lanes in on the west edge and
+The routed slice (run 004), 149 x 74.5 um: five SRAMs along the north edge in
+facing pairs with the address muxes and hold buffers in the channels between
+them, the probe pipeline in the band below, lanes in on the west edge and
 results out on the east edge.
 
 ## Targets and results
