@@ -31,6 +31,7 @@ bench: bench-top bench-slice
 # Constraints and taps before routing
 # The top is judged on its synthesized netlist, with the slice by its RTL ports
 early: slice-place top-synth-placed
+	python3 scripts/sram_power_free_lib.py
 	$(SIGNOFF) signoff/hj_slice.toml --early build/hj_slice/3_place.odb --out build/signoff/ci_slice_early
 	$(SIGNOFF) signoff/hj_top.toml -D slice=rtl --early build/hj_top/orfs/results/asap7/hj_top/base/1_2_yosys.v --out build/signoff/ci_top_early
 

@@ -11,7 +11,7 @@ gds = "build/hj_slice/final/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
-lib = { slow = "build/hj_slice/fakeram_256x64_timing.lib", typical = "build/hj_slice/fakeram_256x64_timing.lib", fast = "build/hj_slice/fakeram_256x64_timing.lib" }
+lib = { slow = "build/views/fakeram_256x64_nopower.lib", typical = "build/views/fakeram_256x64_nopower.lib", fast = "build/views/fakeram_256x64_nopower.lib" }
 
 [[allow]]
 what = "latch"

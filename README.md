@@ -22,45 +22,55 @@ results out on the east edge.
 
 ## Targets and results
 
-Figures come from commit `f0a46c6` unless the row names another run. A
-figure that rests on the SRAM's typical-only timing view is an estimate.
+Figures on the RTL come from commit `8467fff`; layout figures name their run
+in `runs/`. A figure that rests on the SRAM's typical-only timing view is an
+estimate. Sign-off has not yet run on any layout, so no layout figure here is
+signed off.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | bench `workload` (RTL) | met |
 | Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | bench `workload` (RTL) | met |
 | Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | bench `build` (RTL) | met |
+| Testbench, 12 runs, both levels | all pass | 12 of 12 | sign-off `bench` (RTL) | met |
+| Mutants caught, top / slice | 26 of 30 and 14 of 20 | top passes; slice 27 of 30 and 17 of 20 | sign-off `mutants` (RTL) | met |
+| Coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` (RTL) | met |
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 14,298 placed | runs 001, 002 | a third under; WAYS set to 5 |
 | Top cells (estimate 15,000) | planned size | 17,064 synthesized | run 003 | 14% over |
-| Slice utilization | 54% | 54.3% sized, 55.4% placed | run 002 | met |
 | Slice setup at SS, placed, ideal clocks | within about 5% of 943.3 ps | -4.99 ps | run 002 | met |
-| Setup and hold, all modes, SS and FF, routed | slack at least 0 | not run yet | | open |
-| SLVT share | at most 25% of cells | 0% placed | run 002 | met so far |
-| Clock skew, flat through both levels | at most 100 ps | not run yet | | open |
-| Hold buffers | under 8% of cell area | not run yet | | open |
-| Static IR drop, sum of both levels | 3% at 1.25 x sustained-probe power | not run yet | | open |
-| Scan balance, 16 channels | longest within 5% of the mean | not run yet | | open |
-| Stitch wire | under 10% of routed signal wire | not run yet | | open |
+| Slice setup / hold, routed, flow's extraction | at least 0 | +33.99 ps / -0.73 ps | run 004 | hold open by 0.73 ps |
+| Slice utilization | 54% | 54.3% at the floorplan, 58.6% routed | runs 002, 004 | open: 4.6 points over when routed |
+| SLVT share | at most 25% of cells | 0.5% | run 004 | met (slice) |
+| Hold buffers | under 8% of cell area | 1,792 buffers in the slice, share not yet measured on the final database | run 004 | open |
+| Scan balance, 16 channels | longest within 5% of the mean | slice segments 1,594 and 1,593; top channels within 0.04% on a trial placement | stitcher | open until the top is placed |
+| Stitch wire | under 10% of routed signal wire | slice 6.8% (estimate at global route) | stitcher | open until routed figures |
 | Top channels | at most 12 um | 6.48 um | run 003 | met |
-| BIST on the final netlist | passes, names a stuck macro | RTL only (bench `bist_fail`) | | open |
+| Clock skew, flat through both levels | at most 100 ps | not run yet | | open |
+| Static IR drop, sum of both levels | 3% at 1.25 x sustained-probe power | not run yet | | open |
+| BIST on the final netlist | passes, names a stuck macro | passes on the RTL and on synthesized netlists | own script | open for final netlists |
 | Sign-off, both levels, all three modes | SIGNOFF PASS | not run yet | | open |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the full RTL of both levels, the
-reference model and the self-checking testbench, the constraints of all
-three modes for both levels, and the flow through placement of the slice and
-the floorplan of the top, on a floorplan designed from the data flow.
+reference model and the self-checking testbench (all twelve runs pass, and
+the mutant and coverage bars are met at both levels), the constraints of all
+three modes for both levels, the flow through placement of the slice on a
+floorplan designed from the data flow, the top's synthesis and floorplan, and
+the sign-off tool's early checks of both levels' constraints.
 
 Open:
 
-- The testbench's `reset_core` run fails on the RTL: a BIST start made 0 to 10
-  core cycles before a core reset still runs after the reset. It is listed in
-  `signoff/pending`.
-- Clock trees, routing, GDS, the hand-off views and a full sign-off run have
-  not been done at either level, so no timing, power, IR-drop or layout check
-  of sign-off has run yet, and the design is not signed off.
-- Coverage is not yet held to its bars in CI.
+- The slice is routed with a clean router check, but sign-off has not been
+  run on it, its utilization ends 4.6 points over 54%, and one hold endpoint
+  misses by 0.73 ps in the flow's own timing.
+- The top has not been placed, given its clock tree or routed, so there is no
+  top GDS, no flat timing and no IR-drop figure, and the hand-off views are
+  not built.
+- The project's own checks exist under `scripts/` and are run by
+  `make own-checks`; most of them need the final databases and fail until
+  they exist.
+- The design is not signed off.
 
 ## Building and testing
 
@@ -70,12 +80,14 @@ The test command, which CI runs, is:
 
 It checks the reference model and its case files, parses the documents, runs
 the testbench at both levels and the mutants through the sign-off tool,
-builds the slice through placement and the top through its floorplan, checks
-both floorplans against their targets, and runs the sign-off tool's early
+builds the slice through placement and the top's synthesized netlist, checks
+the slice's floorplan against its targets, and runs the sign-off tool's early
 checks at both levels. Individual stages are `make slice-synth`,
-`slice-floorplan`, `slice-global-place`, `slice-place`, `slice-abstract`,
-`top-synth` and `top-floorplan`; each is redone only when the content of its
-inputs changes. Results go under `build/`.
+`slice-floorplan`, `slice-global-place`, `slice-stitch`, `slice-place`,
+`slice-cts`, `slice-global-route`, `slice-route`, `slice-final` and
+`slice-abstract`, and the same for the top (`top-synth` and so on); each is
+redone only when the content of its inputs changes. `make own-checks` runs
+the project's own checks of the targets that sign-off does not measure. Results go under `build/`.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
