@@ -138,7 +138,17 @@ Testbench runs
        rows so that a second copy of a key would change the chains. Every key
        is probed on every lane, and the three repeated keys four more times
        each. A probe must return the newest payload as a single hit.
-     - R4
+       A second part writes seeds on key bits 7:0 alone, so that six keys
+       with one low byte meet in all five ways and the sixth ends a
+       32-displacement chain in the stash. Eight such groups fill stash
+       entries 0 to 7 with chosen keys and payloads, PROBE is requested in
+       the cycle after the last row is taken (ready must not rise before that
+       row's insert can have ended), every entry's payload is then
+       overwritten, as is a key held in a way with every other way occupied,
+       and the fill is repeated after a new CLEAR with complemented keys, a
+       ninth group overflowing the stash and IDLE requested right after the
+       last row. Counters, flags and every key are checked after each step.
+     - R4, R1
    * - ``phase``
      - First, 24 probe rows (three times the credits) are sent on lane 0 in
        BUILD and must all be accepted and counted as phase errors. A build of

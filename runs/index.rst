@@ -73,3 +73,4 @@ stage did not produce the figure. Each run has a record below the table.
    002-slice-placement
    003-top-floorplan
    004-slice-route
+   005-bench-mutants
