@@ -29,9 +29,6 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins detached for the tree: [llength $detached]"
 
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-
 proc center_of { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
@@ -67,6 +64,42 @@ proc mean_arrival { pins } {
 
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# A binary tree of buffers, built by halving the pins along their longer
+# spread, each buffer at the middle of the pins that it drives, so that it
+# is balanced by its shape
+set branch_count 0
+proc build_branch { pins net prefix } {
+  if { [llength $pins] <= 2 } {
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    return
+  }
+  set xs [lmap iterm $pins { lindex [center_of [$iterm getBBox]] 0 }]
+  set ys [lmap iterm $pins { lindex [center_of [$iterm getBBox]] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set pins [lsort -command [list apply { { axis a b } {
+    expr { [lindex [center_of [$a getBBox]] $axis] < [lindex [center_of [$b getBBox]] $axis] ? -1 : 1 }
+  } } $axis] $pins]
+  set half [expr { [llength $pins] / 2 }]
+  foreach part [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] {
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [center_of [$iterm getBBox]] pin_x pin_y
+      set x [expr { $x + $pin_x / [llength $part] }]
+      set y [expr { $y + $pin_y / [llength $part] }]
+    }
+    set name ${prefix}_[incr ::branch_count]
+    add_buffer [lindex $::cts_buffers end] $name $net ${name}_net [expr { round($x) }] [expr { round($y) }]
+    build_branch $part [[ord::get_db_block] findNet ${name}_net] $prefix
+  }
+}
+
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 if { $detached_clock_mode eq "leaf" } {
   # Each macro clock pin gets a buffer of its own beside it, fed by the net
@@ -126,37 +159,7 @@ if { $detached_clock_mode eq "leaf" } {
   lassign [center_of [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
   set port_x [expr { max($port_x, [$core xMin]) }]
   set branch [add_buffer [lindex $cts_buffers end] clkbuf_blocks_root $root clknet_blocks $port_x $port_y]
-
-  # The branch is a binary tree built by halving the pins in their order
-  # along the column, each buffer at the middle of the pins that it drives,
-  # so that it is balanced by its shape. The builder can't be run a second
-  # time on this net (CTS-0065).
-  proc build_branch { pins net depth } {
-    if { [llength $pins] <= 2 } {
-      foreach iterm $pins {
-        $iterm connect $net
-      }
-      return
-    }
-    set pins [lsort -command { apply { { a b } {
-      expr { [lindex [center_of [$a getBBox]] 1] - [lindex [center_of [$b getBBox]] 1] }
-    } } } $pins]
-    set half [expr { [llength $pins] / 2 }]
-    foreach part [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] side {0 1} {
-      set x 0
-      set y 0
-      foreach iterm $part {
-        lassign [center_of [$iterm getBBox]] pin_x pin_y
-        set x [expr { $x + $pin_x / [llength $part] }]
-        set y [expr { $y + $pin_y / [llength $part] }]
-      }
-      set x [expr { max(round($x) - [ord::microns_to_dbu 4.0], [[[ord::get_db_block] getCoreArea] xMin]) }]
-      set name clkbuf_blocks_${depth}_[$net getName]_$side
-      add_buffer [lindex $::cts_buffers end] $name $net ${name}_net $x [expr { round($y) }]
-      build_branch $part [[ord::get_db_block] findNet ${name}_net] [expr { $depth + 1 }]
-    }
-  }
-  build_branch $pins [$block findNet clknet_blocks] 1
+  build_branch $pins [$block findNet clknet_blocks] clkbuf_blocks
 
   set block_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   set register_pins {}

@@ -32,24 +32,29 @@ report_tns -min
 # Hold margin (ps) on extracted parasitics, which are close to sign-off's
 set margin 2.0
 set db [ord::get_db]
-set swapped {}
+set launching {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
   set start [get_property $path startpoint]
-  if { [get_property $start is_port] } {
-    continue
+  if { ![get_property $start is_port] } {
+    set cell [get_cells -of_objects $start]
+    lappend launching [list [sta::sta_to_db_inst $cell] $cell]
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
-  set name [[$inst getMaster] getName]
-  if { [lsearch -exact $swapped [$inst getName]] >= 0 || ![regsub {_L$} $name {_R} slower] } {
+}
+set swapped {}
+foreach entry [lsort -unique -index 0 $launching] {
+  lassign $entry inst cell
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![regsub {_L$} $master {_R} slower] } {
     continue
   }
   $inst swapMaster [$db findMaster $slower]
-  if { [get_property [get_pins [$inst getName]/QN] slack_max] < 0 } {
-    $inst swapMaster [$db findMaster $name]
+  if { [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max] < 0 } {
+    $inst swapMaster [$db findMaster $master]
     continue
   }
-  lappend swapped [$inst getName]
-  puts "ECO: [$inst getName] $name to $slower"
+  lappend swapped $name
+  puts "ECO: $name $master to $slower"
 }
 puts "ECO: [llength $swapped] flops to a slower threshold voltage"
 

@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is in ps at the corner named
 (setup at SS, hold at FF), area is the synthesized standard-cell area in um2
 without the macros, and "overflow" is the global router's estimate. A dash means that the
-stage did not produce the figure. Each run has a record below the table.
+stage did not produce the figure. "After 54c3be2" means the flow of that
+commit with the clock-tree and ECO scripts as they stood before their later
+fix; rebuilding from a later commit reruns the slice from the clock tree. Each run has a record below the table.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ stage did not produce the figure. Each run has a record below the table.
 
    * - 004
      - hj_slice
-     - 54c3be2
+     - after 54c3be2
      - routed, final database and GDS
      - +33.99
      - 0
@@ -66,6 +68,18 @@ stage did not produce the figure. Each run has a record below the table.
      - \-
      - \-
 
+   * - 006
+     - hj_slice
+     - after 54c3be2
+     - sign-off (whole run)
+     - +21.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 17,565
+     - 2,670
+
 .. toctree::
    :maxdepth: 1
 
@@ -74,3 +88,4 @@ stage did not produce the figure. Each run has a record below the table.
    003-top-floorplan
    004-slice-route
    005-bench-mutants
+   006-slice-signoff

@@ -18,6 +18,11 @@ what = "latch"
 names = ["u_scan_exit_*"]
 reason = "scan lockup latches at the end of each segment, transparent while clk_core is low; in func and bist they pass a flop that nobody samples"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-only control yet; the port is kept so that the slice's pins need not change when one is added"
+
 # The chains are stitched after global placement; SI and the exit latches'
 # D are rewired, and scan_en holds every flop on its functional input
 [[inserted]]

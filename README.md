@@ -38,17 +38,20 @@ signed off.
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 14,298 placed | runs 001, 002 | a third under; WAYS set to 5 |
 | Top cells (estimate 15,000) | planned size | 17,064 synthesized | run 003 | 14% over |
 | Slice setup at SS, placed, ideal clocks | within about 5% of 943.3 ps | -4.99 ps | run 002 | met |
-| Slice setup / hold, routed, flow's extraction | at least 0 | +33.99 ps / -0.73 ps | run 004 | hold open by 0.73 ps |
+| Slice setup / hold, all modes, SS and FF, sign-off extraction | at least 0 | +21.4 ps / +2.8 ps | run 006 | met (slice) |
+| Slice sign-off (whole run) | SIGNOFF PASS | FAIL: 24 checks pass; ir, gatesim (`bist_fail` on netlists), structure, record fail | run 006 | open |
+| Slice static IR drop | 0.6% (slice share) | 1.88% VSS, 0.78% VDD | run 006 | open |
+| Slice clock skew | (flat target 100 ps) | 35.5 ps in the slice | run 006 | met in the slice |
 | Slice utilization | 54% | 54.3% at the floorplan, 58.6% routed | runs 002, 004 | open: 4.6 points over when routed |
 | SLVT share | at most 25% of cells | 0.5% | run 004 | met (slice) |
-| Hold buffers | under 8% of cell area | 1,792 buffers in the slice, share not yet measured on the final database | run 004 | open |
+| Hold buffers | under 8% of cell area | slice 2,533 buffers, 6.9% | run 004 | met (slice); top open |
 | Scan balance, 16 channels | longest within 5% of the mean | slice segments 1,594 and 1,593; top channels within 0.04% on a trial placement | stitcher | open until the top is placed |
-| Stitch wire | under 10% of routed signal wire | slice 6.8% (estimate at global route) | stitcher | open until routed figures |
+| Stitch wire | under 10% of routed signal wire | slice 6.1%; top 8.8% at a trial placement | run 004, stitcher | met (slice); top open |
 | Top channels | at most 12 um | 6.48 um | run 003 | met |
 | Clock skew, flat through both levels | at most 100 ps | not run yet | | open |
 | Static IR drop, sum of both levels | 3% at 1.25 x sustained-probe power | not run yet | | open |
 | BIST on the final netlist | passes, names a stuck macro | passes on the RTL and on synthesized netlists | own script | open for final netlists |
-| Sign-off, both levels, all three modes | SIGNOFF PASS | not run yet | | open |
+| Sign-off of the top, all three modes | SIGNOFF PASS | not run yet | | open |
 
 ## What is closed and what is open
 
@@ -61,9 +64,12 @@ the sign-off tool's early checks of both levels' constraints.
 
 Open:
 
-- The slice is routed with a clean router check, but sign-off has not been
-  run on it, its utilization ends 4.6 points over 54%, and one hold endpoint
-  misses by 0.73 ps in the flow's own timing.
+- The slice is routed and its first whole sign-off run (run 006) passes 24
+  checks, timing, DRC and LVS among them, but fails static IR drop (1.88%
+  against 0.6%), the netlist run of `bist_fail` (the SRAM model does not find
+  the renamed macro), structure (`test_mode` unread, now listed) and record.
+  Its utilization ends 4.6 points over 54%. Each miss is in
+  `signoff/pending`.
 - The top has not been placed, given its clock tree or routed, so there is no
   top GDS, no flat timing and no IR-drop figure, and the hand-off views are
   not built.
