@@ -635,7 +635,10 @@ The top is 12.04 + 149.04 + 12.04 = 173.1 um wide and
 24.03 + 7 x 81.0 + 74.52 + 1.08 = 666.6 um high (run 003), where 24.03 um is
 the south strip on the row grid and 1.08 um the north margin. The plan's
 outline of about 168 x 630 um grows by the fifth way and the wider channels.
-The channels are 6.48 um against the limit of 12 um. All slice pins are on the
+The first top placement found the south strip too small: before repair its
+units filled 65% of its rows, so the strip was widened to 30 um, which makes
+the outline 173.1 x 673.1 um. The figures of run 003 above are for the 24 um
+strip. The channels are 6.48 um against the limit of 12 um. All slice pins are on the
 west and east edges, so no signal runs between slices, and a channel holds only
 the top's rows and taps and the buffers of long nets that cross the column.
 
