@@ -89,9 +89,11 @@ set_output_delay {*}$core -clock_fall -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Asynchronous resets
-# The input delays only anchor the bounds below at the pins.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$jtag 0 [get_ports trst_n]
+# The input delays only anchor the bounds below at the pins. They start at
+# the clock's edge, not at a register's clock arrival, because the bounds
+# ignore clock latency at the far end.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 
 # rst_core_n reaches only reset synchronizers (assertion at once, release
 # after two clock edges) in all three domains, so no clock check applies at

@@ -1,5 +1,4 @@
-# Fill, the final database and its GDS, sign-off's copy of the macro
-# Liberty, and timing on extracted parasitics
+# Fill, the final database and its GDS, and timing on extracted parasitics
 
 source $::env(FLOW_DIR)/common.tcl
 read_libraries
@@ -30,13 +29,6 @@ exec klayout -zz -rd design_name=$level -rd in_def=$final_dir/6_final.def \
   -rd in_files=[join [concat $::env(GDS_FILES) $block_gds]] -rd seal_file= \
   -rd out_file=$final_dir/6_final.gds -rd tech_file=$layer_tech -rd layer_map= \
   -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
-
-# Sign-off counts each macro's power from its own figure, so it gets a copy
-# of the macro's Liberty with the power groups taken out
-foreach library $timing_only_libraries {
-  exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/liberty_timing_only.py $library \
-    $level_dir/[file rootname [file tail $library]]_timing.lib
-}
 
 # Timing on extracted parasitics, the same set at both corners
 define_process_corner -ext_model_index 0 X

@@ -9,8 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# Critical nets go to the upper, less resistive layers. Without that, the
+# top's long nets ran on M3 at 36 ohm/um and setup read 700 ps short.
 pin_access
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -resistance_aware -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max

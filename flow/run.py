@@ -213,6 +213,7 @@ class Stage:
                       ("6_final.odb", "6_final.def", "6_final.gds")],
             "abstract": [os.path.join(self.dir, f"{self.level}.lef"),
                          os.path.join(self.dir, f"{self.level}_slow.lib"),
+                         os.path.join(self.dir, f"{self.level}_typical.lib"),
                          os.path.join(self.dir, f"{self.level}_fast.lib")],
         }[self.name]
 
@@ -305,7 +306,7 @@ def existing(*paths):
 # Stages that run their script in several sessions, one for each value
 SESSIONS = {
     "eco": ("ECO_STEP", ["extract", "repair"]),
-    "abstract": ("ABSTRACT_CORNER", ["slow", "fast"]),
+    "abstract": ("ABSTRACT_CORNER", ["slow", "typical", "fast"]),
     "placed_views": ("ABSTRACT_CORNER", ["slow", "fast"]),
 }
 
@@ -322,8 +323,7 @@ STAGE_SCRIPTS = {
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
     "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],
-    "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py"),
-                            os.path.join(FLOW, "liberty_timing_only.py")],
+    "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],
     "abstract": lambda level: [os.path.join(FLOW, "abstract.tcl")],
 }
 

@@ -9,9 +9,8 @@ set scan_level [$scan_block getName]
 set scan_file $::env(LEVEL_DIR)/scan_channels.txt
 set scan_lockup_master DLLx1_ASAP7_75t_R
 
-# A synchronizer's first stage may only feed its second stage, so it never
-# sits in front of a lockup latch, where its output would reach a cell that
-# is live in every mode.
+# A synchronizer's first stage may only feed its second stage, so in a chain
+# it sits directly ahead of that stage.
 set scan_first_stage {*_sync/stage1*}
 
 proc scan_um { dbu } {
@@ -435,6 +434,54 @@ if { [llength $ports] == 0 || [llength $scan_channels] != [llength $ports] } {
   error "Scan: [llength $ports] scan_in ports, but [llength $scan_channels] reach a lockup latch through buffers"
 }
 
+# Each synchronizer's first stage and the second stage that it feeds,
+# found through the few gates between them (inverter, reset gating)
+proc scan_flops_fed { inst } {
+  global scan_inst
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $nets] } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [info exists scan_inst([$load getName])] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            lappend found [$load getName]
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+set scan_partner [dict create]
+foreach id $scan_flops {
+  if { ![string match $scan_first_stage $id] } {
+    continue
+  }
+  set fed [scan_flops_fed $scan_inst($id)]
+  if { [llength $fed] != 1 } {
+    error "Scan: the first stage $id feeds [llength $fed] flops ($fed), not one"
+  }
+  set partner [lindex $fed 0]
+  if { $scan_domain($partner) ne $scan_domain($id) || $scan_edge($partner) ne $scan_edge($id) } {
+    error "Scan: the first stage $id and its second stage $partner differ in clock"
+  }
+  dict set scan_partner $id $partner
+}
+
 # Lengths: the flops of this level shared so that whole channels, with
 # their segments, differ by one flop at most
 set tail_total 0
@@ -527,6 +574,41 @@ foreach domain $domains {
   set groups($domain) [scan_bisect [dict get $domain_flops $domain] [dict keys $sizes] $sizes]
 }
 
+# A synchronizer's first stage joins the group of its second stage, taking
+# the place of another flop there
+dict for {first second} $scan_partner {
+  set domain $scan_domain($first)
+  dict for {channel ids} $groups($domain) {
+    if { $first in $ids } {
+      set first_channel $channel
+    }
+    if { $second in $ids } {
+      set second_channel $channel
+    }
+  }
+  if { $first_channel eq $second_channel } {
+    continue
+  }
+  set best ""
+  foreach id [dict get $groups($domain) $second_channel] {
+    if { [dict exists $scan_partner $id] || $id in [dict values $scan_partner] } {
+      continue
+    }
+    set distance [expr { abs($scan_x($id) - $scan_x($first)) + abs($scan_y($id) - $scan_y($first)) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $id]
+    }
+  }
+  if { $best eq "" } {
+    error "Scan: no flop in channel $second_channel to trade for $first"
+  }
+  set other [lindex $best 1]
+  set first_ids [dict get $groups($domain) $first_channel]
+  set second_ids [dict get $groups($domain) $second_channel]
+  dict set groups($domain) $first_channel [lreplace $first_ids [lsearch -exact $first_ids $first] [lsearch -exact $first_ids $first] $other]
+  dict set groups($domain) $second_channel [lreplace $second_ids [lsearch -exact $second_ids $other] [lsearch -exact $second_ids $other] $first]
+}
+
 # Order within each channel, domain by domain, and the latches between them
 set scan_lockups {}
 foreach channel $scan_channels {
@@ -555,22 +637,13 @@ foreach channel $scan_channels {
     }
     set order [concat $order [scan_order $rising $point $end]]
 
-    # Keep a synchronizer's first stage away from the latch that follows
-    if { [string match $scan_first_stage [lindex $order end]] } {
-      set stage [lindex $order end]
-      set order [lrange $order 0 end-1]
-      set best ""
-      for { set position [llength $falling] } { $position < [llength $order] } { incr position } {
-        set trial [linsert $order $position $stage]
-        set length [scan_path_length $trial $point $end]
-        if { $best eq "" || $length < [lindex $best 0] } {
-          set best [list $length $trial]
-        }
+    # Each first stage directly ahead of its second stage
+    set order [lmap id $order { expr { [dict exists $scan_partner $id] ? [continue] : $id } }]
+    dict for {first second} $scan_partner {
+      set position [lsearch -exact $order $second]
+      if { $position >= 0 } {
+        set order [linsert $order $position $first]
       }
-      if { $best eq "" || [string match $scan_first_stage [lindex $best 1 end]] } {
-        error "Scan: channel $channel ends its $domain flops on the first stage $stage"
-      }
-      set order [lindex $best 1]
     }
 
     if { [llength $elements] } {

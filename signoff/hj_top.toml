@@ -7,7 +7,7 @@ patience = 4
 slice = "views"
 
 [files]
-synth = "build/hj_top/synth/1_synth.v"
+synth = "build/hj_top/orfs/results/asap7/hj_top/base/1_2_yosys.v"
 odb = "build/hj_top/final/6_final.odb"
 gds = "build/hj_top/final/6_final.gds"
 

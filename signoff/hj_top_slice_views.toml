@@ -1,3 +1,7 @@
+# The bumps' feed points on the top's M9 straps, written by
+# scripts/bump_sources.py from the top's floorplan
+include = ["build/views/bump_sources.toml"]
+
 # The hardened slice by its routed views
 [[macro]]
 name = "hj_slice"

@@ -38,14 +38,15 @@ foreach lib [$db getLibs] {
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
-set core_target [expr { ($cell_area + $macro_area) / $target_utilization }]
+set core_target [expr { ($cell_growth * $cell_area + $macro_area) / $target_utilization }]
 set m $core_margin
 set core_height [expr { (-2.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $core_target)) / 4.0 }]
 set core_height [expr { 2 * $row_height * round($core_height / (2 * $row_height)) }]
 set die_height [expr { $core_height + 2 * $m }]
 set die_width [expr { $die_aspect * $die_height }]
 set core_width [expr { $die_width - 2 * $m }]
-puts [format "Cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $macro_area]
+puts [format "Cells %.1f um2 (scan flops counted), %.1f um2 expected when routed, macros %.1f um2" \
+  $cell_area [expr { $cell_growth * $cell_area }] $macro_area]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]

@@ -2,6 +2,10 @@
 
 # Floorplan
 set target_utilization 0.54
+# Standard-cell area grows from the synthesized netlist (scan flops counted)
+# to the routed slice by taps, the clock tree, hold buffers and repair:
+# 2,260 to 2,717 um2 in run 004. The core is sized for the routed area.
+set cell_growth 1.20
 set die_aspect 2.0
 set core_margin 1.08
 set top_layer M6
@@ -21,6 +25,13 @@ set channel_fill 0.5
 # Power grid
 set rail_pitch 0.54
 set strap_pitch 5.4
+# The M1 and M2 rails are thin (about 50 ohm/um together), so the M5 straps
+# stand every 2.7 um; at 5.4 um a clock buffer between two straps dropped
+# 5 mV along the rails.
+set m5_strap_pitch 2.7
+# The core grid stops this far from the SRAMs, inside their keep-out, so that
+# the straps pass the last rail below a macro and take a via there
+set sram_grid_halo 0.54
 set m6_strap_width 0.288
 
 # Placement

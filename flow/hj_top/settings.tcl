@@ -40,7 +40,9 @@ set place_density 0.60
 # from their nets. Repair after placement puts them where the nets run.
 set global_place_args {}
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock's long branches stay off M4, where they read 90 to 180 ps a
+# stage at global route
+set clock_layers M5-M7
 
 # The nets that repair cares about run the column's length on M7 and cross
 # the strips on M6, so wires are estimated on those layers until they are
@@ -75,4 +77,3 @@ set routing_adjustment 0.25
 # Fill of each threshold voltage, since a row takes the implant of its cells
 set fill_cells $::env(FILL_CELLS)
 set block_gds [list $::env(SLICE_DIR)/final/6_final.gds]
-set timing_only_libraries {}
