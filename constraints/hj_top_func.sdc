@@ -87,6 +87,9 @@ set_output_delay {*}$core -clock_fall -min 0 [get_ports scan_out*]
 # The tester strobes scan_out only during a shift, which the shift mode times.
 # In this mode the exit latch passes the value of a flop that nobody samples.
 set_false_path -to [get_ports scan_out*]
+# Likewise scan_in is driven only during a shift. With scan_en held at 0 no
+# flop takes its SI input, so the path from the pin is false here.
+set_false_path -from [get_ports scan_in*]
 
 # Asynchronous resets
 # The input delays only anchor the bounds below at the pins. They start at

@@ -40,9 +40,7 @@ set place_density 0.60
 # from their nets. Repair after placement puts them where the nets run.
 set global_place_args {}
 set signal_layers M2-M7
-# The clock's long branches stay off M4, where they read 90 to 180 ps a
-# stage at global route
-set clock_layers M5-M7
+set clock_layers M4-M7
 
 # The nets that repair cares about run the column's length on M7 and cross
 # the strips on M6, so wires are estimated on those layers until they are
