@@ -86,6 +86,9 @@ set_output_delay {*}$jtag -clock_fall -min 0 [get_ports {tdo tdo_en}]
 # capture. So the pin is timed from the clock's edge at the pin.
 set_input_delay -clock clk_core -max 189 [get_ports scan_in*]
 set_input_delay -clock clk_core -min 0 [get_ports scan_in*]
+# With no flop taking SI there is no hold to keep. The functional runs of the
+# testbench drive scan_in at random to show that it has no effect.
+set_false_path -hold -from [get_ports scan_in*]
 set_output_delay {*}$core -clock_fall -max 189 [get_ports scan_out*]
 set_output_delay {*}$core -clock_fall -min 0 [get_ports scan_out*]
 # The tester strobes scan_out only during a shift, which the shift mode times.

@@ -508,15 +508,15 @@ Slice
 ~~~~~
 
 The slice is a 2:1 rectangle, long from west to east, with a die of
-149.04 x 74.52 um and a core of 146.88 x 72.36 um at 54.3% utilization (run
-002, derived under `Budgets`_), routed on M1 to M6. Its inputs are on the west
+155.52 x 77.76 um and a core of 153.36 x 75.60 um, sized for 54% utilization
+once routed (run 007, derived under `Budgets`_), and routed on M1 to M6. Its inputs are on the west
 edge and are registered there, except ``rst_n``, which is the synchronous reset
 of every flop. All its outputs leave from registers at the east edge.
 
 .. figure:: images/hj_slice_placed.png
    :width: 100%
 
-   The placed slice of run 002, north up. The five SRAMs stand along the north
+   The placed slice of run 002 (the smaller outline before run 007), north up. The five SRAMs stand along the north
    edge, and the probe pipeline fills the band below them.
 
 The SRAM pins (139 signal pins on M4) are all on the macro's west edge. The
@@ -535,30 +535,36 @@ inputs and one compare cell for each of the 64 outputs, at half fill. That is
 47.9 um\ :sup:`2` for each macro, so a channel between two 42 um macros is
 4.56 um of cells, or 6.75 um with both keep-outs (run 002). The macro row,
 5 x 16.72 + 2 x 6.75 + 2 x 2.16 = 101.4 um wide, is centred and leaves about
-22.7 um on each side for the input and output registers. The macros' south
-edges are at y = 31.39 um, so the band below them is 29.2 um high up to the
-keep-out. It carries the probe pipeline from the input registers through the
+26 um on each side for the input and output registers (run 007). The macros'
+south edges are at y = 34.66 um, so the band below them is 32.5 um high from
+the core's edge up to the keep-out. It carries the probe pipeline from the input registers through the
 hashes and the stash to the merge and output registers. In run 002 the placed
 density in the channels was 0.39 and the global router saw no overflow, so no
 placement blockages were needed.
 
 Signal pins are on M4, spread evenly over the core height in data-flow order,
 179 on the west edge and 78 on the east edge. ``clk_core`` and ``rst_n`` are in
-the middle of the west edge. The power grid has M1 and M2 rails at 0.54 um and
-M5 and M6 straps at 5.4 um. The M6 straps, 0.288 um wide with VDD and VSS
-alternating 2.7 um apart, are the supply pins. The macros' own M4 supply bars
-are crossed by M5 straps at 2.7 um, which the M6 straps join. The slice's own
-clock tree drives the flops and the five macro clock pins from ``clk_core``. No
-recorded run has built it yet.
+the middle of the west edge. The power grid has M1 and M2 rails at 0.54 um,
+M5 straps (a VDD and VSS pair) every 2.7 um and M6 straps at 5.4 um. The M1
+and M2 rails are thin, about 50 ohm/um together, so the M5 straps stand close:
+at 5.4 um a clock buffer between two straps lost 5 mV along its rail. They run
+to the die edge, and stop 0.54 um from the SRAMs, inside the keep-out, so that
+the last rail below a macro still gets its via. The M6 straps, 0.288 um wide
+with VDD and VSS alternating 2.7 um apart, are the supply pins. The macros'
+own M4 supply bars are crossed by M5 straps at 2.7 um, which the M6 straps
+join. The slice's own clock tree drives the flops from ``clk_core``. The five
+macro clock pins leave the net while the tree is built and then each gets a
+buffer beside it, fed like the nearest register leaf, so that the macros are
+clocked with the flops around them (run 004).
 
 Top
 ~~~
 
 The eight slices are stacked in one column, slice 0 at the south, all in the
-same orientation (``R0``), at a pitch of 81.0 um with channels of 6.48 um (run
-003). The plan had 4 um channels. The pitch is rounded up to a whole number of
+same orientation (``R0``), at a pitch of 86.4 um with channels of 8.64 um (run
+008). The plan had 4 um channels. The pitch is rounded up to a whole number of
 the 5.4 um strap pitch (15 pitches), so that the top's M8 straps lie over the
-same M6 supply pins of every slice, and that widens each channel to 6.48 um,
+same M6 supply pins of every slice, and that widens each channel to 8.64 um,
 still well within the 12 um limit. The west strip (12 um) holds the ingress
 registers and the broadcast pipeline, the east strip (12 um) the egress
 registers, and the south strip (24 um) the AHB slave with the seed registers,
@@ -574,10 +580,10 @@ strip, as far from slice 0 as from slice 7.
    * - Item
      - Position (um, from the south-west corner)
    * - Slice ``i``
-     - x = 12.04, y = 24.05 + 81.0 i, each slice snapped to the M4 track grid
+     - x = 12.04, y = 30.24 + 86.4 i, each slice snapped to the M4 track grid
        (within 0.024 um)
    * - Die
-     - 173.12 x 666.63
+     - 179.60 x 714.15
    * - ``clk_core``, ``rst_core_n``
      - West edge at mid-height (y about 333.1 and 333.6), inside the span of
        lane 3, whose west pins leave 2 um free for them
@@ -615,30 +621,33 @@ Budgets
 Slice outline
 ~~~~~~~~~~~~~
 
-Utilization counts cells and macros over the core area. The plan's estimate of
-21,000 cells (about 2,800 um\ :sup:`2`) with four macros gave a core of about
-144 x 72 um. The floorplan script computes the outline from the synthesized
-cell area instead, with flops counted as the scan flops that they become. In
-run 002 that is 2,260 um\ :sup:`2` of cells, and five macros of 16.72 x 42 um
-add 5 x 702.2 = 3,511 um\ :sup:`2`. At 54% the core must then be
-5,771 / 0.54 = 10,688 um\ :sup:`2`. The die is 2:1 and the core is inset by a
+Utilization counts cells, taps and macros over the core area, and the target
+of 54% applies to the routed slice. The plan's estimate of 21,000 cells (about
+2,800 um\ :sup:`2`) with four macros gave a core of about 144 x 72 um. The
+floorplan script computes the outline from the synthesized cell area instead,
+with flops counted as the scan flops that they become: 2,260 um\ :sup:`2`. The
+taps, the clock tree, the hold buffers and repair then add about 20% (2,260 to
+2,717 um\ :sup:`2` in run 004), so the script sizes the core for
+1.20 x 2,260 = 2,712 um\ :sup:`2` of cells. Five macros of 16.72 x 42 um add
+5 x 702.2 = 3,511 um\ :sup:`2`, and at 54% the core must be
+6,223 / 0.54 = 11,524 um\ :sup:`2`. The die is 2:1 and the core is inset by a
 margin of 1.08 um (four rows) on every side, so a core of height h is
-2 h + 2.16 um wide, and (2 h + 2.16) h = 10,688 gives h = 72.6 um. Snapped to
+2 h + 2.16 um wide, and (2 h + 2.16) h = 11,524 gives h = 75.4 um. Snapped to
 pairs of rows, so that the rails alternate correctly, the core is
-146.88 x 72.36 um (54.3%) and the die 149.04 x 74.52 um. With its taps the
-floorplan is at 54.8%, and placement with its repairs ended at 55.4% (run 002).
+153.36 x 75.60 um and the die 155.52 x 77.76 um. In run 007 the floorplan with
+its taps was at 50.3%, the placed slice at 50.8% and the routed slice at 53.5%.
 
 Top outline, strips and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is 12.04 + 149.04 + 12.04 = 173.1 um wide and
-24.03 + 7 x 81.0 + 74.52 + 1.08 = 666.6 um high (run 003), where 24.03 um is
-the south strip on the row grid and 1.08 um the north margin. The plan's
-outline of about 168 x 630 um grows by the fifth way and the wider channels.
-The first top placement found the south strip too small: before repair its
-units filled 65% of its rows, so the strip was widened to 30 um, which makes
-the outline 173.1 x 673.1 um. The figures of run 003 above are for the 24 um
-strip. The channels are 6.48 um against the limit of 12 um. All slice pins are on the
+The top is 12.04 + 155.52 + 12.04 = 179.6 um wide and
+30.24 + 7 x 86.4 + 77.76 + 1.08 = 713.9 um high, 714.15 um on the row grid
+(run 008), where 30.24 um is the south strip on the row grid and 1.08 um the
+north margin. The plan's outline of about 168 x 630 um grows by the fifth way,
+the wider channels and the south strip. The first top placement (run 003,
+with a 24 um strip) found the south strip too small: before repair its units
+filled 65% of its rows, so the strip was widened to 30 um. The channels are
+8.64 um against the limit of 12 um. All slice pins are on the
 west and east edges, so no signal runs between slices, and a channel holds only
 the top's rows and taps and the buffers of long nets that cross the column.
 
