@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_CORES)
 
 .PHONY: all ci model-test cases-check bench bench-top bench-slice early ci-flow docs-check clean
+.PHONY: routed signoff views
 
 all: slice-place top-floorplan
 
@@ -19,12 +20,12 @@ cases-check:
 	python3 model/gen_cases.py --out build/cases
 	for file in build/cases/*; do cmp "$$file" "tests/cases/$$(basename $$file)" || exit 1; done
 
-# Testbench and mutants on the RTL, one sign-off run a level
+# Testbench, mutants and coverage on the RTL, one sign-off run a level
 bench-top:
-	$(SIGNOFF) signoff/hj_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_bench
+	$(SIGNOFF) signoff/hj_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
 
 bench-slice:
-	$(SIGNOFF) signoff/hj_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_bench
+	$(SIGNOFF) signoff/hj_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice_bench
 
 bench: bench-top bench-slice
 
@@ -43,6 +44,31 @@ docs-check:
 # The two benches and the flow run side by side: 4 + 4 + 8 threads
 ci: model-test cases-check docs-check
 	$(MAKE) -j 3 --no-print-directory bench-top bench-slice ci-flow
+
+# Both levels to GDS, the slice first, since the top reads its views
+routed:
+	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory top-final
+
+# The sign-off runs read the views that own-views writes, and the own checks
+# read the netlists that the runs write under build/signoff/. Every step runs
+# even when an earlier one fails, and each failure is listed in a file. The
+# runs record their figures in runs/signoff.csv, which is committed.
+SIGNOFF_FAILED = build/signoff/failed.txt
+
+signoff: routed
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-views || echo own-views >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/hj_slice.toml --record --out build/signoff/hj_slice || echo hj_slice >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/hj_top.toml --record --out build/signoff/hj_top || echo hj_top >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff passed"
+
+# Hand-off views of both levels under build/views/handoff/
+views: routed
+	python3 scripts/views.py
 
 clean:
 	rm -rf build/*

@@ -17,36 +17,93 @@ the Specification.
 Hand-off views
 --------------
 
-The Makefile will build these views from the final databases of both levels.
+``make views`` brings both levels up to their final databases and writes the
+views that integration needs into ``build/views/handoff/hj_slice/`` and
+``build/views/handoff/hj_top/`` (``scripts/views.py``). Each level's folder is
+emptied first. When an input is missing, for example a top that has not been
+routed, that level gets no folder, the missing file is named and the command
+fails. It also fails when a flow run rewrites an input while the views are
+written. Every text file begins with a comment that names the script and
+database that wrote it and the commit, and ``MANIFEST`` lists the SHA-256 and
+source of every file, the GDS included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 30 36 34
 
-   * - View
+   * - File
      - Content
-     - Source in the flow
-   * - GDS
-     - Full layout of ``hj_top``, the slices included
-     - ``flow/final.tcl`` writes each level's GDS with KLayout from its final
-       DEF, the top's with the slice's GDS merged in
-   * - LEF
-     - Abstract of ``hj_top``: outline, pins and blockages
-     - ``flow/abstract.tcl``, which today runs for the slice only
-   * - Liberty
-     - Timing model of ``hj_top``, one file per corner: slow (SS, 0.63 V,
-       100 C) and fast (FF)
-     - ``flow/abstract.tcl`` on extracted parasitics, as for the slice
-   * - Netlist
-     - Verilog of ``hj_top`` and ``hj_slice``, with scan stitched
-     - The final netlists that sign-off writes from the routed databases
-   * - SPEF
-     - Parasitics of each level, extracted from the final layout
-     - ``flow/final.tcl``
-   * - SDC
-     - One file per mode: ``constraints/hj_top_func.sdc``,
-       ``hj_top_bist.sdc`` and ``hj_top_shift.sdc``
-     - Written by hand
+     - Written by
+   * - ``<level>.gds``
+     - Full layout, the top's with the slices merged in
+     - ``flow/final.tcl`` (KLayout), copied
+   * - ``<level>.lef``
+     - Abstract: outline, pins and blockages
+     - Slice: the flow's abstract stage, copied. Top: ``write_abstract_lef``
+       on the final database
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at SS, TT and FF, mode ``func``
+     - Slice: the flow's abstract stage, copied. Top: ``write_timing_model``
+       on the final database and SPEF
+   * - ``<level>.v``
+     - Netlist with scan stitched, without taps, fill and decap
+     - ``write_verilog`` on the final database
+   * - ``<level>.spef``
+     - Parasitics of the final layout
+     - ``extract_parasitics`` with the platform's rules
+   * - ``<level>_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - Constraints of each mode, resolved as below
+     - ``constraints/<level>_<mode>.sdc`` and an OpenROAD session on the
+       final database
+   * - ``<level>_scan_channels.txt``
+     - Channel definition (see *Scan channels*)
+     - The flow's stitch stage, copied
+   * - ``hj_top_tap.txt``
+     - TAP instruction codes, IDCODE and the ``BIST_STATUS`` bit of each
+       macro
+     - Generated from ``rtl/hj_tap.v`` and ``rtl/hj_params.vh``
+
+The top's timing models are written one corner to an OpenROAD session,
+because with several corners loaded the fast model gets the slow corner's
+clock-to-output and would hide hold misses at the chip level. They are
+written from the resolved ``func`` constraints without ``set_driving_cell``,
+which ``write_timing_model`` would otherwise add into every arc. The models
+describe ``func`` only, so in shift the block is timed from its netlist, SPEF
+and ``shift`` constraints. The platform has one set of extraction rules, so
+one SPEF serves all three corners.
+
+The constraints under ``constraints/`` set every port budget against the mean
+clock arrival at the level's registers, through ``at_mean_arrival`` from the
+sign-off tool's SDC helper, which integration does not have. In the hand-off
+copy each call is replaced by what it returns on the final layout: the clock
+and, as ``-reference_pin``, the clock pin of the register whose arrival lies
+nearest the mean at every corner. We evaluate the call in a session with all
+three corners and the extracted parasitics loaded and substitute its result
+in the text, rather than write the constraints back with ``write_sdc``,
+because the copy then keeps the hand-written file with the reason for every
+exception, where ``write_sdc`` would expand every port list and loop and drop
+the comments. The copy sets its clocks propagated without condition, since it
+describes the routed layout. Its header gives the chosen register's arrival
+and the mean at each corner, so a tool without ``-reference_pin`` can add
+that arrival to the delays instead. For the routed slice of run 006 the
+``func`` copy reads:
+
+.. code-block:: text
+
+   #   clk_core: u_seed_regs/g_word[22].word_q[1]$_DFF_P_/CLK
+   #     slow     mean    258.6   reference    258.6
+   #     typical  mean    185.8   reference    185.8
+   #     fast     mean    146.4   reference    146.5
+
+Each copy is read back in a session without the helper, and the script fails
+unless it reads without a warning and gives every port the same setup and
+hold slack as the original.
+
+The TAP map is generated from the RTL's instruction codes and sizing
+parameters, and the script fails when they differ from the TAP table of the
+Interface specification. A ``segment`` line of the top's channel file names
+the block ``hj_slice``, whose flops are listed in
+``hj_slice/hj_slice_scan_channels.txt``.
 
 Netlist simulation needs the project's model of ``fakeram_256x64``
 (``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and

@@ -21,8 +21,9 @@ set ::clock_tree_built 1
 strict read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The final stage's parasitics. Extracted here, they would not reach the
+# timer, and the views came out 90 ps fast at the outputs.
+read_spef $level_dir/final/6_final.spef
 
 write_timing_model -library_name ${level}_${corner} -cell_name $level $level_dir/${level}_${corner}.lib
 if { $corner eq "slow" } {

@@ -98,8 +98,20 @@ proc build_branch { pins net prefix } {
   }
 }
 
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+# A level's settings may add options of their own, or name a script that
+# builds the tree in place of the tree builder
+foreach name {cts_level_args hold_repair_args} {
+  if { ![info exists $name] } {
+    set $name {}
+  }
+}
+if { [info exists clock_tree_script] } {
+  source $clock_tree_script
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$cts_level_args
+}
 
 if { $detached_clock_mode eq "leaf" } {
   # Each macro clock pin gets a buffer of its own beside it, fed by the net
@@ -211,7 +223,7 @@ report_tns -min
 # Repair: setup at SS, hold at FF with a margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_repair_args
 detailed_placement {*}$detailed_place_args
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,4 @@
-# signoff-own: the project's checks of what signoff does not measure, on
+# own-checks: the project's checks of what signoff does not measure, on
 # the final netlists and databases of both levels
 
 SLICE_FINAL = build/signoff/hj_slice/layout/final.v

@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement in the flow, after synthesis"
 
+# Power and IR drop over the sustained-probe stretch of the workload, which
+# the testbench marks with two figures
+[power]
+from_ns = "probe_start_ns"
+to_ns = "probe_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hj_slice_func.sdc"]

@@ -15,6 +15,12 @@ gds = "build/hj_top/final/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
+# Power and IR drop over the sustained-probe stretch of the workload, which
+# the testbench marks with two figures
+[power]
+from_ns = "probe_start_ns"
+to_ns = "probe_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hj_top_func.sdc"]

@@ -544,6 +544,8 @@ module hj_tb;
     int unsigned rate_last_accept;
     int unsigned rate_first_result;
     int unsigned rate_last_result;
+    realtime     rate_first_result_ns;
+    realtime     rate_last_accept_ns;
 
     // Counter history for snapshot consistency
     bit          history_on;
@@ -719,6 +721,7 @@ module hj_tb;
                 if (rate_accepted == 0)
                     rate_first_accept = core_cycle;
                 rate_last_accept = core_cycle;
+                rate_last_accept_ns = $realtime;
                 rate_accepted++;
             end
         end else begin
@@ -766,8 +769,10 @@ module hj_tb;
                 if (ring_count[lane] == 0)
                     ring_optional[lane] = 1'b0;
                 if (rate_window) begin
-                    if (rate_results == 0)
+                    if (rate_results == 0) begin
                         rate_first_result = core_cycle;
+                        rate_first_result_ns = $realtime;
+                    end
                     rate_last_result = core_cycle;
                     rate_results++;
                 end
@@ -873,6 +878,12 @@ module hj_tb;
                 if ((ing_ready[lane] === 1'b1) != ready_sampled[lane])
                     fail($sformatf("lane %0d: ready changed within the cycle after valid was driven", lane));
     end
+
+    // scan_in takes a new random value every core cycle while scan_en is low,
+    // so that every check of every run would also catch an effect of it
+    always @(negedge clk_core)
+        if (scan_en === 1'b0)
+            scan_in = 16'($urandom);
 
     // AHB-Lite master. Transfers in the queue run back to back; the address
     // and control of a transfer are driven at the falling edge before the
@@ -1456,7 +1467,7 @@ module hj_tb;
         hwdata = 32'd0;
         tms = 1'b1;
         tdi = 1'b0;
-        scan_in = 16'h0000;
+        scan_in = 16'($urandom);
         scan_en = 1'b0;
         test_mode = 1'b0;
         rst_core_n = 1'b0;
@@ -1528,6 +1539,21 @@ module hj_tb;
             fail($sformatf("%0d probes accepted, %0d results", rate_accepted, rate_results));
     endfunction
 
+    // Power window, from the first result to the last acceptance. Every stage
+    // of every lane holds a probe there, with no build or set-up activity.
+    function automatic void print_figure_window();
+        if (rate_accepted < 2 || rate_results < 2 || rate_last_accept < rate_first_result + 1000) begin
+            fail("probe window: fewer than 1000 core cycles with the pipeline full");
+            return;
+        end
+        if (rate_accepted != LANES * (rate_last_accept - rate_first_accept + 1)) begin
+            fail("probe window: some lane missed a probe");
+            return;
+        end
+        $display("FIGURE probe_start_ns %0.3f", rate_first_result_ns);
+        $display("FIGURE probe_end_ns %0.3f", rate_last_accept_ns);
+    endfunction
+
     // ---------------------------------------------------------------- workload
     task automatic test_workload();
         start_up();
@@ -1550,6 +1576,7 @@ module hj_tb;
         drain();
         rate_window = 1'b0;
         print_figure_rate();
+        print_figure_window();
         $display("FIGURE probe_latency %0d", measured_latency);
 
         check_counters("workload");

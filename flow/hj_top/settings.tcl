@@ -65,6 +65,10 @@ set clock_delay_stages_max 16
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
+# The column is 714 um tall. Unbuffered, one branch net ran about 500 um
+# along the west strip, and a register leaf at its end was clocked 150 ps
+# after the others.
+set cts_level_args {-distance_between_buffers 100}
 
 # Timing repair margins (ps)
 set setup_margin 10
