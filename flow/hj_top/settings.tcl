@@ -69,6 +69,9 @@ set cts_cluster_diameter 30
 # along the west strip, and a register leaf at its end was clocked 150 ps
 # after the others.
 set cts_level_args {-distance_between_buffers 100}
+# The top's own clk_core tree, in bands of about a slice pitch along the strips
+set clock_tree_script $::env(FLOW_DIR)/hj_top/clock_tree.tcl
+set clock_band 86.4
 
 # Timing repair margins (ps)
 set setup_margin 10

@@ -1,0 +1,140 @@
+# Top clock trees, in place of the tree builder's own. The top's registers lie
+# in thin strips beside and below the column, where the builder's H-tree ran
+# branch nets of 500 um and clocked some leaves 150 ps late. Here clk_core's
+# sinks are cut into bands along the strips, each band gets a tap buffer, a
+# trunk of buffers at the centroids of its halves joins the taps, and the
+# builder makes only the local trees below the taps and gates. hclk and tck
+# drive the south strip alone and keep the builder's trees.
+
+# Column of slices and the band that each sink falls in
+set column_x1 [$core xMax]
+set column_y1 [$core yMax]
+set column_x2 [$core xMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $slice_master } {
+    set box [$inst getBBox]
+    set column_x1 [expr { min($column_x1, [$box xMin]) }]
+    set column_y1 [expr { min($column_y1, [$box yMin]) }]
+    set column_x2 [expr { max($column_x2, [$box xMax]) }]
+  }
+}
+set band [ord::microns_to_dbu $clock_band]
+set column_middle [expr { ($column_x1 + $column_x2) / 2 }]
+
+# The net that fans out to a clock's sinks, past any buffers that repair put
+# between it and its port
+proc port_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "Clock tree: no port $name"
+  }
+  set net [$bterm getNet]
+  while { [llength [$net getITerms]] == 1 } {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+set root [port_net clk_core]
+set groups [dict create]
+foreach iterm [$root getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  lassign [center_of [$iterm getBBox]] x y
+  if { $y < $column_y1 } {
+    set side [expr { $x < $column_middle ? "west" : "east" }]
+    set key south_$side
+  } elseif { $x < $column_middle } {
+    set key west_[expr { int(($y - $column_y1) / $band) }]
+  } else {
+    set key east_[expr { int(($y - $column_y1) / $band) }]
+  }
+  dict lappend groups $key $iterm
+}
+
+# A tap buffer at the centroid of each band
+set taps [dict create west {} east {}]
+set tap_nets {}
+dict for {key pins} $groups {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [center_of [$iterm getBBox]] pin_x pin_y
+    set x [expr { $x + double($pin_x) / [llength $pins] }]
+    set y [expr { $y + double($pin_y) / [llength $pins] }]
+  }
+  set name clkbuf_tap_$key
+  add_buffer [lindex $cts_buffers end] $name $root ${name}_net [expr { round($x) }] [expr { round($y) }]
+  set net [$block findNet ${name}_net]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets $net
+  set trunk [expr { [string match east* $key] ? "east" : "west" }]
+  dict lappend taps $trunk [[$block findInst $name] findITerm A]
+  puts [format "Clock tree: %s, %d sinks, tap at %.1f %.1f" $key [llength $pins] \
+    [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]]
+}
+
+# Trunks. The west trunk starts at the clock pin and also serves the south
+# strip; the east trunk starts in the east strip, level with the pin, and its
+# net crosses the column in the channel there.
+lassign [center_of [[$block findBTerm clk_core] getBBox]] port_x port_y
+set port_x [expr { max($port_x, [$core xMin]) }]
+foreach trunk {west east} {
+  set pins [dict get $taps $trunk]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  if { $trunk eq "west" } {
+    set x $port_x
+  } else {
+    set x [expr { $column_x2 + ([$core xMax] - $column_x2) / 2 }]
+  }
+  add_buffer [lindex $cts_buffers end] clkbuf_trunk_$trunk $root clknet_trunk_$trunk $x $port_y
+  build_branch $pins [$block findNet clknet_trunk_$trunk] clkbuf_trunk_$trunk
+}
+
+# Nets behind clock gates and inverters, which the builder treats only when
+# they are listed
+proc nets_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { ![regexp {^(ICG|INV|BUF)} [$master getName]] } {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend found [$output getNet]
+        lappend found {*}[nets_below [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set clock_nets $tap_nets
+foreach net $tap_nets {
+  lappend clock_nets {*}[nets_below $net]
+}
+foreach name {hclk tck} {
+  set net [port_net $name]
+  lappend clock_nets $net {*}[nets_below $net]
+}
+puts "Clock tree: [llength $tap_nets] taps, [llength $clock_nets] nets for the tree builder"
+
+# The builder splits the names at spaces and takes them as they stand, so
+# they are joined, not passed as a Tcl list, which would brace the escaped ones
+clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "] \
+  -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
