@@ -84,15 +84,8 @@ set_output_delay {*}$jtag -clock_fall -min 0 [get_ports {tdo tdo_en}]
 # Scan channels, a fifth of the period for the tester
 # Each channel ends on a slice's exit lockup latch, which passes data while
 # clk_core is low, so scan_out is referenced to the falling edge.
-# scan_in is driven only during a shift, which the shift mode times against
-# the registers' mean clock arrival. Here no flop takes SI, and a channel
-# may begin on an hclk or tck flop, whose bound ignores clock latency at the
-# capture. So the pin is timed from the clock's edge at the pin.
-set_input_delay -clock clk_core -max 189 [get_ports scan_in*]
-set_input_delay -clock clk_core -min 0 [get_ports scan_in*]
-# With no flop taking SI there is no hold to keep. The functional runs of the
-# testbench drive scan_in at random to show that it has no effect.
-set_false_path -hold -from [get_ports scan_in*]
+set_input_delay {*}$core -max 189 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -clock_fall -max 189 [get_ports scan_out*]
 set_output_delay {*}$core -clock_fall -min 0 [get_ports scan_out*]
 # The tester strobes scan_out only during a shift, which the shift mode times.

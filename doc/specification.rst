@@ -606,14 +606,23 @@ alternating in a checkerboard, given to sign-off as source points on the M9
 straps under each bump. Over 173.1 x 666.6 um that is 4 columns of 14 bumps,
 56 bumps with 28 for each rail. Their positions are in the Integration notes.
 
-The ``clk_core`` root is at the pin, at mid-height on the west edge. Its trunk
-runs north and south in the west strip to each slice's clock pin and to the
-strip's flops, and down into the south strip. A branch crosses to the east
-strip and runs north and south there to the egress registers. The top's tree
-treats each slice clock pin as a sink with the slice's own insertion delay and
-is balanced against it afterwards. ``hclk`` and ``tck`` drive only the south
-strip, from their pins on the south edge. No recorded run has built the top's
-clock tree yet.
+The ``clk_core`` root is at the pin, at mid-height on the west edge. The
+top's registers are cut into bands along the strips: eight bands of one slice
+pitch (86.4 um) in each of the west and east strips, and the south strip in a
+west and an east half. Each band has a tap buffer at the centroid of its
+sinks, and the tree builder makes only the local tree below each tap and the
+trees behind the clock gates. A west trunk starts at the pin and joins the
+west and south taps, and an east trunk starts in the east strip level with the
+pin, its first net crossing the column in the channel there. Each trunk is a
+binary tree whose buffers stand at the centroids of the taps that they drive,
+so that the branches are alike. The tree builder's own H-tree was tried first
+and ran branch nets of 500 um along the thin strips, which clocked some leaves
+150 ps late (run 008). The slices' clock pins get a branch of their own, built
+the same way, and the earlier side, that branch or the registers' trunks, is
+then delayed buffer by buffer until the slices' flops, at their pin's arrival
+plus the insertion delay of the slice's timing view, are clocked with the
+top's registers. ``hclk`` and ``tck`` drive only the south strip, from their
+pins on the south edge, and keep the tree builder's trees.
 
 Budgets
 -------

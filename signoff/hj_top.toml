@@ -33,18 +33,10 @@ sdc = ["constraints/hj_top_bist.sdc"]
 name = "shift"
 sdc = ["constraints/hj_top_shift.sdc"]
 
-# Scan channels. Outside a shift no flop takes scan_in, so its delay there
-# counts from the clock at the pin.
+# Scan channels, every mode
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
 input_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "bist"]
-input_pct = [0.0, 20.0]
-against = "pin"
 
 [[timing.port]]
 name = "scan_out*"

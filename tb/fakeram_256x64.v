@@ -20,12 +20,15 @@ module fakeram_256x64 (
     integer      stuck_value;
     integer      index;
 
-    // Reduces a hierarchical name to its alphanumeric tokens, each followed
-    // by one dot, so "g_way[2].u_ram" and the flattened escaped form
-    // "\g_way[2].u_ram " or "g_way_2_/u_ram" compare equal.
+    // Names are compared as runs of whole alphanumeric tokens, so that
+    // g_way[2], g_way_2 and the flattened g_way[2].u_way/u_sram agree while
+    // slice 5 never matches slice 50. A lone u token is dropped on both
+    // sides, because netlist simulation renames every instance that it keeps
+    // with a u_ prefix (u_g_way[2].u_way.u_sram).
     function [8*256-1:0] canonical;
         input [8*256-1:0] text;
         reg [7:0] char;
+        reg [7:0] next;
         reg       pending;
         integer   position;
         begin
@@ -33,17 +36,25 @@ module fakeram_256x64 (
             pending = 1'b1;
             for (position = 255; position >= 0; position = position - 1) begin
                 char = text[8*position +: 8];
-                if ((char >= "0" && char <= "9") || (char >= "a" && char <= "z") || (char >= "A" && char <= "Z")) begin
-                    if (pending)
-                        canonical = {canonical[8*255-1:0], 8'h2e};
-                    canonical = {canonical[8*255-1:0], char};
-                    pending = 1'b0;
+                next = (position > 0) ? text[8*(position - 1) +: 8] : 8'h00;
+                if (is_alphanumeric(char)) begin
+                    if (!(pending && char == "u" && !is_alphanumeric(next))) begin
+                        if (pending)
+                            canonical = {canonical[8*255-1:0], 8'h2e};
+                        canonical = {canonical[8*255-1:0], char};
+                        pending = 1'b0;
+                    end
                 end else if (char != 8'h00) begin
                     pending = 1'b1;
                 end
             end
             canonical = {canonical[8*255-1:0], 8'h2e};
         end
+    endfunction
+
+    function is_alphanumeric;
+        input [7:0] char;
+        is_alphanumeric = (char >= "0" && char <= "9") || (char >= "a" && char <= "z") || (char >= "A" && char <= "Z");
     endfunction
 
     function contains;
