@@ -4,8 +4,7 @@
 Run 006 left three faults in the slice's layout: the static IR drop
 (1.88% on VSS against the slice's share of 0.6%), a routed utilization of
 58.6% against 54%, and no typical timing view. This run rebuilds the slice
-from synthesis with the fixes below, at 8 threads (commits ``599119a`` and
-``8c6349b``).
+from synthesis with the fixes below, at 8 threads (commits ``599119a`` to ``32f308f``).
 
 IR drop. The worst VSS points of run 006 were all on one rail, y = 30.24 um,
 the top rail of the last row below the SRAMs. The core grid's M5 straps ended
@@ -80,5 +79,37 @@ one session on run 004's database, the registers' arrivals ranged from 184 to
 5% late derate. The view is written without both, which accounts for most of
 the gap to that range. How sign-off arrives at 259 ps was not looked into.
 
-Not checked in this run: the IR drop itself and every other sign-off check,
-which run 009 reports.
+The views are now written from the final stage's parasitics. The abstract
+stage used to extract them in its own session, where they never reached the
+timer, so the views were 90 ps fast at the outputs (``bist_done`` 238.6 ps
+against 328.5 ps at SS) and gave 166 ps of clock insertion. With the
+parasitics the slow view gives 216.9 ps.
+
+A sign-off run on this layout was stopped after its IR-drop check, because
+the slice was rebuilt from the clock tree (commit ``9d7a78e`` changed the
+tree script for the top). The rebuild gave the same flow timing to the
+picosecond. With power averaged over the whole workload (15.2 mW):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 3 items passed
+         fail drop/VSS: 0.62381 % (at most 0.6), 3.93 mV at clkbuf_macro_g_way_0_u_way_u_sram (45.576, 76.68)
+   Percentage drop  : 0.50 %      (VDD)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - Run 006
+     - Run 007
+   * - VSS
+     - 1.88%
+     - 0.62%
+   * - VDD
+     - 0.78%
+     - 0.50%
+
+The VSS drop is now led by the macros' own clock buffers, BUFx16f cells at
+the top of the SRAM channels, each driving one macro pin. A smaller buffer
+there, and a place beside an M6 strap, are the next step; not run. The whole
+sign-off run of this layout is run 009.

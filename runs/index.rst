@@ -80,6 +80,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 17,565
      - 2,670
 
+   * - 007
+     - hj_slice
+     - 32f308f
+     - routed, final database, GDS and views
+     - +33.5
+     - 0
+     - +3.64
+     - 0
+     - 0 (router)
+     - 17,158
+     - 2,641
+
 .. toctree::
    :maxdepth: 1
 
@@ -89,3 +101,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    004-slice-route
    005-bench-mutants
    006-slice-signoff
+   007-slice-rebuild
