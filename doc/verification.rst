@@ -118,8 +118,9 @@ Testbench runs
        result is checked, every latency must be 6 and no ready may fall. The
        counters are then read through a snapshot and compared with the
        testbench's counts, and the overflow and copy-mismatch flags with the
-       model. The run prints ``probe_rate`` and ``probe_latency``, and its
-       activity is the sustained-probe workload for power and IR drop.
+       model. The run prints ``probe_rate`` and ``probe_latency``, and
+       ``probe_start_ns`` and ``probe_end_ns``, which bound the sustained-probe
+       stretch that sign-off takes for power and IR drop.
      - R15, rate and latency goals
    * - ``build``
      - The case ``build`` uses seeds on the low six key bits only, so that
@@ -300,6 +301,16 @@ The testbench prints these lines, and sign-off holds them to the top's goals.
        cycles less 2 for each row and 3 for each displacement of the rows
        started in that span
      - At most 0
+   * - ``FIGURE probe_start_ns X``, ``FIGURE probe_end_ns X``
+     - In ``workload``, the times of the first result and the last
+       acceptance, between which every stage of every lane holds a probe. The
+       run fails if that stretch is under 1,000 cycles or a lane misses a
+       probe in it.
+     - Power window
+
+In every run ``scan_in`` takes a new random value each core cycle while
+``scan_en`` is low, so that every check of every run would also catch an
+effect of the scan inputs outside a shift.
 
 Sign-off
 --------
@@ -310,10 +321,11 @@ the RTL, and on the netlists from three random starts and from all ones,
 coverage and mutants, equivalence, clock domain crossings, timing in every mode
 at the slow and fast corners, the electrical rules, the layout, the power grid
 and static IR drop, and DRC and LVS. CI runs the lock, design and bench checks
-on every landing, and ``signoff run --early`` on each level. Mutants are added
-from the first landing whose testbench passes, and coverage from RTL freeze.
-``make signoff`` will rebuild both levels from a clean checkout and run every
-check, the project's own included. These sign-off checks cover review findings:
+on every landing, with the mutants and, since RTL freeze, coverage, and
+``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
+from a clean checkout to GDS, runs the command in full on each with
+``--record`` (the slice first, since the top counts the slice's own run), and
+then the project's own checks. These sign-off checks cover review findings:
 
 .. list-table::
    :header-rows: 1
