@@ -134,7 +134,10 @@ foreach name {hclk tck} {
 puts "Clock tree: [llength $tap_nets] taps, [llength $clock_nets] nets for the tree builder"
 
 # The builder splits the names at spaces and takes them as they stand, so
-# they are joined, not passed as a Tcl list, which would brace the escaped ones
-clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "] \
+# they are joined, not passed as a Tcl list, which would brace the escaped ones.
+# With the builder's double-spaced rule on its nets, the incremental global
+# route after hold repair stopped on a seed gate's net (GRT-0183, heap
+# underflow), so the nets keep the default rule.
+clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "] -apply_ndr none \
   -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
