@@ -170,18 +170,9 @@ def main():
         handle.write("\n".join(lines) + "\n")
     tally.note(f"wrote {levels.relative(os.path.abspath(args.output))}")
 
-    # The top's configuration with the fragment included must still read
-    config = levels.path("build", "checks", "bumps", "hj_top_with_bumps.toml")
-    with open(levels.path("signoff", "hj_top.toml")) as handle:
-        text = handle.read()
-    fragment = os.path.relpath(os.path.abspath(args.output), levels.ROOT)
-    text, count = re.subn(r'^include = "([^"]+)"$', rf'include = ["\1", "{fragment}"]', text, flags=re.M)
-    if count != 1:
-        tally.check(False, "validate", "signoff/hj_top.toml has no single include line to extend")
-        return tally.close()
-    with open(config, "w") as handle:
-        handle.write(text)
-    validate = subprocess.run(["signoff", "validate", os.path.relpath(config, levels.ROOT)], capture_output=True,
+    # The top's configuration, which includes the fragment through the
+    # slice views' file, must still read
+    validate = subprocess.run(["signoff", "validate", "signoff/hj_top.toml"], capture_output=True,
                               text=True, cwd=levels.ROOT)
     tally.check(validate.returncode == 0, "validate", "signoff validate of the top's configuration with the "
                 "fragment included: " + (" ".join((validate.stdout + validate.stderr).split())[-200:] or "no output"))

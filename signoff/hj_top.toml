@@ -21,6 +21,24 @@ model = ["tb/fakeram_256x64.v"]
 from_ns = "probe_start_ns"
 to_ns = "probe_end_ns"
 
+[[allow]]
+what = "latch"
+names = ["u_scan_entry_*", "u_scan_lockup_*"]
+reason = "scan lockup latches: one in front of each slice segment, transparent while clk_core is low, and one at each change of clock domain inside a channel, on the launching flop's clock; in func and bist they pass scan data that no flop takes"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers every transfer without wait states but PHASE_REQ's one, so NONSEQ and SEQ are handled alike and only htrans[1] is read"
+
+# The chains are stitched after global placement, through the slices'
+# segments; scan_en holds every flop on its functional input
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement in the flow, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hj_top_func.sdc"]
