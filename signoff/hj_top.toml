@@ -32,12 +32,49 @@ names = ["htrans[0]"]
 reason = "the slave answers every transfer without wait states but PHASE_REQ's one, so NONSEQ and SEQ are handled alike and only htrans[1] is read"
 
 # The chains are stitched after global placement, through the slices'
-# segments; scan_en holds every flop on its functional input
+# segments; scan_en holds every flop on its functional input. The lockup
+# latches' D is rewired from scan_in to the last flop of each top segment,
+# and they pass only scan data, so their D is held too.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "DLLx1_ASAP7_75t_*/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement in the flow, after synthesis"
+
+# Clock-domain crossings (core, AHB and TAP clocks are asynchronous)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_phase_sender.req", "u_ahb_regs.u_snap_sender.req", "u_ahb_regs.u_status_receiver.ack", "u_bist_ctrl.done", "u_bist_ctrl.running", "u_core_ctrl.u_bist_receiver.ack", "u_core_ctrl.u_phase_receiver.ack", "u_core_ctrl.u_status_sender.req", "u_counters.u_snap_receiver.ack", "u_tap.bist_req"]
+reason = "requests and acknowledges of the four-phase handshakes (phase request, counter snapshot, status word, BIST start) and the BIST running and done levels, each into a two-flop hj_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.phase_code", "u_ahb_regs.g_seed[*].seed_word", "u_core_ctrl.status_word", "u_counters.snap_*"]
+reason = "held words: the phase code and the seeds, the status word and the counter snapshot are loaded only while their handshake is idle and captured once on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_ctrl.fail"]
+to = ["u_tap.dr_shift"]
+reason = "BIST fail bits change only while BIST runs; Capture-DR of BIST_STATUS takes them with the synchronized done bit, and software reads them once done is set"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn", "trst_n"]
+to = ["u_core_reset.*", "u_core_reset_ahb.*", "u_core_reset_tap.*", "u_ahb_reset_core.*", "u_tap_reset_core.*"]
+reason = "each domain's copy of a reset asserts at once and releases through a two-flop hj_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state", "u_tap.ir", "u_tap.bist_req", "u_tap.tdo_en"]
+reason = "TRST clears the TAP controller, the instruction register, the BIST request and the output enable asynchronously (IEEE 1149.1); it is released with TMS high, so the controller stays in Test-Logic-Reset on any tck edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_ingress.ready_q"]
+reason = "the pin lowers ing0_ready at once, and lane 0's build credit follows ready; the same edge asserts the synchronized core reset at once, which holds ready_q at 0 from the next clock, and on release that reset holds it for two more clocks, so ready_q never takes the pin while it changes"
 
 [[mode]]
 name = "func"
