@@ -92,6 +92,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 17,158
      - 2,641
 
+   * - 008
+     - hj_top
+     - e4e5f30
+     - routed, final database and GDS
+     - -175.1
+     - -777
+     - -70.1
+     - 0
+     - 0 (router)
+     - 24,790
+     - 3,870
+
 .. toctree::
    :maxdepth: 1
 
@@ -102,3 +114,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    005-bench-mutants
    006-slice-signoff
    007-slice-rebuild
+   008-top-route
