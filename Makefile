@@ -21,8 +21,9 @@ cases-check:
 	for file in build/cases/*; do cmp "$$file" "tests/cases/$$(basename $$file)" || exit 1; done
 
 # Testbench, mutants and coverage on the RTL, one sign-off run a level
+# The top's RTL checks need no layout, so the slice stands as its RTL
 bench-top:
-	$(SIGNOFF) signoff/hj_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
+	$(SIGNOFF) signoff/hj_top.toml -D slice=rtl --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
 
 bench-slice:
 	$(SIGNOFF) signoff/hj_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice_bench

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-Lynchet-HJ is delivered as one hard block, ``hj_top``, of 173.1 x 666.6 um
-(run 003). It holds eight hardened slices (``hj_slice``, instances
+Lynchet-HJ is delivered as one hard block, ``hj_top``, of 179.6 x 714.15 um
+(run 008). It holds eight hardened slices (``hj_slice``, instances
 ``u_slice_0`` to ``u_slice_7``) in one column, slice 0 at the south, with the
 top's own logic in strips to the west, east and south. The column-scan unit
 abuts the west edge and the aggregation unit the east edge. Lane ``i`` enters
 and leaves within the height of slice ``i``, that is between
-y = 24.05 + 81.0 i and y = 98.57 + 81.0 i um from the south-west corner, on
+y = 30.24 + 86.4 i and y = 108.0 + 86.4 i um from the south-west corner, on
 M4. The AHB-Lite, JTAG and scan pins are on the south edge, on M5, and
 ``clk_core`` and ``rst_core_n`` are at mid-height on the west edge. Signals
 route up to M7, and the supply mesh is on M8 and M9. What the ports and
@@ -185,8 +185,8 @@ There are 16 channels, ``scan_in[i]`` to ``scan_out[i]``. Channel ``i`` runs
 through a share of the top's flops, ending with its ``clk_core`` flops, into
 the entry lockup latch ``u_scan_entry_<i>``, then through segment ``i mod 2``
 of slice ``i div 2`` and its exit latch to ``scan_out[i]``. The channels differ
-in length by one flop at most, about 1,908 flops each (estimate until the top
-is stitched), so a load takes about 1,908 shift cycles at 100 MHz. The two
+in length by one flop at most, 1,907 or 1,908 flops each (run 008), so a load
+takes 1,908 shift cycles at 100 MHz. The two
 falling-edge flops of ``tdo`` and ``tdo_en`` head the channel that holds them.
 Nineteen asynchronously reset flops (the reset synchronizers and the TAP
 controller, instruction register and BIST start flop) are not in any chain.
@@ -267,7 +267,7 @@ and VSS alternating in a checkerboard. The array is centred on the outline,
    * - Item
      - Value (um, from the south-west corner)
    * - Bump centres
-     - x = 11.56 + 50 c (c = 0 to 3), y = 8.32 + 50 r (r = 0 to 13)
+     - x = 14.80 + 50 c (c = 0 to 3), y = 32.08 + 50 r (r = 0 to 13)
    * - Rail
      - VDD where r + c is even, so the south-west bump is VDD
    * - Pad
@@ -282,22 +282,12 @@ Specification, section *Static IR drop*).
 Not yet delivered
 -----------------
 
-The block is not signed off. What exists is the full RTL and its testbench,
-the constraints of all three modes, the slice placed (run 002) and the top
-synthesized and floorplanned (run 003). In particular:
+The block is not signed off. Both levels are routed and have a GDS (runs 007
+and 008), and the sign-off command has run on both in all three modes (run
+009), but its misses are open, among them the top's timing at the ingress and
+egress pins and on scan stitch wires, and the slice's IR drop. The README and
+``signoff/pending`` list each with its figure. In particular:
 
-* None of the hand-off views above has been built, except the SDC. The top's
-  flow has no abstract stage yet, so its LEF and Liberty have no source.
-* The SDC files take the port delays from the mean clock arrival at the port
-  registers through a Tcl procedure of the sign-off tool. A copy for integration
-  needs those arrivals written in.
-* The top has not been stitched, so its channel definition does not exist,
-  and the channel length above is an estimate.
-* No recorded run has yet built the clock tree or the routing of either
-  level, and neither has had sign-off timing, IR-drop analysis, DRC or LVS.
-  The outline of run 003 may still change when the top is placed, because its
-  south strip is the tightest part of the top.
-* The scan shift and BIST simulations of the final netlists have not run.
-* The README lists the open items of the RTL, among them a case where it does
-  not yet follow the reset rules of the Interface specification: a BIST start
-  made shortly before a core reset.
+* The views that ``make views`` writes describe that state, so the top's
+  timing views carry its present slack.
+* The pad size behind the IR-drop figures is an assumption (16 um square).
