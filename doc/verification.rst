@@ -346,13 +346,15 @@ Project checks
 --------------
 
 The project's own scripts cover what the ``signoff`` command does not
-measure. The first seven are collected as ``own-checks`` in
+measure. The first eight are collected as ``own-checks`` in
 ``scripts/checks.mk``. Of these, ``sram_power_free_lib.py`` and
-``bump_sources.py`` write views that sign-off reads, and the other five run on
+``bump_sources.py`` write views that sign-off reads, and the other six run on
 the final netlists and databases after sign-off. A check whose input is
 missing fails. Every script but the documents check has a damaged input in
-``tests/cases/`` (most of them in ``tests/cases/checks/``) that it must
-reject.
+``tests/cases/checks/``, or made from the real input at run time, that it
+must reject: ``bad_inputs.py``, the last of ``own-checks``, runs each of
+them on its damaged input and fails unless the script exits with an error
+and prints the failure that the damage causes.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +411,16 @@ reject.
        flop that is missing, extra or out of place. It also checks the channel
        file's own counts and inversions.
      - R8, R12
+   * - ``bad_inputs.py``
+     - Runs ``xcheck.py`` on a slice netlist whose result valid has no reset,
+       ``sram_power_free_lib.py --check`` on a view with a shorter read
+       delay, ``bump_sources.py`` on a top with one M9 strap a rail,
+       ``targets.py`` on top channels of which one is 300 flops longer,
+       ``bist_netlist_sim.py`` with an SRAM model whose writes OR into the
+       array, ``flat_timing.tcl`` in func with a setup uncertainty of a whole
+       period, and ``scan_shift_sim.py`` on the slice's channel file with two
+       flops swapped. Each must be rejected with its own failure line.
+     - Own checks
    * - ``check_floorplan.tcl``
      - Holds a placed level and its flow settings to the floorplan targets:
        slice utilization 54% within 3 points, the 2:1 outline, routing and

@@ -3,7 +3,7 @@
 
 SLICE_FINAL = build/signoff/hj_slice/layout/final.v
 TOP_FINAL = build/signoff/hj_top/layout/final.v
-OWN_CHECKS = own-views own-xcheck own-flat-timing own-targets own-bist own-scan
+OWN_CHECKS = own-views own-xcheck own-flat-timing own-targets own-bist own-scan own-bad-inputs
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -33,6 +33,10 @@ own-scan:
 	python3 scripts/scan_shift_sim.py hj_slice --netlist $(SLICE_FINAL) || status=1; \
 	python3 scripts/scan_shift_sim.py hj_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL) || status=1; \
 	exit $$status
+
+# Each check once more on a damaged input, which it must reject
+own-bad-inputs:
+	python3 scripts/bad_inputs.py
 
 # Every check runs, in this order, even when an earlier one fails
 own-checks:

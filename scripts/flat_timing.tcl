@@ -3,7 +3,6 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
-set out build/checks/flat_timing
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 set corners {SS setup FF hold}
 set slices 8
@@ -11,6 +10,10 @@ set slices 8
 proc env_or { name default } {
   expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }
 }
+
+# FLAT_OUT may name another output folder, so that a run on a damaged input
+# leaves the arrivals of the last real run in place
+set out [env_or FLAT_OUT build/checks/flat_timing]
 
 proc read_file { path } {
   set handle [open $path]
