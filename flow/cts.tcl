@@ -1,6 +1,7 @@
 # Clock tree, timing repair on the built tree, and detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_libraries
 read_db $level_dir/3_place.odb
 read_constraints
@@ -28,22 +29,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock pins detached for the tree: [llength $detached]"
-
-proc center_of { box } {
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc add_buffer { master name input output x y } {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $output]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 proc drives_flops { inst } {
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
@@ -160,12 +145,7 @@ if { $detached_clock_mode eq "leaf" } {
   # stage until the blocks' flops, at the pin's arrival plus the insertion
   # delay that the block's timing view states, are clocked with the top's
   # registers (slow corner).
-  set view [open $block_timing_view]
-  set text [read $view]
-  close $view
-  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
-    error "No max_clock_tree_path in $block_timing_view"
-  }
+  set insertion [block_insertion $block_timing_view]
   set pins [lmap entry $detached { lindex $entry 0 }]
   set root [$block findNet [lindex $detached 0 1]]
   lassign [center_of [[lindex [$root getBTerms] 0] getBBox]] port_x port_y

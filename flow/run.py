@@ -319,8 +319,9 @@ STAGE_SCRIPTS = {
     + existing(os.path.join(FLOW, level, "regions.tcl")),
     "stitch": lambda level: [os.path.join(FLOW, "stitch.tcl")] + existing(SCAN_STITCH),
     "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
-    "cts": lambda level: [os.path.join(FLOW, "cts.tcl")] + existing(os.path.join(FLOW, level, "clock_tree.tcl")),
-    "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
+    "cts": lambda level: [os.path.join(FLOW, "cts.tcl"), os.path.join(FLOW, "clock_balance.tcl")]
+    + existing(os.path.join(FLOW, level, "clock_tree.tcl")),
+    "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl"), os.path.join(FLOW, "clock_balance.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
     "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],
     "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],

@@ -59,4 +59,3 @@ set routing_adjustment 0.25
 # Fill of each threshold voltage, since a row takes the implant of its cells
 set fill_cells $::env(FILL_CELLS)
 set block_gds {}
-set timing_only_libraries [list $::env(PLATFORM_DIR)/lib/NLDM/$macro_master.lib]

@@ -141,3 +141,44 @@ puts "Clock tree: [llength $tap_nets] taps, [llength $clock_nets] nets for the t
 clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "] -apply_ndr none \
   -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# The taps balanced against each other on the placement's estimate, before
+# the slices' branch is built and balanced against the registers
+for { set round 1 } { $round <= 6 } { incr round } {
+  estimate_parasitics -placement
+  if { [clock_balance_round clkbuf_tap_* {} 0 $clock_delay_cell $clock_delay_step $clock_delay_stages_max \
+          "tree, round $round"] == 0 } {
+    break
+  }
+}
+estimate_parasitics -placement
+clock_balance_round clkbuf_tap_* {} 0 $clock_delay_cell $clock_delay_step 0 "tree, balanced"
+
+# The slices' branch is then balanced against the mean arrival of the
+# registers. The top's hclk and tck registers would count in that mean, and
+# in the first run with balanced taps it read 551 ps against 700 ps at
+# clk_core's taps, so the slices would have been clocked 150 ps early. The
+# mean leaves out the registers of every other clock.
+set other_clock_pins [dict create]
+foreach clock [all_clocks] {
+  if { [get_property $clock name] ne "clk_core" } {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set other_clock_pins $pin 1
+    }
+  }
+}
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if { [dict exists $::other_clock_pins $pin] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "Clock balance: all [llength $pins] pins are clocked by clocks other than clk_core"
+  }
+  return [expr { $sum / $count }]
+}

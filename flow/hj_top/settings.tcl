@@ -54,24 +54,25 @@ set detailed_place_args {-max_displacement {80 45}}
 
 # Clock tree. The builder's own balance reads the slices' insertion delay
 # wrongly, so their clock pins get a branch of their own, balanced against
-# that delay afterwards in steps of one delay buffer (ps).
+# that delay afterwards in steps of one delay buffer (ps; a BUFx4 stage in
+# front of a tap measured about 25 ps at SS).
 set detached_clock_masters [list $slice_master]
 set detached_clock_pin clk_core
 set detached_clock_mode branch
 set block_timing_view $::env(SLICE_DIR)/${slice_master}_slow.lib
 set clock_delay_cell BUFx4_ASAP7_75t_L
-set clock_delay_step 20.0
+set clock_delay_step 25.0
 set clock_delay_stages_max 16
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
-# The column is 714 um tall. Unbuffered, one branch net ran about 500 um
-# along the west strip, and a register leaf at its end was clocked 150 ps
-# after the others.
-set cts_level_args {-distance_between_buffers 100}
 # The top's own clk_core tree, in bands of about a slice pitch along the strips
 set clock_tree_script $::env(FLOW_DIR)/hj_top/clock_tree.tcl
 set clock_band 86.4
+# The groups are not balanced again after global route (the optional
+# clock_balance_patterns). Tried in run 009, the second round read every
+# group 75 ps later than the first, once legalization had spread the new
+# delay cells in the crowded strips, and setup fell from -29 to -155 ps.
 
 # Timing repair margins (ps)
 set setup_margin 10
