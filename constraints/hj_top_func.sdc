@@ -134,6 +134,15 @@ foreach capture $clocks {
     set_false_path -hold -from $launch -to [get_clocks $capture]
 }
 
+# scan_in also reaches the hclk and tck flops that head some channels. In
+# this mode scan_en keeps SI from those flops, so the bound only keeps the
+# pins constrained. The port's budget starts at the mean clock arrival of
+# clk_core's registers, about 690 ps at SS once the tree's taps are balanced,
+# and one core cycle from there left 60 ps for the wire from the port; the
+# bound is two core cycles. The testbench gives scan_in a new random value
+# every core cycle while scan_en is low, and every check of every run holds.
+set_max_delay 1886.6 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {hclk tck}]
+
 # hresetn also clears its synchronizer into clk_core asynchronously. That path
 # starts after the 1,000 ps that the AHB side takes, so the bound is that plus
 # one core cycle.
