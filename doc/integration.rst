@@ -282,10 +282,11 @@ Specification, section *Static IR drop*).
 Not yet delivered
 -----------------
 
-The block is not signed off. Both levels are routed and have a GDS (runs 007
-and 008), and the sign-off command has run on both in all three modes (run
-009), but its misses are open, among them the top's timing at the ingress and
-egress pins and on scan stitch wires, and the slice's IR drop. The README and
+The block is not signed off. Both levels are routed and have a GDS (run
+009), and the sign-off command has run on both in all three modes (run 009),
+but its misses are open, among them the top's setup on a scan stitch wire,
+its hold at the egress pins and inside the top, slew on 18 pins, and the
+slice's IR drop. The README and
 ``signoff/pending`` list each with its figure. In particular:
 
 * The views that ``make views`` writes describe that state, so the top's

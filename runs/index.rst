@@ -104,6 +104,30 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 24,790
      - 3,870
 
+   * - 009
+     - hj_slice
+     - 7ab4d49
+     - sign-off (whole run)
+     - +38.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 17,158
+     - 2,641
+
+   * - 009
+     - hj_top
+     - 7ab4d49
+     - routed; sign-off (whole run)
+     - -99.3
+     - -259
+     - -47.9
+     - 0
+     - 0 (router)
+     - 25,264
+     - 3,912
+
 .. toctree::
    :maxdepth: 1
 
@@ -115,3 +139,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    006-slice-signoff
    007-slice-rebuild
    008-top-route
+   009-signoff-both

@@ -13,70 +13,83 @@ south (AHB-Lite registers, counters, phase control, JTAG TAP and BIST
 collection). Production test is built in: scan flops on both levels, March C-
 BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
-![Routed hj_slice](doc/images/hj_slice_routed.png)
+<img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed slice (run 004), 149 x 74.5 um: five SRAMs along the north edge in
-facing pairs with the address muxes and hold buffers in the channels between
-them, the probe pipeline in the band below, lanes in on the west edge and
-results out on the east edge.
+The routed top (run 009, right, north up), 179.6 x 714.2 um: the eight slices
+in one column with 8.64 um channels, the ingress registers and broadcast in
+the west strip, the egress registers in the east strip and the AHB slave,
+counters, phase control, TAP and scan ports in the south strip. Each slice
+(run 007, `doc/images/hj_slice_routed.png`) is 155.5 x 77.8 um with its five
+SRAMs along the north edge.
+
+## RTL freeze
+
+The RTL is frozen at commit `729d6d5`, its last change; no RTL file has
+changed since. The outlines that 54% slice utilization gives, for the
+specification's limits:
+
+| Level | Die | Core |
+|---|---|---|
+| `hj_slice` | 155.52 x 77.76 um (12,093 um2) | 153.36 x 75.60 um |
+| `hj_top` | 179.604 x 714.150 um (128,264 um2) | 177.444 x 711.990 um |
 
 ## Targets and results
 
-Figures on the RTL come from commit `8467fff`; layout figures name their run
-in `runs/`. A figure that rests on the SRAM's typical-only timing view is an
-estimate. Sign-off has not yet run on any layout, so no layout figure here is
-signed off.
+Figures come from the sign-off runs of both levels built at commit
+`7ab4d49` (run 009) unless the row names another run. Figures that
+rest on the SRAM's typical-only timing view are estimates. The design is not
+signed off: neither level has SIGNOFF PASS.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | bench `workload` (RTL) | met |
-| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | bench `workload` (RTL) | met |
-| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | bench `build` (RTL) | met |
-| Testbench, 12 runs, both levels | all pass | 12 of 12 | sign-off `bench` (RTL) | met |
-| Mutants caught, top / slice | 26 of 30 and 14 of 20 | top passes; slice 27 of 30 and 17 of 20 | sign-off `mutants` (RTL) | met |
-| Coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` (RTL) | met |
-| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 14,298 placed | runs 001, 002 | a third under; WAYS set to 5 |
-| Top cells (estimate 15,000) | planned size | 17,064 synthesized | run 003 | 14% over |
-| Slice setup at SS, placed, ideal clocks | within about 5% of 943.3 ps | -4.99 ps | run 002 | met |
-| Slice setup / hold, all modes, SS and FF, sign-off extraction | at least 0 | +21.4 ps / +2.8 ps | run 006 | met (slice) |
-| Slice sign-off (whole run) | SIGNOFF PASS | FAIL: 24 checks pass; ir, gatesim (`bist_fail` on netlists), structure, record fail | run 006 | open |
-| Slice static IR drop | 0.6% (slice share) | 1.88% VSS, 0.78% VDD | run 006 | open |
-| Slice clock skew | (flat target 100 ps) | 35.5 ps in the slice | run 006 | met in the slice |
-| Slice utilization | 54% | 54.3% at the floorplan, 58.6% routed | runs 002, 004 | open: 4.6 points over when routed |
-| SLVT share | at most 25% of cells | 0.5% | run 004 | met (slice) |
-| Hold buffers | under 8% of cell area | slice 2,533 buffers, 6.9% | run 004 | met (slice); top open |
-| Scan balance, 16 channels | longest within 5% of the mean | slice segments 1,594 and 1,593; top channels within 0.04% on a trial placement | stitcher | open until the top is placed |
-| Stitch wire | under 10% of routed signal wire | slice 6.1%; top 8.8% at a trial placement | run 004, stitcher | met (slice); top open |
-| Top channels | at most 12 um | 6.48 um | run 003 | met |
-| Clock skew, flat through both levels | at most 100 ps | not run yet | | open |
-| Static IR drop, sum of both levels | 3% at 1.25 x sustained-probe power | not run yet | | open |
-| BIST on the final netlist | passes, names a stuck macro | passes on the RTL and on synthesized netlists | own script | open for final netlists |
-| Sign-off of the top, all three modes | SIGNOFF PASS | not run yet | | open |
+| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 009 | met |
+| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 009 | met |
+| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 009 | met |
+| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, run 009 | met |
+| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 009 | met (slice) |
+| Mutants caught | the mutants check's bar | slice passes, 3 survivors listed | sign-off `mutants`, run 009 | met; survivors open |
+| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +38.8 ps / +3.6 ps | run 009 | met |
+| Top setup / hold, all modes | at least 0 | -99.3 ps (scan stitch) / -38.0 ps inside, -8.0 ps at 213 egress pins | run 009 | open |
+| Top port skew at clk_core's port registers | at most 47 ps | 77 ps | run 009 | open |
+| Slew | at most 0.32 ns | slice met; top 18 pins over, worst 0.51 ns | run 009 | open (top) |
+| Slice static IR drop | 0.6% (slice share) | 0.64% VSS, 0.50% VDD | run 009 | open (VSS) |
+| Slice power, sustained-probe window | (figure) | 15.47 mW | run 009 | measured |
+| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 009 | under |
+| Top cells (estimate 15,000) | planned size | 25,264 routed | run 009 | over: 3,434 hold buffers |
+| Slice utilization | 54% | 50.3% floorplan, 53.5% routed | run 007 (equal in 009) | met |
+| Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | run 009 | met |
+| Stitch wire | under 10% of routed signal wire | slice 6.1%, top 6.2% of placed HPWL | runs 007, 009 (stitcher) | met at placement; own check after routing not yet run |
+| Top channels | at most 12 um | 8.64 um | run 009 | met |
+| Router violations, both levels | 0 | 0 and 0 | run 009 | met |
+| LVS, both levels | pass | pass | run 009 | met |
+| Sign-off of the slice, all three modes | SIGNOFF PASS | OPEN: 26 passed, ir open | run 009 | open |
+| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL: slack, electrical, clocks, exceptions (whole result in `signoff/pending`) | run 009 | open |
+| SLVT share, hold-buffer area, flat skew, summed IR drop, BIST and scan shift on the final netlists | own checks | not run on the run 009 layout | | open |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the full RTL of both levels, the
-reference model and the self-checking testbench (all twelve runs pass, and
-the mutant and coverage bars are met at both levels), the constraints of all
-three modes for both levels, the flow through placement of the slice on a
-floorplan designed from the data flow, the top's synthesis and floorplan, and
-the sign-off tool's early checks of both levels' constraints.
+Closed: the specification (`doc/`), the RTL of both levels (frozen), the
+reference model and the self-checking testbench, the constraints of all three
+modes for both levels, both levels routed to GDS from `make routed` with no
+router violation, the hand-off views from `make views`, and the sign-off
+command run in full on both levels with `--record`.
 
 Open:
 
-- The slice is routed and its first whole sign-off run (run 006) passes 24
-  checks, timing, DRC and LVS among them, but fails static IR drop (1.88%
-  against 0.6%), the netlist run of `bist_fail` (the SRAM model does not find
-  the renamed macro), structure (`test_mode` unread, now listed) and record.
-  Its utilization ends 4.6 points over 54%. Each miss is in
-  `signoff/pending`.
-- The top has not been placed, given its clock tree or routed, so there is no
-  top GDS, no flat timing and no IR-drop figure, and the hand-off views are
-  not built.
-- The project's own checks exist under `scripts/` and are run by
-  `make own-checks`; most of them need the final databases and fail until
-  they exist.
-- The design is not signed off.
+- The slice is not signed off: static IR drop on VSS, 0.64% against 0.6%, at
+  the SRAM clock buffers. Every other check passes.
+- The top is not signed off: setup on a scan stitch wire (-99 ps), hold at the
+  egress pins and inside the top (to -38 ps), port skew (77 ps against 47
+  ps), slew on 18 pins, and one constraint that matches no path. Each is in
+  `signoff/pending` with its figure and cause; run 009 has the diagnosis.
+- The project's own checks (`make own-checks`) have not run on the run 009
+  layout: flat timing, the targets that sign-off does not measure, BIST and
+  scan shift on the final netlists, the four-state reset simulation and the
+  damaged-input runs.
+- Three slice mutants survive without a better test.
+- CI took 37 minutes, against an aim of 20.
+
+The figures in this README come from commit `7ab4d49` (run 009).
 
 ## Building and testing
 
@@ -85,15 +98,24 @@ The test command, which CI runs, is:
     make ci
 
 It checks the reference model and its case files, parses the documents, runs
-the testbench at both levels and the mutants through the sign-off tool,
+the testbench at both levels with the mutants and coverage through the
+sign-off tool,
 builds the slice through placement and the top's synthesized netlist, checks
 the slice's floorplan against its targets, and runs the sign-off tool's early
 checks at both levels. Individual stages are `make slice-synth`,
 `slice-floorplan`, `slice-global-place`, `slice-stitch`, `slice-place`,
 `slice-cts`, `slice-global-route`, `slice-route`, `slice-final` and
 `slice-abstract`, and the same for the top (`top-synth` and so on); each is
-redone only when the content of its inputs changes. `make own-checks` runs
-the project's own checks of the targets that sign-off does not measure. Results go under `build/`.
+redone only when the content of its inputs changes. `make routed` builds
+both levels to GDS; `make signoff` does that, runs the sign-off command in
+full on each level with `--record` (into `runs/signoff.csv`) and then the
+project's own checks (`make own-checks`: scan shift simulation, four-state
+reset simulation, flat timing, BIST on the final netlists and the targets
+that sign-off does not measure). `make views` writes the hand-off views
+(GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
+channel definition and TAP instruction map) under `build/views/handoff/`.
+Results go under `build/`. CI (`make ci`) took 37 minutes on this machine
+while other runs shared it, against an aim of 20.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
