@@ -121,7 +121,42 @@ Top (``build/signoff/hj_top``, at 8 threads), the first checks to report:
            fail hold/func/FF: -0.037991 ns (at least 0), u_egress/egr_hit[0]$_SDFF_PN0_/QN to u_counters/hit_in[0]$_SDFF_PN0_/D; 13 of 10251 endpoints miss, by 0.2069 ns in all
            fail output_hold/func/FF: -0.008045 ns (at least 0), u_egress/egr_payload[95]$_DFF_P_/QN to egr3_payload[2]; 213 of 564 endpoints miss, by 0.7976 ns in all
 
-The whole run's result is in the README and ``signoff/pending``.
+The whole run:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1411 s
+           fail drop/VDD: 2.5743 % (at most 1.8), 16.2 mV at u_slice_3 (88.353, 314.337)
+           fail drop/VSS: 4.7259 % (at most 1.8), 29.8 mV at clkbuf_3_4_0_clkbuf_tap_south_west_net_regs (37.584, 29.7)
+   FAIL  drc          3 of 5 items passed, 2534 s
+           fail rule/M6.W.2: 880 of 'Max. vertical width of M6 : 640nm' at (50.17, 9.43) in hj_top, (55.57, 9.43) in hj_top, (49.98, 12.13) in hj_top and 877 more; stock blocks have none
+           fail rule/V7.M7.EN.1: 160 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (55.57, 10.21) in hj_top, (50.17, 19.45) in hj_top, (50.17, 10.21) in hj_top and 157 more; stock blocks have none
+   SIGNOFF FAIL hj_top (not signed off): 22 passed; failed: ir, drc, slack, clocks, electrical, exceptions; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack check also fails hold in shift at every corner, worst at SS:
+
+.. code-block:: text
+
+   hold/shift/SS: -0.47402 ns (at least 0), u_tap/bist_req$_DFFE_PN0P_/QN to u_core_ctrl/u_bist_receiver/u_req_sync/stage1$_SDFF_PN0_/D; 1309 of 11542 endpoints miss, by 530 ns in all
+
+The project's own checks (``make own-checks``) on the same layout: the
+four-state reset simulation, BIST on the final netlists (clean, and the stuck
+bit named as ``u_slice_5`` way 2), scan shift through every channel (2 slice
+and 16 top channels), scan balance and stitch wire (slice 3.75%, top 3.57% of
+routed signal wire) pass. These fail:
+
+.. code-block:: text
+
+   FAIL  func/SS/setup: worst slack -106.1 ps, total -650.5 ps, 25 of 67285 endpoints failing, worst across a slice boundary -106.1 ps
+   FAIL  func/FF/hold: worst slack -71.1 ps, total -1277.0 ps, 188 of 67285 endpoints failing, worst across a slice boundary -13.0 ps
+   FAIL  func/SS/parasitics: 2128 drivers without parasitics, 0 partly annotated
+   FAIL  hold_buffers/hj_top: 4510 buffers named ^hold\d+$, 328.8 of 3911.7 um2, 8.41% (under 8%)
+   FAIL  skew/SS: 158.5 ps over 28835 registers (25512 in the slices), from 594.2 ps at u_ingress/lane_key[169]$_DFF_P_/CLK to 752.7 ps at u_core_ctrl/g_shadow[2].way_seed[118]$_DFF_P_/CLK (at most 100 ps)
+   FAIL  ir_drop/sum: 0.636% + 4.726% = 5.362% at the sustained-probe power (at most 2.4%, which is 3% at 1.25 times that power)
+
+The targets script ran again once the top's sign-off report existed; its
+first run, during sign-off, also failed the top's IR drop for the missing
+report.
 
 Diagnosis
 ---------
@@ -138,6 +173,17 @@ Diagnosis
   clocked about 100 ps before the clock-gated registers of the south-east tap
   that sets the port's reference. Balancing at both corners, or with fewer
   and larger steps, is the next step.
+* Hold in shift, -474 ps: in shift every clock runs at 100 MHz and is timed
+  against the others, and clk_core's tree is now about 550 ps longer than
+  tck's and hclk's. The flow repairs hold with the func constraints only, so
+  the launches from the TAP and the AHB registers into clk_core's
+  synchronizers and scan paths are not repaired. A hold repair in the shift
+  mode, or shorter paths from the tree's balance, is needed.
+* IR drop: the worst VSS point is a clock buffer of the south-west tap in the
+  south strip, where the tree's delay cells and the repair buffers now stand
+  close together; the drop was not studied further in this run.
+* DRC: the M6 width and V7 enclosure markers lie together at x = 50 to 56 um
+  in the south strip, in the power grid's shapes there; not studied further.
 * Slew: 18 pins over 0.32 ns at SS, among them an output buffer's input and a
   gate in the core control, on nets that the ECO's Vt changes left as they
   were; the ECO does not repair slew.

@@ -49,43 +49,60 @@ signed off: neither level has SIGNOFF PASS.
 | Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 009 | met (slice) |
 | Mutants caught | the mutants check's bar | slice passes, 3 survivors listed | sign-off `mutants`, run 009 | met; survivors open |
 | Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +38.8 ps / +3.6 ps | run 009 | met |
-| Top setup / hold, all modes | at least 0 | -99.3 ps (scan stitch) / -38.0 ps inside, -8.0 ps at 213 egress pins | run 009 | open |
+| Top setup / hold, all modes | at least 0 | -99.3 ps (scan stitch) / -38.0 ps in func, -474 ps in shift (1,309 endpoints) | run 009 | open |
 | Top port skew at clk_core's port registers | at most 47 ps | 77 ps | run 009 | open |
 | Slew | at most 0.32 ns | slice met; top 18 pins over, worst 0.51 ns | run 009 | open (top) |
 | Slice static IR drop | 0.6% (slice share) | 0.64% VSS, 0.50% VDD | run 009 | open (VSS) |
 | Slice power, sustained-probe window | (figure) | 15.47 mW | run 009 | measured |
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 009 | under |
-| Top cells (estimate 15,000) | planned size | 25,264 routed | run 009 | over: 3,434 hold buffers |
+| Top cells (estimate 15,000) | planned size | 25,264 routed | run 009 | over: 4,510 of them hold buffers |
 | Slice utilization | 54% | 50.3% floorplan, 53.5% routed | run 007 (equal in 009) | met |
 | Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | run 009 | met |
-| Stitch wire | under 10% of routed signal wire | slice 6.1%, top 6.2% of placed HPWL | runs 007, 009 (stitcher) | met at placement; own check after routing not yet run |
+| Stitch wire | under 10% of routed signal wire | slice 3.75%, top 3.57% | run 009, own check | met |
 | Top channels | at most 12 um | 8.64 um | run 009 | met |
 | Router violations, both levels | 0 | 0 and 0 | run 009 | met |
 | LVS, both levels | pass | pass | run 009 | met |
 | Sign-off of the slice, all three modes | SIGNOFF PASS | OPEN: 26 passed, ir open | run 009 | open |
-| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL: slack, electrical, clocks, exceptions (whole result in `signoff/pending`) | run 009 | open |
-| SLVT share, hold-buffer area, flat skew, summed IR drop, BIST and scan shift on the final netlists | own checks | not run on the run 009 layout | | open |
+| Top static IR drop | 1.8% (top share) | 4.73% VSS, 2.57% VDD | run 009 | open |
+| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 5.36% | run 009, own check | open |
+| DRC, both levels | no class beyond a stock block's | slice met; top M6.W.2 (880) and V7.M7.EN.1 (160) | run 009 | open (top) |
+| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL: 22 passed; ir, drc, slack, clocks, electrical, exceptions fail, levels open | run 009 | open |
+| Clock skew, flat through both levels | at most 100 ps | 158.5 ps at SS, 146.8 ps at FF | run 009, own check | open |
+| Flat timing across the slice boundary | at least 0 | setup -106.1 ps (func, SS), hold -71.1 ps (func, FF); 2,128 drivers without parasitics | run 009, own check | open |
+| Hold buffers | under 8% of cell area | top 8.41% | run 009, own check | open (top) |
+| BIST on the final netlists | passes, names a stuck macro | passes, names u_slice_5 way 2 | run 009, own check | met |
+| Scan shift through every channel | every flop in place | slice 2 of 2, top 16 of 16 channels | run 009, own check | met |
+| Four-state reset simulation | no control output unknown | passes at both levels | run 009, own check | met |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the RTL of both levels (frozen), the
 reference model and the self-checking testbench, the constraints of all three
 modes for both levels, both levels routed to GDS from `make routed` with no
-router violation, the hand-off views from `make views`, and the sign-off
-command run in full on both levels with `--record`.
+router violation, the sign-off command run in full on both levels with
+`--record`, and the own checks run by `make signoff`. The hand-off views
+from `make views` were last built from the run 008 layout.
 
 Open:
 
 - The slice is not signed off: static IR drop on VSS, 0.64% against 0.6%, at
   the SRAM clock buffers. Every other check passes.
-- The top is not signed off: setup on a scan stitch wire (-99 ps), hold at the
-  egress pins and inside the top (to -38 ps), port skew (77 ps against 47
-  ps), slew on 18 pins, and one constraint that matches no path. Each is in
-  `signoff/pending` with its figure and cause; run 009 has the diagnosis.
-- The project's own checks (`make own-checks`) have not run on the run 009
-  layout: flat timing, the targets that sign-off does not measure, BIST and
-  scan shift on the final netlists, the four-state reset simulation and the
-  damaged-input runs.
+- The top is not signed off: hold in shift (-474 ps, the flow repairs hold
+  only with the func constraints), setup on a scan stitch wire (-99 ps), hold
+  at the egress pins and inside the top in func (to -38 ps), port skew (77 ps
+  against 47 ps), slew on 18 pins, static IR drop (4.73% against 1.8%), two
+  DRC rules in the south strip's grid, and one constraint that matches no
+  path. Each is in `signoff/pending` with its figure and cause; run 009 has
+  the diagnosis.
+- Of the project's own checks on the run 009 layout, the four-state reset
+  simulation, BIST, scan shift, scan balance and stitch wire pass; flat
+  timing, flat skew, the top's hold-buffer area and the summed IR drop fail,
+  and so do two checks of the targets script: the slice's SRAMs carry up to
+  0.088 mW of Liberty power in the sign-off power report where none is
+  expected, and the script looks for the bump feed points in
+  `signoff/hj_top.toml`, while they are included through
+  `signoff/hj_top_slice_views.toml`. Flat timing also left 2,128 drivers
+  without parasitics.
 - Three slice mutants survive without a better test.
 - CI took 37 minutes, against an aim of 20.
 
