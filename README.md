@@ -81,7 +81,8 @@ reference model and the self-checking testbench, the constraints of all three
 modes for both levels, both levels routed to GDS from `make routed` with no
 router violation, the sign-off command run in full on both levels with
 `--record`, and the own checks run by `make signoff`. The hand-off views
-from `make views` were last built from the run 008 layout.
+(`make views`) were built from the run 008 layout, and not yet from run
+009's.
 
 Open:
 
