@@ -154,7 +154,9 @@ routed signal wire) pass. These fail:
    FAIL  skew/SS: 158.5 ps over 28835 registers (25512 in the slices), from 594.2 ps at u_ingress/lane_key[169]$_DFF_P_/CLK to 752.7 ps at u_core_ctrl/g_shadow[2].way_seed[118]$_DFF_P_/CLK (at most 100 ps)
    FAIL  ir_drop/sum: 0.636% + 4.726% = 5.362% at the sustained-probe power (at most 2.4%, which is 3% at 1.25 times that power)
 
-The targets script ran again once the top's sign-off report existed; its
+The damaged-input runs (``bad_inputs.py``) rejected all seven inputs, each
+with its own failure line. The targets script ran again once the top's
+sign-off report existed; its
 first run, during sign-off, also failed the top's IR drop for the missing
 report.
 
