@@ -105,7 +105,7 @@ Open:
   `signoff/hj_top_slice_views.toml`. Flat timing also left 2,128 drivers
   without parasitics.
 - Three slice mutants survive without a better test.
-- CI took 37 minutes, against an aim of 20.
+- CI took 29 minutes, against an aim of 20.
 
 The figures in this README come from commit `7ab4d49` (run 009).
 
@@ -132,8 +132,8 @@ reset simulation, flat timing, BIST on the final netlists and the targets
 that sign-off does not measure). `make views` writes the hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
 channel definition and TAP instruction map) under `build/views/handoff/`.
-Results go under `build/`. CI (`make ci`) took 37 minutes on this machine
-while other runs shared it, against an aim of 20.
+Results go under `build/`. CI (`make ci`) took 29 minutes on this machine (commit `4be80db`, in a
+fresh clone with an empty HOME, beside other runs), against an aim of 20.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
