@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 155.52 x 77.76 um, 2:1, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12094

@@ -146,3 +146,9 @@ max = 10
 [[goal]]
 figure = "bench_build_extra_cycles"
 max = 0
+
+# Outline at RTL freeze: 179.604 x 714.150 um, eight slices in one column
+# with the west, east and south strips
+[[goal]]
+figure = "die_area_um2"
+max = 128265
