@@ -134,7 +134,12 @@ if { $detached_clock_mode eq "leaf" } {
     }
     set y [expr { min($pin_y, [$core yMax] - $row_height) }]
     set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
-    add_buffer [[$leaf getMaster] getName] $name [[$leaf findITerm A] getNet] ${name}_net $x $y
+    if { [info exists macro_clock_buffer] } {
+      set master $macro_clock_buffer
+    } else {
+      set master [[$leaf getMaster] getName]
+    }
+    add_buffer $master $name [[$leaf findITerm A] getNet] ${name}_net $x $y
     $iterm connect [$block findNet ${name}_net]
     puts [format "  %s/%s on %s, fed like %s (%.1f um from the pin)" [$macro getName] \
       [[$iterm getMTerm] getName] $name [$leaf getName] [ord::dbu_to_microns $leaf_distance]]

@@ -19,30 +19,6 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# A level that names its clock groups has them balanced again on the routed
-# estimate, since the tree's long trunk wires run on other layers than the
-# tree's estimate assumed
-if { [info exists clock_balance_patterns] } {
-  source $::env(FLOW_DIR)/clock_balance.tcl
-  set insertion [block_insertion $block_timing_view]
-  foreach round {1 2} {
-    global_route -start_incremental
-    set added [clock_balance_round $clock_balance_patterns $detached_clock_masters $insertion \
-      $clock_delay_cell $clock_delay_step $clock_delay_stages_max "global route, round $round"]
-    detailed_placement {*}$detailed_place_args
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_balanced.rpt
-    estimate_parasitics -global_routing
-    if { $added == 0 } {
-      break
-    }
-  }
-  clock_balance_round $clock_balance_patterns $detached_clock_masters $insertion \
-    $clock_delay_cell $clock_delay_step 0 "global route, balanced"
-  report_clock_arrivals
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
 # Repair on the routed estimate, then legalize and route what moved. The
 # legalizer's moves cost a few ps of hold, so hold is repaired once more on
 # the rerouted nets.

@@ -321,7 +321,7 @@ STAGE_SCRIPTS = {
     "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
     "cts": lambda level: [os.path.join(FLOW, "cts.tcl"), os.path.join(FLOW, "clock_balance.tcl")]
     + existing(os.path.join(FLOW, level, "clock_tree.tcl")),
-    "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl"), os.path.join(FLOW, "clock_balance.tcl")],
+    "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
     "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],
     "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],

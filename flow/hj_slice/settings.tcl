@@ -48,6 +48,11 @@ set detached_clock_mode leaf
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
+# Each SRAM clock pin has a buffer of its own. A leaf's BUFx16f there, on the
+# core's top row, drew the slice's worst VSS drop (0.636% in run 009, at
+# clkbuf_macro_g_way_0) while it drives one pin a few um away; a BUFx4f
+# drives that load and draws a quarter of the current.
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
 
 # Timing repair margins (ps). Hold inside a block reads a few ps worse in
 # flat timing than alone, so the block keeps that much in hand.

@@ -69,10 +69,6 @@ set cts_cluster_diameter 30
 # The top's own clk_core tree, in bands of about a slice pitch along the strips
 set clock_tree_script $::env(FLOW_DIR)/hj_top/clock_tree.tcl
 set clock_band 86.4
-# The groups are not balanced again after global route (the optional
-# clock_balance_patterns). Tried in run 009, the second round read every
-# group 75 ps later than the first, once legalization had spread the new
-# delay cells in the crowded strips, and setup fell from -29 to -155 ps.
 
 # Timing repair margins (ps)
 set setup_margin 10
