@@ -39,12 +39,25 @@ proc drives_flops { inst } {
   return 0
 }
 
-proc mean_arrival { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+# Mean arrival at SS (late) and FF (early)
+proc mean_arrivals { pins } {
+  if { [llength $pins] == 0 } {
+    error "Clock balance: no pins to average"
   }
-  return [expr { $sum / [llength $pins] }]
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [pin_arrivals $pin] pin_slow pin_fast
+    set slow [expr { $slow + $pin_slow }]
+    set fast [expr { $fast + $pin_fast }]
+  }
+  return [list [expr { $slow / [llength $pins] }] [expr { $fast / [llength $pins] }]]
+}
+
+# Registers of clocks other than the one that a level's tree balances
+set other_clock_pins [dict create]
+if { ![info exists matched_clocks] } {
+  set matched_clocks {}
 }
 
 set core [$block getCoreArea]
@@ -146,14 +159,24 @@ if { $detached_clock_mode eq "leaf" } {
   }
 } elseif { [llength $detached] > 0 } {
   # Hardened blocks: their clock pins get a tree of their own from the root.
-  # Then the early side, that tree or the registers' one, is delayed stage by
-  # stage until the blocks' flops, at the pin's arrival plus the insertion
-  # delay that the block's timing view states, are clocked with the top's
-  # registers (slow corner).
-  set insertion [block_insertion $block_timing_view]
+  # Then the early side, that tree or the registers' one, is delayed until
+  # the blocks' flops, at the pin's arrival plus the insertion delay that the
+  # block's timing views state, are clocked with the top's registers at SS
+  # and at FF.
+  set insertion [list [block_insertion $block_timing_view] \
+    [block_insertion [string map {_slow.lib _fast.lib} $block_timing_view]]]
   set pins [lmap entry $detached { lindex $entry 0 }]
-  set root [$block findNet [lindex $detached 0 1]]
-  lassign [center_of [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
+  if { [info exists block_root_net] } {
+    set root [$block findNet $block_root_net]
+  } else {
+    set root [$block findNet [lindex $detached 0 1]]
+  }
+  set drivers [lmap iterm [$root getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+  if { [llength $drivers] } {
+    lassign [center_of [[[lindex $drivers 0] getInst] getBBox]] port_x port_y
+  } else {
+    lassign [center_of [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
+  }
   set port_x [expr { max($port_x, [$core xMin]) }]
   set branch [add_buffer [lindex $cts_buffers end] clkbuf_blocks_root $root clknet_blocks $port_x $port_y]
   build_branch $pins [$block findNet clknet_blocks] clkbuf_blocks
@@ -161,29 +184,84 @@ if { $detached_clock_mode eq "leaf" } {
   set block_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   set register_pins {}
   foreach pin [all_registers -clock_pins] {
-    if { [lsearch -exact $block_pins $pin] < 0 } {
+    if { [lsearch -exact $block_pins $pin] < 0 && ![dict exists $other_clock_pins $pin] } {
       lappend register_pins $pin
     }
   }
   set_wire_rc -clock -layer M5
-  for { set stage 0 } { $stage <= $clock_delay_stages_max } { incr stage } {
+  set added 0
+  for { set round 1 } { $round <= 4 } { incr round } {
     estimate_parasitics -placement
-    set registers [mean_arrival $register_pins]
-    set blocks [expr { [mean_arrival $block_pins] + $insertion }]
-    puts [format "Clock balance: registers %.1f ps, block flops %.1f ps (%.1f ps inside)" \
-      $registers $blocks $insertion]
-    if { abs($registers - $blocks) < $clock_delay_step / 2 || $stage == $clock_delay_stages_max } {
+    lassign [mean_arrivals $register_pins] registers_slow registers_fast
+    lassign [mean_arrivals $block_pins] blocks_slow blocks_fast
+    set blocks_slow [expr { $blocks_slow + [lindex $insertion 0] }]
+    set blocks_fast [expr { $blocks_fast + [lindex $insertion 1] }]
+    set deficits [list [expr { $registers_slow - $blocks_slow }] [expr { $registers_fast - $blocks_fast }]]
+    set late_blocks [balance_stages $deficits $clock_delay_steps [expr { $clock_delay_stages_max - $added }]]
+    set late_registers [balance_stages [lmap deficit $deficits { expr { -$deficit } }] $clock_delay_steps \
+      [expr { $clock_delay_stages_max - $added }]]
+    puts [format "Clock balance, round %d: registers %.1f / %.1f ps, block flops %.1f / %.1f ps at SS / FF (%.1f / %.1f ps inside), %d cells before the blocks, %d before the registers" \
+      $round $registers_slow $registers_fast $blocks_slow $blocks_fast {*}$insertion $late_blocks $late_registers]
+    if { $late_blocks + $late_registers == 0 } {
       break
     }
-    set name clkbuf_delay_$stage
-    if { $registers > $blocks } {
-      add_buffer $clock_delay_cell $name [[$branch findITerm A] getNet] ${name}_net $port_x $port_y
-      [$branch findITerm A] connect [$block findNet ${name}_net]
-    } else {
-      set loads [lsearch -all -inline -not -exact [$root getITerms] [$branch findITerm A]]
-      add_buffer $clock_delay_cell $name $root ${name}_net $port_x $port_y
+    for { set stage 0 } { $stage < $late_blocks + $late_registers } { incr stage } {
+      if { $late_blocks > 0 } {
+        set name clkbuf_delay_blocks_$added
+        add_buffer $clock_delay_cell $name [[$branch findITerm A] getNet] ${name}_net $port_x $port_y
+        [$branch findITerm A] connect [$block findNet ${name}_net]
+      } else {
+        set name clkbuf_delay_registers_$added
+        set loads {}
+        foreach iterm [$root getITerms] {
+          set load [[$iterm getInst] getName]
+          if { [$iterm isInputSignal] && ![string match clkbuf_delay_blocks_* $load] && $load ne "clkbuf_blocks_root" } {
+            lappend loads $iterm
+          }
+        }
+        add_buffer $clock_delay_cell $name $root ${name}_net $port_x $port_y
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect [$block findNet ${name}_net]
+        }
+      }
+      incr added
+    }
+  }
+
+  # In shift the three clocks run as one waveform, so hclk's and tck's
+  # registers would be clocked some 500 ps before clk_core's, which their
+  # asynchronous crossings in func don't mind but shift hold does. Their
+  # roots are delayed to clk_core's registers' mean arrival at SS and FF.
+  foreach name $matched_clocks {
+    set clock_pins [all_registers -clock [get_clocks $name] -clock_pins]
+    set port_root [port_net $name]
+    set loads [lmap iterm [$port_root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    lassign [center_of [[$block findBTerm $name] getBBox]] x y
+    set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+    set chain 0
+    for { set round 1 } { $round <= 3 } { incr round } {
+      estimate_parasitics -placement
+      lassign [mean_arrivals $register_pins] target_slow target_fast
+      lassign [mean_arrivals $clock_pins] slow fast
+      set stages [balance_stages [list [expr { $target_slow - $slow }] [expr { $target_fast - $fast }]] \
+        $clock_delay_steps $matched_clock_stages_max]
+      puts [format "Clock balance, %s round %d: %.1f / %.1f ps against clk_core's %.1f / %.1f ps at SS / FF, %d cells added" \
+        $name $round $slow $fast $target_slow $target_fast $stages]
+      if { $stages == 0 } {
+        break
+      }
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        set cell_name clkbuf_root_delay_${name}_$chain
+        set input [expr { $chain == 0 ? $port_root : [$block findNet clkbuf_root_delay_${name}_[expr { $chain - 1 }]_net] }]
+        add_buffer $clock_delay_cell $cell_name $input ${cell_name}_net $x $y
+        incr chain
+      }
+      set last [$block findNet clkbuf_root_delay_${name}_[expr { $chain - 1 }]_net]
       foreach iterm $loads {
-        $iterm connect [$block findNet ${name}_net]
+        $iterm disconnect
+        $iterm connect $last
       }
     }
   }

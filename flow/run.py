@@ -285,7 +285,14 @@ class Stage:
             script = os.path.join(FLOW, self.level, "floorplan.tcl")
         command = ["openroad", "-exit", "-no_init", "-threads", str(THREADS), script]
         if self.name not in SESSIONS:
-            return run_logged(command, os.path.join(self.dir, "logs", f"{self.name}.log"), env)
+            status = run_logged(command, os.path.join(self.dir, "logs", f"{self.name}.log"), env)
+            env["FLOW_SHIFT_SDC"] = os.path.join(ROOT, "constraints", f"{self.level}_shift.sdc")
+            for following in FOLLOWING_SCRIPTS.get((self.level, self.name), []):
+                if status != 0:
+                    break
+                log = os.path.join(self.dir, "logs", f"{self.name}_{os.path.splitext(following)[0]}.log")
+                status = run_logged(command[:-1] + [os.path.join(FLOW, following)], log, env)
+            return status
         variable, values = SESSIONS[self.name]
         for value in values:
             env[variable] = value
@@ -294,6 +301,12 @@ class Stage:
                 break
         return status
 
+
+# Scripts that a level runs after a stage's own, each in a session of its
+# own on the database that the stage wrote
+FOLLOWING_SCRIPTS = {
+    ("hj_top", "cts"): ["shift_hold.tcl"],
+}
 
 # Written separately; the stitch stage sources it once it exists
 SCAN_STITCH = os.path.join(FLOW, "scan_stitch.tcl")
@@ -320,7 +333,9 @@ STAGE_SCRIPTS = {
     "stitch": lambda level: [os.path.join(FLOW, "stitch.tcl")] + existing(SCAN_STITCH),
     "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
     "cts": lambda level: [os.path.join(FLOW, "cts.tcl"), os.path.join(FLOW, "clock_balance.tcl")]
-    + existing(os.path.join(FLOW, level, "clock_tree.tcl")),
+    + existing(os.path.join(FLOW, level, "clock_tree.tcl"))
+    + [os.path.join(FLOW, script) for script in FOLLOWING_SCRIPTS.get((level, "cts"), [])]
+    + [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")] * ((level, "cts") in FOLLOWING_SCRIPTS),
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
     "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],

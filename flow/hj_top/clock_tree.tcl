@@ -39,26 +39,43 @@ proc port_net { name } {
   return $net
 }
 
-set root [port_net clk_core]
+# A buffer at the port, so that the input's weak driver sees one short net
+# and not the three trunks (110 ps at SS in run 009)
+set port_root [port_net clk_core]
+lassign [center_of [[$block findBTerm clk_core] getBBox]] port_x port_y
+set port_x [expr { max($port_x, [$core xMin]) }]
+set port_loads [lmap iterm [$port_root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+add_buffer [lindex $cts_buffers end] clkbuf_port $port_root clknet_port $port_x $port_y
+set root [$block findNet clknet_port]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $root
+}
+set block_root_net clknet_port
+
+# Taps. The south strip is cut into bands across its width, and the clock
+# gates of each band get a tap of their own: below a gate the builder adds
+# the gate and two or three levels more, and with free registers on the same
+# tap those were clocked 80 ps earlier than the gated ones (run 009).
+set south_band [expr { ([$core xMax] - [$core xMin]) / $south_clock_bands }]
 set groups [dict create]
-foreach iterm [$root getITerms] {
-  if { ![$iterm isInputSignal] } {
-    continue
-  }
+foreach iterm $port_loads {
   lassign [center_of [$iterm getBBox]] x y
   if { $y < $column_y1 } {
-    set side [expr { $x < $column_middle ? "west" : "east" }]
-    set key south_$side
+    set key south_[expr { min($south_clock_bands - 1, int(($x - [$core xMin]) / $south_band)) }]
   } elseif { $x < $column_middle } {
     set key west_[expr { int(($y - $column_y1) / $band) }]
   } else {
     set key east_[expr { int(($y - $column_y1) / $band) }]
   }
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    append key _gated
+  }
   dict lappend groups $key $iterm
 }
 
 # A tap buffer at the centroid of each band
-set taps [dict create west {} east {}]
+set taps [dict create west {} east {} gated {}]
 set tap_nets {}
 dict for {key pins} $groups {
   set x 0.0
@@ -76,7 +93,13 @@ dict for {key pins} $groups {
     $iterm connect $net
   }
   lappend tap_nets $net
-  set trunk [expr { [string match east* $key] ? "east" : "west" }]
+  if { [string match *_gated $key] } {
+    set trunk gated
+  } elseif { [string match east* $key] } {
+    set trunk east
+  } else {
+    set trunk west
+  }
   dict lappend taps $trunk [[$block findInst $name] findITerm A]
   puts [format "Clock tree: %s, %d sinks, tap at %.1f %.1f" $key [llength $pins] \
     [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]]
@@ -84,18 +107,20 @@ dict for {key pins} $groups {
 
 # Trunks. The west trunk starts at the clock pin and also serves the south
 # strip; the east trunk starts in the east strip, level with the pin, and its
-# net crosses the column in the channel there.
-lassign [center_of [[$block findBTerm clk_core] getBBox]] port_x port_y
-set port_x [expr { max($port_x, [$core xMin]) }]
-foreach trunk {west east} {
+# net crosses the column in the channel there. The gated taps have a trunk of
+# their own from the pin, since their subtrees are the deepest.
+foreach trunk {west east gated} {
   set pins [dict get $taps $trunk]
+  if { [llength $pins] == 0 } {
+    continue
+  }
   foreach iterm $pins {
     $iterm disconnect
   }
-  if { $trunk eq "west" } {
-    set x $port_x
-  } else {
+  if { $trunk eq "east" } {
     set x [expr { $column_x2 + ([$core xMax] - $column_x2) / 2 }]
+  } else {
+    set x $port_x
   }
   add_buffer [lindex $cts_buffers end] clkbuf_trunk_$trunk $root clknet_trunk_$trunk $x $port_y
   build_branch $pins [$block findNet clknet_trunk_$trunk] clkbuf_trunk_$trunk
@@ -142,23 +167,23 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "
   -sink_clustering_enable -repair_clock_nets -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
-# The taps balanced against each other on the placement's estimate, before
-# the slices' branch is built and balanced against the registers
+# The taps balanced against each other on the placement's estimate, at SS
+# and FF, before the slices' branch is built and balanced against the
+# registers
 for { set round 1 } { $round <= 6 } { incr round } {
   estimate_parasitics -placement
-  if { [clock_balance_round clkbuf_tap_* {} 0 $clock_delay_cell $clock_delay_step $clock_delay_stages_max \
+  if { [clock_balance_round clkbuf_tap_* {} {0 0} $clock_delay_cell $clock_delay_steps $clock_delay_stages_max \
           "tree, round $round"] == 0 } {
     break
   }
 }
 estimate_parasitics -placement
-clock_balance_round clkbuf_tap_* {} 0 $clock_delay_cell $clock_delay_step 0 "tree, balanced"
+clock_balance_round clkbuf_tap_* {} {0 0} $clock_delay_cell $clock_delay_steps 0 "tree, balanced"
 
-# The slices' branch is then balanced against the mean arrival of the
-# registers. The top's hclk and tck registers would count in that mean, and
-# in the first run with balanced taps it read 551 ps against 700 ps at
-# clk_core's taps, so the slices would have been clocked 150 ps early. The
-# mean leaves out the registers of every other clock.
+# The slices' branch is then balanced against the mean arrival of clk_core's
+# registers alone. The top's hclk and tck registers would count in that mean,
+# and in the first run with balanced taps it read 551 ps against 700 ps at
+# clk_core's taps, so the slices would have been clocked 150 ps early.
 set other_clock_pins [dict create]
 foreach clock [all_clocks] {
   if { [get_property $clock name] ne "clk_core" } {
@@ -166,19 +191,4 @@ foreach clock [all_clocks] {
       dict set other_clock_pins $pin 1
     }
   }
-}
-proc mean_arrival { pins } {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    if { [dict exists $::other_clock_pins $pin] } {
-      continue
-    }
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  if { $count == 0 } {
-    error "Clock balance: all [llength $pins] pins are clocked by clocks other than clk_core"
-  }
-  return [expr { $sum / $count }]
 }

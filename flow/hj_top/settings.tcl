@@ -54,21 +54,26 @@ set detailed_place_args {-max_displacement {80 45}}
 
 # Clock tree. The builder's own balance reads the slices' insertion delay
 # wrongly, so their clock pins get a branch of their own, balanced against
-# that delay afterwards in steps of one delay buffer (ps; a BUFx4 stage in
-# front of a tap measured about 25 ps at SS).
+# that delay afterwards in steps of one delay buffer (ps at SS and FF; a BUFx4
+# stage in front of a tap measured 25.7 and 13.4 ps in run 009).
 set detached_clock_masters [list $slice_master]
 set detached_clock_pin clk_core
 set detached_clock_mode branch
 set block_timing_view $::env(SLICE_DIR)/${slice_master}_slow.lib
 set clock_delay_cell BUFx4_ASAP7_75t_L
-set clock_delay_step 25.0
+set clock_delay_steps {25.7 13.4}
 set clock_delay_stages_max 16
+# hclk and tck are delayed at their roots to clk_core's mean arrival, for
+# shift, where the three clocks are one waveform
+set matched_clocks {hclk tck}
+set matched_clock_stages_max 40
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
 # The top's own clk_core tree, in bands of about a slice pitch along the strips
 set clock_tree_script $::env(FLOW_DIR)/hj_top/clock_tree.tcl
 set clock_band 86.4
+set south_clock_bands 4
 
 # Timing repair margins (ps)
 set setup_margin 10

@@ -1,0 +1,40 @@
+# Hold repair in shift, after the tree. In shift the three clocks are one
+# 100 MHz waveform, so the crossings between them and the scan paths get hold
+# checks that the func constraints never make. The roots of hclk and tck are
+# delayed to clk_core's arrival in the tree stage; this repairs what is left.
+# The session reads the shift constraints alone, since OpenSTA can't replace
+# the func constraints' input delays in one session.
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $level_dir/4_cts.odb
+set ::clock_tree_built 1
+strict read_sdc $::env(FLOW_SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [info exists signal_wire_layers] } {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/shift_hold_before_repair.rpt
+report_worst_slack -min
+report_tns -min
+
+if { ![info exists hold_repair_args] } {
+  set hold_repair_args {}
+}
+repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_repair_args
+detailed_placement {*}$detailed_place_args
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/shift_hold.rpt
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_cell_mix "Shift hold"
+write_stage_db 4_cts
