@@ -4,7 +4,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
-set corners {SS setup FF hold}
+set corners {SS FF}
 set slices 8
 
 proc env_or { name default } {
@@ -99,11 +99,30 @@ proc ps { seconds } {
   format %.1f [expr { $seconds * 1e12 }]
 }
 
+# Load pins on the net of a driver, and the net's name. CTS dummy loads and
+# unread inputs have no net or no load, so there is no wire to annotate.
+proc driver_loads { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set port [get_ports -quiet $name]
+    if { $port eq "" } {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set net [$pin net]
+  if { $net eq "NULL" && [$pin term] ne "NULL" } {
+    set net [[$pin term] net]
+  }
+  if { $net eq "NULL" } {
+    return [list 0 -]
+  }
+  return [list [llength [sta::net_load_pins $net]] [get_full_name $net]]
+}
+
 proc worker { mode corner } {
-  global out slices corners
-  set check [dict get $corners $corner]
+  global out slices
   set folder $out/${mode}_$corner
-  set side [expr { $check eq "setup" ? "max" : "min" }]
 
   suppress_msg 1212
   foreach lib [libraries $corner] {
@@ -128,37 +147,68 @@ proc worker { mode corner } {
     }
   }
 
+  # Drivers without parasitics, each with its load count
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  set unannotated [expr { [regexp {Found (\d+) unannotated} $annotation -> count] ? $count : 0 }]
-  set partial [expr { [regexp {Found (\d+) partially} $annotation -> count] ? $count : 0 }]
-  puts "ANNOTATION $unannotated $partial"
+  write_file $folder/annotation.rpt $annotation
+  if { ![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> unannotated]
+       || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> partial] } {
+    error "report_parasitic_annotation gave no driver counts (see $folder/annotation.rpt)"
+  }
+  set names {}
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found \d+ unannotated} $line] } {
+      set listing 1
+    } elseif { [regexp {^Found \d+ partially} $line] } {
+      set listing 0
+    } elseif { [info exists listing] && $listing && [string trim $line] ne "" } {
+      lappend names [string trim $line]
+    }
+  }
+  if { [llength $names] != $unannotated } {
+    error "report_parasitic_annotation counts $unannotated unannotated drivers and lists [llength $names]"
+  }
+  set handle [open $folder/unannotated.tsv w]
+  puts $handle "# Written by scripts/flat_timing.tcl: drivers without parasitics, $mode $corner"
+  puts $handle "driver\tnet\tloads"
+  set loaded 0
+  foreach name $names {
+    lassign [driver_loads $name] loads net
+    puts $handle "$name\t$net\t$loads"
+    if { $loads > 0 } {
+      incr loaded
+    }
+  }
+  close $handle
+  puts "ANNOTATION $unannotated $partial $loaded"
 
   set ::clock_tree_built 1
   foreach sdc [dict get [modes] $mode] {
     read_sdc $sdc
   }
 
-  # Slack
-  set wns [sta::worst_slack_cmd $side]
-  set tns [sta::total_negative_slack_cmd $side]
-  set violations [sta::endpoint_violation_count $side]
-  set endpoints [sta::endpoint_count]
-  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $folder/paths.rpt
-
-  # Worst path that crosses a slice boundary
+  # Setup and hold at this corner
   set boundary [get_pins -quiet u_slice_*/*]
-  set crossing NA
-  if { [llength $boundary] } {
-    foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1] {
-      set crossing [ps [$path_end slack]]
+  foreach check {setup hold} side {max min} {
+    set wns [sta::worst_slack_cmd $side]
+    set tns [sta::total_negative_slack_cmd $side]
+    set violations [sta::endpoint_violation_count $side]
+    set endpoints [sta::endpoint_count]
+    report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
+      -fields {slew capacitance fanout} > $folder/${check}_paths.rpt
+
+    # Worst path that crosses a slice boundary
+    set crossing NA
+    if { [llength $boundary] } {
+      foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1] {
+        set crossing [ps [$path_end slack]]
+      }
+      report_checks -through $boundary -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        > $folder/${check}_boundary.rpt
     }
-    report_checks -through $boundary -path_delay $side -group_path_count 5 -format full_clock_expanded \
-      > $folder/boundary.rpt
+    puts "RESULT $mode $corner $check [ps $wns] [ps $tns] $violations $endpoints $crossing"
   }
-  puts "RESULT $mode $corner $check [ps $wns] [ps $tns] $violations $endpoints $crossing"
 
   # Clock arrival at every core register, top and slices, for the skew target
   if { $mode eq "func" } {
@@ -199,8 +249,16 @@ if { [info exists ::env(FLAT_WORKER)] } {
   exit 0
 }
 
-# Inputs: a missing final file fails, and the run goes on with what exists
-puts "flat_timing: hj_top with $slices slice netlists, setup at SS and hold at FF"
+# FLAT_MODES and FLAT_CORNERS may pick some of the modes and corners
+set mode_list [modes]
+if { [info exists ::env(FLAT_MODES)] } {
+  set mode_list [dict filter $mode_list script {name files} { expr { $name in $::env(FLAT_MODES) } }]
+}
+if { [info exists ::env(FLAT_CORNERS)] } {
+  set corners [lmap corner $corners { if { $corner ni $::env(FLAT_CORNERS) } { continue } ; set corner }]
+}
+puts "flat_timing: hj_top with $slices slice netlists, setup and hold in\
+  [join [dict keys $mode_list] ", "] at [join $corners ", "], one corner a session"
 set failures 0
 set passes 0
 
@@ -214,8 +272,9 @@ proc result { ok name text } {
   puts [format "%s  %s: %s" [expr { $ok ? "PASS" : "FAIL" }] $name $text]
 }
 
+# Inputs: a missing final file fails, and the run goes on with what exists
 set runnable 1
-set complete 1
+set complete [dict create]
 foreach level {hj_top hj_slice} {
   lassign [netlist $level] used final
   if { $used eq "" } {
@@ -226,20 +285,17 @@ foreach level {hj_top hj_slice} {
   } else {
     puts "      $level netlist $used"
   }
-  foreach {corner check} $corners {
-    if { ![file exists [parasitics $level $corner]] } {
-      set complete 0
+  foreach corner $corners {
+    if { [file exists [parasitics $level $corner]] } {
+      puts "      $level parasitics [parasitics $level $corner]"
+      dict lappend complete $corner $level
+    } else {
       result 0 $level/parasitics/$corner "missing [parasitics $level $corner], timing without wire parasitics"
     }
   }
 }
-# FLAT_MODES may pick some of the modes
-set mode_list [modes]
-if { [info exists ::env(FLAT_MODES)] } {
-  set mode_list [dict filter $mode_list script {name files} { expr { $name in $::env(FLAT_MODES) } }]
-}
-if { [dict size $mode_list] == 0 } {
-  result 0 modes "no mode found in signoff/hj_top.toml"
+if { [dict size $mode_list] == 0 || [llength $corners] == 0 } {
+  result 0 modes "no mode or corner left to time (modes of signoff/hj_top.toml: [dict keys [modes]])"
   set runnable 0
 }
 if { !$runnable } {
@@ -251,14 +307,16 @@ if { !$runnable } {
 set jobs [expr { min(max([env_or FLAT_JOBS 2], 1), 4) }]
 set queue {}
 dict for {mode files} $mode_list {
-  foreach {corner check} $corners {
+  foreach corner $corners {
     lappend queue [list $mode $corner]
+    file delete -force $out/${mode}_$corner
     file mkdir $out/${mode}_$corner
   }
 }
 file delete -force $out/liberty
-libraries SS
-libraries FF
+foreach corner $corners {
+  libraries $corner
+}
 set script [file normalize [info script]]
 set running {}
 set finished {}
@@ -279,32 +337,46 @@ while { [llength $queue] || [llength $running] } {
 unset ::env(FLAT_WORKER)
 
 # Results
-puts [format "      %-6s %-6s %-6s %10s %12s %10s %10s" mode corner check "WNS (ps)" "TNS (ps)" failing boundary]
+puts [format "      %-6s %-6s %-6s %10s %12s %14s %10s" mode corner check "WNS (ps)" "TNS (ps)" failing boundary]
+set rows {}
 foreach job $finished {
   lassign $job mode corner
   set log $out/${mode}_$corner/sta.log
   set text [read_file $log]
-  set pattern {^RESULT \S+ \S+ (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$}
-  if { ![regexp -line $pattern $text -> check wns tns violations endpoints crossing] } {
-    set reason [expr { [regexp -line {^ERROR (.*)$} $text -> message] ? $message : "no result" }]
-    result 0 $mode/$corner "sta failed: $reason (see $log)"
-    continue
-  }
-  puts [format "      %-6s %-6s %-6s %10s %12s %10s %10s" $mode $corner $check $wns $tns \
-    "$violations/$endpoints" $crossing]
-  result [expr { $wns >= 0 && $violations == 0 }] $mode/$corner/$check "worst slack $wns ps, total $tns ps,\
-    $violations of $endpoints endpoints failing, worst across a slice boundary $crossing ps"
-  if { [regexp -line {^ANNOTATION (\d+) (\d+)$} $text -> unannotated partial] } {
-    if { $complete } {
-      result [expr { $unannotated == 0 }] $mode/$corner/parasitics \
-        "$unannotated drivers without parasitics, $partial partly annotated"
-    } else {
-      puts "      $unannotated drivers without parasitics, $partial partly annotated"
+  set reason [expr { [regexp -line {^ERROR (.*)$} $text -> message] ? $message : "no result" }]
+  foreach check {setup hold} {
+    set pattern "^RESULT $mode $corner $check (\\S+) (\\S+) (\\S+) (\\S+) (\\S+)$"
+    if { ![regexp -line $pattern $text -> wns tns violations endpoints crossing] } {
+      result 0 $mode/$corner/$check "sta failed: $reason (see $log)"
+      continue
     }
+    puts [format "      %-6s %-6s %-6s %10s %12s %14s %10s" $mode $corner $check $wns $tns \
+      "$violations/$endpoints" $crossing]
+    lappend rows [list [expr { $wns >= 0 && $violations == 0 }] $mode/$corner/$check "worst slack $wns ps,\
+      total $tns ps, $violations of $endpoints endpoints failing, worst across a slice boundary $crossing ps"]
+  }
+
+  # Every driver with a load must carry parasitics from one of the two SPEFs
+  if { [regexp -line {^ANNOTATION (\d+) (\d+) (\d+)$} $text -> unannotated partial loaded] } {
+    set summary "$loaded drivers with loads and no parasitics, $partial partly annotated;\
+      [expr { $unannotated - $loaded }] more without parasitics drive no load (see\
+      $out/${mode}_$corner/unannotated.tsv)"
+    if { [dict exists $complete $corner] && [llength [dict get $complete $corner]] == 2 } {
+      lappend rows [list [expr { $loaded == 0 && $partial == 0 }] $mode/$corner/parasitics $summary]
+    } else {
+      puts "      $mode/$corner: $summary, with a SPEF missing"
+    }
+  } else {
+    result 0 $mode/$corner/parasitics "no annotation count: $reason (see $log)"
   }
   if { [regexp -line {^ARRIVALS (\d+)$} $text -> count] } {
     puts "      clock arrivals at $count core registers in $out/${mode}_$corner/clock_arrivals.tsv"
+  } elseif { $mode eq "func" } {
+    result 0 $mode/$corner/arrivals "no clock arrivals written: $reason (see $log)"
   }
+}
+foreach row $rows {
+  result {*}$row
 }
 puts "$passes passed, $failures failed"
 exit [expr { $failures > 0 || $passes == 0 }]

@@ -2,6 +2,8 @@
 """Targets that signoff does not measure, each read from a level's final database or sign-off reports."""
 
 import argparse
+import glob
+import gzip
 import json
 import os
 import re
@@ -10,6 +12,7 @@ import sys
 import tomllib
 
 import levels
+import sram_power_free_lib
 
 SLVT_SHARE = 25.0
 HOLD_SHARE = 8.0
@@ -27,8 +30,7 @@ PLANNED_CELLS = {"hj_slice": 21000, "hj_top": 15000}
 ITEMS = ("cells", "slvt", "hold_buffers", "utilization", "skew", "channels", "macro_power", "ir_drop", "scan_balance",
          "stitch_wire")
 SRAM = "fakeram_256x64"
-SRAM_VIEW = "build/views/fakeram_256x64_nopower.lib"
-BUMPS = "build/views/bump_sources.toml"
+SUPPLIES = ("VDD", "VSS")
 
 # OpenROAD's hold repair names the buffers that it inserts hold<N>
 HOLD_PATTERN = r"^hold\d+$"
@@ -187,6 +189,67 @@ def read_channels(path):
     return channels
 
 
+def configuration(path, overrides):
+    """Every file that a sign-off configuration reads, as signoff follows its includes.
+
+    Include paths are relative to the project's root and may hold *, $PDK_ROOT,
+    $FLOW_HOME and entries of [vars], which -D (here --var) overrides. Each
+    entry is (file, tables, the file that included it).
+    """
+    with open(path, "rb") as handle:
+        top = tomllib.load(handle)
+    variables = {"FLOW_HOME": levels.FLOW_HOME, "PDK_ROOT": os.environ.get("PDK_ROOT", "")}
+    variables.update({name: str(value) for name, value in top.get("vars", {}).items()})
+    variables.update(overrides)
+
+    def expand(entry):
+        def value(match):
+            name = match.group(1) or match.group(2)
+            if not variables.get(name):
+                raise ValueError(f"${name} in the include {entry} has no value")
+            return variables[name]
+        return re.sub(r"\$\{(\w+)\}|\$(\w+)", value, entry)
+
+    files = []
+    missing = []
+
+    def visit(name, tables, parent):
+        files.append((name, tables, parent))
+        include = tables.get("include", [])
+        for entry in [include] if isinstance(include, str) else include:
+            pattern = expand(entry)
+            found = sorted(glob.glob(levels.path(pattern))) if "*" in pattern else [levels.path(pattern)]
+            if not found or not os.path.exists(found[0]):
+                missing.append((pattern, name))
+                continue
+            for child in found:
+                if any(child == seen for seen, _, _ in files):
+                    continue
+                with open(child, "rb") as handle:
+                    visit(child, tomllib.load(handle), name)
+
+    visit(os.path.abspath(path), top, None)
+    return files, missing
+
+
+def power_run_libraries(folder):
+    """The Liberty files that the sign-off power run read, from its script."""
+    script = os.path.join(folder, "power", "power.tcl")
+    if not os.path.exists(script):
+        return None, f"missing {levels.relative(script)}"
+    with open(script) as handle:
+        found = re.search(r"^set ::so::libs \[list (.*)\]$", handle.read(), re.M)
+    if not found:
+        return None, f"no Liberty list in {levels.relative(script)}"
+    return re.findall(r'"([^"]+)"', found.group(1)), ""
+
+
+def liberty_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", action="append", choices=ITEMS, help="measure only these items")
@@ -196,6 +259,8 @@ def main():
                         help="the folder of the level's whole sign-off run (default build/signoff/LEVEL)")
     parser.add_argument("--scan-channels", action="append", default=[], metavar="LEVEL=FILE",
                         help="the level's scan channel definition (default build/LEVEL/scan_channels.txt)")
+    parser.add_argument("--var", action="append", default=[], metavar="NAME=VALUE",
+                        help="a [vars] entry of the top's configuration, as signoff run -D sets it")
     parser.add_argument("--arrivals", default=levels.path("build", "checks", "flat_timing"),
                         help="output folder of scripts/flat_timing.tcl")
     parser.add_argument("--hold-pattern", default=HOLD_PATTERN, help="instance names of the hold buffers")
@@ -337,32 +402,175 @@ def main():
                 text += "; the flat run timed " + (source.group(1) if source else "unknown inputs")
             tally.check(final and skew <= SKEW_PS, f"skew/{corner}", text)
 
-    # Macro power: the SRAM view carries none, so each macro counts macro_mw alone
+    # Macro power: the SRAM view carries none, so each macro counts macro_mw once
     if "macro_power" in items:
+        view = levels.relative(sram_power_free_lib.TARGET)
         macros = [macro for macro in levels.signoff_config("hj_slice").get("macro", []) if macro["name"] == SRAM]
-        views = [str(macro.get("lib", "")) for macro in macros]
-        given = f"the view {', '.join(views)}" if any(views) else "the kit's view"
-        tally.check(views and all(SRAM_VIEW in view for view in views), "macro_power/config",
-                    f"signoff/hj_slice.toml gives {SRAM} {given} (expected {SRAM_VIEW})")
-        table = os.path.join(signoff.get("hj_slice") or levels.signoff_dir("hj_slice"), "power", "instances.tsv")
+        views = []
+        for macro in macros:
+            lib = macro.get("lib", {})
+            views += list(lib.values()) if isinstance(lib, dict) else [lib]
+        given = ", ".join(sorted(set(views))) or "no Liberty, so the kit's view"
+        tally.check(views and all(name == view for name in views), "macro_power/config",
+                    f"signoff/hj_slice.toml gives {SRAM} {given}; scripts/sram_power_free_lib.py writes {view}")
+
+        folder = signoff.get("hj_slice") or levels.signoff_dir("hj_slice")
+        libraries, error = power_run_libraries(folder)
+        if libraries is None:
+            tally.check(False, "macro_power/liberty", error)
+        else:
+            read = []
+            for name in libraries:
+                if not os.path.exists(name):
+                    tally.missing("macro_power/liberty", name)
+                    continue
+                text = liberty_text(name)
+                if re.search(rf"\bcell\s*\(\s*\"?{SRAM}\"?\s*\)", text):
+                    read.append((name, text))
+            if len(read) != 1:
+                tally.check(False, "macro_power/liberty", f"the power run read {len(read)} Liberty files with "
+                            f"cell {SRAM}: {', '.join(levels.relative(name) for name, _ in read) or 'none'}")
+            else:
+                name, text = read[0]
+                first = text.split("\n", 1)[0]
+                try:
+                    _, power, _ = sram_power_free_lib.summary(sram_power_free_lib.parse(text), text)
+                except ValueError as error:
+                    power = [f"unreadable ({error})"]
+                written = "scripts/sram_power_free_lib.py" in first
+                shown = os.path.relpath(os.path.realpath(name), os.path.realpath(folder))
+                shown = levels.relative(name) if shown.startswith("..") else f"{shown} of {levels.relative(folder)}"
+                tally.check(written and not power, "macro_power/liberty",
+                            f"the power run read {shown} for {SRAM}, "
+                            + ("signoff's copy of the view that scripts/sram_power_free_lib.py writes"
+                               if written else f"not written by scripts/sram_power_free_lib.py (first line {first[:80]})")
+                            + (f", with {len(power)} power statements ({', '.join(power[:3])})" if power
+                               else ", with no internal or leakage power"))
+
+        # Each macro's own Liberty power is zero, and sign-off's macro figure
+        # is macro_mw once per macro plus the switching of the nets that the
+        # macros drive, which OpenSTA books to the driver as for any cell
+        table = os.path.join(folder, "power", "instances.tsv")
+        report = levels.signoff_report("hj_slice", signoff.get("hj_slice"))
         if not os.path.exists(table):
             tally.missing("macro_power/hj_slice", table)
+        elif not os.path.exists(report):
+            tally.missing("macro_power/hj_slice", report)
         else:
             with open(levels.path("signoff", "hj_slice.limits.toml"), "rb") as handle:
                 macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {}).get(SRAM)
             with open(table) as handle:
+                header = handle.readline().rstrip("\n").split("\t")
+                rows = [line.rstrip("\n").split("\t") for line in handle]
+            with open(report) as handle:
+                figure = json.load(handle).get("figures", {}).get("macro_power_mw")
+            columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+            if header != columns or not macro_mw or figure is None:
+                tally.check(False, "macro_power/hj_slice", f"{levels.relative(table)} has the columns {header} "
+                            f"(expected {columns}), macro_mw {macro_mw}, macro_power_mw {figure}")
+            else:
+                own = [[1000.0 * float(value) for value in row[2:6]] for row in rows if row[1] == SRAM]
+                liberty = max((internal + leakage for internal, _, leakage, _ in own), default=0.0)
+                switching = [value for _, value, _, _ in own]
+                expected = len(own) * macro_mw + sum(total for _, _, _, total in own)
+                tally.check(len(own) == levels.ways() and liberty == 0.0 and abs(figure - expected) <= 1e-6,
+                            "macro_power/hj_slice",
+                            f"{len(own)} macros (expected {levels.ways()}) with at most {liberty:.4f} mW of internal "
+                            f"and leakage power each; sign-off's macro power {figure:.4f} mW against {len(own)} x "
+                            f"{macro_mw} mW + {expected - len(own) * macro_mw:.4f} mW in the macros' own rows "
+                            f"= {expected:.4f} mW, the rows holding {sum(switching):.4f} mW of switching on the "
+                            f"macros' output nets ({min(switching, default=0):.4f} to "
+                            f"{max(switching, default=0):.4f} mW each)")
+
+        # The top counts each slice with the slice's own run, SRAMs included
+        table = os.path.join(signoff.get("hj_top") or levels.signoff_dir("hj_top"), "power", "instances.tsv")
+        reports = [levels.signoff_report(level, signoff.get(level)) for level in levels.LEVELS]
+        absent = [name for name in [table] + reports if not os.path.exists(name)]
+        if absent:
+            tally.missing("macro_power/hj_top", absent[0])
+        else:
+            with open(table) as handle:
                 rows = [line.rstrip("\n").split("\t") for line in handle.readlines()[1:]]
-            own = [1000.0 * float(row[5]) for row in rows if len(row) > 5 and row[1] == SRAM]
-            tally.check(len(own) == levels.ways() and max(own, default=1.0) == 0.0 and macro_mw, "macro_power/hj_slice",
-                        f"{len(own)} macros with {max(own, default=0.0):.4f} mW of Liberty power at most, so each "
-                        f"counts macro_mw alone, {macro_mw} mW (expected {levels.ways()} macros)")
+            figures = []
+            for report in reports:
+                with open(report) as handle:
+                    figures.append(json.load(handle).get("figures", {}))
+            slice_mw, top_mw = figures[0].get("power_mw"), figures[1].get("macro_power_mw")
+            copies = [1000.0 * float(row[5]) for row in rows if len(row) > 5 and row[1] == "hj_slice"]
+            srams = sum(len(row) > 1 and row[1] == SRAM for row in rows)
+            if slice_mw is None or top_mw is None:
+                tally.check(False, "macro_power/hj_top", f"no power_mw in the slice's report ({slice_mw}) or "
+                            f"macro_power_mw in the top's ({top_mw})")
+            else:
+                expected = len(copies) * slice_mw + sum(copies)
+                tally.check(len(copies) == levels.SLICES and srams == 0 and abs(top_mw - expected) <= 1e-6 * expected,
+                            "macro_power/hj_top",
+                            f"macro power {top_mw:.4f} mW against {len(copies)} slices x {slice_mw:.4f} mW of the "
+                            f"slice's run + {sum(copies):.4f} mW of their own Liberty = {expected:.4f} mW; "
+                            f"{srams} SRAMs outside the slices")
 
     # Static IR drop, the two levels' figures added
     if "ir_drop" in items:
-        include = levels.signoff_config("hj_top").get("include", [])
-        include = [include] if isinstance(include, str) else include
-        tally.check(BUMPS in include, "ir_drop/feeds", "signoff/hj_top.toml "
-                    + ("includes" if BUMPS in include else "does not include") + f" the bump feed points of {BUMPS}")
+        overrides = dict(entry.partition("=")[::2] for entry in args.var)
+        if not all(overrides) or not all(overrides.values()):
+            parser.error(f"--var takes NAME=VALUE, got {' '.join(args.var)}")
+        top_config = levels.path("signoff", "hj_top.toml")
+        try:
+            files, missing = configuration(top_config, overrides)
+        except (ValueError, OSError, tomllib.TOMLDecodeError) as error:
+            files, missing = None, []
+            tally.check(False, "ir_drop/feeds", f"signoff/hj_top.toml could not be followed: {error}")
+        if files is not None:
+            chain = {name: parent for name, _, parent in files}
+            sources = [(name, tables["power"]["sources"]) for name, tables, _ in files
+                       if "sources" in tables.get("power", {})]
+            settings = ", ".join(f"{name} = {value}" for name, value in sorted(overrides.items()))
+            read = ", ".join(levels.relative(name) for name, _, _ in files)
+            points = {}
+            if missing:
+                tally.check(False, "ir_drop/feeds", "; ".join(f"{levels.relative(parent)} includes {pattern}, which "
+                                                           f"does not exist" for pattern, parent in missing))
+            elif len(sources) != 1:
+                counted = f"{len(sources)} files that signoff/hj_top.toml reads give" if sources else \
+                    "no file that signoff/hj_top.toml reads gives"
+                tally.check(False, "ir_drop/feeds", f"{counted} power.sources"
+                            + (f" ({settings})" if settings else "") + f"; it reads {read}")
+            else:
+                name, table = sources[0]
+                path = []
+                parent = chain[name]
+                while parent:
+                    path.append(levels.relative(parent))
+                    parent = chain[parent]
+                with open(name) as handle:
+                    first = handle.readline()
+                points = {net: len(table.get(net, [])) for net in SUPPLIES}
+                shapes = all(isinstance(point, list) and len(point) == 3 for net in SUPPLIES
+                             for point in table.get(net, []))
+                written = first.startswith("# Written by scripts/bump_sources.py")
+                tally.check(all(points.values()) and shapes and written and set(table) == set(SUPPLIES),
+                            "ir_drop/feeds",
+                            f"power.sources from {levels.relative(name)}, included through "
+                            f"{' from '.join(path)}: " + ", ".join(f"{net} {count} points" for net, count in
+                                                                  points.items())
+                            + ("" if written else "; not written by scripts/bump_sources.py")
+                            + ("" if set(table) == set(SUPPLIES) else f"; nets {', '.join(sorted(table))}"))
+
+            # The top's sign-off run must have fed each rail at those points
+            report = levels.signoff_report("hj_top", signoff.get("hj_top"))
+            if points and os.path.exists(report):
+                with open(report) as handle:
+                    notes = " ".join(json.load(handle).get("checks", {}).get("ir", {}).get("notes", []))
+                used = {net: int(count) for net, count in re.findall(r"(\w+) at the (\d+) points of power\.sources",
+                                                                     notes)}
+                tally.check(used == points, "ir_drop/feeds/signoff",
+                            f"the top's ir check fed {', '.join(f'{net} at {count}' for net, count in used.items()) or 'no rail'}"
+                            f" points of power.sources, the configuration gives "
+                            + ", ".join(f"{net} {count}" for net, count in points.items()))
+            elif points:
+                tally.missing("ir_drop/feeds/signoff", report)
+
+        # Each level's drop
         drops = {}
         for level in levels.LEVELS:
             report = levels.signoff_report(level, signoff.get(level))
