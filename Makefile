@@ -67,7 +67,8 @@ signoff: routed
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff passed"
 
-# Hand-off views of both levels under build/views/handoff/
+# Hand-off views of both levels and the scan channel definition under
+# build/views/handoff/
 views: routed
 	python3 scripts/views.py
 

@@ -14,100 +14,293 @@ route up to M7, and the supply mesh is on M8 and M9. What the ports and
 registers do is in the Interface specification, and how the block is built in
 the Specification.
 
+Outline and pins
+----------------
+
+Both outlines are from the routed layouts of run 009, which kept run 008's
+floorplan. The origin is the south-west corner of each die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Item
+     - Value
+   * - ``hj_top``
+     - Die
+     - 179.604 x 714.15 um, routing M1 to M7, supply on M8 and M9
+   * - ``hj_slice``
+     - Die
+     - 155.52 x 77.76 um, routing M1 to M6, supply pins on M6
+   * - ``hj_slice``
+     - Placement in the top
+     - ``u_slice_i`` at x = 12.042 um, y = 30.24 + 86.4 i um, orientation N
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 10 58
+
+   * - Level
+     - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - ``hj_top``
+     - West
+     - M4
+     - 538
+     - ``ing<i>_*`` of lane ``i`` within the height of slice ``i``, and
+       ``clk_core`` and ``rst_core_n`` at mid-height
+   * - ``hj_top``
+     - East
+     - M4
+     - 520
+     - ``egr<i>_*`` of lane ``i`` within the height of slice ``i``
+   * - ``hj_top``
+     - South
+     - M5
+     - 128
+     - AHB-Lite (88), JTAG (6), ``scan_in``, ``scan_out``, ``scan_en`` and
+       ``test_mode`` (34)
+   * - ``hj_slice``
+     - West
+     - M4
+     - 179
+     - ``clk_core``, ``rst_n``, ``probe_*``, ``build_*``, ``cfg_*``,
+       ``bist_start``, ``scan_in``, ``scan_en``, ``test_mode``
+   * - ``hj_slice``
+     - East
+     - M4
+     - 78
+     - ``res_*``, ``ins_*``, ``bist_done``, ``bist_fail``, ``scan_out``
+
+The exact position of every pin is in each level's LEF. The slice's LEF
+blocks every routing layer up to M6 over the whole outline, so the top routes
+over a slice only on M7 and above.
+
 Hand-off views
 --------------
 
 ``make views`` brings both levels up to their final databases and writes the
-views that integration needs into ``build/views/handoff/hj_slice/`` and
-``build/views/handoff/hj_top/`` (``scripts/views.py``). Each level's folder is
-emptied first. When an input is missing, for example a top that has not been
-routed, that level gets no folder, the missing file is named and the command
-fails. It also fails when a flow run rewrites an input while the views are
-written. Every text file begins with a comment that names the script and
-database that wrote it and the commit, and ``MANIFEST`` lists the SHA-256 and
-source of every file, the GDS included.
+views that integration needs into ``build/views/handoff/`` (``scripts/views.py``
+with ``scripts/views.tcl``). Each level's folder is emptied first. When an
+input is missing, for example a top that has not been routed, that level gets
+no folder, the missing file is named and the command fails. It also fails
+when a flow run rewrites an input while the views are written. Every text file
+begins with a comment that names the script and database that wrote it and
+the commit, and each folder's ``MANIFEST`` lists the SHA-256 and source of
+every file, the GDS included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 34
+   :widths: 34 34 32
 
    * - File
      - Content
      - Written by
-   * - ``<level>.gds``
+   * - ``<level>/<level>.gds``
      - Full layout, the top's with the slices merged in
      - ``flow/final.tcl`` (KLayout), copied
-   * - ``<level>.lef``
-     - Abstract: outline, pins and blockages
-     - Slice: the flow's abstract stage, copied. Top: ``write_abstract_lef``
-       on the final database
-   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``<level>/<level>.lef``
+     - Abstract with pins and one blockage a layer
+     - Slice: the flow's abstract stage, copied. Top:
+       ``write_abstract_lef -bloat_occupied_layers``
+   * - ``<level>/<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model at SS, TT and FF, mode ``func``
-     - Slice: the flow's abstract stage, copied. Top: ``write_timing_model``
-       on the final database and SPEF
-   * - ``<level>.v``
+     - ``write_timing_model``, one corner to a session (see *Timing views*)
+   * - ``<level>/<level>.v``
      - Netlist with scan stitched, without taps, fill and decap
      - ``write_verilog`` on the final database
-   * - ``<level>.spef``
-     - Parasitics of the final layout
-     - ``extract_parasitics`` with the platform's rules
-   * - ``<level>_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
-     - Constraints of each mode, resolved as below
-     - ``constraints/<level>_<mode>.sdc`` and an OpenROAD session on the
+   * - ``<level>/<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the final layout for each corner
+     - ``extract_parasitics``. The platform has one set of extraction rules,
+       so the three files hold the same values.
+   * - ``<level>/<level>_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - Standalone constraints of each mode
+     - ``constraints/<level>_<mode>.sdc`` read in an OpenROAD session on the
        final database
-   * - ``<level>_scan_channels.txt``
-     - Channel definition (see *Scan channels*)
-     - The flow's stitch stage, copied
-   * - ``hj_top_tap.txt``
+   * - ``scan_channels.txt``
+     - Channel definition of the block, the slices' segments expanded
+     - ``scripts/scan_channels.py``
+   * - ``hj_top/hj_top_tap.txt``
      - TAP instruction codes, IDCODE and the ``BIST_STATUS`` bit of each
        macro
      - Generated from ``rtl/hj_tap.v`` and ``rtl/hj_params.vh``
 
-The top's timing models are written one corner to an OpenROAD session,
-because with several corners loaded the fast model gets the slow corner's
-clock-to-output and would hide hold misses at the chip level. They are
-written from the resolved ``func`` constraints without ``set_driving_cell``,
-which ``write_timing_model`` would otherwise add into every arc. The models
-describe ``func`` only, so in shift the block is timed from its netlist, SPEF
-and ``shift`` constraints. The platform has one set of extraction rules, so
-one SPEF serves all three corners.
-
-The constraints under ``constraints/`` set every port budget against the mean
-clock arrival at the level's registers, through ``at_mean_arrival`` from the
-sign-off tool's SDC helper, which integration does not have. In the hand-off
-copy each call is replaced by what it returns on the final layout: the clock
-and, as ``-reference_pin``, the clock pin of the register whose arrival lies
-nearest the mean at every corner. We evaluate the call in a session with all
-three corners and the extracted parasitics loaded and substitute its result
-in the text, rather than write the constraints back with ``write_sdc``,
-because the copy then keeps the hand-written file with the reason for every
-exception, where ``write_sdc`` would expand every port list and loop and drop
-the comments. The copy sets its clocks propagated without condition, since it
-describes the routed layout. Its header gives the chosen register's arrival
-and the mean at each corner, so a tool without ``-reference_pin`` can add
-that arrival to the delays instead. For the routed slice of run 006 the
-``func`` copy reads:
+The constraints under ``constraints/`` source the sign-off tool's SDC
+procedures and set every port budget against the mean clock arrival at the level's
+registers through ``at_mean_arrival``. Integration has neither those procedures
+nor the variables, so the hand-off copies stand alone. We read each file once
+with the procedures in a session that has all three corners and the extracted
+parasitics loaded, then a second time, command by command, in a separate Tcl
+interpreter whose object queries return their own text. Every command is
+written out with its variables in place, loops are unrolled and conditions
+are decided on this level's netlist. Comments are kept as they stand, so every
+exception keeps the reason written above it. For example, the slice's lane
+inputs in ``func`` read:
 
 .. code-block:: text
 
-   #   clk_core: u_seed_regs/g_word[22].word_q[1]$_DFF_P_/CLK
-   #     slow     mean    258.6   reference    258.6
-   #     typical  mean    185.8   reference    185.8
-   #     fast     mean    146.4   reference    146.5
+   # Lane inputs from the ingress register
+   set_input_delay -clock clk_core -reference_pin [get_pins {u_stash/g_entry[0].key_q[3]$_DFF_P_/CLK}] -max 300 [get_ports probe_*]
 
-Each copy is read back in a session without the helper, and the script fails
-unless it reads without a warning and gives every port the same setup and
-hold slack as the original.
+The reference pin is the clock pin of the register whose arrival lies nearest
+the mean at every corner, and the header gives that register's arrival and
+the mean at each corner, so a tool without ``-reference_pin`` can add that
+arrival to the delays instead. The copy sets its clocks propagated without
+condition, since it describes the routed layout. The script fails if a
+variable, a loop or a ``source`` is left in a copy, and it reads each copy
+back without the procedures and fails unless every port gets the same setup and
+hold slack as with the original.
 
-The TAP map is generated from the RTL's instruction codes and sizing
-parameters, and the script fails when they differ from the TAP table of the
-Interface specification. A ``segment`` line of the top's channel file names
-the block ``hj_slice``, whose flops are listed in
-``hj_slice/hj_slice_scan_channels.txt``.
+Timing views
+------------
 
-Netlist simulation needs the project's model of ``fakeram_256x64``
-(``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and
-starts unknown, so BIST fails every macro with it.
+The Liberty views are written by ``write_timing_model`` in a session with one
+corner loaded, because with several corners loaded every view gets the slow
+corner's clock-to-output. They are written from the ``func`` constraints
+without ``set_driving_cell``, because the tool would otherwise count the
+driving cell of the clock port (about 25 ps) into every arc. The views
+describe ``func`` only, so in ``shift`` the block is timed from its netlist,
+SPEF and ``shift`` constraints. The delays in a view are underated. The chip's
+timing applies its own derates to them, 0.95 early and 1.05 late as the
+block's constraints do.
+
+The sign-off command does not compare a block's Liberty with its layout, so
+``scripts/slice_liberty_check.py`` holds the slice's views at SS and FF
+against the flat timing of the routed top (``scripts/flat_timing.tcl``). It
+compares the clock insertion (``max_clock_tree_path`` and
+``min_clock_tree_path``), the setup arcs at SS, the hold arcs at FF and the
+clock-to-output arcs at both corners, in every slice instance, and fails when
+any value is more than 10 ps off. The bound comes from the top's hold and skew
+margins. The top repairs hold to 5 ps beyond the 8 ps hold uncertainty, so a
+view that is 10 ps optimistic still leaves 3 ps before a boundary path that
+passes in the top's sign-off misses in silicon. The skew limit of 100 ps
+through the hierarchy includes the slice's own spread of about 57 ps at SS
+(216.9 - 160.3 ps in run 009's view), which leaves the top about 43 ps to
+place its taps, and an insertion error of 10 ps is a quarter of that.
+
+The flat values are read at the leaf pins inside the slice on each boundary
+net, because a hierarchical pin has no arrival of its own. The short wire
+between the pin and the slice's input or output buffer is therefore left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Corner
+     - Worst difference
+     - Run
+   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     - SS, FF
+     - To be measured in run 010
+     - 010
+   * - Setup arcs
+     - SS
+     - To be measured in run 010
+     - 010
+   * - Hold arcs
+     - FF
+     - To be measured in run 010
+     - 010
+   * - Clock-to-output arcs
+     - SS, FF
+     - To be measured in run 010
+     - 010
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in the
+constraints. The delays count from the mean clock arrival at the block's
+registers. The requirements fix the ingress and egress budgets and give AHB
+and JTAG half their periods. The scan budgets are a fifth of the period for
+the tester. The derivation of the slice's budgets is in the Specification
+(section *Port budgets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Top ports
+     - ``func``, ``bist``
+     - ``shift`` (10 ns)
+     - Reference
+   * - ``ing*`` inputs
+     - 425 ps
+     - 425 ps
+     - ``clk_core``
+   * - ``ing*_ready``, ``egr*``
+     - 375 ps
+     - 375 ps
+     - ``clk_core``
+   * - AHB inputs and outputs, ``hresetn``
+     - 1,000 ps
+     - 5,000 ps
+     - ``hclk``
+   * - ``tms``, ``tdi``
+     - 10,000 ps
+     - 5,000 ps
+     - ``tck``
+   * - ``tdo``, ``tdo_en``
+     - 10,000 ps
+     - 5,000 ps
+     - falling edge of ``tck``
+   * - ``scan_in``
+     - 189 ps
+     - 2,000 ps
+     - ``clk_core``
+   * - ``scan_out``
+     - Not timed (false path)
+     - 2,000 ps
+     - falling edge of ``clk_core``
+   * - ``rst_core_n``, ``trst_n``
+     - At most 943.3 ps to every pin reached
+     - At most 10,000 ps
+     - Asynchronous
+
+The minimum delays are 0 on every port. ``trst_n`` has 10,943.3 ps to
+``tdo_en`` in ``func`` and ``bist``, because the outside keeps its 10,000 ps
+on that pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice ports (top's share)
+     - ``func``, ``bist``
+     - ``shift``
+     - Edge
+   * - ``probe_*``
+     - 300 ps
+     - 300 ps
+     - rising
+   * - ``build_*``, ``cfg_*``, ``bist_start``
+     - 500 ps
+     - 500 ps
+     - rising
+   * - ``rst_n``
+     - 450 ps
+     - 450 ps
+     - rising
+   * - ``res_*``
+     - 300 ps
+     - 300 ps
+     - rising
+   * - ``ins_*``, ``bist_done``, ``bist_fail``
+     - 600 ps
+     - 600 ps
+     - rising
+   * - ``scan_in``
+     - 250 ps
+     - 250 ps
+     - falling
+   * - ``scan_out``
+     - 689 ps, false path
+     - 2,500 ps
+     - falling
 
 Clocks
 ------
@@ -115,8 +308,7 @@ Clocks
 The block makes no clock of its own. All three clocks are inputs, driven by
 the chip in ``func`` and ``bist`` and by the tester in ``shift``. They are
 mutually asynchronous except in ``shift``, where they run with one waveform.
-Their uncertainties and the port budgets are in the Specification (sections
-*Clocks and modes* and *Port budgets*).
+Their uncertainties are in the Specification (section *Clocks and modes*).
 
 .. list-table::
    :header-rows: 1
@@ -144,39 +336,146 @@ Their uncertainties and the port budgets are in the Specification (sections
      - 10 ns
      - TAP
 
-``clk_core`` must keep running while ``rst_core_n`` is asserted.
+``clk_core`` must keep running while ``rst_core_n`` is asserted. The chip's
+tree should treat each clock pin as one sink with the insertion below, taken
+from the pin to the register clock pins with derates, propagated clocks and
+extracted parasitics. The flat figures cover every register of the top and of
+the eight slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Figure
+     - Corner
+     - Run 009
+     - Run 010
+     - Source
+   * - ``clk_core`` mean insertion, top registers
+     - SS
+     - 634.1 ps
+     - To be measured in run 010
+     - Sign-off, ``clock_arrival_clk_core_func_SS_ns``
+   * - ``clk_core`` mean insertion, top registers
+     - FF
+     - 398.9 ps
+     - To be measured in run 010
+     - Sign-off, ``clock_arrival_clk_core_func_FF_ns``
+   * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
+     - SS
+     - 594.2 to 752.7 ps
+     - To be measured in run 010
+     - ``scripts/flat_timing.tcl``
+   * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
+     - FF
+     - 338.7 to 485.5 ps
+     - To be measured in run 010
+     - ``scripts/flat_timing.tcl``
+   * - ``clk_core`` skew, flat (limit 100 ps)
+     - SS
+     - 158.5 ps
+     - To be measured in run 010
+     - ``scripts/flat_timing.tcl``
+   * - ``clk_core`` skew, flat (limit 100 ps)
+     - FF
+     - 146.8 ps
+     - To be measured in run 010
+     - ``scripts/flat_timing.tcl``
+   * - ``hclk`` mean insertion
+     - SS, FF
+     - 278.8 ps, 156.0 ps
+     - To be measured in run 010
+     - Sign-off
+   * - ``tck`` mean insertion
+     - SS, FF
+     - 111.0 ps, 63.5 ps
+     - To be measured in run 010
+     - Sign-off
+   * - Slice ``clk_core`` insertion in its view, underated, min to max
+     - SS
+     - 160.3 to 216.9 ps
+     - To be measured in run 010
+     - ``hj_slice_slow.lib``
+   * - Slice ``clk_core`` insertion in its view, underated, min to max
+     - FF
+     - 99.7 to 145.1 ps
+     - To be measured in run 010
+     - ``hj_slice_fast.lib``
 
 Resets and test controls
 ------------------------
 
-The block has three active-low resets, one for each clock domain. Their
-minimum lengths, what each resets and what it leaves running are given in the
-Interface specification (section *Resets*). What the chip must provide:
+The block has three active-low resets, one for each clock domain. What each
+one resets and what it leaves running is in the Interface specification
+(section *Resets*). Each reset asserts at once in every domain that shares a
+handshake with it and is released through a two-flop synchronizer there, so
+the three can be asserted and released in any order and need not overlap. At
+power-up the chip should assert all three, start ``clk_core`` and ``hclk`` and
+hold ``tms`` high, then release them in any order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 66
+   :widths: 16 18 20 46
 
    * - Reset
      - Pin
+     - Minimum length
      - Requirement
    * - ``rst_core_n``
      - West edge, mid-height
-     - Asserted asynchronously at any time. It is synchronized inside, and
-       ``clk_core`` must run during it.
+     - 4 ``clk_core`` cycles
+     - Asserted asynchronously at any time, with ``clk_core`` running. The
+       slices leave reset in the same cycle.
    * - ``hresetn``
      - South edge
+     - 2 ``hclk`` cycles
      - Released synchronously to ``hclk``, as AMBA requires. It is timed as
        an AHB input and used without a synchronizer.
    * - ``trst_n``
      - South edge
+     - 10 ns
      - Asynchronous, with or without ``tck``. ``tms`` must be high when it is
        released.
 
-``scan_en`` and ``test_mode`` must be low in mission mode and during BIST. For
-a scan test ``test_mode`` is held high throughout and ``scan_en`` is high while
-shifting. With ``test_mode`` high every reset bypasses its synchronizer, so
-the tester controls all three resets directly.
+``scan_en`` and ``test_mode`` must be low in mission mode and during BIST.
+
+Scan protocol
+-------------
+
+For a scan test the tester holds ``test_mode`` high throughout. Every reset
+then bypasses its synchronizer, so the tester controls all three resets
+directly. While ``scan_en`` is high every flop takes its scan input and the
+clock gates stay open. ``scan_en`` is high while a
+pattern is shifted and low for the capture cycle. In the ``shift`` mode all
+three clocks (``clk_core``, ``hclk`` and ``tck``) are driven by the tester with
+the same 100 MHz waveform, rising together. A channel that crosses
+between domains does so through a lockup latch, and the flops of ``tdo`` and
+``tdo_en``, which are clocked on the falling edge of ``tck``, head the channel
+that holds them. Shift hold at FF across the partition boundaries is still
+open (see *Not yet delivered*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk_core``, ``hclk``, ``tck``
+     - 100 MHz, in phase
+     - As the pattern gives them
+   * - ``scan_in[i]``
+     - Changes 2,000 ps after the rising edge at most
+     - Held
+   * - ``scan_out[i]``
+     - Strobed on the falling edge of ``clk_core``, valid 2,000 ps before it
+     - Not strobed
 
 Scan channels
 -------------
@@ -191,12 +490,12 @@ falling-edge flops of ``tdo`` and ``tdo_en`` head the channel that holds them.
 Nineteen asynchronously reset flops (the reset synchronizers and the TAP
 controller, instruction register and BIST start flop) are not in any chain.
 
-The flow writes the channel definition at the stitch stage, after global
-placement, from the placed database. The top's file is
-``build/hj_top/scan_channels.txt``. It names each slice segment and refers to
-the slice's own file, ``build/hj_slice/scan_channels.txt``, for the flops
-inside it, so the two files together define every channel. Both have the same
-format, one channel after another:
+The flow writes a channel file for each level at the stitch stage, after
+global placement, from the placed database. The top's file names each slice
+segment and refers to the slice's own file for the flops inside it. These two
+files have the format below, one channel after another. The hand-off file
+``scan_channels.txt`` is traced again in both final databases by
+``scripts/scan_channels.py``, with every slice segment expanded.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +574,49 @@ and VSS alternating in a checkerboard. The array is centred on the outline,
        given. A smaller pad feeds fewer points of the straps and gives a
        larger drop.
 
+The current per rail is the sign-off power of the sustained-probe workload at
+SS (0.63 V) divided by the supply. The power is an estimate, because 123.7 mW
+of it is the macros' 2.0 mW each (Specification, section *Macro power*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (run 009)
+     - Power
+     - Current per rail
+     - Per bump (28)
+   * - Sustained probe (estimate)
+     - 134.7 mW
+     - 213.8 mA
+     - 7.6 mA
+   * - 1.25 times sustained probe (estimate)
+     - 168.3 mW
+     - 267.2 mA
+     - 9.5 mA
+   * - Sustained probe, run 010
+     - To be measured in run 010
+     - To be measured in run 010
+     - To be measured in run 010
+
 The static IR drop inside the block is held to 2.4% of the supply at the
-sustained-probe power, 0.6% in the slice and 1.8% in the top (see the
-Specification, section *Static IR drop*).
+sustained-probe power, 0.6% in the slice and 1.8% in the top (Specification,
+section *Static IR drop*). The chip's own drop up to the bumps comes on top.
+
+TAP and BIST
+------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+scan. ``hj_top/hj_top_tap.txt`` lists the instruction codes, the IDCODE and
+the ``BIST_STATUS`` bit of each macro. How BIST is started through the TAP,
+how long a fixed-time pattern must wait before it reads the status, and a
+complete sequence from Test-Logic-Reset to the status read are in the
+Production test document. The chip must keep ``clk_core`` running at its
+functional frequency during BIST, with ``scan_en`` and ``test_mode`` low.
+
+Netlist simulation needs the project's model of ``fakeram_256x64``
+(``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and
+starts unknown, so BIST fails every macro with it.
 
 Not yet delivered
 -----------------
@@ -285,10 +624,11 @@ Not yet delivered
 The block is not signed off. Both levels are routed and have a GDS (run
 009), and the sign-off command has run on both in all three modes (run 009),
 but its misses are open, among them the top's setup on a scan stitch wire,
-its hold at the egress pins and inside the top, slew on 18 pins, and the
-slice's IR drop. The README and
-``signoff/pending`` list each with its figure. In particular:
+its hold at the egress pins and inside the top, the flat skew, shift hold at
+FF and the IR drop. The README and ``signoff/pending`` list each with its
+figure. In particular:
 
-* The views that ``make views`` writes describe that state, so the top's
-  timing views carry its present slack.
+* The views that ``make views`` writes describe the layout that it finds, so
+  the top's timing views carry its present slack.
+* The figures marked for run 010 are not measured yet.
 * The pad size behind the IR-drop figures is an assumption (16 um square).

@@ -18,7 +18,7 @@ SCRIPT = "scripts/views.py"
 TCL = levels.path("scripts", "views.tcl")
 THREADS = 4
 # Session variables that name a file, which must exist once the session ends
-FILES = ("verilog", "spef", "lef", "liberty", "slacks")
+FILES = ("verilog", "spef", "lef", "liberty", "slacks", "standalone")
 
 
 class Missing(Exception):
@@ -34,12 +34,12 @@ class Level:
         self.work = os.path.join(out, "work", name)
         self.database = os.path.join(self.dir, "final", "6_final.odb")
         self.slice = os.path.join(build, "hj_slice")
+        self.spef = os.path.join(self.work, f"{name}.spef")
 
     def inputs(self):
         needed = {
             "database": self.database,
             "gds": os.path.join(self.dir, "final", "6_final.gds"),
-            "scan": os.path.join(self.dir, "scan_channels.txt"),
             "orfs_vars": os.path.join(self.dir, "orfs", "objects", "asap7", self.name, "base", "vars.tcl"),
         }
         if self.name == "hj_slice":
@@ -121,45 +121,32 @@ def liberty_comment(path, lines):
         handle.write("/*\n" + "".join(f" * {line}\n" for line in lines) + " */\n" + text)
 
 
-# SDC resolution
-ARRIVAL_CALL = re.compile(r"\[at_mean_arrival\s+(\w+)\s*\]")
-HELPER_LINE = re.compile(r"^[ \t]*source[ \t]+/opt/signoff/sdc\.tcl[ \t]*\n", re.M)
-PROPAGATED_BLOCK = re.compile(
-    r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n"
-    r"(\s*set_propagated_clock \[all_clocks\]\n)\}\n", re.M)
-
-
 def resolve_sdc(level, mode):
-    """Evaluates at_mean_arrival on the final layout and writes the SDC with its choice in place of the call."""
+    """Writes a mode's constraints with at_mean_arrival's choices and every variable in place."""
     source = level.files[f"sdc_{mode}"]
-    log = level.session("resolve", f"resolve_{mode}", sdc=source, spef=level.target(".spef"),
+    standalone = os.path.join(level.work, f"standalone_{mode}.sdc")
+    log = level.session("resolve", f"resolve_{mode}", sdc=source, spef=level.spef, standalone=standalone,
                         slacks=os.path.join(level.work, f"slacks_{mode}_original.txt"))
     references = dict(re.findall(r"^VIEW reference (\S+) (.+)$", log, re.M))
     arrivals = re.findall(r"^VIEW arrival (\S+) (\S+) (\S+) (\S+)$", log, re.M)
-
-    with open(source) as handle:
+    if not os.path.isfile(standalone):
+        raise RuntimeError(f"{shown(source)}: no standalone copy was written, see {shown(level.work)}")
+    with open(standalone) as handle:
         text = handle.read()
-    calls = set(ARRIVAL_CALL.findall(text))
-    unresolved = sorted(calls - references.keys())
-    if unresolved:
-        raise RuntimeError(f"{shown(source)}: at_mean_arrival gave no register for {', '.join(unresolved)}")
 
-    def replace(match):
-        return f"[list -clock {match.group(1)} -reference_pin [get_pins {{{references[match.group(1)]}}}]]"
+    # Only comments may still name a variable, the sign-off procedures or a Tcl construct
+    commands = [line for line in text.splitlines() if line and not line.startswith("#")]
+    leftover = [line for line in commands
+                if re.search(r"(?:^|\s)\$|\{\*\}|/opt/signoff|mean_arrival|^(?:set|source|if|foreach|proc)\b", line)]
+    if leftover:
+        raise RuntimeError(f"{shown(source)}: the standalone copy still holds '{leftover[0]}'")
 
-    text = ARRIVAL_CALL.sub(replace, text)
-    text, helpers = HELPER_LINE.subn("", text)
-    # The hand-off is of the routed layout, so its clocks are propagated
-    # whatever the reading tool sets
-    text = PROPAGATED_BLOCK.sub(lambda match: match.group(1).lstrip(), text)
-    leftover = re.findall(r"^.*(?:/opt/signoff|mean_arrival|clock_arrival).*$", text, re.M)
-    if calls and not helpers or leftover:
-        raise RuntimeError(f"{shown(source)}: cannot resolve the line {leftover[0] if leftover else 'source'}")
-
-    head = [f"{level.name}, mode {mode}: {shown(source)} with the port budgets' reference registers written in,",
-            f"by {SCRIPT} from {shown(level.database)} and its extracted parasitics ({revision()}).",
-            "Each reference register is the one that at_mean_arrival chose, whose clock arrival lies nearest the",
-            "mean at every corner. Clocks are propagated. Arrivals after the tree (ps):",
+    head = [f"{level.name}, mode {mode}: {shown(source)} as a standalone SDC, written by {SCRIPT}",
+            f"from {shown(level.database)} and its extracted parasitics ({revision()}).",
+            "Every variable is written in, loops and conditions are unrolled, and no file of the sign-off",
+            "tool is read. Each port budget is referenced to the register that at_mean_arrival chose on this layout,",
+            "whose clock arrival lies nearest the mean at every corner. Clocks are propagated.",
+            "Arrivals after the tree (ps):",
             ""]
     for clock in sorted(references):
         head.append(f"  {clock}: {references[clock]}")
@@ -169,9 +156,9 @@ def resolve_sdc(level, mode):
     with open(target, "w") as handle:
         handle.write("".join(f"# {line}".rstrip() + "\n" for line in head) + "\n" + text)
 
-    # The resolved copy, read without the helper, must give every port the
-    # same slack as the original
-    level.session("check", f"check_{mode}", sdc=target, spef=level.target(".spef"),
+    # The copy, read without the procedures, must give every port the same slack
+    # as the original
+    level.session("check", f"check_{mode}", sdc=target, spef=level.spef,
                   slacks=os.path.join(level.work, f"slacks_{mode}_resolved.txt"))
     compare_slacks(os.path.join(level.work, f"slacks_{mode}_original.txt"),
                    os.path.join(level.work, f"slacks_{mode}_resolved.txt"), target)
@@ -202,7 +189,7 @@ def timing_model(level, corner, func_sdc):
     with open(view_sdc, "w") as handle:
         handle.write(f"# {shown(func_sdc)} less set_driving_cell, written by {SCRIPT}\n" + text)
     target = level.target(f"_{corner}.lib")
-    level.session("liberty", f"liberty_{corner}", corner=corner, sdc=view_sdc, spef=level.target(".spef"),
+    level.session("liberty", f"liberty_{corner}", corner=corner, sdc=view_sdc, spef=level.spef,
                   liberty=target)
     liberty_comment(target, [f"Timing model of {level.name} at the {corner} corner, mode func, written by {SCRIPT}",
                              f"(OpenROAD write_timing_model) from {shown(level.database)} ({revision()})"])
@@ -212,20 +199,40 @@ def timing_model(level, corner, func_sdc):
 def tap_map(target):
     with open(levels.path("rtl", "hj_tap.v")) as handle:
         rtl = handle.read()
+    with open(levels.path("rtl", "hj_top.v")) as handle:
+        top = handle.read()
     codes = {name: code for name, code in re.findall(r"localparam \[3:0\] IR_(\w+)\s*=\s*4'b([01]{4});", rtl)}
-    idcode = re.search(r"localparam \[31:0\] IDCODE_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", rtl)
+    # IEEE 1149.1 gives BYPASS the all-ones code, and the RTL decodes it only
+    # as "any other code"
+    bypass_code = "1111"
+    register = re.search(r"^\s*reg \[(\d+):0\] ir;", rtl, re.M)
+    version = re.search(r"localparam \[3:0\]\s+IDCODE_VERSION\s*=\s*4'h([0-9A-Fa-f]);", rtl)
+    part = re.search(r"localparam \[15:0\]\s+IDCODE_PART\s*=\s*16'h([0-9A-Fa-f_]+);", rtl)
+    fields = re.search(r"IDCODE_VALUE\s*=\s*\{IDCODE_VERSION, IDCODE_PART, MANUFACTURER_ID, 1'b1\};", rtl)
+    manufacturer = re.search(r"parameter \[10:0\]\s+TAP_MANUFACTURER_ID\s*=\s*11'h([0-9A-Fa-f]+)", top)
+    passed = re.search(r"\.MANUFACTURER_ID\(TAP_MANUFACTURER_ID\)\s*\)\s*u_tap\b", top)
     capture = re.search(r"state == CAPTURE_IR\)\s*\n\s*ir_shift <= IR_(\w+);", rtl)
     reset = re.search(r"state == TEST_LOGIC_RESET\)\s*\n\s*ir <= IR_(\w+);", rtl)
     status = re.search(r"localparam STATUS_BITS = 2 \+ LANES \* WAYS;", rtl)
     with open(levels.path("rtl", "hj_params.vh")) as handle:
         lanes = re.search(r"`define\s+HJ_LANES\s+(\d+)", handle.read())
-    if not (codes and idcode and capture and reset and status and lanes):
-        raise RuntimeError("rtl/hj_tap.v or rtl/hj_params.vh: the instruction codes, IDCODE, Capture-IR value, "
-                           "status length or lane count were not found")
-    idcode = "0x" + idcode.group(1).replace("_", "").upper()
+    if not (codes and register and version and part and fields and manufacturer and passed and capture and reset
+            and status and lanes):
+        raise RuntimeError("rtl/hj_tap.v, rtl/hj_top.v or rtl/hj_params.vh: the instruction codes, IDCODE fields, "
+                           "manufacturer parameter, Capture-IR value, status length or lane count were not found")
+    if bypass_code in codes.values():
+        raise RuntimeError(f"rtl/hj_tap.v gives {bypass_code}, the BYPASS code, to another instruction")
+    ir_length = int(register.group(1)) + 1
+    manufacturer = int(manufacturer.group(1), 16)
+    idcode_value = int(version.group(1), 16) << 28 | int(part.group(1).replace("_", ""), 16) << 12
+    idcode_value |= manufacturer << 1 | 1
+    idcode = f"0x{idcode_value:08X}"
     lanes, ways = int(lanes.group(1)), levels.ways()
     status_bits = 2 + lanes * ways
+    lengths = {"IDCODE": 32, "BYPASS": 1, "BIST": 1, "BIST_STATUS": status_bits}
+    all_codes = dict(codes, BYPASS=bypass_code)
 
+    # The Interface specification's TAP table
     with open(levels.path("doc", "interface.rst")) as handle:
         spec = handle.read()
     table = dict((name, code) for code, name in re.findall(r"\* - ([01]{4})\S*\s*\n\s*- ``(\w+)``", spec))
@@ -236,19 +243,49 @@ def tap_map(target):
     if disagree:
         raise RuntimeError(f"rtl/hj_tap.v and the Interface specification differ on {', '.join(disagree)}")
 
+    # The Production test document: instruction table, Capture-IR, IDCODE and status bits
+    with open(levels.path("doc", "production_test.rst")) as handle:
+        document = handle.read()
+    rows = re.findall(r"\* - ``([01]{4})``\s*\n\s*- ``(\w+)``\s*\n\s*- [^\n]+\n\s*- (\d+)\n", document)
+    documented = {name: (code, int(length)) for code, name, length in rows}
+    bits = {}
+    for slice_index, row in re.findall(r"\* - ``u_slice_(\d+)``((?:\s*\n\s*- \d+)+)", document):
+        for way, bit in enumerate(re.findall(r"- (\d+)", row)):
+            bits[(int(slice_index), way)] = int(bit)
+    disagree = []
+    if documented != {name: (all_codes[name], length) for name, length in lengths.items()}:
+        disagree.append("instruction codes or data register lengths")
+    if not re.search(rf"has a {ir_length}-bit instruction register", document):
+        disagree.append("instruction register length")
+    if f"Capture-IR loads ``{codes[capture.group(1)]}``" not in document:
+        disagree.append("Capture-IR value")
+    if f"the IDCODE is 0x{idcode_value >> 16:04X}_{idcode_value & 0xFFFF:04X}" not in document:
+        disagree.append("IDCODE value")
+    if bits != {(s, w): 2 + ways * s + w for s in range(lanes) for w in range(ways)}:
+        disagree.append("BIST_STATUS bit map")
+    if disagree:
+        raise RuntimeError(f"rtl/hj_tap.v and the Production test document differ on {', '.join(disagree)}")
+
     width = 12
-    lines = [f"# TAP instruction map of hj_top, generated by {SCRIPT} from rtl/hj_tap.v and rtl/hj_params.vh",
-             f"# ({revision()}). IEEE 1149.1, no boundary scan. Instructions and data shift in and out",
-             "# least significant bit first.",
-             "ir_length 4",
+    lines = [f"# TAP instruction map of hj_top, generated by {SCRIPT} from rtl/hj_tap.v, rtl/hj_top.v and",
+             f"# rtl/hj_params.vh ({revision()}). IEEE 1149.1, no boundary scan. Instructions and data shift in",
+             "# and out least significant bit first. Update-DR has no effect on any data register.",
+             f"ir_length {ir_length}",
              f"ir_capture {codes[capture.group(1)]}",
              f"reset_instruction {reset.group(1)}",
              f"idcode {idcode}",
+             "# IDCODE fields: version in bits 31:28, part number in 27:12, JEDEC manufacturer code in 11:1",
+             f"idcode_version 0x{int(version.group(1), 16):X}",
+             f"idcode_part 0x{int(part.group(1).replace('_', ''), 16):04X}",
+             f"idcode_manufacturer 0x{manufacturer:03X} (hj_top parameter TAP_MANUFACTURER_ID, set by chip integration)",
              "",
              "# code    instruction   dr_bits  data register",
-             f"{codes['IDCODE']}      {'IDCODE':{width}}  32       identification, {idcode}",
-             f"{codes['BIST']}      {'BIST':{width}}  1        bypass; each Update-IR of this code starts one BIST run",
-             f"{codes['BIST_STATUS']}      {'BIST_STATUS':{width}}  {status_bits:<7}  BIST status, captured in Capture-DR",
+             f"{codes['IDCODE']}      {'IDCODE':{width}}  {lengths['IDCODE']:<7}  identification, captures {idcode}",
+             f"{bypass_code}      {'BYPASS':{width}}  {lengths['BYPASS']:<7}  bypass, captures 0",
+             f"{codes['BIST']}      {'BIST':{width}}  {lengths['BIST']:<7}  bypass, captures 0; each Update-IR of this "
+             "code starts one BIST run",
+             f"{codes['BIST_STATUS']}      {'BIST_STATUS':{width}}  {status_bits:<7}  BIST status, captured in "
+             "Capture-DR",
              f"other     {'BYPASS':{width}}  1        bypass, captures 0",
              "",
              "# BIST_STATUS bits; fail bits read 0 while done is 0",
@@ -291,13 +328,19 @@ def build_level(level):
     sources[os.path.basename(gds)] = shown(level.files["gds"])
 
     # Netlist, parasitics and, for the top, the abstract
-    physical = {"verilog": level.target(".v"), "spef": level.target(".spef")}
+    physical = {"verilog": level.target(".v"), "spef": level.spef}
     if level.name == "hj_top":
         physical["lef"] = level.target(".lef")
     level.session("physical", "physical", **physical)
     with_header(physical["verilog"], [f"Netlist of {level.name}, scan stitched, {written}"], "//")
-    with_header(physical["spef"], [f"Parasitics of {level.name} (OpenROAD extract_parasitics with the platform's",
-                                    f"rules, one set for every corner), {written}"], "//")
+
+    # ASAP7 has one set of extraction rules, so the three corners get the
+    # same extraction under their own names
+    for corner in CORNERS:
+        copy_with_header(level.spef, level.target(f"_{corner}.spef"),
+                         [f"Parasitics of {level.name} for the {corner} corner, {written}.",
+                          "OpenROAD extract_parasitics with the platform's only rules file, so the slow, typical",
+                          "and fast files hold the same values."], "//")
     if level.name == "hj_top":
         with_header(physical["lef"], [f"Abstract of hj_top (OpenROAD write_abstract_lef), {written}"], "#")
     else:
@@ -307,7 +350,7 @@ def build_level(level):
                           f"and copied by {SCRIPT} ({revision()})"], "#")
         sources[os.path.basename(lef)] = shown(level.files["lef"])
 
-    # Constraints of every mode with the helper's choice written in
+    # Standalone constraints of every mode
     resolved = {mode: resolve_sdc(level, mode) for mode in MODES}
     for mode in MODES:
         sources[os.path.basename(resolved[mode])] = shown(level.files[f"sdc_{mode}"])
@@ -324,9 +367,6 @@ def build_level(level):
             timing_model(level, corner, resolved["func"])
 
     # Test
-    scan = os.path.join(level.out, f"{level.name}_scan_channels.txt")
-    shutil.copyfile(level.files["scan"], scan)
-    sources[os.path.basename(scan)] = shown(level.files["scan"])
     if level.name == "hj_top":
         tap_map(os.path.join(level.out, "hj_top_tap.txt"))
 
@@ -336,6 +376,32 @@ def build_level(level):
     if changed:
         raise RuntimeError(f"{shown(changed[0])} changed during the run, so the views disagree; run again")
     manifest(level, sources)
+
+
+def scan_channels(build, out):
+    """The channel definition of both levels, from the script that writes it."""
+    script = levels.path("scripts", "scan_channels.py")
+    if not os.path.isfile(script):
+        raise Missing(shown(script))
+    target = os.path.join(out, "scan_channels.txt")
+    if os.path.exists(target):
+        os.remove(target)
+    command = [sys.executable, script, "--out", out, "--work", os.path.join(out, "work", "scan_channels")]
+    for level, option in (("hj_top", "top"), ("hj_slice", "slice")):
+        command += [f"--{option}-odb", os.path.join(build, level, "final", "6_final.odb")]
+    command += ["--channels", os.path.join(build, "hj_top", "scan_channels.txt"),
+                "--slice-channels", os.path.join(build, "hj_slice", "scan_channels.txt")]
+    result = subprocess.run(command, cwd=levels.ROOT, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(target):
+        tail = " ".join((result.stdout + result.stderr).strip().splitlines()[-3:])
+        raise RuntimeError(f"{shown(script)} exited {result.returncode} and wrote "
+                           f"{'' if os.path.isfile(target) else 'no '}{shown(target)}: {tail}")
+    with open(target, "rb") as handle:
+        digest = hashlib.file_digest(handle, "sha256").hexdigest()
+    with open(os.path.join(out, "MANIFEST"), "w") as handle:
+        handle.write(f"# Hand-off views of both levels, written by {SCRIPT} ({revision()})\n"
+                     "# sha256, file, source\n"
+                     f"{digest}  scan_channels.txt  {shown(script)}\n")
 
 
 def main():
@@ -366,6 +432,18 @@ def main():
             print(f"views: {name} FAILED: {error}", flush=True)
         else:
             print(f"views: {name} written to {shown(level.out)}", flush=True)
+    print("views: scan channels", flush=True)
+    try:
+        scan_channels(os.path.abspath(args.build), os.path.abspath(args.out))
+    except Missing as missing:
+        failed.append("scan channels")
+        print(f"views: scan channels FAILED, missing {missing}", flush=True)
+    except (RuntimeError, OSError) as error:
+        failed.append("scan channels")
+        print(f"views: scan channels FAILED: {error}", flush=True)
+    else:
+        print(f"views: scan channels written to {shown(os.path.join(args.out, 'scan_channels.txt'))}", flush=True)
+
     if failed:
         print(f"views: no complete views of {', '.join(failed)}")
         return 1

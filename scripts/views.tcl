@@ -52,6 +52,156 @@ proc write_port_slacks { path } {
   close $out
 }
 
+# Standalone constraints
+#
+# The SDC is read a second time, command by command, in an interpreter of its
+# own whose object queries return their own text and whose SDC commands are
+# written out with every variable in place. Comments and blank lines are kept
+# as they stand, and loops and conditions are unrolled, so each exception
+# keeps the reason written above it.
+namespace eval standalone {
+  variable objects {}
+  variable lines {}
+  variable queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
+    all_inputs all_outputs all_clocks all_registers}
+}
+
+proc standalone::query { command args } {
+  variable objects
+  set found [uplevel #0 [list $command {*}$args]]
+  if { [llength $found] == 0 } {
+    if { "-quiet" ni $args } {
+      error "$command $args matches nothing"
+    }
+    return {}
+  }
+  set text "\[[join [concat $command [lmap word $args { list $word }]]]\]"
+  dict set objects $text 1
+  return $text
+}
+
+proc standalone::reference { clock } {
+  variable objects
+  set chosen [array names ::clock_arrival::chosen "$clock,*"]
+  if { [llength $chosen] != 1 } {
+    error "at_mean_arrival $clock chose [llength $chosen] registers in the first reading"
+  }
+  regexp {^[^,]+,(.*)$} [lindex $chosen 0] -> label
+  set pin "\[get_pins [list $label]\]"
+  dict set objects $pin 1
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc standalone::library { path } {
+  if { $path ne "/opt/signoff/sdc.tcl" } {
+    error "the constraints source $path"
+  }
+}
+
+proc standalone::record { args } {
+  variable objects
+  variable lines
+  set words {}
+  # No expr here, which would turn 0.90 into 0.9
+  foreach word $args {
+    if { [dict exists $objects $word] } {
+      lappend words $word
+    } else {
+      lappend words [list $word]
+    }
+  }
+  lappend lines [join $words]
+  return {}
+}
+
+proc standalone::emit { script } {
+  variable lines
+  set command {}
+  foreach line [split $script "\n"] {
+    append command $line "\n"
+    if { ![info complete $command] } {
+      continue
+    }
+    set text [string trim $command]
+    set command {}
+    if { $text eq "" || [string index $text 0] eq "#" } {
+      lappend lines $text
+      continue
+    }
+    regexp {^(\S+)} $text -> first
+    switch $first {
+      foreach {
+        if { [llength $text] != 4 } {
+          error "unsupported loop: $text"
+        }
+        lassign $text - variable list body
+        foreach value [sdc eval [list subst $list]] {
+          sdc eval [list set $variable $value]
+          emit $body
+        }
+      }
+      if {
+        if { [llength $text] != 3 } {
+          error "unsupported condition: $text"
+        }
+        lassign $text - condition body
+        if { [sdc eval [list expr $condition]] } {
+          emit $body
+        } else {
+          lappend lines "# Not applied at this level, where \"$condition\" is false:"
+          foreach command_line [split [string trim $body] "\n"] {
+            lappend lines "#   [string trim $command_line]"
+          }
+        }
+      }
+      set - source {
+        sdc eval $text
+      }
+      default {
+        set before [llength $lines]
+        sdc eval $text
+        if { [llength $lines] == $before } {
+          error "no constraint came of: $text"
+        }
+      }
+    }
+  }
+}
+
+proc standalone::write { source target } {
+  variable objects {}
+  variable lines {}
+  variable queries
+  interp create sdc
+  foreach command $queries {
+    sdc alias $command standalone::query $command
+  }
+  sdc alias at_mean_arrival standalone::reference
+  sdc alias source standalone::library
+  sdc alias unknown standalone::record
+  sdc eval { set ::clock_tree_built 1 }
+  set handle [open $source]
+  set script [read $handle]
+  close $handle
+  set failed [catch { emit $script } message]
+  interp delete sdc
+  if { $failed } {
+    error "$source: $message"
+  }
+
+  # Runs of blank lines fold into one
+  set out [open $target w]
+  set blank 0
+  foreach line $lines {
+    if { $line eq "" && $blank } {
+      continue
+    }
+    set blank [expr { $line eq "" }]
+    puts $out $line
+  }
+  close $out
+}
+
 switch $step {
   physical {
     read_db $::env(VIEW_DB)
@@ -102,6 +252,7 @@ switch $step {
       }
     }
     write_port_slacks $::env(VIEW_SLACKS)
+    standalone::write $::env(VIEW_SDC) $::env(VIEW_STANDALONE)
   }
 
   check {
