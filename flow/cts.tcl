@@ -211,16 +211,16 @@ if { $detached_clock_mode eq "leaf" } {
         add_buffer $clock_delay_cell $name [[$branch findITerm A] getNet] ${name}_net $port_x $port_y
         [$branch findITerm A] connect [$block findNet ${name}_net]
       } else {
-        set name clkbuf_delay_registers_$added
-        set loads {}
+        # One cell in front of each trunk, since one in front of the root
+        # drove all three trunks' nets and cost 67 ps in run 010, not 26
         foreach iterm [$root getITerms] {
           set load [[$iterm getInst] getName]
-          if { [$iterm isInputSignal] && ![string match clkbuf_delay_blocks_* $load] && $load ne "clkbuf_blocks_root" } {
-            lappend loads $iterm
+          if { ![$iterm isInputSignal] || [string match clkbuf_delay_blocks_* $load] || $load eq "clkbuf_blocks_root" } {
+            continue
           }
-        }
-        add_buffer $clock_delay_cell $name $root ${name}_net $port_x $port_y
-        foreach iterm $loads {
+          set name clkbuf_delay_registers_${added}_[regsub -all {[^A-Za-z0-9]+} $load _]
+          lassign [center_of [[$iterm getInst] getBBox]] x y
+          add_buffer $clock_delay_cell $name $root ${name}_net $x $y
           $iterm disconnect
           $iterm connect [$block findNet ${name}_net]
         }

@@ -184,6 +184,33 @@ proc scan_distance { from to } {
   return [expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }]
 }
 
+# Points every step um along a route of two straight legs, ends excluded
+proc scan_route_points { start corner end step } {
+  set first [scan_distance $start $corner]
+  set total [expr { $first + [scan_distance $corner $end] }]
+  set points {}
+  for { set along $step } { $along < $total - $step / 2 } { set along [expr { $along + $step }] } {
+    if { $along <= $first } {
+      set from $start
+      set to $corner
+      set fraction [expr { $first > 0 ? $along / $first : 0.0 }]
+    } else {
+      set from $corner
+      set to $end
+      set fraction [expr { ($along - $first) / ($total - $first) }]
+    }
+    lappend points [list [expr { [lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]) }] \
+      [expr { [lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]) }]]
+  }
+  return $points
+}
+
+proc scan_centre { ids } {
+  global scan_x scan_y
+  return [list [expr { [tcl::mathop::+ {*}[lmap id $ids { set scan_x($id) }]] / [llength $ids] }] \
+    [expr { [tcl::mathop::+ {*}[lmap id $ids { set scan_y($id) }]] / [llength $ids] }]]
+}
+
 # Length of an order of ids, from the start point to each SI and on from
 # its QN, then to the end point
 proc scan_path_length { ids start end } {
@@ -200,7 +227,7 @@ proc scan_path_length { ids start end } {
 
 # Serpentine over strips across one axis, the best of several strip widths,
 # directions and turns, then improved by 2-opt over a sliding window
-proc scan_order { ids start end } {
+proc scan_order { ids start end { window 40 } } {
   global scan_x scan_y
   if { [llength $ids] < 2 } {
     return $ids
@@ -245,7 +272,7 @@ proc scan_order { ids start end } {
       }
     }
   }
-  return [scan_two_opt [lindex $best 1] $start $end 40]
+  return [scan_two_opt [lindex $best 1] $start $end $window]
 }
 
 # Links run from a QN to the next SI, so a reversed stretch changes the
@@ -531,10 +558,53 @@ foreach domain [lsort [dict keys $domain_flops]] {
 }
 lappend domains $final_domain
 
+# Approach to a block's entry latch, waypoints first. A link of a few slice
+# pitches misses setup even between flops, so a channel that feeds a block
+# takes a flop every scan_step um along the L-shaped route from its scan_in
+# to the latch, whichever L passes more flops.
+set scan_step 40.0
+set free_ids [lmap id [dict get $domain_flops $final_domain] {
+  expr { [dict exists $scan_partner $id] || $id in [dict values $scan_partner] ? [continue] : $id }
+}]
+foreach channel $scan_channels {
+  set approach($channel) {}
+  if { [llength $scan_tail($channel)] == 0 } {
+    continue
+  }
+  lassign $scan_start($channel) start_x start_y
+  lassign $scan_anchor($channel) end_x end_y
+  set best {}
+  foreach corner [list [list $end_x $start_y] [list $start_x $end_y]] {
+    set picks {}
+    foreach point [scan_route_points $scan_start($channel) $corner $scan_anchor($channel) $scan_step] {
+      set nearest ""
+      foreach id $free_ids {
+        if { [info exists scan_approach_of($id)] || $id in $picks } {
+          continue
+        }
+        set distance [scan_distance [list $scan_x($id) $scan_y($id)] $point]
+        if { $distance <= $scan_step / 2 && ($nearest eq "" || $distance < [lindex $nearest 1]) } {
+          set nearest [list $id $distance]
+        }
+      }
+      if { $nearest ne "" } {
+        lappend picks [lindex $nearest 0]
+      }
+    }
+    if { [llength $picks] > [llength $best] } {
+      set best $picks
+    }
+  }
+  foreach id $best {
+    set scan_approach_of($id) $channel
+    lappend approach($channel) $id
+  }
+}
+
 # Other domains go to the channels that pass closest, filled in turn, each
 # channel keeping at least one flop of the final domain
 foreach channel $scan_channels {
-  set room($channel) [expr { $scan_quota($channel) - 1 }]
+  set room($channel) [expr { $scan_quota($channel) - max(1, [llength $approach($channel)]) }]
   set share($channel) [dict create]
 }
 foreach domain [lrange $domains 0 end-1] {
@@ -560,18 +630,75 @@ foreach domain [lrange $domains 0 end-1] {
   }
 }
 foreach channel $scan_channels {
-  dict set share($channel) $final_domain [expr { $room($channel) + 1 }]
+  dict set share($channel) $final_domain [expr { $room($channel) + max(1, [llength $approach($channel)]) }]
 }
 
-# Each domain split into compact groups, one a channel
+# Then the final domain's flops nearer the latch than the scan_in, taken in
+# turns, nearest first. A group split off with the rest can lie far from
+# the latch (a south strip group for a north slice), and a long link into
+# the latch eats the time that its output needs.
+foreach channel $scan_channels {
+  set near {}
+  foreach id [expr { [llength $scan_tail($channel)] ? [dict get $domain_flops $final_domain] : {} }] {
+    if { [dict exists $scan_partner $id] || $id in [dict values $scan_partner] } {
+      continue
+    }
+    set place [list $scan_x($id) $scan_y($id)]
+    set reach [scan_distance $place $scan_anchor($channel)]
+    if { $reach < [scan_distance $place $scan_start($channel)] } {
+      lappend near [list $id $reach]
+    }
+  }
+  set candidates($channel) [lmap entry [lsort -real -index 1 $near] { lindex $entry 0 }]
+  set next_candidate($channel) 0
+}
+
+set taking 1
+while { $taking } {
+  set taking 0
+  foreach channel $scan_channels {
+    if { [llength $approach($channel)] >= [dict get $share($channel) $final_domain] } {
+      continue
+    }
+    set count [llength $candidates($channel)]
+    while { $next_candidate($channel) < $count
+            && [info exists scan_approach_of([lindex $candidates($channel) $next_candidate($channel)])] } {
+      incr next_candidate($channel)
+    }
+    if { $next_candidate($channel) < $count } {
+      set id [lindex $candidates($channel) $next_candidate($channel)]
+      set scan_approach_of($id) $channel
+      lappend approach($channel) $id
+      set taking 1
+    }
+  }
+}
+
+# Each domain split into compact groups, one a channel, the final domain
+# after the approaches
 foreach domain $domains {
   set sizes [dict create]
   foreach channel $scan_channels {
-    if { [dict exists $share($channel) $domain] } {
-      dict set sizes $channel [dict get $share($channel) $domain]
+    if { ![dict exists $share($channel) $domain] } {
+      continue
+    }
+    set size [dict get $share($channel) $domain]
+    if { $domain eq $final_domain } {
+      incr size -[llength $approach($channel)]
+    }
+    if { $size > 0 } {
+      dict set sizes $channel $size
     }
   }
-  set groups($domain) [scan_bisect [dict get $domain_flops $domain] [dict keys $sizes] $sizes]
+  set ids [lmap id [dict get $domain_flops $domain] { expr { [info exists scan_approach_of($id)] ? [continue] : $id } }]
+  set groups($domain) [expr { [llength $ids] ? [scan_bisect $ids [dict keys $sizes] $sizes] : [dict create] }]
+  if { $domain eq $final_domain } {
+    foreach channel $scan_channels {
+      if { [llength $approach($channel)] } {
+        dict lappend groups($domain) $channel {*}$approach($channel)
+      }
+    }
+  }
 }
 
 # A synchronizer's first stage joins the group of its second stage, taking
@@ -591,7 +718,7 @@ dict for {first second} $scan_partner {
   }
   set best ""
   foreach id [dict get $groups($domain) $second_channel] {
-    if { [dict exists $scan_partner $id] || $id in [dict values $scan_partner] } {
+    if { [dict exists $scan_partner $id] || $id in [dict values $scan_partner] || [info exists scan_approach_of($id)] } {
       continue
     }
     set distance [expr { abs($scan_x($id) - $scan_x($first)) + abs($scan_y($id) - $scan_y($first)) }]
@@ -622,8 +749,7 @@ foreach channel $scan_channels {
     set next_index [expr { [lsearch -exact $channel_domains $domain] + 1 }]
     if { $next_index < [llength $channel_domains] } {
       set next_ids [dict get $groups([lindex $channel_domains $next_index]) $channel]
-      set end [list [expr { [tcl::mathop::+ {*}[lmap id $next_ids { set scan_x($id) }]] / [llength $next_ids] }] \
-        [expr { [tcl::mathop::+ {*}[lmap id $next_ids { set scan_y($id) }]] / [llength $next_ids] }]]
+      set end [scan_centre $next_ids]
     } else {
       set end $scan_anchor($channel)
     }
@@ -635,7 +761,34 @@ foreach channel $scan_channels {
       set order [scan_order $falling $point $toward]
       set point [list $scan_out_x([lindex $order end]) $scan_out_y([lindex $order end])]
     }
-    set order [concat $order [scan_order $rising $point $end]]
+    set bulk [lmap id $rising { expr { [info exists scan_approach_of($id)] ? [continue] : $id } }]
+    set approach_ids [lmap id $rising { expr { [info exists scan_approach_of($id)] ? $id : [continue] } }]
+    set toward $end
+    if { [llength $approach_ids] } {
+      set first [lindex [lsort -real -decreasing -index 1 [lmap id $approach_ids {
+        list $id [scan_distance [list $scan_x($id) $scan_y($id)] $end]
+      }]] 0 0]
+      set toward [list $scan_in_x($first) $scan_in_y($first)]
+    }
+    set bulk_order [scan_order $bulk $point $toward]
+    if { [llength $bulk_order] } {
+      set point [list $scan_out_x([lindex $bulk_order end]) $scan_out_y([lindex $bulk_order end])]
+    }
+
+    # The approach ends on the flop nearest the latch's load, whatever
+    # order suits the others
+    set last ""
+    if { [llength $approach_ids] } {
+      set last [lindex [lsort -real -index 1 [lmap id $approach_ids {
+        list $id [scan_distance [list $scan_out_x($id) $scan_out_y($id)] $end]
+      }]] 0 0]
+      set approach_ids [lsearch -all -inline -exact -not $approach_ids $last]
+      set end [list $scan_in_x($last) $scan_in_y($last)]
+    }
+    set order [concat $order $bulk_order [scan_order $approach_ids $point $end [llength $approach_ids]]]
+    if { $last ne "" } {
+      lappend order $last
+    }
 
     # Each first stage directly ahead of its second stage
     set order [lmap id $order { expr { [dict exists $scan_partner $id] ? [continue] : $id } }]
@@ -656,6 +809,30 @@ foreach channel $scan_channels {
     set point [list $scan_out_x([lindex $order end]) $scan_out_y([lindex $order end])]
   }
   set scan_elements($channel) $elements
+}
+
+# Every flop in exactly one chain, and every first stage directly ahead of
+# its own second stage, so that no chain or domain ends on a first stage
+set placed 0
+foreach channel $scan_channels {
+  set elements $scan_elements($channel)
+  for { set index 0 } { $index < [llength $elements] } { incr index } {
+    lassign [lindex $elements $index] kind id
+    if { $kind ne "flop" } {
+      continue
+    }
+    incr placed
+    if { [dict exists $scan_partner $id] } {
+      lassign [lindex $elements [expr { $index + 1 }]] next_kind next_id
+      if { $next_kind ne "flop" || $next_id ne [dict get $scan_partner $id] } {
+        error "Scan: channel $channel has the first stage $id ahead of [expr { $next_kind eq "" ? "its end latch" : "$next_kind $next_id" }],\
+          not of its second stage [dict get $scan_partner $id]"
+      }
+    }
+  }
+}
+if { $placed != [llength $scan_flops] } {
+  error "Scan: $placed of [llength $scan_flops] scan flops are in the chains"
 }
 
 # Connections: SI from the previous element, lockups on the launching
