@@ -12,4 +12,5 @@ and a JTAG TAP.
    interface
    verification
    integration
+   production_test
    design_review

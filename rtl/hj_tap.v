@@ -7,8 +7,9 @@
 `include "hj_params.vh"
 
 module hj_tap #(
-    parameter WAYS  = `HJ_WAYS,
-    parameter LANES = `HJ_LANES
+    parameter        WAYS            = `HJ_WAYS,
+    parameter        LANES           = `HJ_LANES,
+    parameter [10:0] MANUFACTURER_ID = 11'h000
 ) (
     input  wire                  tck,
     input  wire                  tms,
@@ -29,7 +30,11 @@ module hj_tap #(
 
     localparam STATUS_BITS = 2 + LANES * WAYS;
 
-    localparam [31:0] IDCODE_VALUE = 32'h1484_A001;
+    // IDCODE: version, part number, JEDEC manufacturer code (bank count
+    // and identity, without parity) and the mandatory 1
+    localparam [3:0]  IDCODE_VERSION = 4'h1;
+    localparam [15:0] IDCODE_PART    = 16'h484A;
+    localparam [31:0] IDCODE_VALUE   = {IDCODE_VERSION, IDCODE_PART, MANUFACTURER_ID, 1'b1};
 
     localparam [3:0] IR_IDCODE      = 4'b0001;
     localparam [3:0] IR_BIST        = 4'b1000;

@@ -5,7 +5,10 @@
 // through four-phase handshakes and held values.
 `include "hj_params.vh"
 
-module hj_top (
+module hj_top #(
+    // JEDEC manufacturer code in the IDCODE, set by chip integration
+    parameter [10:0] TAP_MANUFACTURER_ID = 11'h000
+) (
     input  wire        clk_core,
     input  wire        rst_core_n,
 
@@ -477,7 +480,9 @@ module hj_top (
     );
 
     // JTAG
-    hj_tap u_tap (
+    hj_tap #(
+        .MANUFACTURER_ID(TAP_MANUFACTURER_ID)
+    ) u_tap (
         .tck(tck),
         .tms(tms),
         .tdi(tdi),
