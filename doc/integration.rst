@@ -120,9 +120,10 @@ every file, the GDS included.
      - Standalone constraints of each mode
      - ``constraints/<level>_<mode>.sdc`` read in an OpenROAD session on the
        final database
-   * - ``scan_channels.txt``
-     - Channel definition of the block, the slices' segments expanded
-     - ``scripts/scan_channels.py``
+   * - ``scan_channels.txt``, beside the level folders
+     - Channel definition of the block, traced in both final databases, with
+       every slice segment expanded
+     - ``scripts/scan_channels.py``, run by ``scripts/views.py``
    * - ``hj_top/hj_top_tap.txt``
      - TAP instruction codes, IDCODE and the ``BIST_STATUS`` bit of each
        macro
@@ -336,7 +337,11 @@ Their uncertainties are in the Specification (section *Clocks and modes*).
      - 10 ns
      - TAP
 
-``clk_core`` must keep running while ``rst_core_n`` is asserted. The chip's
+``clk_core`` must keep running while ``rst_core_n`` is asserted. From run 010
+the roots of ``hclk`` and ``tck`` are delayed inside the block to the mean
+arrival of the top's ``clk_core`` registers at SS and FF, because the three
+clocks are one waveform in ``shift`` (Specification, section *Top clock
+tree*). Their run 009 insertion below was taken before that change. The chip's
 tree should treat each clock pin as one sink with the insertion below, taken
 from the pin to the register clock pins with derates, propagated clocks and
 extracted parasitics. The flat figures cover every register of the top and of
@@ -449,10 +454,11 @@ clock gates stay open. ``scan_en`` is high while a
 pattern is shifted and low for the capture cycle. In the ``shift`` mode all
 three clocks (``clk_core``, ``hclk`` and ``tck``) are driven by the tester with
 the same 100 MHz waveform, rising together. A channel that crosses
-between domains does so through a lockup latch, and the flops of ``tdo`` and
-``tdo_en``, which are clocked on the falling edge of ``tck``, head the channel
-that holds them. Shift hold at FF across the partition boundaries is still
-open (see *Not yet delivered*).
+between domains does so through a lockup latch. The ``tdo`` flop, which is
+clocked on the falling edge of ``tck``, heads channel 1. Shift hold at FF
+missed by 474 ps in run 009's sign-off. The top's clock tree has been rebuilt
+for it since (Specification, section *Top clock tree*), and the routed figure
+is to be measured in run 010.
 
 .. list-table::
    :header-rows: 1
@@ -483,69 +489,31 @@ Scan channels
 There are 16 channels, ``scan_in[i]`` to ``scan_out[i]``. Channel ``i`` runs
 through a share of the top's flops, ending with its ``clk_core`` flops, into
 the entry lockup latch ``u_scan_entry_<i>``, then through segment ``i mod 2``
-of slice ``i div 2`` and its exit latch to ``scan_out[i]``. The channels differ
-in length by one flop at most, 1,907 or 1,908 flops each (run 008), so a load
-takes 1,908 shift cycles at 100 MHz. The two
-falling-edge flops of ``tdo`` and ``tdo_en`` head the channel that holds them.
-Nineteen asynchronously reset flops (the reset synchronizers and the TAP
-controller, instruction register and BIST start flop) are not in any chain.
+of slice ``i div 2`` and its exit latch to ``scan_out[i]``. In run 009 the
+channels hold 1,907 or 1,908 flops, so a load takes 1,908 shift cycles at
+100 MHz. The falling-edge ``tdo`` flop heads channel 1, which therefore shifts
+in one cycle less than its length. Twenty flops with an asynchronous reset are
+in no chain: the two flops of each of the five reset synchronizers, and the
+TAP's controller state, instruction register, BIST start and ``tdo_en`` flops.
 
-The flow writes a channel file for each level at the stitch stage, after
-global placement, from the placed database. The top's file names each slice
-segment and refers to the slice's own file for the flops inside it. These two
-files have the format below, one channel after another. The hand-off file
-``scan_channels.txt`` is traced again in both final databases by
-``scripts/scan_channels.py``, with every slice segment expanded.
+The channel definition for integration is
+``build/views/handoff/scan_channels.txt``. ``make views`` writes it with
+``scripts/scan_channels.py``, which traces every channel in the two final
+routed databases, from each ``scan_out`` port back to its ``scan_in`` port
+and through the slice's own segment, and finds the ``hj_top`` clock port and
+edge of every element. The file is flat, so no file of the slice is needed
+beside it, and the ``MANIFEST`` in the same folder gives its SHA-256. Its
+format and an example are in the Production test document (section *Channel
+file*). Run on the run 009 databases, the script found 5,027 of the top's own
+scan flops in its 16 channels, 3,187 in the two segments of the slice, and
+the 20 flops above outside the chains.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Line
-     - Meaning
-   * - ``channel <index> <scan_in> <scan_out> flops <count> shift <cycles> inversion <0|1> head <edge> lockups <count>``
-     - Starts a channel. ``flops`` counts every flop in it, segments
-       included, and ``shift`` is the cycle in which a bit that ``scan_in``
-       took in cycle 0 appears at ``scan_out``, inverted when ``inversion`` is
-       1. ``head`` is the clock edge of the first flop.
-   * - ``flop <instance> <cell> <clock> <rise|fall>``
-     - A scan flop, in shift order from ``scan_in``. The scan flops have only
-       a QN output, so each one inverts.
-   * - ``lockup <instance> <cell> <clock> low``
-     - A lockup latch, transparent while its clock is low
-   * - ``segment <instance> <scan_in pin> <scan_out pin> <block> flops <count>``
-     - A hardened block's segment, as that block's own file lists it
-       (top only)
-   * - ``end``
-     - Ends the channel
-   * - ``nonscan <instance> <cell> <clock>``
-     - A sequential cell kept out of the chains, listed after the last
-       channel
-
-Lines that start with ``#`` are comments, and the file's first line names the
-level and the script that wrote it. For example, the slice's first segment
-begins and ends like this:
-
-.. code-block:: text
-
-   channel 0 scan_in[0] scan_out[0] flops 1594 shift 1594 inversion 0 head rise lockups 1
-     flop seed_data_q\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_L clk_core rise
-     ...
-     lockup u_scan_exit_0/u_latch DLLx2_ASAP7_75t_R clk_core low
-   end
-
-In the top's file that segment appears inside channel 0 as
-``segment u_slice_0 scan_in[0] scan_out[0] hj_slice flops 1594``.
-
-TAP and BIST
-------------
-
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-scan. Its instruction map, the IDCODE value and the layout of the
-``BIST_STATUS`` register (42 bits, with one fail bit for each of the 40
-macros) are in the Interface specification (section *TAP*). The wait that a
-fixed-time tester pattern needs between the BIST start and the status read is
-derived in the Specification (section *BIST*).
+The flow's stitch stage also writes a channel file for each level
+(``build/<level>/scan_channels.txt``), from the placed database, and the
+shift simulation reads those. They are not part of the hand-off.
+``scripts/scan_channels.py`` compares its trace with them element by element,
+with the lengths, shift cycles, inversions and segment order, and fails on any
+difference, so the hand-off file describes the chains that were simulated.
 
 Power
 -----
@@ -607,12 +575,22 @@ TAP and BIST
 ------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-scan. ``hj_top/hj_top_tap.txt`` lists the instruction codes, the IDCODE and
-the ``BIST_STATUS`` bit of each macro. How BIST is started through the TAP,
-how long a fixed-time pattern must wait before it reads the status, and a
-complete sequence from Test-Logic-Reset to the status read are in the
-Production test document. The chip must keep ``clk_core`` running at its
-functional frequency during BIST, with ``scan_en`` and ``test_mode`` low.
+scan. Its instruction map, the IDCODE and the layout of the ``BIST_STATUS``
+register (42 bits, with one fail bit for each of the 40 macros) are in the
+Interface specification (section *TAP*), and ``hj_top/hj_top_tap.txt`` lists
+the instruction codes, the IDCODE and the ``BIST_STATUS`` bit of each macro.
+How BIST is started through the TAP, how long a fixed-time pattern must wait
+before it reads the status, and a complete sequence from Test-Logic-Reset to
+the status read are in the Production test document. The chip must keep
+``clk_core`` running at its functional frequency during BIST, with
+``scan_en`` and ``test_mode`` low.
+
+The manufacturer field of the IDCODE (bits 11:1) is set by the ``hj_top``
+parameter ``TAP_MANUFACTURER_ID``, the chip's JEDEC code, which is 0 by
+default. The delivered netlists, layout and views are built with 0, and their
+IDCODE is 0x1484_A001. A chip that sets its own code must build ``hj_top``
+again from the RTL with that value, and the IDCODE then carries it in bits
+11:1.
 
 Netlist simulation needs the project's model of ``fakeram_256x64``
 (``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and

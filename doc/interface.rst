@@ -138,6 +138,20 @@ east ports likewise.
 
 ``scan_en`` and ``test_mode`` must be low in mission mode and in BIST.
 
+``hj_top`` has one parameter, which chip integration sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Width
+     - Default
+     - Effect
+   * - ``TAP_MANUFACTURER_ID``
+     - 11
+     - 0
+     - The JEDEC manufacturer code in bits 11:1 of the IDCODE (see `TAP`_)
+
 Lanes and phases
 ----------------
 
@@ -419,7 +433,9 @@ Shift-IR and Shift-DR. Boundary scan is not implemented.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x1484_A001
+     - 32 bits, 0x1484_A001 with the default ``TAP_MANUFACTURER_ID`` of 0.
+       [31:28] version 1, [27:12] part number 0x484A, [11:1]
+       ``TAP_MANUFACTURER_ID``, [0] 1.
    * - 1000
      - ``BIST``
      - Bypass. Each Update-IR that loads this code starts one BIST run

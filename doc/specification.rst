@@ -321,10 +321,11 @@ first cycle after the release would then be completed with OKAY by the reset
 value of ``hreadyout`` and lost.
 
 ``trst_n`` resets the TAP controller (to Test-Logic-Reset), the instruction
-register (to IDCODE) and the BIST start flop asynchronously and directly, with
-or without ``tck`` running, as IEEE 1149.1 requires. These flops use the kit's
-asynchronous set-reset flop (``DFFASRHQNx1``). ``tms`` is high when ``trst_n``
-is released, and recovery and removal of those flops are timed against
+register (to IDCODE), the BIST start flop and the ``tdo_en`` flop
+asynchronously and directly, with or without ``tck`` running, as IEEE 1149.1
+requires. These flops use the kit's asynchronous set-reset flop
+(``DFFASRHQNx1``). ``tms`` is high when ``trst_n`` is released, and recovery
+and removal of those flops are timed against
 ``tck``, so the controller follows ``tms`` from the first rising edge of
 ``tck``. A reset synchronizer here would make the TAP ignore the first two
 edges after the release.
@@ -427,12 +428,14 @@ Production test
 Scan
 ~~~~
 
-Every functional flop of both levels is a scan flop (``SDFHx1`` or larger). The
-flops kept out of the chains are the two flops of each of the five reset
-synchronizers and the TAP's asynchronously reset flops (four controller state
-bits, four instruction bits and the BIST start flop), 19 in all, the
-``DFFASRHQNx1`` flops of the top's netlist (run 003). The channel definition
-lists them as ``nonscan``.
+Every functional flop of both levels is a scan flop (``SDFHx1`` or larger),
+except the flops with an asynchronous reset, because the kit has no scan flop
+with one. These are the two flops of each of the five reset synchronizers and
+the TAP's flops that ``trst_n`` clears (four controller state bits, four
+instruction bits, the BIST start flop and the ``tdo_en`` flop), 20 in all, all
+of them ``DFFASRHQNx1``. ``scripts/scan_channels.py`` found exactly these 20
+outside the chains of run 009's final top, and none in the slice. The channel
+definition lists them as ``nonscan``.
 
 There are 16 top-level channels. Each slice has two segments whose lengths
 differ by at most one flop. Channel ``i`` runs from ``scan_in[i]`` through a
@@ -440,11 +443,11 @@ share of the top's flops and the entry latch ``u_scan_entry_<i>`` into segment
 ``i mod 2`` of slice ``i div 2`` and from its exit latch straight to
 ``scan_out[i]``. For example, channel 5 enters segment 1 of ``u_slice_2``. The
 top's flops are divided among the channels so that whole channels differ by
-one flop at most, against the 5% limit. The synthesized netlists hold 3,187
-flops in a slice (run 002, segments of 1,594 and 1,593) and 5,028 scan flops in
-the top (run 003). A channel is then 1,593 or 1,594 slice flops plus about 314
-top flops, 1,908 in all, and a load takes about 19 us at 100 MHz (estimate
-until the top is stitched).
+one flop at most, against the 5% limit. A slice holds 3,187 scan flops
+(run 002, segments of 1,594 and 1,593) and the top 5,027 (run 009). A channel
+is then 1,593 or 1,594 slice flops plus 314 or 315 top flops. In run 009 the
+channels hold 1,907 or 1,908 flops, so a load takes 1,908 shift cycles, or
+19.08 us at 100 MHz.
 
 Within each channel's top share, flops are grouped by clock domain, with the
 ``clk_core`` group last so that the share ends on the entry latch's clock, and
@@ -457,12 +460,15 @@ latch is placed in the top and the exit latch in the slice. A latch on the
 capturing clock would close on the same edge as the launch and add no hold
 margin.
 
-``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``, so their
-flops are falling-edge scan flops (``SDFLx1``). They are placed at the head of
-their channel, straight after ``scan_in``. A falling-edge flop after a
+``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``. The ``tdo``
+flop is a falling-edge scan flop (``SDFLx1``) and is placed at the head of
+channel 1, straight after ``scan_in[1]``. A falling-edge flop after a
 rising-edge flop would take the same bit in the same shift cycle, while at the
-head of the chain it takes its own. Clock gates take ``scan_en`` on their test
-enable, so every flop is clocked during shift.
+head of the chain it takes its own, so channel 1 shifts in one cycle less than
+its length. The ``tdo_en`` flop is cleared by ``trst_n`` so that the enable
+falls at once when TRST is asserted, even with ``tck`` stopped, and it is
+therefore one of the 20 flops outside the chains. Clock gates take
+``scan_en`` on their test enable, so every flop is clocked during shift.
 
 BIST
 ~~~~
@@ -567,7 +573,7 @@ the 5.4 um strap pitch (15 pitches), so that the top's M8 straps lie over the
 same M6 supply pins of every slice, and that widens each channel to 8.64 um,
 still well within the 12 um limit. The west strip (12 um) holds the ingress
 registers and the broadcast pipeline, the east strip (12 um) the egress
-registers, and the south strip (24 um) the AHB slave with the seed registers,
+registers, and the south strip (30.24 um) the AHB slave with the seed registers,
 the counters, phase control with the seed shadow, the collection of the slices'
 insert and BIST status, the TAP and the scan ports. The broadcast's register
 stage is held in a band 40 um high at the middle of the column in the west
@@ -606,23 +612,89 @@ alternating in a checkerboard, given to sign-off as source points on the M9
 straps under each bump. Over 173.1 x 666.6 um that is 4 columns of 14 bumps,
 56 bumps with 28 for each rail. Their positions are in the Integration notes.
 
-The ``clk_core`` root is at the pin, at mid-height on the west edge. The
-top's registers are cut into bands along the strips: eight bands of one slice
-pitch (86.4 um) in each of the west and east strips, and the south strip in a
-west and an east half. Each band has a tap buffer at the centroid of its
-sinks, and the tree builder makes only the local tree below each tap and the
-trees behind the clock gates. A west trunk starts at the pin and joins the
-west and south taps, and an east trunk starts in the east strip level with the
-pin, its first net crossing the column in the channel there. Each trunk is a
-binary tree whose buffers stand at the centroids of the taps that they drive,
-so that the branches are alike. The tree builder's own H-tree was tried first
-and ran branch nets of 500 um along the thin strips, which clocked some leaves
-150 ps late (run 008). The slices' clock pins get a branch of their own, built
-the same way, and the earlier side, that branch or the registers' trunks, is
-then delayed buffer by buffer until the slices' flops, at their pin's arrival
-plus the insertion delay of the slice's timing view, are clocked with the
-top's registers. ``hclk`` and ``tck`` drive only the south strip, from their
-pins on the south edge, and keep the tree builder's trees.
+Top clock tree
+~~~~~~~~~~~~~~
+
+The ``clk_core`` pin is at mid-height on the west edge, and a ``BUFx16f``
+stands right at it, so that the input's driver sees one short net. In run 009
+that driver drove the trunk nets directly, one of them 175 um long across the
+column, and took 110 ps at SS before the first buffer.
+
+The top's ``clk_core`` registers are cut into bands: eight bands of one slice
+pitch (86.4 um) in each of the west and east strips, and four bands across the
+width of the south strip. Each band has a tap buffer at the centroid of its
+registers, and the clock gates of a band get a tap of their own. Below a gate
+the tree builder adds the gate and two or three more levels, so registers on
+the same tap as a gate were clocked up to 83 ps earlier than the gated ones
+(run 009). In run 009 the south strip had two taps for its 2,100 registers,
+and their local trees were two levels deeper than those in the side strips
+(175 to 190 ps against 85 ps).
+
+Three trunks join the taps, each a binary tree whose buffers stand at the
+centroids of the taps that they drive, so that the branches are alike. The
+west trunk starts at the pin and feeds the west and south taps. The east trunk
+starts in the east strip level with the pin, and its first net crosses the
+column in the channel there. The gated trunk starts at the pin and feeds the
+taps of the clock gates, whose subtrees are the deepest. The tree builder then
+makes only the local trees below the taps and behind the gates. Its own H-tree
+was tried first and ran branch nets of 500 um along the thin strips, which
+clocked some leaves 150 ps late (run 008).
+
+The taps are balanced at SS and FF together, on the placement's parasitic
+estimate. Each tap's mean register arrival at SS (late) and at FF (early) is
+read in one session, and a tap that is early against the latest gets ``BUFx4``
+delay cells in front of it, as many as make the larger of its two errors
+smallest. A cell adds 25.7 ps at SS and 13.4 ps at FF (measured on run 009's
+tree). A wire does not scale that way between the corners, so the counts for
+SS and FF alone can differ. The target, the latest tap at the first round,
+is then held, so that the rounds do not ratchet upwards as the new cells load
+the trunks.
+
+The slices' clock pins get a branch of their own from the pin's buffer, built
+like a trunk. A slice's flops are taken at the arrival at its pin plus the
+insertion of the slice's slow or fast timing view, and the branch is balanced
+against the mean arrival of the top's ``clk_core`` registers by the same rule.
+The early side gets the delay cells, the slices' branch in front of its first
+buffer and the top's registers one cell in front of each trunk. A single cell
+after the pin's buffer drove the nets of all three trunks and cost 67 ps in
+run 010, where about 26 ps was wanted.
+
+``hclk`` and ``tck`` drive only the south strip from their pins on the south
+edge and keep the tree builder's trees. Their roots are then delayed by a chain
+of ``BUFx4`` cells to the mean arrival of the top's ``clk_core`` registers at
+SS and FF. This is for ``shift``, where the three clocks are one waveform. In
+run 009 the ``hclk`` registers were clocked at about 300 ps and the ``tck``
+registers at about 270 ps at SS, against 690 ps for ``clk_core``, so every
+scan path from them into ``clk_core`` missed hold. In ``func`` and ``bist``
+those crossings are asynchronous, so the delay costs nothing there.
+
+The tree stage repairs setup at SS and hold at FF on the ``func``
+constraints. A second session (``flow/shift_hold.tcl``) then reads the
+``shift`` constraints alone and repairs hold with the same 5 ps margin. The
+two modes are repaired in separate sessions because OpenSTA crashed once the
+``shift`` input delays were read beside those of ``func``.
+
+Run 010 tried the new tree on run 009's placement. The figures below are the
+flow's own, on the placement's parasitic estimate, except the sign-off figure
+of run 009.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 009
+     - Run 010, trial
+   * - Top ``clk_core`` register arrival at SS (middle 90% in the trial)
+     - 671 to 700 ps
+     - 493 to 526 ps
+   * - Slice flops against the top's registers, SS / FF
+     - -2 ps / about -60 ps
+     - -3 ps / +17 ps
+   * - Hold in ``shift`` at FF
+     - -474 ps at sign-off
+     - -113.3 ps on 148 endpoints after the tree, +3.9 ps after 260 hold
+       buffers
 
 Budgets
 -------
@@ -921,7 +993,8 @@ synthesized netlists are counted below.
        TAP (66) and reset synchronizers (10)
    * - **Top total**
      - **5,047**
-     - Run 003, with the 19 asynchronously reset flops that stay out of scan
+     - Run 003. In run 009, 20 of them have an asynchronous reset and stay
+       out of scan.
 
 Other targets
 ~~~~~~~~~~~~~

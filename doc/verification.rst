@@ -346,15 +346,12 @@ Project checks
 --------------
 
 The project's own scripts cover what the ``signoff`` command does not
-measure. The first eight are collected as ``own-checks`` in
+measure. The first eight in the table are collected as ``own-checks`` in
 ``scripts/checks.mk``. Of these, ``sram_power_free_lib.py`` and
 ``bump_sources.py`` write views that sign-off reads, and the other six run on
-the final netlists and databases after sign-off. A check whose input is
-missing fails. Every script but the documents check has a damaged input in
-``tests/cases/checks/``, or made from the real input at run time, that it
-must reject: ``bad_inputs.py``, the last of ``own-checks``, runs each of
-them on its damaged input and fails unless the script exits with an error
-and prints the failure that the damage causes.
+the final netlists and databases after sign-off. ``scan_channels.py`` runs
+when ``make views`` writes the hand-off, and no make target runs
+``slice_liberty_check.py`` yet. A check whose input is missing fails.
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +370,13 @@ and prints the failure that the damage causes.
      - R7
    * - ``flat_timing.tcl``
      - OpenSTA on ``hj_top`` with the eight slice netlists linked in and each
-       level's extracted parasitics, in every mode of the top's configuration,
-       setup at SS and hold at FF. It reports the worst path across a slice
-       boundary and writes the ``clk_core`` arrival at every register for the
-       skew target.
+       level's extracted parasitics. Every mode of the top's configuration is
+       timed at SS and at FF, with setup and hold at both, one session for
+       each mode and corner. The check fails on any failing endpoint, on a
+       driver with a load that neither SPEF annotates, and on a missing final
+       netlist or SPEF. It reports the worst path across a slice boundary,
+       and in ``func`` writes the ``clk_core`` arrival at every register for
+       the skew target.
      - R12, port budgets
    * - ``targets.py``
      - Reads both final databases and sign-off reports and judges the targets
@@ -399,9 +399,18 @@ and prints the failure that the damage causes.
      - R10
    * - ``bist_netlist_sim.py``
      - Icarus simulation of the final netlists of both levels through the
-       TAP: IDCODE, then ``BIST``, 128 ``tck`` cycles in Run-Test/Idle and
-       one read of ``BIST_STATUS``. A clean run must show done and no fail,
-       and a run with a stuck bit in one macro must name exactly that macro.
+       TAP, after each reset of its minimum length: IDCODE, eight bits
+       through ``BYPASS``, then ``BIST``, 128 ``tck`` cycles in Run-Test/Idle
+       and one read of ``BIST_STATUS``. Each run must read the IDCODE, shift
+       out 0001 from Capture-IR in all three instruction loads, and return
+       the bypass bits one cycle late behind a captured 0. It makes a clean
+       run and three runs with one stuck bit each, in way 4 of ``u_slice_7``
+       (bit 63 at 0), way 2 of ``u_slice_5`` (bit 17 at 1) and way 0 of
+       ``u_slice_0`` (bit 0 at 1), so that the first and last fail bits are
+       seen. The clean run must show done, not running and no fail bit, and
+       each stuck run exactly the fail bit of its macro. A short census run
+       checks that the simulated design holds one SRAM model at each of the
+       40 slice and way places.
      - R6, R7
    * - ``scan_shift_sim.py``
      - Shifts random bits through every channel of a level's stitched netlist
@@ -412,15 +421,21 @@ and prints the failure that the damage causes.
        file's own counts and inversions.
      - R8, R12
    * - ``bad_inputs.py``
-     - Runs ``xcheck.py`` on a slice netlist whose result valid has no reset,
-       ``sram_power_free_lib.py --check`` on a view with a shorter read
-       delay, ``bump_sources.py`` on a top with one M9 strap a rail,
-       ``targets.py`` on top channels of which one is 300 flops longer,
-       ``bist_netlist_sim.py`` with an SRAM model whose writes OR into the
-       array, ``flat_timing.tcl`` in func with a setup uncertainty of a whole
-       period, and ``scan_shift_sim.py`` on the slice's channel file with two
-       flops swapped. Each must be rejected with its own failure line.
+     - Runs the checks on the damaged inputs listed below, and fails unless
+       each is rejected with its own failure line
      - Own checks
+   * - ``scan_channels.py``
+     - Traces every scan channel in the two final databases, writes the
+       hand-off channel definition and compares it, element by element, with
+       the channel files that ``scan_shift_sim.py`` reads. It fails on a scan
+       flop outside the chains, a scan enable or clock from the wrong port,
+       or any difference.
+     - Hand-off
+   * - ``slice_liberty_check.py``
+     - Holds the slice's timing views at SS and FF against the flat timing of
+       the routed top, as the Integration notes (section *Timing views*)
+       describe
+     - Hand-off
    * - ``check_floorplan.tcl``
      - Holds a placed level and its flow settings to the floorplan targets:
        slice utilization 54% within 3 points, the 2:1 outline, routing and
@@ -435,3 +450,70 @@ and prints the failure that the damage causes.
        warning or on a toctree entry without a file. CI runs it as
        ``make docs-check``.
      - Documents
+
+Damaged inputs
+--------------
+
+``bad_inputs.py`` runs each check as ``make signoff`` runs it, with one input
+replaced by a damaged copy from ``tests/cases/checks/`` or one made from the
+real input at run time. A case passes only when the check exits with an error
+and prints the line below, so a crash or a missing file fails the case as
+well. ``--only TEXT`` runs the cases whose name contains the text.
+``check_floorplan.tcl`` and ``check_docs.py`` have no case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Damaged input
+     - Failure line
+   * - ``xcheck.py``
+     - A slice netlist whose result valid flop has no reset
+       (``xcheck_slice_unreset.v``)
+     - ``FAIL  hj_slice/res_valid: unknown ...``
+   * - ``sram_power_free_lib.py --check``
+     - The kit's SRAM view with a shorter read delay
+       (``fakeram_timing_edit.sed``)
+     - ``FAIL  timing: ... differ ...``
+   * - ``bump_sources.py``
+     - A top with one M9 strap for each rail (``bump_grid_sparse.def``)
+     - ``FAIL  bumps: ... none under ...``
+   * - ``targets.py``, scan balance
+     - Top channels of which one is 300 flops longer
+       (``scan_channels_unbalanced.txt``)
+     - Any ``FAIL`` line
+   * - ``targets.py``, IR drop
+     - The top's configuration read with the slice as RTL, which gives no
+       bump feed points
+     - ``FAIL  ir_drop/feeds: no file that signoff/hj_top.toml reads gives
+       power.sources``
+   * - ``targets.py``, macro power
+     - The slice's power table and report with the kit's 2.85 mW of
+       internal power added to every SRAM
+     - ``FAIL  macro_power/hj_slice: N macros (expected N) with at most X mW
+       ...``, with X above 0
+   * - ``bist_netlist_sim.py``
+     - An SRAM model whose writes OR into the array
+       (``fakeram_256x64_or_writes.v``)
+     - ``FAIL  clean/status: done 1, running 0, fail bits: u_slice_0 way 0,
+       ...``
+   * - ``flat_timing.tcl``, ``func`` at SS
+     - ``func`` constraints with a setup uncertainty of a whole period
+       (``flat_timing_late_func.sdc``)
+     - ``FAIL  func/SS/setup: worst slack -...``
+   * - ``flat_timing.tcl``, ``func`` at SS
+     - The slice's SS parasitics with their first 20 nets cut out
+     - ``FAIL  func/SS/parasitics: N drivers with loads and no parasitics
+       ...``, with N above 0
+   * - ``scan_shift_sim.py hj_slice``
+     - The slice's channel file with the first two flops of channel 0
+       swapped
+     - Any ``FAIL`` line
+   * - ``scan_channels.py``
+     - The same swapped file, as the slice's channel file of the shift
+       simulation
+     - ``FAIL  channel N: ...; element K is flop ..., simulated flop ...``
+   * - ``slice_liberty_check.py``
+     - The slice's slow view with its longest clock insertion 50 ps later
+     - ``FAIL  SS/max_clock_tree_path: ... more than 10 ps off ...``
