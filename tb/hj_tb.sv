@@ -415,31 +415,42 @@ module hj_tb;
         end
     end
 
+    logic hclk_free;
+    logic tck_free;
+
     initial begin
-        hclk = 1'b0;
+        hclk_free = 1'b0;
         #0.71;
         forever begin
-            hclk = 1'b1;
+            hclk_free = 1'b1;
             #1.0;
-            hclk = 1'b0;
+            hclk_free = 1'b0;
             #1.0;
         end
     end
 
     initial begin
-        tck = 1'b0;
+        tck_free = 1'b0;
         #3.3;
         forever begin
             if (tck_running) begin
-                tck = 1'b1;
+                tck_free = 1'b1;
                 #10.0;
-                tck = 1'b0;
+                tck_free = 1'b0;
                 #10.0;
             end else begin
                 #1.3;
             end
         end
     end
+
+    // A scan load runs every domain on one shift clock, as a tester does.
+    // The bench shifts at the clk_core period, because zero-delay simulation
+    // gives the same result as 100 MHz.
+    bit shift_clocks;
+
+    assign hclk = shift_clocks ? clk_core : hclk_free;
+    assign tck = shift_clocks ? clk_core : tck_free;
 
     int unsigned core_cycle;
     int unsigned hclk_cycle;
@@ -884,6 +895,14 @@ module hj_tb;
     always @(negedge clk_core)
         if (scan_en === 1'b0)
             scan_in = 16'($urandom);
+
+    // Each channel ends on a slice exit latch, transparent while clk_core is
+    // low, so scan_out may change only then, in RTL and in both netlists
+    bit scan_checks_on;
+
+    always @(scan_out)
+        if (scan_checks_on && clk_core === 1'b1)
+            fail($sformatf("scan_out changed to %h while clk_core was high", scan_out));
 
     // AHB-Lite master. Transfers in the queue run back to back; the address
     // and control of a transfer are driven at the falling edge before the
@@ -1486,6 +1505,7 @@ module hj_tb;
         rst_core_n = 1'b1;
         checks_on = 1'b1;
         tap_checks_on = 1'b1;
+        scan_checks_on = 1'b1;
         wait_settled(status, 4000);
         if (status[2:0] != PHASE_IDLE)
             fail($sformatf("after reset PHASE_STATUS is %h, expected IDLE", status));
@@ -2342,6 +2362,93 @@ module hj_tb;
             fail($sformatf("IDCODE after TRST with TCK stopped shifted %h", captured[31:0]));
 
         expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS after the TAP tests");
+
+        scan_load_check();
+    endtask
+
+    // -------------------------------------------------------------------- scan
+    // A channel holds 1,908 flops (run 008), so 4,096 leaves room for growth
+    localparam int SCAN_CHANNELS = 16;
+    localparam int SCAN_MAX_DELAY = 4096;
+    localparam int SCAN_WINDOW = 128;
+    localparam int SCAN_CYCLES = SCAN_MAX_DELAY + SCAN_WINDOW;
+
+    bit [15:0] scan_sent [SCAN_CYCLES];
+    bit [15:0] scan_seen [SCAN_CYCLES];
+
+    // Finds the shift cycles and the inversion after which a channel repeats
+    // what scan_in took over the last SCAN_WINDOW cycles
+    function automatic bit scan_delay(int channel, output int delay, output bit inverted);
+        bit same;
+        for (delay = 0; delay <= SCAN_MAX_DELAY; delay++) begin
+            for (int polarity = 0; polarity < 2; polarity++) begin
+                same = 1'b1;
+                for (int cycle = SCAN_MAX_DELAY; cycle < SCAN_CYCLES && same; cycle++)
+                    if ((scan_seen[cycle][channel] ^ polarity[0]) != scan_sent[cycle - delay][channel])
+                        same = 1'b0;
+                if (same) begin
+                    inverted = polarity[0];
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // In RTL a channel is only its entry and exit latches, so it repeats
+    // scan_in in the same cycle, and in a netlist after its flop count. A
+    // load leaves a netlist's flops at random, so it ends the run and every
+    // domain is reset after it.
+    task automatic scan_load_check();
+        int delay;
+        bit inverted;
+        int shortest;
+        int longest;
+        int broken;
+
+        drain();
+        checks_on = 1'b0;
+        tap_checks_on = 1'b0;
+        @(negedge clk_core);
+        shift_clocks = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+
+        // scan_in changes a quarter period after the falling edge and
+        // scan_out is read a quarter period after the rising edge, clear of
+        // the falling-edge flops at the head of a netlist channel
+        for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
+            @(negedge clk_core);
+            #(core_period_ns / 4.0);
+            scan_in = 16'($urandom);
+            scan_sent[cycle] = scan_in;
+            @(posedge clk_core);
+            #(core_period_ns / 4.0);
+            scan_seen[cycle] = scan_out;
+        end
+
+        shortest = SCAN_MAX_DELAY;
+        longest = 0;
+        broken = 0;
+        for (int channel = 0; channel < SCAN_CHANNELS; channel++) begin
+            if (!scan_delay(channel, delay, inverted)) begin
+                fail($sformatf("scan channel %0d: scan_out does not repeat scan_in within %0d shift cycles",
+                               channel, SCAN_MAX_DELAY));
+                broken++;
+            end else begin
+                shortest = (delay < shortest) ? delay : shortest;
+                longest = (delay > longest) ? delay : longest;
+            end
+        end
+        if (broken == 0)
+            note($sformatf("scan: every channel repeats scan_in after %0d to %0d shift cycles", shortest, longest));
+
+        @(negedge clk_core);
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        shift_clocks = 1'b0;
+        start_up();
+        expect_read(REG_PHASE_STATUS, 32'h40, 32'hFFFF_FFFF, "PHASE_STATUS after a scan load and resets");
     endtask
 
     // --------------------------------------------------------------- bist_fail
@@ -2782,6 +2889,8 @@ module hj_tb;
         ready_sampled = 8'h00;
         checks_on = 1'b0;
         tap_checks_on = 1'b0;
+        scan_checks_on = 1'b0;
+        shift_clocks = 1'b0;
         core_cycle = 0;
         hclk_cycle = 0;
         core_reset_left = 0;
