@@ -172,7 +172,7 @@ def cases():
          lambda: swapped_channels(levels.path("build", "hj_slice", "scan_channels.txt"), channels_copy)),
         ("slice_liberty_check.py, a slow view with its clock insertion 50 ps late",
          ["python3", "scripts/slice_liberty_check.py", "--liberty", f"SS={slow_copy}"], {},
-         r"FAIL  SS/max_clock_tree_path: .* more than 10 ps off", lambda: later_insertion(slow_view, slow_copy)),
+         r"FAIL  SS/max_clock_tree_path: .* off; worst \+[3-9]\d\.\d ps", lambda: later_insertion(slow_view, slow_copy)),
     ]
 
 

@@ -3,7 +3,7 @@
 
 SLICE_FINAL = build/signoff/hj_slice/layout/final.v
 TOP_FINAL = build/signoff/hj_top/layout/final.v
-OWN_CHECKS = own-views own-xcheck own-flat-timing own-targets own-bist own-scan own-bad-inputs
+OWN_CHECKS = own-views own-xcheck own-flat-timing own-liberty own-targets own-bist own-scan own-bad-inputs
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -20,6 +20,10 @@ own-xcheck:
 
 own-flat-timing:
 	FLAT_JOBS=4 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# The slice's timing views against the boundary arcs of the last flat run
+own-liberty:
+	python3 scripts/slice_liberty_check.py
 
 # The skew target reads the clock arrivals of the last flat run
 own-targets:

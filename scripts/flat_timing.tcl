@@ -120,6 +120,231 @@ proc driver_loads { name } {
   return [list [llength [sta::net_load_pins $net]] [get_full_name $net]]
 }
 
+# Latest or earliest arrival, or tightest required time, in ps of the
+# clk_core data paths at a pin that were launched on one of EDGES
+proc core_path_time { pin rf side what edges } {
+  set found ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator $rf $side]
+    while { [$iterator has_next] } {
+      set path [$iterator next]
+      if { ![regexp {^\S+ \S+ \S+ clk_core ([\^v]) clk_src } [$path tag] -> edge] || $edge ni $edges } {
+        continue
+      }
+      set value [expr { [$path $what] * 1e12 }]
+      if { abs($value) > 1e6 } {
+        continue
+      }
+      set later [expr { $what eq "arrival" ? $side eq "max" : $side eq "min" }]
+      if { $found eq "" || ($later ? $value > $found : $value < $found) } {
+        set found $value
+      }
+    }
+    $iterator finish
+  }
+  return $found
+}
+
+# Wire capacitance in fF of each port net in the slice's own SPEF
+proc slice_port_wires { spef } {
+  set text [exec grep -E {^\*C_UNIT |^\*D_NET |^\*[0-9]+ \S+$} $spef]
+  if { ![regexp -line {^\*C_UNIT ([0-9.]+) (PF|FF)$} $text -> scale unit] } {
+    error "$spef has no capacitance unit"
+  }
+  set scale [expr { $scale * ($unit eq "PF" ? 1000.0 : 1.0) }]
+  set names [dict create]
+  set wires [dict create]
+  foreach line [split $text "\n"] {
+    if { [regexp {^\*([0-9]+) (\S+)$} $line -> index name] } {
+      dict set names *$index [string map {\\ ""} $name]
+    } elseif { [regexp {^\*D_NET (\S+) ([0-9.eE+-]+)} $line -> net cap] } {
+      dict set wires [expr { [dict exists $names $net] ? [dict get $names $net] : $net }] [expr { $cap * $scale }]
+    }
+  }
+  return $wires
+}
+
+# Each slice instance's clock insertion and boundary arcs as its Liberty view
+# states them, from the flat timing: setup at the slow corner, hold at the
+# fast one, clock to output at both
+proc write_slice_arcs { path corner slices spef } {
+  set side [expr { $corner eq "SS" ? "max" : "min" }]
+  set to_ps [expr { [sta::unit_scale time] / 1e-12 }]
+  set own_wires [slice_port_wires $spef]
+
+  # Requireds without reconvergence credit, which at a pin belongs to
+  # whichever path set the required time there
+  sta::set_crpr_enabled 0
+  sta::find_requireds
+
+  # Capture edge less setup uncertainty, and the hold uncertainty, as a
+  # register check in the first slice applies them
+  set captures {}
+  foreach pin [all_registers -clock clk_core -data_pins] {
+    if { [string match u_slice_0/* [get_full_name $pin]] && [llength $captures] < 50 } {
+      lappend captures $pin
+    }
+  }
+  foreach check {max min} {
+    set offset($check) ""
+    foreach end [find_timing_paths -to $captures -path_delay $check -group_path_count 1] {
+      if { [$end is_check] } {
+        set required [expr { ([$end data_required_time] - [$end target_clk_delay]) * 1e12 }]
+        set margin [expr { [$end margin] * 1e12 }]
+        set offset($check) [expr { $check eq "max" ? $required + $margin : $required - $margin }]
+      }
+    }
+  }
+  set period [get_property [get_clocks clk_core] period]
+  if { $offset(max) eq "" || $offset(min) eq "" || $offset(max) <= 0 || $offset(max) > $period * $to_ps
+       || $offset(min) < 0 || $offset(min) >= $period * $to_ps } {
+    error "no plain register check in u_slice_0 to take the required-time offsets from ($offset(max), $offset(min))"
+  }
+
+  # Register clock pins of each slice
+  foreach pin [all_registers -clock_pins] {
+    if { [regexp {^(u_slice_\d+)/} [get_full_name $pin] -> instance] } {
+      lappend registers($instance) $pin
+    }
+  }
+
+  set handle [open $path w]
+  puts $handle "# Written by scripts/flat_timing.tcl: hj_slice boundary arcs in each instance, func $corner, ps and fF"
+  puts $handle [format "# required times from capture clock: %.2f ps less setup, %.2f ps plus hold" $offset(max) $offset(min)]
+  puts $handle "instance\tpin\tarc\trise\tfall\trise_load\tfall_load"
+  set rows 0
+  for { set index 0 } { $index < $slices } { incr index } {
+    set instance u_slice_$index
+    if { ![info exists registers($instance)] } {
+      error "$instance has no register clock pins"
+    }
+
+    # Clock pin arrival, read at the cells inside on its net
+    set clock_leaves [get_pins -quiet -of_objects [[[get_pins $instance/clk_core] term] net]]
+    if { [llength $clock_leaves] == 0 } {
+      error "$instance/clk_core reaches no cell inside"
+    }
+    foreach edge {rise fall} {
+      set late($edge) [tcl::mathfunc::max {*}[lmap leaf $clock_leaves { expr { [get_property $leaf arrival_max_$edge] * $to_ps } }]]
+      set early($edge) [tcl::mathfunc::min {*}[lmap leaf $clock_leaves { expr { [get_property $leaf arrival_min_$edge] * $to_ps } }]]
+      set longest($edge) ""
+      set shortest($edge) ""
+      foreach pin $registers($instance) {
+        set value [expr { [get_property $pin arrival_max_$edge] * $to_ps }]
+        if { abs($value) < 1e6 && ($longest($edge) eq "" || $value > $longest($edge)) } {
+          set longest($edge) $value
+        }
+        set value [expr { [get_property $pin arrival_min_$edge] * $to_ps }]
+        if { abs($value) < 1e6 && ($shortest($edge) eq "" || $value < $shortest($edge)) } {
+          set shortest($edge) $value
+        }
+      }
+    }
+    puts $handle [format "%s\tclk_core\tmax_clock_tree_path\t%.2f\t%.2f\t-\t-" $instance \
+      [expr { $longest(rise) - $late(rise) }] [expr { $longest(fall) - $late(fall) }]]
+    puts $handle [format "%s\tclk_core\tmin_clock_tree_path\t%.2f\t%.2f\t-\t-" $instance \
+      [expr { $shortest(rise) - $early(rise) }] [expr { $shortest(fall) - $early(fall) }]]
+    incr rows 2
+
+    foreach pin [get_pins $instance/*] {
+      set name [string range [get_full_name $pin] [string length $instance/] end]
+      set direction [get_property $pin direction]
+      if { $name eq "clk_core" || $direction ni {input output} } {
+        continue
+      }
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects [[$pin term] net]] {
+        if { [get_property $leaf direction] eq $direction } {
+          lappend leaves $leaf
+        }
+      }
+      if { [llength $leaves] == 0 } {
+        continue
+      }
+
+      if { $direction eq "input" } {
+        # The leaf reached first stands for the pin, and the other leaves
+        # count their wire from it
+        set arc [expr { $side eq "max" ? "setup_rising" : "hold_rising" }]
+        set values {}
+        foreach edge {rise fall} {
+          set arrivals {}
+          set worst ""
+          foreach leaf $leaves {
+            set arrival [core_path_time $leaf $edge $side arrival {^ v}]
+            set required [core_path_time $leaf $edge $side required {^ v}]
+            if { $arrival eq "" || $required eq "" } {
+              continue
+            }
+            lappend arrivals $arrival
+            if { $side eq "max" } {
+              set value [expr { $offset(max) - $required + $arrival }]
+            } else {
+              set value [expr { $required - $offset(min) - $arrival }]
+            }
+            if { $worst eq "" || $value > $worst } {
+              set worst $value
+            }
+          }
+          if { $worst eq "" } {
+            lappend values -
+          } elseif { $side eq "max" } {
+            lappend values [format %.2f [expr { $worst - [tcl::mathfunc::min {*}$arrivals] + $early(rise) }]]
+          } else {
+            lappend values [format %.2f [expr { $worst + [tcl::mathfunc::min {*}$arrivals] - $late(rise) }]]
+          }
+        }
+        if { $values ne {- -} } {
+          puts $handle "$instance\t$name\t$arc\t[join $values \t]\t-\t-"
+          incr rows
+        }
+        continue
+      }
+
+      # Outputs: clock to pin from each launching edge, at the effective load
+      # that the driver's delay calculation finds on the top's wire, less the
+      # slice's own short wire. A long resistive net shields the driver from
+      # much of its capacitance, and the chip's timing reads the view's table
+      # at that load, not at the total.
+      if { [llength $leaves] != 1 } {
+        error "$instance/$name has [llength $leaves] drivers inside"
+      }
+      set driver [lindex $leaves 0]
+      if { ![dict exists $own_wires $name] } {
+        error "no net $name in $spef"
+      }
+      sta::redirect_string_begin
+      report_dcalc -to $driver -$side -digits 4
+      set report [sta::redirect_string_end]
+      set loads {}
+      foreach edge [list {\^} v] {
+        if { ![regexp "\\S+ \[\\^v\] -> \\S+ $edge\n\[^\n\]*Ceff=(\[0-9.\]+)" $report -> ceff] } {
+          error "report_dcalc gives no effective load for [get_full_name $driver]"
+        }
+        lappend loads [format %.3f [expr { $ceff - [dict get $own_wires $name] }]]
+      }
+      foreach {launch arc reference} {^ rising_edge rise v falling_edge fall} {
+        set values {}
+        foreach edge {rise fall} {
+          set arrival [core_path_time $driver $edge $side arrival $launch]
+          set clock [expr { $side eq "max" ? $late($reference) : $early($reference) }]
+          if { $arrival eq "" } {
+            lappend values -
+          } else {
+            lappend values [format %.2f [expr { $arrival - $clock }]]
+          }
+        }
+        if { $values ne {- -} } {
+          puts $handle "$instance\t$name\t$arc\t[join $values \t]\t[join $loads \t]"
+          incr rows
+        }
+      }
+    }
+  }
+  close $handle
+  return $rows
+}
+
 proc worker { mode corner } {
   global out slices
   set folder $out/${mode}_$corner
@@ -238,6 +463,9 @@ proc worker { mode corner } {
     }
     close $handle
     puts "ARRIVALS $count"
+
+    # Boundary arcs of every slice instance, against which its Liberty views are held
+    puts "SLICE_ARCS [write_slice_arcs $folder/slice_arcs.tsv $corner $slices [parasitics hj_slice $corner]]"
   }
 }
 
@@ -373,6 +601,11 @@ foreach job $finished {
     puts "      clock arrivals at $count core registers in $out/${mode}_$corner/clock_arrivals.tsv"
   } elseif { $mode eq "func" } {
     result 0 $mode/$corner/arrivals "no clock arrivals written: $reason (see $log)"
+  }
+  if { [regexp -line {^SLICE_ARCS (\d+)$} $text -> count] } {
+    puts "      $count slice boundary arcs in $out/${mode}_$corner/slice_arcs.tsv"
+  } elseif { $mode eq "func" } {
+    result 0 $mode/$corner/slice_arcs "no slice arcs written: $reason (see $log)"
   }
 }
 foreach row $rows {
