@@ -114,9 +114,17 @@ set_max_delay 943.3 -ignore_clock_latency -from [get_ports trst_n]
 # The pin has no clock edge to hold against.
 set_false_path -hold -from [get_ports trst_n]
 
-# trst_n also turns tdo_en off at once through a gate, so that a TRST with
-# tck stopped still disables the output. The outside keeps its 10,000 ps on
-# tdo_en, so the bound is that plus one core cycle.
+# trst_n also clears the TAP's output enable flop, so that a TRST with tck
+# stopped still turns tdo_en off. The timer traces no path through an
+# asynchronous clear or preset until those arcs are enabled.
+set ::sta_preset_clear_arcs_enabled 1
+# The reset synchronizers keep their clear arcs off. Through them the clear
+# reaches the synchronous resets of a whole domain, which take it on a later
+# edge within the reset's minimum length, and their release is timed from the
+# clock.
+set_disable_timing -from RESETN -to QN [get_cells u_*reset*/stage*_n*]
+# The outside keeps its 10,000 ps on tdo_en, so the bound is that plus one
+# core cycle.
 set_max_delay 10943.3 -ignore_clock_latency -from [get_ports trst_n] -to [get_ports tdo_en]
 
 # Crossings

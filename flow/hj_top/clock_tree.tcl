@@ -39,6 +39,86 @@ proc port_net { name } {
   return $net
 }
 
+# Repeaters on the trunks. Routed, the trunk's long nets ran on more
+# resistive layers than the M5 that the estimate assumes, and one net of
+# about 250 um took 173 ps against 57 estimated (run 010), so the taps that
+# were balanced at placement spread by 175 ps once routed. With a repeater
+# every clock_repeater_distance um, each wire stays short enough that its
+# delay is mostly the buffer's, and that both estimates and corners agree.
+proc net_driver_xy { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [center_of [[$iterm getInst] getBBox]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [center_of [$bterm getBBox]]
+  }
+  error "Clock tree: net [$net getName] has no driver"
+}
+
+# The net to hang a load at x y on: the given net, or the end of a chain of
+# repeaters from its driver, along y and then along x. The strips run north
+# and south, so a trunk goes down its strip and then along the south strip;
+# taken the other way it crossed the column, its repeaters were legalized
+# into the channels, and at global route those branches read 150 ps late.
+proc repeated_net { net x y } {
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu $::clock_repeater_distance]
+  lassign [net_driver_xy $net] from_x from_y
+  set length [expr { abs($x - $from_x) + abs($y - $from_y) }]
+  set count [expr { int(ceil(double($length) / $step)) - 1 }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { double($length) * $index / ($count + 1) }]
+    set leg [expr { abs($y - $from_y) }]
+    if { $along <= $leg } {
+      set point_x $from_x
+      set point_y [expr { $from_y + ($y > $from_y ? 1 : -1) * $along }]
+    } else {
+      set point_x [expr { $from_x + ($x > $from_x ? 1 : -1) * ($along - $leg) }]
+      set point_y $y
+    }
+    set name clkbuf_repeat_[incr ::repeater_count]
+    add_buffer [lindex $::cts_buffers end] $name $net ${name}_net [expr { round($point_x) }] [expr { round($point_y) }]
+    set net [$block findNet ${name}_net]
+  }
+  return $net
+}
+set repeater_count 0
+
+# The binary branch of cts.tcl, with repeaters on its long wires
+proc build_branch { pins net prefix } {
+  if { [llength $pins] <= 2 } {
+    foreach iterm $pins {
+      lassign [center_of [$iterm getBBox]] x y
+      $iterm connect [repeated_net $net $x $y]
+    }
+    return
+  }
+  set xs [lmap iterm $pins { lindex [center_of [$iterm getBBox]] 0 }]
+  set ys [lmap iterm $pins { lindex [center_of [$iterm getBBox]] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set pins [lsort -command [list apply { { axis a b } {
+    expr { [lindex [center_of [$a getBBox]] $axis] < [lindex [center_of [$b getBBox]] $axis] ? -1 : 1 }
+  } } $axis] $pins]
+  set half [expr { [llength $pins] / 2 }]
+  foreach part [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] {
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [center_of [$iterm getBBox]] pin_x pin_y
+      set x [expr { $x + $pin_x / [llength $part] }]
+      set y [expr { $y + $pin_y / [llength $part] }]
+    }
+    set x [expr { round($x) }]
+    set y [expr { round($y) }]
+    set name ${prefix}_[incr ::branch_count]
+    add_buffer [lindex $::cts_buffers end] $name [repeated_net $net $x $y] ${name}_net $x $y
+    build_branch $part [[ord::get_db_block] findNet ${name}_net] $prefix
+  }
+}
+
 # A buffer at the port, so that the input's weak driver sees one short net
 # and not the three trunks (110 ps at SS in run 009)
 set port_root [port_net clk_core]
@@ -122,7 +202,8 @@ foreach trunk {west east gated} {
   } else {
     set x $port_x
   }
-  add_buffer [lindex $cts_buffers end] clkbuf_trunk_$trunk $root clknet_trunk_$trunk $x $port_y
+  add_buffer [lindex $cts_buffers end] clkbuf_trunk_$trunk [repeated_net $root $x $port_y] clknet_trunk_$trunk \
+    [expr { round($x) }] $port_y
   build_branch $pins [$block findNet clknet_trunk_$trunk] clkbuf_trunk_$trunk
 }
 

@@ -16,12 +16,22 @@ set south_pin_layer M5
 set pin_size {0.192 0.024}
 set south_pin_size {0.024 0.192}
 
-# Power grid
+# Power grid. The M5 straps stand every 2.7 um, as in the slice, since the
+# rails are about 50 ohm/um and the strips hold the clock taps. The M6 straps
+# of the strips and channels lie under the M8 straps. M7 connectors and M9
+# straps come in a VDD and VSS pair every 5.4 um, so that each 16 um bump pad
+# covers three straps of its rail.
 set rail_pitch 0.54
 set strap_pitch 5.4
-set connector_pitch 10.8
+set m5_strap_pitch 2.7
+set strip_strap_width 0.288
+set connector_width 0.544
+set connector_gap 0.128
+set connector_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
+# Core grid edge around a slice, inside its row keep-out (um)
+set slice_grid_halo 0.27
 
 # Placement. Units go to their strips by instance name, the first pattern
 # that matches deciding; the broadcast stage sits in a band at mid-column.
@@ -74,6 +84,7 @@ set cts_cluster_diameter 30
 set clock_tree_script $::env(FLOW_DIR)/hj_top/clock_tree.tcl
 set clock_band 86.4
 set south_clock_bands 4
+set clock_repeater_distance 60.0
 
 # Timing repair margins (ps)
 set setup_margin 10
