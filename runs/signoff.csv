@@ -4,18 +4,18 @@ hj_slice,bench_probe_end_ns,3613.53
 hj_slice,bench_probe_latency,6
 hj_slice,bench_probe_rate,8
 hj_slice,bench_probe_start_ns,1544.28
-hj_slice,cell_area_um2,2641.25
+hj_slice,cell_area_um2,2640.02
 hj_slice,core_area_um2,11594
 hj_slice,die_area_um2,12093.2
 hj_slice,excepted_endpoints,4
 hj_slice,exceptions,8
-hj_slice,hold_slack_ns,0.003636
+hj_slice,hold_slack_ns,0.002792
 hj_slice,period_ns,0.9433
-hj_slice,power_mw,15.4651
-hj_slice,setup_slack_ns,0.038834
+hj_slice,power_mw,15.4278
+hj_slice,setup_slack_ns,0.0145
 hj_slice,synth_cells,13935
 hj_slice,timed_endpoints,20636
-hj_slice,wire_length_um,121187
+hj_slice,wire_length_um,120742
 hj_top,bench_build_extra_cycles,0
 hj_top,bench_probe_end_ns,3613.53
 hj_top,bench_probe_latency,6
