@@ -155,7 +155,7 @@ foreach iterm $port_loads {
 }
 
 # A tap buffer at the centroid of each band
-set taps [dict create west {} east {} gated {}]
+set taps [dict create west {} east {} south {} gated {}]
 set tap_nets {}
 dict for {key pins} $groups {
   set x 0.0
@@ -177,6 +177,8 @@ dict for {key pins} $groups {
     set trunk gated
   } elseif { [string match east* $key] } {
     set trunk east
+  } elseif { [string match south* $key] } {
+    set trunk south
   } else {
     set trunk west
   }
@@ -185,11 +187,14 @@ dict for {key pins} $groups {
     [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]]
 }
 
-# Trunks. The west trunk starts at the clock pin and also serves the south
-# strip; the east trunk starts in the east strip, level with the pin, and its
-# net crosses the column in the channel there. The gated taps have a trunk of
-# their own from the pin, since their subtrees are the deepest.
-foreach trunk {west east gated} {
+# Trunks. The west trunk starts at the clock pin; the east trunk starts in
+# the east strip, level with the pin, and its net crosses the column in the
+# channel there. The south strip's taps have a trunk of their own: on the
+# west trunk, the two southern west taps were fed from a buffer in the south
+# strip and back up the strip, and routed they came 120 ps late (run 012).
+# The gated taps have a trunk of their own too, since their subtrees are the
+# deepest.
+foreach trunk {west east south gated} {
   set pins [dict get $taps $trunk]
   if { [llength $pins] == 0 } {
     continue
