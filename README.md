@@ -15,18 +15,29 @@ BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
 <img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed top (run 009, right, north up), 179.6 x 714.2 um: the eight slices
+The routed top (run 013, right, north up), 179.6 x 714.2 um: the eight slices
 in one column with 8.64 um channels, the ingress registers and broadcast in
 the west strip, the egress registers in the east strip and the AHB slave,
 counters, phase control, TAP and scan ports in the south strip. Each slice
-(run 007, `doc/images/hj_slice_routed.png`) is 155.5 x 77.8 um with its five
-SRAMs along the north edge.
+(`doc/images/hj_slice_routed.png`) is 155.5 x 77.8 um with its five SRAMs
+along the north edge. The top's static drop map after the clock tree is
+`doc/images/hj_top_ir_drop.png` (run 012's grid, own analysis).
+
+## Status
+
+`hj_slice` is signed off: SIGNOFF PASS in all three modes (func, bist,
+shift), run 012, slice flow of commit `5c0cfb8`. `hj_top` is not signed off:
+SIGNOFF FAIL in run 013 (flow of commit `2571916`), with hold, port skew and
+slew still open. Release 1.0 has not been declared.
 
 ## RTL freeze
 
-The RTL is frozen at commit `729d6d5`, its last change; no RTL file has
-changed since. The outlines that 54% slice utilization gives, for the
-specification's limits:
+The RTL was frozen at commit `729d6d5`. One change followed, at commit
+`dfd086e`: the IDCODE's JEDEC manufacturer code became a parameter of
+`hj_top` (`TAP_MANUFACTURER_ID`, default 0) for chip integration to set. At
+the default the IDCODE is 0x1484_A001 as before, and an equivalence check of
+the TAP before and after proved every point. The outlines that 54% slice
+utilization gives, for the specification's limits:
 
 | Level | Die | Core |
 |---|---|---|
@@ -35,79 +46,77 @@ specification's limits:
 
 ## Targets and results
 
-Figures come from the sign-off runs of both levels built at commit
-`7ab4d49` (run 009) unless the row names another run. Figures that
-rest on the SRAM's typical-only timing view are estimates. The design is not
-signed off: neither level has SIGNOFF PASS.
+The slice's figures come from its sign-off in run 012 (slice flow of commit
+`5c0cfb8`, layout identical to run 010's), the top's from its sign-off in
+run 013 (flow of commit `2571916`), unless the row names another run.
+Figures that rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 009 | met |
-| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 009 | met |
-| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 009 | met |
-| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, run 009 | met |
-| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 009 | met (slice) |
-| Mutants caught | the mutants check's bar | slice passes, 3 survivors listed | sign-off `mutants`, run 009 | met; survivors open |
-| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +38.8 ps / +3.6 ps | run 009 | met |
-| Top setup / hold, all modes | at least 0 | -99.3 ps (scan stitch) / -38.0 ps in func, -474 ps in shift (1,309 endpoints) | run 009 | open |
-| Top port skew at clk_core's port registers | at most 47 ps | 77 ps | run 009 | open |
-| Slew | at most 0.32 ns | slice met; top 18 pins over, worst 0.51 ns | run 009 | open (top) |
-| Slice static IR drop | 0.6% (slice share) | 0.64% VSS, 0.50% VDD | run 009 | open (VSS) |
-| Slice power, sustained-probe window | (figure) | 15.47 mW | run 009 | measured |
-| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 009 | under |
-| Top cells (estimate 15,000) | planned size | 25,264 routed | run 009 | over: 4,510 of them hold buffers |
-| Slice utilization | 54% | 50.3% floorplan, 53.5% routed | run 007 (equal in 009) | met |
-| Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | run 009 | met |
-| Stitch wire | under 10% of routed signal wire | slice 3.75%, top 3.57% | run 009, own check | met |
-| Top channels | at most 12 um | 8.64 um | run 009 | met |
-| Router violations, both levels | 0 | 0 and 0 | run 009 | met |
-| LVS, both levels | pass | pass | run 009 | met |
-| Sign-off of the slice, all three modes | SIGNOFF PASS | OPEN: 26 passed, ir open | run 009 | open |
-| Top static IR drop | 1.8% (top share) | 4.73% VSS, 2.57% VDD | run 009 | open |
-| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 5.36% | run 009, own check | open |
-| DRC, both levels | no class beyond a stock block's | slice met; top M6.W.2 (880) and V7.M7.EN.1 (160) | run 009 | open (top) |
-| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL: 22 passed; ir, drc, slack, clocks, electrical, exceptions fail, levels open | run 009 | open |
-| Clock skew, flat through both levels | at most 100 ps | 158.5 ps at SS, 146.8 ps at FF | run 009, own check | open |
-| Flat timing across the slice boundary | at least 0 | setup -106.1 ps (func, SS), hold -71.1 ps (func, FF); 2,128 drivers without parasitics | run 009, own check | open |
-| Hold buffers | under 8% of cell area | top 8.41% | run 009, own check | open (top) |
-| BIST on the final netlists | passes, names a stuck macro | passes, names u_slice_5 way 2 | run 009, own check | met |
-| Scan shift through every channel | every flop in place | slice 2 of 2, top 16 of 16 channels | run 009, own check | met |
-| Four-state reset simulation | no control output unknown | passes at both levels | run 009, own check | met |
+| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 012 | met |
+| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 012 | met |
+| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 012 | met |
+| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, runs 012 and 013 | met |
+| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 012 | met |
+| Mutants caught | the mutants check's bar | passes at both levels; slice 28 of 30, top 28 of 30 | sign-off `mutants`, run 011 | met; survivors listed |
+| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | run 012 | met |
+| Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | run 012 | met |
+| Slice power, sustained-probe window | (figure) | 15.43 mW | run 012 | measured |
+| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks | run 012 | met |
+| Top setup, all modes | at least 0 | -11.7 ps at SS in func and bist, one endpoint (`u_slice_7/ins_dequeue` to `u_core_ctrl/ins_q[39]`) | run 013 | open |
+| Top hold, func and bist | at least 0 | -21.9 ps at FF, 2 endpoints | run 013 | open |
+| Top hold, shift | at least 0 | -52.4 ps at FF, 1,288 endpoints (hclk seed registers into clk_core's gated shadow registers) | run 013 | open (was -474 ps in run 009) |
+| Top port skew at clk_core's port registers | at most 47 ps | 56.2 ps at SS; TT and FF pass | run 013 | open (was 77 ps) |
+| Slew | at most 0.32 ns | slice met; top 13 pins over at SS, worst 0.52 ns | run 013 | open (top) |
+| Top static IR drop | 1.8% (top share) | 0.70% (4.41 mV), worst of both rails | run 012 | met (was 4.73% in run 009) |
+| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.21% (0.51% + 0.70%, sign-off figures added by hand) | runs 012 | met; the own check has not run on these layouts |
+| DRC, both levels | no class beyond a stock block's | slice met; top met (M6.W.2 and V7.M7.EN.1 gone) | run 012 | met |
+| Timing exceptions match paths | every exception matches | 32 of 32 match | run 012 | met |
+| Top clock insertion, clk_core registers, SS / FF | (figure) | about 530 / 287 ps at the tree (placement estimate); 483 to 561 ps at SS routed, middle 90% | run 013 | measured (was about 690 ps at SS) |
+| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 010 | under |
+| Top cells (estimate 15,000) | planned size | 24,688 routed | run 012 | over: 3,740 of them hold buffers |
+| Hold buffers, top | under 8% of cell area | 7.02% | run 012, own count | met |
+| Slice utilization | 54% | 53.5% routed | run 010 | met |
+| Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | stitcher, run 012 | met |
+| Stitch wire | under 10% of routed signal wire | 8.5% of the placed wire (estimate) | run 012, stitcher | routed figure not measured |
+| Top channels | at most 12 um | 8.64 um | run 013 | met |
+| Router violations, both levels | 0 | 0 and 0 | runs 010 and 013 | met |
+| LVS, both levels | pass | pass | runs 012 and 013 | met |
+| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 013 | open |
+| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | passes on run 009's netlists (18 of 18) | own check, run 009 layout | not run on run 013's netlists |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL of both levels (frozen), the
-reference model and the self-checking testbench, the constraints of all three
-modes for both levels, both levels routed to GDS from `make routed` with no
-router violation, the sign-off command run in full on both levels with
-`--record`, and the own checks run by `make signoff`. The hand-off views
-(`make views`) were built from the run 008 layout, and not yet from run
-009's.
+Closed: the specification and interface (`doc/`), the RTL of both levels,
+the reference model and the self-checking testbench, the constraints of all
+three modes for both levels, the slice's sign-off (SIGNOFF PASS in run 012),
+the top's power grid (IR drop and DRC pass in run 012), the top's timing
+exceptions, and production test hand-off documents (`doc/production_test.rst`:
+TAP instruction map, BIST sequence, scan channel file).
 
 Open:
 
-- The slice is not signed off: static IR drop on VSS, 0.64% against 0.6%, at
-  the SRAM clock buffers. Every other check passes.
-- The top is not signed off: hold in shift (-474 ps, the flow repairs hold
-  only with the func constraints), setup on a scan stitch wire (-99 ps), hold
-  at the egress pins and inside the top in func (to -38 ps), port skew (77 ps
-  against 47 ps), slew on 18 pins, static IR drop (4.73% against 1.8%), two
-  DRC rules in the south strip's grid, and one constraint that matches no
-  path. Each is in `signoff/pending` with its figure and cause; run 009 has
-  the diagnosis.
-- Of the project's own checks on the run 009 layout, the four-state reset
-  simulation, BIST, scan shift, scan balance and stitch wire pass; flat
-  timing, flat skew, the top's hold-buffer area and the summed IR drop fail,
-  and so do two checks of the targets script: the slice's SRAMs carry up to
-  0.088 mW of Liberty power in the sign-off power report where none is
-  expected, and the script looks for the bump feed points in
-  `signoff/hj_top.toml`, while they are included through
-  `signoff/hj_top_slice_views.toml`. Flat timing also left 2,128 drivers
-  without parasitics.
-- Three slice mutants survive without a better test.
-- CI took 29 minutes, against an aim of 20.
+- The top is not signed off (run 013): hold in shift at FF (-52 ps on 1,288
+  endpoints), where hclk's tree and clk_core's gated shadow registers drift
+  apart once routed after the flow's shift hold repair at placement; func
+  setup -11.7 ps on one slice-to-top path and func hold -21.9 ps on two; port
+  skew 56 ps at SS against 47 ps; slew on 13 pins, since the flow's ECO stage
+  does not repair slew. Each is in `signoff/pending` with its figure and
+  cause.
+- The slice's timing views differ from flat timing by more than the stated
+  bounds (SS setup up to 178 ps optimistic, insertion 11 ps early at SS, on
+  run 009's layout), because `write_timing_model` writes checks without the
+  OCV derate and without an input slew. `make own-checks` fails on it.
+- Two slice mutants (the BIST mode compare, twice, and one hash bit) survive;
+  run 011 explains why no port sequence can show them.
+- The own checks (`make own-checks`) and the hand-off views (`make views`)
+  have not been run on run 013's layout.
+- The ECO stage with slew repair was tried on run 009's database (18 slew
+  violators down to 5) but left router DRC markers in its second version, so
+  it is not in the flow.
 
-The figures in this README come from commit `7ab4d49` (run 009).
+The figures in this README come from commits `5c0cfb8` (slice) and
+`2571916` (top).
 
 ## Building and testing
 
