@@ -128,6 +128,78 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 25,264
      - 3,912
 
+   * - 010
+     - hj_slice
+     - be833c5
+     - routed; sign-off (whole run)
+     - +14.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 17,158
+     - 2,640
+
+   * - 010
+     - hj_top
+     - be833c5
+     - routed; sign-off stopped after timing
+     - -22.1
+     - -25
+     - -89.9
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+
+   * - 011
+     - both
+     - e252335
+     - bench and mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - 012
+     - hj_slice
+     - 5c0cfb8
+     - sign-off (whole run), SIGNOFF PASS
+     - +14.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 17,158
+     - 2,640
+
+   * - 012
+     - hj_top
+     - 67ac388
+     - routed; sign-off (whole run)
+     - +9.2
+     - 0
+     - -52.4
+     - 0
+     - 0 (router)
+     - 24,688
+     - 3,883
+
+   * - 013
+     - hj_top
+     - 2571916
+     - routed; sign-off (whole run)
+     - -11.7
+     - -12
+     - -25.5
+     - 0
+     - 0 (router)
+     - 23,689
+     - 3,811
+
 .. toctree::
    :maxdepth: 1
 
@@ -140,3 +212,7 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    007-slice-rebuild
    008-top-route
    009-signoff-both
+   010-clock-tree
+   011-mutant-tests
+   012-top-grid-trunks
+   013-south-trunk

@@ -74,8 +74,8 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | Timing exceptions match paths | every exception matches | 32 of 32 match | run 012 | met |
 | Top clock insertion, clk_core registers, SS / FF | (figure) | about 530 / 287 ps at the tree (placement estimate); 483 to 561 ps at SS routed, middle 90% | run 013 | measured (was about 690 ps at SS) |
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 010 | under |
-| Top cells (estimate 15,000) | planned size | 24,688 routed | run 012 | over: 3,740 of them hold buffers |
-| Hold buffers, top | under 8% of cell area | 7.02% | run 012, own count | met |
+| Top cells (estimate 15,000) | planned size | 23,689 routed | run 013 | over: 2,968 of them hold buffers |
+| Hold buffers, top | under 8% of cell area | 5.68% (216.4 of 3,810.6 um2) | run 013, own count of the routed database | met (was 8.41%) |
 | Slice utilization | 54% | 53.5% routed | run 010 | met |
 | Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | stitcher, run 012 | met |
 | Stitch wire | under 10% of routed signal wire | 8.5% of the placed wire (estimate) | run 012, stitcher | routed figure not measured |
@@ -109,8 +109,10 @@ Open:
   OCV derate and without an input slew. `make own-checks` fails on it.
 - Two slice mutants (the BIST mode compare, twice, and one hash bit) survive;
   run 011 explains why no port sequence can show them.
-- The own checks (`make own-checks`) and the hand-off views (`make views`)
-  have not been run on run 013's layout.
+- The hand-off views (`make views`) have not been built from run 013's
+  layout.
+- CI passed in 34 minutes (commit `2ce3188`), against an aim of 20; its
+  bench, mutant and flow runs were not reordered this session.
 - The ECO stage with slew repair was tried on run 009's database (18 slew
   violators down to 5) but left router DRC markers in its second version, so
   it is not in the flow.
@@ -141,8 +143,8 @@ reset simulation, flat timing, BIST on the final netlists and the targets
 that sign-off does not measure). `make views` writes the hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
 channel definition and TAP instruction map) under `build/views/handoff/`.
-Results go under `build/`. CI (`make ci`) took 29 minutes on this machine (commit `4be80db`, in a
-fresh clone with an empty HOME, beside other runs), against an aim of 20.
+Results go under `build/`. CI (`make ci`) passed in 34 minutes on this machine (commit `2ce3188`, in a
+fresh clone with an empty HOME, beside two sign-off runs), against an aim of 20.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
