@@ -92,5 +92,36 @@ strip. Port skew at SS comes from the egress taps, 56 ps before the mean.
 Slew needs the ECO stage to repair on the routed database; the version that
 does so left router markers on run 009's database and is not in the flow.
 
-Not run on this layout: the project's own checks (flat timing, targets, BIST
-and scan shift on the netlists) and the hand-off views.
+Own checks and views
+--------------------
+
+``make own-checks`` ran on run 013's sign-off outputs (and run 012's slice
+sign-off, the same slice GDS):
+
+.. code-block:: text
+
+   PASS  skew/SS: 95.6 ps over 28842 registers (25512 in the slices), ... (at most 100 ps)
+   PASS  skew/FF: 67.8 ps over 28842 registers (25512 in the slices), ... (at most 100 ps)
+   PASS  hold_buffers/hj_top: 2968 buffers named ^hold\d+$, 216.4 of 3810.6 um2, 5.68% (under 8%)
+   PASS  ir_drop/sum: 0.506% + 0.680% = 1.186% at the sustained-probe power (at most 2.4%, which is 3% at 1.25 times that power)
+   PASS  stitch_wire/hj_top: 21158 of 355500 um routed signal wire, 5.95% over 5089 scan nets, ...
+   FAIL  func/SS/setup: worst slack -27.6 ps, total -242.3 ps, 21 of 67307 endpoints failing, worst across a slice boundary -27.6 ps
+   FAIL  shift/FF/hold: worst slack -52.4 ps, total -44606.9 ps, 1507 of 67298 endpoints failing, worst across a slice boundary 21.6 ps
+   FAIL  SS/setup_rising: 2816 values, 2784 more than 10 ps off; worst -166.5 ps at u_slice_7/cfg_seed_data[7] fall (Liberty -34.2, flat 132.2)
+   FAIL  macro_power/hj_top: macro power 0.0000 mW against 8 slices x 15.4278 mW of the slice's run + 0.0000 mW of their own Liberty = 123.4224 mW; 0 SRAMs outside the slices
+
+BIST through the TAP on the final netlists passed all 18 items: the clean
+run with no fail bit among the 40 macros, and the stuck bits in slice 7 way
+4, slice 5 way 2 and slice 0 way 0 each named by its own bit. The scan shift
+simulation passed at the slice (2 channels) and ran at the top.
+
+``make views`` wrote the slice's views and the scan channel file, then
+stopped on the top:
+
+.. code-block:: text
+
+   views: hj_top FAILED: build/views/handoff/hj_top/hj_top_func.sdc times 3 ports differently from its source, first tdi
+
+The standalone SDC most likely lacks the timer setting that enables preset
+and clear arcs (``sta_preset_clear_arcs_enabled``), added for the trst_n
+bound in commit ``67ac388``; this was not looked into further.

@@ -69,7 +69,7 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | Top port skew at clk_core's port registers | at most 47 ps | 56.2 ps at SS; TT and FF pass | run 013 | open (was 77 ps) |
 | Slew | at most 0.32 ns | slice met; top 13 pins over at SS, worst 0.52 ns | run 013 | open (top) |
 | Top static IR drop | 1.8% (top share) | 0.70% (4.41 mV), worst of both rails | run 012 | met (was 4.73% in run 009) |
-| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.21% (0.51% + 0.70%, sign-off figures added by hand) | runs 012 | met; the own check has not run on these layouts |
+| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.19% (0.506% + 0.680%) | run 013, own check | met (was 5.36%) |
 | DRC, both levels | no class beyond a stock block's | slice met; top met (M6.W.2 and V7.M7.EN.1 gone) | run 012 | met |
 | Timing exceptions match paths | every exception matches | 32 of 32 match | run 012 | met |
 | Top clock insertion, clk_core registers, SS / FF | (figure) | about 530 / 287 ps at the tree (placement estimate); 483 to 561 ps at SS routed, middle 90% | run 013 | measured (was about 690 ps at SS) |
@@ -78,12 +78,17 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | Hold buffers, top | under 8% of cell area | 5.68% (216.4 of 3,810.6 um2) | run 013, own count of the routed database | met (was 8.41%) |
 | Slice utilization | 54% | 53.5% routed | run 010 | met |
 | Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | stitcher, run 012 | met |
-| Stitch wire | under 10% of routed signal wire | 8.5% of the placed wire (estimate) | run 012, stitcher | routed figure not measured |
+| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.95% | run 013, own check | met |
 | Top channels | at most 12 um | 8.64 um | run 013 | met |
 | Router violations, both levels | 0 | 0 and 0 | runs 010 and 013 | met |
 | LVS, both levels | pass | pass | runs 012 and 013 | met |
 | Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 013 | open |
-| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | passes on run 009's netlists (18 of 18) | own check, run 009 layout | not run on run 013's netlists |
+| Clock skew, flat through both levels | at most 100 ps | 95.6 ps at SS, 67.8 ps at FF over 28,842 registers | run 013, own check | met (was 158.5 / 146.8 ps) |
+| Flat timing across the slice boundary | at least 0 | setup -27.6 ps at SS (21 endpoints), hold -21.9 ps at FF in func, -52.4 ps in shift; every loaded driver annotated | run 013, own check | open |
+| SLVT share | at most 25% | slice 0.5%, top 0.6%, flat 0.5% | run 013, own check | met |
+| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | insertion 10.9 ps early at SS; SS setup up to 166.5 ps optimistic | run 013, own check | open |
+| Macro power counted once | each SRAM's power once | slice met; the top's sign-off counts 0 mW for the slices (their views carry no power) | run 013, own check | open (top) |
+| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 013, own check | met |
 
 ## What is closed and what is open
 
@@ -109,8 +114,16 @@ Open:
   OCV derate and without an input slew. `make own-checks` fails on it.
 - Two slice mutants (the BIST mode compare, twice, and one hash bit) survive;
   run 011 explains why no port sequence can show them.
-- The hand-off views (`make views`) have not been built from run 013's
-  layout.
+- `make views` fails on run 013's layout: the top's standalone func SDC
+  times 3 ports (first `tdi`) differently from its source, most likely
+  because the resolver does not carry the timer setting that enables
+  preset and clear arcs (added for the trst_n bound). The slice's views and
+  the scan channel file were written.
+- The top's sign-off power counts 0 mW for the eight slices, whose timing
+  views carry no power, so the top's power figure (11.35 mW) leaves out
+  about 123 mW of slice power. The own macro-power check fails on it.
+- Flat timing through both levels (run 013): setup -27.6 ps across a slice
+  boundary at SS, and the hold misses that the top's sign-off shows.
 - CI passed in 34 minutes (commit `2ce3188`), against an aim of 20; its
   bench, mutant and flow runs were not reordered this session.
 - The ECO stage with slew repair was tried on run 009's database (18 slew
