@@ -196,20 +196,20 @@ between the pin and the slice's input or output buffer is therefore left out.
      - Run
    * - ``max_clock_tree_path``, ``min_clock_tree_path``
      - SS, FF
-     - To be measured in run 010
-     - 010
+     - SS: 10.9 ps early (``min_clock_tree_path``, ``u_slice_1``); FF: 5.7 ps early
+     - 013
    * - Setup arcs
      - SS
-     - To be measured in run 010
-     - 010
+     - 166.5 ps optimistic (``u_slice_7/cfg_seed_data[7]``); 2,784 of 2,816 values over 10 ps
+     - 013
    * - Hold arcs
      - FF
-     - To be measured in run 010
-     - 010
+     - 85.2 ps pessimistic at the same pin (the view asks more hold than flat timing); 2,246 of 2,816 values over 5 ps
+     - 013
    * - Clock-to-output arcs
      - SS, FF
-     - To be measured in run 010
-     - 010
+     - SS: 16.3 ps early (``u_slice_1/res_payload[17]``); FF: 7.0 ps late
+     - 013
 
 Port budgets
 ------------
@@ -354,57 +354,57 @@ the eight slices.
    * - Figure
      - Corner
      - Run 009
-     - Run 010
+     - Run 013
      - Source
    * - ``clk_core`` mean insertion, top registers
      - SS
      - 634.1 ps
-     - To be measured in run 010
+     - 500.3 ps
      - Sign-off, ``clock_arrival_clk_core_func_SS_ns``
    * - ``clk_core`` mean insertion, top registers
      - FF
      - 398.9 ps
-     - To be measured in run 010
+     - 313.3 ps
      - Sign-off, ``clock_arrival_clk_core_func_FF_ns``
    * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
      - SS
      - 594.2 to 752.7 ps
-     - To be measured in run 010
+     - 475.8 to 571.4 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
      - FF
      - 338.7 to 485.5 ps
-     - To be measured in run 010
+     - 292.7 to 360.5 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` skew, flat (limit 100 ps)
      - SS
      - 158.5 ps
-     - To be measured in run 010
+     - 95.6 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` skew, flat (limit 100 ps)
      - FF
      - 146.8 ps
-     - To be measured in run 010
+     - 67.8 ps
      - ``scripts/flat_timing.tcl``
    * - ``hclk`` mean insertion
      - SS, FF
      - 278.8 ps, 156.0 ps
-     - To be measured in run 010
+     - 518.0 ps, 299.8 ps
      - Sign-off
    * - ``tck`` mean insertion
      - SS, FF
      - 111.0 ps, 63.5 ps
-     - To be measured in run 010
+     - 367.5 ps, 206.9 ps
      - Sign-off
    * - Slice ``clk_core`` insertion in its view, underated, min to max
      - SS
      - 160.3 to 216.9 ps
-     - To be measured in run 010
+     - 160.1 to 252.5 ps
      - ``hj_slice_slow.lib``
    * - Slice ``clk_core`` insertion in its view, underated, min to max
      - FF
      - 99.7 to 145.1 ps
-     - To be measured in run 010
+     - 97.5 to 158.7 ps
      - ``hj_slice_fast.lib``
 
 Resets and test controls
@@ -457,8 +457,8 @@ the same 100 MHz waveform, rising together. A channel that crosses
 between domains does so through a lockup latch. The ``tdo`` flop, which is
 clocked on the falling edge of ``tck``, heads channel 1. Shift hold at FF
 missed by 474 ps in run 009's sign-off. The top's clock tree has been rebuilt
-for it since (Specification, section *Top clock tree*), and the routed figure
-is to be measured in run 010.
+for it since (Specification, section *Top clock tree*), and run 013's
+sign-off read -52.4 ps at FF on 1,288 endpoints, which stays open.
 
 .. list-table::
    :header-rows: 1
@@ -562,10 +562,10 @@ of it is the macros' 2.0 mW each (Specification, section *Macro power*).
      - 168.3 mW
      - 267.2 mA
      - 9.5 mA
-   * - Sustained probe, run 010
-     - To be measured in run 010
-     - To be measured in run 010
-     - To be measured in run 010
+   * - Sustained probe, run 013
+     - Not measured: the top's sign-off counts no power for the slices
+     - \-
+     - \-
 
 The static IR drop inside the block is held to 2.4% of the supply at the
 sustained-probe power, 0.6% in the slice and 1.8% in the top (Specification,
@@ -608,5 +608,9 @@ figure. In particular:
 
 * The views that ``make views`` writes describe the layout that it finds, so
   the top's timing views carry its present slack.
-* The figures marked for run 010 are not measured yet.
+* The power of the whole block at run 013 is not measured, since the top's
+  sign-off counts no power for the slices.
+* ``make views`` stopped on the top in run 013 (its standalone func SDC
+  times three ports differently from the source), so only the slice's views
+  and the scan channel file were written from that layout.
 * The pad size behind the IR-drop figures is an assumption (16 um square).
