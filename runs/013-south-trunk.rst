@@ -115,13 +115,25 @@ run with no fail bit among the 40 macros, and the stuck bits in slice 7 way
 4, slice 5 way 2 and slice 0 way 0 each named by its own bit. The scan shift
 simulation passed at the slice (2 channels) and ran at the top.
 
-``make views`` wrote the slice's views and the scan channel file, then
-stopped on the top:
+``make views`` first wrote the slice's views and the scan channel file,
+then stopped on the top:
 
 .. code-block:: text
 
    views: hj_top FAILED: build/views/handoff/hj_top/hj_top_func.sdc times 3 ports differently from its source, first tdi
 
-The standalone SDC most likely lacks the timer setting that enables preset
-and clear arcs (``sta_preset_clear_arcs_enabled``), added for the trst_n
-bound in commit ``67ac388``; this was not looked into further.
+The standalone SDC had dropped the timer setting that enables preset and
+clear arcs (``set ::sta_preset_clear_arcs_enabled 1``, added for the trst_n
+bound in commit ``67ac388``), since the resolver evaluates every ``set``
+without writing it. It now keeps that one kind of line, a timer setting, and
+the check of leftover Tcl in a copy allows exactly that form. Rerun on the
+same layout, every view of both levels was written and each standalone SDC
+read back with the same port slack as its source:
+
+.. code-block:: text
+
+   views: hj_top written to build/views/handoff/hj_top
+   views: scan channels written to build/views/handoff/scan_channels.txt
+
+The scan shift simulation passed on every channel (slice 2 of 2, top 16 of
+16).

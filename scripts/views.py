@@ -137,7 +137,8 @@ def resolve_sdc(level, mode):
     # Only comments may still name a variable, the sign-off procedures or a Tcl construct
     commands = [line for line in text.splitlines() if line and not line.startswith("#")]
     leftover = [line for line in commands
-                if re.search(r"(?:^|\s)\$|\{\*\}|/opt/signoff|mean_arrival|^(?:set|source|if|foreach|proc)\b", line)]
+                if re.search(r"(?:^|\s)\$|\{\*\}|/opt/signoff|mean_arrival|^(?:set|source|if|foreach|proc)\b", line)
+                and not re.fullmatch(r"set ::sta_\w+ \S+", line.strip())]
     if leftover:
         raise RuntimeError(f"{shown(source)}: the standalone copy still holds '{leftover[0]}'")
 

@@ -156,6 +156,10 @@ proc standalone::emit { script } {
       }
       set - source {
         sdc eval $text
+        # A timer setting stays in the copy, as the timer reads it there
+        if { [regexp {^set\s+::sta_\w+\s+\S+$} $text] } {
+          lappend lines $text
+        }
       }
       default {
         set before [llength $lines]

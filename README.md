@@ -88,6 +88,8 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | SLVT share | at most 25% | slice 0.5%, top 0.6%, flat 0.5% | run 013, own check | met |
 | Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | insertion 10.9 ps early at SS; SS setup up to 166.5 ps optimistic | run 013, own check | open |
 | Macro power counted once | each SRAM's power once | slice met; the top's sign-off counts 0 mW for the slices (their views carry no power) | run 013, own check | open (top) |
+| Hand-off views (`make views` output) | built from the final layout | both levels built from run 013's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 013 | met |
+| Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 013, own check | met |
 | BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 013, own check | met |
 
 ## What is closed and what is open
@@ -114,11 +116,6 @@ Open:
   OCV derate and without an input slew. `make own-checks` fails on it.
 - Two slice mutants (the BIST mode compare, twice, and one hash bit) survive;
   run 011 explains why no port sequence can show them.
-- `make views` fails on run 013's layout: the top's standalone func SDC
-  times 3 ports (first `tdi`) differently from its source, most likely
-  because the resolver does not carry the timer setting that enables
-  preset and clear arcs (added for the trst_n bound). The slice's views and
-  the scan channel file were written.
 - The top's sign-off power counts 0 mW for the eight slices, whose timing
   views carry no power, so the top's power figure (11.35 mW) leaves out
   about 123 mW of slice power. The own macro-power check fails on it.
