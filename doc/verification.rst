@@ -459,7 +459,6 @@ replaced by a damaged copy from ``tests/cases/checks/`` or one made from the
 real input at run time. A case passes only when the check exits with an error
 and prints the line below, so a crash or a missing file fails the case as
 well. ``--only TEXT`` runs the cases whose name contains the text.
-``check_floorplan.tcl`` and ``check_docs.py`` have no case yet.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +516,12 @@ well. ``--only TEXT`` runs the cases whose name contains the text.
    * - ``slice_liberty_check.py``
      - The slice's slow view with its longest clock insertion 50 ps later
      - ``FAIL  SS/max_clock_tree_path: ... more than 10 ps off ...``
+   * - ``check_floorplan.tcl``
+     - The slice's placement held to settings with 60% utilization and M7
+       for signals (``check_floorplan_bad_settings.tcl``)
+     - ``check_floorplan: hj_slice FAILED ...``
+   * - ``check_docs.py``
+     - A document folder with one title whose underline is too short, made
+       at run time
+     - ``broken.rst:2: (WARNING/2) Title underline too short`` and
+       ``0 passed, 1 failed``

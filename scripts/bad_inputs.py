@@ -111,6 +111,13 @@ def later_insertion(source, target):
         handle.write(text)
 
 
+def broken_document(folder):
+    """A document folder with one file whose section underline is too short."""
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "broken.rst"), "w") as handle:
+        handle.write("Probe pipeline\n=====\n\nThe title's underline is shorter than the title.\n")
+
+
 def cases():
     """Name, command, extra environment and the line the rejection must print."""
     os.makedirs(WORK, exist_ok=True)
@@ -170,6 +177,14 @@ def cases():
           "--out", os.path.join(WORK, "scan_channels"), "--work", os.path.join(WORK, "scan_channels", "work")], {},
          r"FAIL  channel \d+: .*; element \d+ is flop \S+ \S+ \S+, simulated flop ",
          lambda: swapped_channels(levels.path("build", "hj_slice", "scan_channels.txt"), channels_copy)),
+        ("check_floorplan.tcl, slice settings with 60% utilization and M7 for signals",
+         ["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"],
+         {"LEVEL": "hj_slice", "DB": levels.path("build", "hj_slice", "3_place.odb"),
+          "SETTINGS": levels.path("tests", "cases", "check_floorplan_bad_settings.tcl")},
+         r"check_floorplan: hj_slice FAILED", None),
+        ("check_docs.py, a document whose title underline is too short",
+         ["python3", "scripts/check_docs.py", os.path.join(WORK, "documents")], {},
+         r"broken\.rst:2: \(WARNING/2\) Title underline too short(.|\n)*0 passed, 1 failed", lambda: broken_document(os.path.join(WORK, "documents"))),
         ("slice_liberty_check.py, a slow view with its clock insertion 50 ps late",
          ["python3", "scripts/slice_liberty_check.py", "--liberty", f"SS={slow_copy}"], {},
          r"FAIL  SS/max_clock_tree_path: .* off; worst \+[3-9]\d\.\d ps", lambda: later_insertion(slow_view, slow_copy)),
