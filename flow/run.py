@@ -286,19 +286,19 @@ class Stage:
         command = ["openroad", "-exit", "-no_init", "-threads", str(THREADS), script]
         if self.name not in SESSIONS:
             status = run_logged(command, os.path.join(self.dir, "logs", f"{self.name}.log"), env)
-            env["FLOW_SHIFT_SDC"] = os.path.join(ROOT, "constraints", f"{self.level}_shift.sdc")
-            for following in FOLLOWING_SCRIPTS.get((self.level, self.name), []):
+        else:
+            variable, values = SESSIONS[self.name]
+            for value in values:
+                env[variable] = value
+                status = run_logged(command, os.path.join(self.dir, "logs", f"{self.name}_{value}.log"), env)
                 if status != 0:
                     break
-                log = os.path.join(self.dir, "logs", f"{self.name}_{os.path.splitext(following)[0]}.log")
-                status = run_logged(command[:-1] + [os.path.join(FLOW, following)], log, env)
-            return status
-        variable, values = SESSIONS[self.name]
-        for value in values:
-            env[variable] = value
-            status = run_logged(command, os.path.join(self.dir, "logs", f"{self.name}_{value}.log"), env)
+        env["FLOW_SHIFT_SDC"] = os.path.join(ROOT, "constraints", f"{self.level}_shift.sdc")
+        for following in FOLLOWING_SCRIPTS.get((self.level, self.name), []):
             if status != 0:
                 break
+            log = os.path.join(self.dir, "logs", f"{self.name}_{os.path.splitext(os.path.basename(following))[0]}.log")
+            status = run_logged(command[:-1] + [os.path.join(FLOW, following)], log, env)
         return status
 
 
@@ -306,10 +306,17 @@ class Stage:
 # own on the database that the stage wrote
 FOLLOWING_SCRIPTS = {
     ("hj_top", "cts"): ["shift_hold.tcl"],
+    ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl"],
 }
 
 # Written separately; the stitch stage sources it once it exists
 SCAN_STITCH = os.path.join(FLOW, "scan_stitch.tcl")
+
+
+def following_inputs(level, stage):
+    """A stage's following scripts and, when it has any, the shift constraints that they read."""
+    scripts = [os.path.join(FLOW, script) for script in FOLLOWING_SCRIPTS.get((level, stage), [])]
+    return scripts + [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")] * bool(scripts)
 
 
 def existing(*paths):
@@ -333,12 +340,10 @@ STAGE_SCRIPTS = {
     "stitch": lambda level: [os.path.join(FLOW, "stitch.tcl")] + existing(SCAN_STITCH),
     "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
     "cts": lambda level: [os.path.join(FLOW, "cts.tcl"), os.path.join(FLOW, "clock_balance.tcl")]
-    + existing(os.path.join(FLOW, level, "clock_tree.tcl"))
-    + [os.path.join(FLOW, script) for script in FOLLOWING_SCRIPTS.get((level, "cts"), [])]
-    + [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")] * ((level, "cts") in FOLLOWING_SCRIPTS),
+    + existing(os.path.join(FLOW, level, "clock_tree.tcl")) + following_inputs(level, "cts"),
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
-    "eco": lambda level: [os.path.join(FLOW, "eco.tcl")],
+    "eco": lambda level: [os.path.join(FLOW, "eco.tcl")] + following_inputs(level, "eco"),
     "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],
     "abstract": lambda level: [os.path.join(FLOW, "abstract.tcl")],
 }

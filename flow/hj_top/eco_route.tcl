@@ -1,0 +1,137 @@
+# Slew and func timing repair on the routed top after the shift session, and
+# an incremental route of every net that either session changed. Reads
+# 5_3_eco_shift.odb and writes 5_3_eco.odb.
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $level_dir/5_3_eco_shift.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Nets that the shift session added have no extracted parasitics. They are
+# short, and the final stage extracts every net again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_2_route.spef
+}
+est::set_parasitics_src placement
+
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+proc signal_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+global_route -start_incremental
+
+# The shift session's cells, taken in again so that the router sees their
+# nets as changed
+set source [open $level_dir/reports/eco_shift_changed.txt]
+set shift_changed [lsearch -all -inline -not [split [read $source] \n] {}]
+close $source
+set changed {}
+foreach name $shift_changed {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "ECO: $name from the shift session is not in the database"
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+puts "ECO: [llength $changed] cells from the shift session"
+
+proc report_eco { title } {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set report [utl::teeStringEnd]
+  puts "ECO, $title: [regexp -all -line {\(VIOLATED\)$} $report] slew, capacitance and fanout violators"
+}
+report_eco "after the shift session"
+
+# Slew, capacitance and fanout with a tenth of each limit to spare, because
+# the router also moves neighbouring nets
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_eco "repaired, new nets estimated"
+
+# Only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement {*}$detailed_place_args
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [llength $changed] cells added or resized in both sessions"
+
+# Every net on a changed cell loses its wires and is routed again
+set rerouted [dict create]
+foreach inst $changed {
+  foreach net [signal_nets $inst] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+puts "ECO: [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# The router can stop on a pin of an untouched net that has no access point
+# left (DRT-1231). That net loses its wires too, and the route runs again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set stuck [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
+  if { $attempt == 3 || [llength $stuck] == 0 } {
+    error $message
+  }
+  foreach {line inst_name term_name} $stuck {
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [$net getName] routed again, since $inst_name/$term_name had no access point"
+  }
+}
+
+report_cell_mix "ECO"
+write_stage_db 5_3_eco
