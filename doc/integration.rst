@@ -161,55 +161,100 @@ Timing views
 The Liberty views are written by ``write_timing_model`` in a session with one
 corner loaded, because with several corners loaded every view gets the slow
 corner's clock-to-output. They are written from the ``func`` constraints
-without ``set_driving_cell``, because the tool would otherwise count the
-driving cell of the clock port (about 25 ps) into every arc. The views
-describe ``func`` only, so in ``shift`` the block is timed from its netlist,
-SPEF and ``shift`` constraints. The delays in a view are underated. The chip's
-timing applies its own derates to them, 0.95 early and 1.05 late as the
-block's constraints do.
+without ``set_driving_cell`` and without the port budgets, because the tool
+would otherwise count the driving cell of the clock port (about 25 ps) into
+every arc. The views describe ``func`` only, so in ``shift`` the block is
+timed from its netlist, SPEF and ``shift`` constraints.
+
+The clock pin is given the transition that the top's trunk delivers at the
+slice pins in run 013 (57 to 63 ps at SS, 44 to 50 ps at FF). The views use
+60, 52 and 47 ps at SS, TT and FF. With an ideal edge the first clock buffer
+is fast, and the insertion came out 10 ps early at SS.
+
+The delays in a view (clock insertion and clock-to-output) are underated. The
+chip's timing applies its own derates to them, 0.95 early and 1.05 late as
+the block's constraints do. Setup and hold checks are used as written, so
+they must carry the derates themselves. ``write_timing_model`` writes each
+check underated and for an ideal edge at the pin, so ``flow/abstract.tcl``
+measures every check again on the routed slice with the derates of the
+constraints, at input transitions from 5 to 1,280 ps, and writes it as a
+table over the transition at the pin. The transition matters because the
+broadcast nets (``build_*``, ``cfg_*``, ``bist_start``, ``rst_n``) reach the
+far slices with edges of 400 to 1,030 ps in run 013, and such an edge slows
+the first cell inside by up to 150 ps. For example, at
+``u_slice_7/cfg_seed_data[7]`` the falling edge arrives with 1,024 ps at SS.
+The old scalar view asked for a setup of -34.2 ps there, and flat timing
+needs 132.2 ps. The table gives 128.8 ps at that transition. Such an edge is
+also far above the kit's 320 ps limit, which the old views did not carry, so
+neither the top's repair nor its sign-off saw it. The views now give every
+input ``max_transition : 320``, as the kit's cells have.
 
 The sign-off command does not compare a block's Liberty with its layout, so
 ``scripts/slice_liberty_check.py`` holds the slice's views at SS and FF
 against the flat timing of the routed top (``scripts/flat_timing.tcl``). It
 compares the clock insertion (``max_clock_tree_path`` and
 ``min_clock_tree_path``), the setup arcs at SS, the hold arcs at FF and the
-clock-to-output arcs at both corners, in every slice instance, and fails when
-any value is more than 10 ps off. The bound comes from the top's hold and skew
-margins. The top repairs hold to 5 ps beyond the 8 ps hold uncertainty, so a
-view that is 10 ps optimistic still leaves 3 ps before a boundary path that
-passes in the top's sign-off misses in silicon. The skew limit of 100 ps
-through the hierarchy includes the slice's own spread of about 57 ps at SS
-(216.9 - 160.3 ps in run 009's view), which leaves the top about 43 ps to
-place its taps, and an insertion error of 10 ps is a quarter of that.
+clock-to-output arcs at both corners, in every slice instance. The flat run
+writes the slew at each input and the effective load at each output, and the
+check reads the view's tables there. The bounds are 10 ps for setup and for
+clock-to-output at SS, and 5 ps for hold, insertion and clock-to-output at FF.
+They come from the top's hold and skew margins. The top repairs hold to 5 ps
+beyond the 8 ps hold uncertainty, so a view that is 5 ps optimistic still
+leaves margin before a boundary path that passes in the top's sign-off misses
+in silicon. The skew limit of 100 ps through the hierarchy includes the
+slice's own spread of about 57 ps at SS (216.9 - 160.3 ps in run 009's view),
+which leaves the top about 43 ps to place its taps.
 
 The flat values are read at the leaf pins inside the slice on each boundary
-net, because a hierarchical pin has no arrival of its own. The short wire
-between the pin and the slice's input or output buffer is therefore left out.
+net, because a hierarchical pin has no arrival of its own. The clock is read
+at its first leaf (``delaybuf_2_clk_core``). The views count from the pin, so
+every flat value still leaves out the short wire between the pin and the
+first cell, about 3 ps on the clock. This is why the insertion in the views
+is 3 to 5 ps later than flat timing, and the setup and hold checks are about
+3 ps tighter.
+
+The views and flat timing of run 013 lie this far apart:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 12 27 27
 
    * - Arc
      - Corner
-     - Worst difference
-     - Run
-   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     - Scalar views (run 013)
+     - Tables and clock transition
+   * - ``max_clock_tree_path``
+     - SS
+     - 10.0 ps early
+     - 5.2 ps late (``u_slice_3``, 2 of 16 over 5 ps)
+   * - ``min_clock_tree_path``
      - SS, FF
-     - SS: 10.9 ps early (``min_clock_tree_path``, ``u_slice_1``); FF: 5.7 ps early
-     - 013
+     - SS 10.9 ps early, FF 5.7 ps early
+     - SS 5.0 ps late, FF 3.5 ps late
    * - Setup arcs
      - SS
-     - 166.5 ps optimistic (``u_slice_7/cfg_seed_data[7]``); 2,784 of 2,816 values over 10 ps
-     - 013
+     - 166.5 ps optimistic, 2,784 of 2,816 values over 10 ps
+     - 3.8 ps optimistic, none over 10 ps
    * - Hold arcs
      - FF
-     - 85.2 ps pessimistic at the same pin (the view asks more hold than flat timing); 2,246 of 2,816 values over 5 ps
-     - 013
-   * - Clock-to-output arcs
-     - SS, FF
-     - SS: 16.3 ps early (``u_slice_1/res_payload[17]``); FF: 7.0 ps late
-     - 013
+     - 85.2 ps pessimistic, 2,246 of 2,816 values over 5 ps
+     - 3.5 ps pessimistic, none over 5 ps
+   * - Clock-to-output
+     - SS
+     - 16.3 ps early
+     - 5.1 ps early
+   * - Clock-to-output
+     - FF
+     - 7.0 ps late
+     - 13.0 ps late, every value over 5 ps
+
+Two differences remain. The insertion at SS is read with one clock transition
+for all slices, and ``u_slice_3``, whose pin sees the sharpest edge (57 ps),
+is 5.2 ps off. The fast view holds the clock-to-output of the latest paths,
+because ``write_timing_model`` writes one delay for both, and so it is 13 ps
+later than the earliest paths that a hold check at FF needs. A hold check in
+the top against a slice output is therefore up to 13 ps optimistic until the
+fast view is written from the earliest paths.
 
 Port budgets
 ------------

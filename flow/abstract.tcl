@@ -8,13 +8,16 @@ read_db $level_dir/final/6_final.odb
 
 # The top drives the pins itself, and a driving cell in the view would be
 # counted into every arc, so the view is written from the SDC without it.
+# The port budgets go too, since the top brings its own and the checks
+# below need a plain input delay on every pin.
 set source [open $::env(FLOW_SDC)]
 set constraints [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
+regsub -all -line {^\s*set_(input|output)_delay\M.*$} $constraints {} constraints
 set view_sdc $level_dir/reports/abstract_${corner}.sdc
 set sink [open $view_sdc w]
-puts $sink "# Written by flow/abstract.tcl from $::env(FLOW_SDC) without set_driving_cell"
+puts $sink "# Written by flow/abstract.tcl from $::env(FLOW_SDC) without set_driving_cell and port delays"
 puts $sink $constraints
 close $sink
 set ::clock_tree_built 1
@@ -25,7 +28,128 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # timer, and the views came out 90 ps fast at the outputs.
 read_spef $level_dir/final/6_final.spef
 
+# Clock transition at the pin, as the top's trunk delivers it in run 013
+# (57 to 63 ps at SS, 44 to 50 ps at FF). With an ideal edge the first
+# clock buffer is fast and the insertion came out 10 ps early at SS.
+set clock_slew [dict get {slow 60 typical 52 fast 47} $corner]
+set_input_transition $clock_slew [get_ports clk_core]
+
 write_timing_model -library_name ${level}_${corner} -cell_name $level $level_dir/${level}_${corner}.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
 }
+
+# Setup and hold tables
+#
+# The tool writes each check as one underated number for an ideal edge at
+# the pin. The top uses checks as written, so they must carry the derates,
+# and the top's broadcast nets reach the far slices with edges of up to
+# 1 ns, which slow the first cell inside by up to 150 ps. We therefore
+# measure each check here with the derates of the constraints at each
+# input transition below, and write the table over the tool's number.
+# An input delay of 0 puts the data edge on the clock edge at the pin,
+# so the setup check is the period less the required time and the hold
+# check is the required time.
+set check_slews {5 10 20 40 80 160 320 640 1280}
+set clock [get_clocks clk_core]
+set period [expr { [get_property $clock period] * [sta::unit_scale time] * 1e12 }]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set data_pins {}
+foreach port [get_ports -filter "direction == input"] {
+  if { [get_full_name $port] ne "clk_core" } {
+    lappend data_pins $port
+  }
+}
+set_input_delay -clock clk_core 0 $data_pins
+
+proc required { pin edge side } {
+  set found ""
+  set vertex [lindex [[sta::get_port_pin $pin] vertices] 0]
+  set paths [$vertex path_iterator $edge $side]
+  while { [$paths has_next] } {
+    set time [[$paths next] required]
+    if { abs($time) > 1e-6 } {
+      continue
+    }
+    set time [expr { $time * 1e12 }]
+    if { $found eq "" || ($side eq "max" ? $time < $found : $time > $found) } {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+foreach slew $check_slews {
+  set_input_transition $slew $data_pins
+  sta::find_requireds
+  foreach port $data_pins {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set time [required $port $edge max]
+      if { $time ne "" } {
+        lappend checks($name,setup_rising,$edge) [format %.5f [expr { $period - $time }]]
+      }
+      set time [required $port $edge min]
+      if { $time ne "" } {
+        lappend checks($name,hold_rising,$edge) [format %.5f $time]
+      }
+    }
+  }
+}
+
+# Write the tables over the scalars
+set lib_path $level_dir/${level}_${corner}.lib
+set source [open $lib_path]
+set text [read $source]
+close $source
+set index [join [lmap slew $check_slews { format %.5f $slew }] ", "]
+set template "  lu_table_template(check_template) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
+if { ![regsub {\n  lu_table_template\(template_1\)} $text "\n$template  lu_table_template(template_1)" text] } {
+  error "no lu_table_template in $lib_path"
+}
+set replaced 0
+foreach key [lsort [array names checks]] {
+  lassign [split $key ,] name kind edge
+  set pin [string first "    pin(\"$name\") \{\n" $text]
+  if { $pin < 0 } {
+    error "no pin $name in $lib_path"
+  }
+  set group [string first "timing_type : $kind;" $text $pin]
+  set group_end [string first "\n      \}\n" $text $group]
+  set pin_end [string first "\n    \}\n" $text $pin]
+
+  # A pin held by case analysis has no arc from the tool, and stays so
+  if { $group < 0 || $group_end > $pin_end } {
+    continue
+  }
+  set values $checks($key)
+  if { [llength $values] != [llength $check_slews] } {
+    error "$name $kind $edge was measured at [llength $values] of [llength $check_slews] transitions"
+  }
+  set body [string range $text $group $group_end]
+  set table "${edge}_constraint(check_template) \{\n          index_1(\"$index\");\n          values(\"[join $values ", "]\");\n        \}"
+  if { ![regsub "${edge}_constraint\\(scalar\\) \\{\\s*values\\(\"\[^\"\]*\"\\);\\s*\\}" $body [string map {\\ \\\\ & \\&} $table] body] } {
+    error "no scalar $edge constraint in the $kind arc of $name in $lib_path"
+  }
+  set text [string replace $text $group $group_end $body]
+  incr replaced
+}
+
+# Every input pin gets the kit's transition limit (default_max_transition
+# of 320 ps at each corner), so that the top repairs and is judged on the
+# edges that it brings to the slices. Without it, edges of up to 1 ns on the
+# broadcast nets stood unseen in run 013.
+set limited [regsub -all {(\n      direction : input;\n)} $text "\\1      max_transition : 320;\n" text]
+if { $limited == 0 } {
+  error "no input pin in $lib_path"
+}
+
+if { [regexp {_constraint\(scalar\)} $text] } {
+  error "$lib_path still holds a scalar check after $replaced tables"
+}
+set sink [open $lib_path w]
+puts -nonewline $sink $text
+close $sink
+puts "Wrote $replaced setup and hold tables at [llength $check_slews] transitions and $limited input transition limits into $lib_path"

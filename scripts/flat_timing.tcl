@@ -211,7 +211,8 @@ proc write_slice_arcs { path corner slices spef } {
   set handle [open $path w]
   puts $handle "# Written by scripts/flat_timing.tcl: hj_slice boundary arcs in each instance, func $corner, ps and fF"
   puts $handle [format "# required times from capture clock: %.2f ps less setup, %.2f ps plus hold" $offset(max) $offset(min)]
-  puts $handle "instance\tpin\tarc\trise\tfall\trise_load\tfall_load"
+  puts $handle "# index: effective load in fF at an output, slew in ps at an input's first leaf"
+  puts $handle "instance\tpin\tarc\trise\tfall\trise_index\tfall_index"
   set rows 0
   for { set index 0 } { $index < $slices } { incr index } {
     set instance u_slice_$index
@@ -219,13 +220,15 @@ proc write_slice_arcs { path corner slices spef } {
       error "$instance has no register clock pins"
     }
 
-    # Clock pin arrival, read at the cells inside on its net
+    # Clock pin arrival, read at the first cell inside on its net. The
+    # views count from the pin, so a later leaf would move every arc by the
+    # wire between the two leaves (about 3 ps).
     set clock_leaves [get_pins -quiet -of_objects [[[get_pins $instance/clk_core] term] net]]
     if { [llength $clock_leaves] == 0 } {
       error "$instance/clk_core reaches no cell inside"
     }
     foreach edge {rise fall} {
-      set late($edge) [tcl::mathfunc::max {*}[lmap leaf $clock_leaves { expr { [get_property $leaf arrival_max_$edge] * $to_ps } }]]
+      set late($edge) [tcl::mathfunc::min {*}[lmap leaf $clock_leaves { expr { [get_property $leaf arrival_max_$edge] * $to_ps } }]]
       set early($edge) [tcl::mathfunc::min {*}[lmap leaf $clock_leaves { expr { [get_property $leaf arrival_min_$edge] * $to_ps } }]]
       set longest($edge) ""
       set shortest($edge) ""
@@ -267,14 +270,19 @@ proc write_slice_arcs { path corner slices spef } {
         # count their wire from it
         set arc [expr { $side eq "max" ? "setup_rising" : "hold_rising" }]
         set values {}
+        set slews {}
         foreach edge {rise fall} {
           set arrivals {}
           set worst ""
+          set first ""
           foreach leaf $leaves {
             set arrival [core_path_time $leaf $edge $side arrival {^ v}]
             set required [core_path_time $leaf $edge $side required {^ v}]
             if { $arrival eq "" || $required eq "" } {
               continue
+            }
+            if { $first eq "" || $arrival < [tcl::mathfunc::min {*}$arrivals] } {
+              set first $leaf
             }
             lappend arrivals $arrival
             if { $side eq "max" } {
@@ -288,14 +296,18 @@ proc write_slice_arcs { path corner slices spef } {
           }
           if { $worst eq "" } {
             lappend values -
-          } elseif { $side eq "max" } {
+            lappend slews -
+            continue
+          }
+          lappend slews [format %.2f [expr { [get_property $first slew_${side}_$edge] * $to_ps }]]
+          if { $side eq "max" } {
             lappend values [format %.2f [expr { $worst - [tcl::mathfunc::min {*}$arrivals] + $early(rise) }]]
           } else {
             lappend values [format %.2f [expr { $worst + [tcl::mathfunc::min {*}$arrivals] - $late(rise) }]]
           }
         }
         if { $values ne {- -} } {
-          puts $handle "$instance\t$name\t$arc\t[join $values \t]\t-\t-"
+          puts $handle "$instance\t$name\t$arc\t[join $values \t]\t[join $slews \t]"
           incr rows
         }
         continue

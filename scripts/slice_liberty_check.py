@@ -27,7 +27,7 @@ CORNERS = {"SS": "slow", "FF": "fast"}
 # slice's cells; setup and hold are checks and are used as written
 DERATED = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
 CLOCKED = ("rising_edge", "falling_edge")
-HEADER = "instance\tpin\tarc\trise\tfall\trise_load\tfall_load"
+HEADER = "instance\tpin\tarc\trise\tfall\trise_index\tfall_index"
 
 
 def read_liberty(path):
@@ -63,13 +63,13 @@ def read_liberty(path):
     return arcs
 
 
-def at_load(table, load):
-    """A scalar, or a table read at the load, linear between points and beyond the ends."""
+def at_index(table, load):
+    """A scalar, or a table read at the load or input slew, linear between points and beyond the ends."""
     if not isinstance(table, tuple):
         return table
     loads, values = table
     if load is None:
-        raise ValueError("a load-dependent arc without a load in the flat report")
+        raise ValueError("a table arc without a load or slew in the flat report")
     position = 1
     while position < len(loads) - 1 and loads[position] < load:
         position += 1
@@ -79,7 +79,10 @@ def at_load(table, load):
 
 
 def read_flat(path):
-    """[(instance, pin, arc, {"rise": value, "fall": value}, {"rise": load, "fall": load})] from slice_arcs.tsv."""
+    """[(instance, pin, arc, {"rise": value, "fall": value}, {"rise": index, "fall": index})] from slice_arcs.tsv.
+
+    The index is the effective load of an output and the slew at an input.
+    """
     rows = []
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -135,7 +138,7 @@ def compare(tally, corner, liberty, rows, derates):
                 if edge not in tables:
                     tally.check(False, f"{corner}/{arc}/{instance}/{pin}/{edge}", "no such table in the Liberty")
                     continue
-                model = factor * at_load(tables[edge], load.get(edge))
+                model = factor * at_index(tables[edge], load.get(edge))
                 error = model - flat
                 count += 1
                 over += abs(error) > bound

@@ -1,5 +1,5 @@
 # Slew and func timing repair on the routed top after the shift session, and
-# an incremental route of every net that either session changed. Reads
+# the detailed route of every net that either session changed. Reads
 # 5_3_eco_shift.odb and writes 5_3_eco.odb.
 
 source $::env(FLOW_DIR)/common.tcl
@@ -38,27 +38,9 @@ proc signal_nets { inst } {
 
 global_route -start_incremental
 
-# The shift session's cells, taken in again so that the router sees their
-# nets as changed
-set source [open $level_dir/reports/eco_shift_changed.txt]
-set shift_changed [lsearch -all -inline -not [split [read $source] \n] {}]
-close $source
+# The shift session's cells have their guides and no wires yet, so the
+# detailed route below takes them with the func session's
 set changed {}
-foreach name $shift_changed {
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    error "ECO: $name from the shift session is not in the database"
-  }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-puts "ECO: [llength $changed] cells from the shift session"
 
 proc report_eco { title } {
   report_worst_slack -max
@@ -95,7 +77,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO: [llength $changed] cells added or resized in both sessions"
+puts "ECO: [llength $changed] cells added or resized in func"
 
 # Every net on a changed cell loses its wires and is routed again
 set rerouted [dict create]

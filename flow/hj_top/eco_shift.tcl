@@ -51,6 +51,8 @@ if { [info exists signal_wire_layers] } {
 }
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Nets that the repair adds get estimates; every routed net keeps its
 # extracted parasitics
@@ -59,6 +61,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_2_route.spef
 }
 est::set_parasitics_src placement
+
+# The session routes its changes globally, so that the guides of its nets
+# are in the database for the detailed route after the func session
+global_route -start_incremental
 
 set block [ord::get_db_block]
 set masters_before [dict create]
@@ -280,6 +286,23 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Nets on changed cells lose their wires and get new guides
+set rerouted [dict create]
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+puts "ECO: [dict size $rerouted] nets to route again after shift"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_shift.rpt
 
 set list [open $level_dir/reports/eco_shift_changed.txt w]
 puts $list [join $changed \n]
