@@ -200,6 +200,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 23,689
      - 3,811
 
+   * - 014
+     - hj_top
+     - 067314e
+     - ECO on run 013's routed top; sign-off stopped at LVS (873 open nets)
+     - 11.6 (flow)
+     - 0 (flow)
+     - 5.0 (flow)
+     - 0
+     - 0 (router)
+     - 24,724
+     - 3,894
+
 .. toctree::
    :maxdepth: 1
 
@@ -216,3 +228,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    011-mutant-tests
    012-top-grid-trunks
    013-south-trunk
+   014-shift-eco
