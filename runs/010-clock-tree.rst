@@ -1,5 +1,5 @@
 010: the top's clock tree rebuilt from its taps, and hold in shift
-=================================================================
+==================================================================
 
 Run 009 left five of the top's misses on the clock tree: flat skew
 (158.5 ps at SS, 146.8 ps at FF), port skew (77 ps against 47 ps), func hold
