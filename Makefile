@@ -41,6 +41,7 @@ ci-flow: flow-ci early
 
 docs-check:
 	python3 scripts/check_docs.py doc
+	python3 scripts/check_docs.py runs
 
 # The two benches and the flow run side by side: 4 + 4 + 8 threads
 ci: model-test cases-check docs-check

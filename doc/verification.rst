@@ -446,7 +446,7 @@ when ``make views`` writes the hand-off, and no make target runs
        the top's floorplan.
      - Floorplan
    * - ``check_docs.py``
-     - Parses every reStructuredText file under ``doc/`` and fails on any
+     - Parses every reStructuredText file under ``doc/`` and ``runs/`` and fails on any
        warning or on a toctree entry without a file. CI runs it as
        ``make docs-check``.
      - Documents
