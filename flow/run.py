@@ -316,7 +316,9 @@ SCAN_STITCH = os.path.join(FLOW, "scan_stitch.tcl")
 def following_inputs(level, stage):
     """A stage's following scripts and, when it has any, the shift constraints that they read."""
     scripts = [os.path.join(FLOW, script) for script in FOLLOWING_SCRIPTS.get((level, stage), [])]
-    return scripts + [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")] * bool(scripts)
+    shared = [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")]
+    shared += existing(os.path.join(FLOW, level, "shift_clocks.tcl"))
+    return scripts + shared * bool(scripts)
 
 
 def existing(*paths):

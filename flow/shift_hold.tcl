@@ -1,12 +1,16 @@
 # Hold repair in shift, after the tree. In shift the three clocks are one
 # 100 MHz waveform, so the crossings between them and the scan paths get hold
 # checks that the func constraints never make. The roots of hclk and tck are
-# delayed to clk_core's arrival in the tree stage; this repairs what is left.
-# The session reads the shift constraints alone, since OpenSTA can't replace
-# the func constraints' input delays in one session.
+# delayed to clk_core's arrival in the tree stage. Here the seed word gates
+# and the east taps get their delay cells, with the allowance for routing
+# that the settings give, and shift hold is repaired. The session reads the
+# shift constraints alone, since OpenSTA can't replace the func constraints'
+# input delays in one session.
 
 source $::env(FLOW_DIR)/common.tcl
-read_libraries
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/hj_top/shift_clocks.tcl
+read_libraries_ungated
 read_db $level_dir/4_cts.odb
 set ::clock_tree_built 1
 strict read_sdc $::env(FLOW_SHIFT_SDC)
@@ -20,6 +24,12 @@ estimate_parasitics -placement
 
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $report_dir/shift_hold_before_repair.rpt
+report_worst_slack -min
+report_tns -min
+
+delay_seed_gates $routed_seed_allowance cts
+delay_east_taps $routed_south_allowance cts
+estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 

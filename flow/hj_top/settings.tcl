@@ -77,6 +77,13 @@ set clock_delay_stages_max 16
 # shift, where the three clocks are one waveform
 set matched_clocks {hclk tck}
 set matched_clock_stages_max 40
+# What routing adds to the placement estimates that the tree stage reads (ps
+# at SS and FF), from run 015's routed top read both ways: shift hold from the
+# seed registers into their shadows came out 18 / 13 ps lower on average
+# (24 / 18 at most), and the south strip's registers 52 / 35 ps later against
+# the rest of the top's registers.
+set routed_seed_allowance {20 15}
+set routed_south_allowance {52 35}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
