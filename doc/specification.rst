@@ -494,8 +494,9 @@ crossing and the start pipeline.
 The kit's model of ``fakeram_256x64`` ORs each write into the array and starts
 unknown, so March C- would fail every macro with it. The project therefore has
 its own model of the macro, in which a write overwrites, a read with chip
-enable low returns unknown, and one chosen instance can carry a stuck-at bit.
-It is named as the macro's model for sign-off and used in every simulation.
+enable low returns unknown, and one chosen instance can carry a stuck-at bit,
+in every word or in one. It is named as the macro's model for sign-off and
+used in every simulation.
 
 TAP
 ~~~

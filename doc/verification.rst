@@ -18,7 +18,8 @@ top's testbench (instance ``dut.u_slice_0``), and its power comes from the
 top's sustained-probe workload. Every simulation uses the project's own model
 of ``fakeram_256x64``, because the kit's model ORs writes into the array. The
 project's model can give one instance a stuck-at bit, chosen by the plusargs
-``+stuck_macro=``, ``+stuck_bit=`` and ``+stuck_value=``.
+``+stuck_macro=``, ``+stuck_bit=`` and ``+stuck_value=``. The bit is stuck in
+every word, or with ``+stuck_word=`` in that word alone.
 
 Results of the runs and checks below are kept in ``runs/`` (the run table and
 its records) and in the README's table of targets. This document gives none.
@@ -201,10 +202,18 @@ Testbench runs
        stopped, and IDCODE is shifted out straight after ``tck`` restarts.
      - R5, R6, C4
    * - ``bist_fail``
-     - One macro model is given a stuck-at bit (sign-off uses slice 5, way 2,
-       bit 17 at 1). After the BIST start, ``BIST_STATUS`` must show running
-       alone, and after the run, done and exactly the fail bit of that macro
-       (bit 2 + 5 s + w).
+     - One macro model is given a stuck-at bit (sign-off uses slice 5, way 3,
+       bit 17 at 1 in word 77 alone). After the BIST start, ``BIST_STATUS``
+       must show running alone, and after the run, done and exactly the fail
+       bit of that macro (bit 2 + 5 s + w). With the fault in one word, new
+       seeds follow under which every other way ignores key bits 31:24. Keys
+       that differ only in those bits then fill the lower ways at one set of
+       addresses, and the last of them is built into the faulty way at the
+       stuck word, with that bit at the other level. Every key and four
+       absent ones are probed on every lane. The faulty slice's lane must
+       return that key's payload with the stuck bit, and every other lane the
+       payload as built, so a hash of the faulty way that is off by any
+       address bit is seen.
      - R7
    * - ``reset_core``
      - After random build and probe traffic, ``rst_core_n`` is asserted 0 to

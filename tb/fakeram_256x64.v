@@ -12,12 +12,15 @@ module fakeram_256x64 (
 
     // Stuck-at fault, chosen by plusargs
     reg          stuck_enable;
+    reg          stuck_one_word;
+    reg [7:0]    stuck_address;
     reg [63:0]   stuck_mask;
     reg [63:0]   stuck_level;
     reg [8*256-1:0] stuck_path;
     reg [8*256-1:0] own_path;
     integer      stuck_bit;
     integer      stuck_value;
+    integer      stuck_word;
     integer      index;
 
     // Names are compared as runs of whole alphanumeric tokens, so that
@@ -94,25 +97,42 @@ module fakeram_256x64 (
         rd_out = {64{1'bx}};
 
         stuck_enable = 1'b0;
+        stuck_one_word = 1'b0;
+        stuck_address = 8'd0;
         stuck_mask = 64'd0;
         stuck_level = 64'd0;
         stuck_path = {8*256{1'b0}};
         stuck_bit = 0;
         stuck_value = 0;
+        stuck_word = -1;
         if ($value$plusargs("stuck_macro=%s", stuck_path)) begin
             if (!$value$plusargs("stuck_bit=%d", stuck_bit))
                 stuck_bit = 0;
             if (!$value$plusargs("stuck_value=%d", stuck_value))
                 stuck_value = 0;
+            if (!$value$plusargs("stuck_word=%d", stuck_word))
+                stuck_word = -1;
             $sformat(own_path, "%m");
             if (contains(canonical(own_path), canonical(stuck_path))) begin
                 stuck_enable = 1'b1;
                 stuck_mask = 64'd1 << stuck_bit;
                 stuck_level = (stuck_value != 0) ? stuck_mask : 64'd0;
-                $display("fakeram_256x64: bit %0d stuck at %0d in %m", stuck_bit, stuck_value != 0);
+                if (stuck_word >= 256)
+                    $error("fakeram_256x64: +stuck_word=%0d is not a word of the macro", stuck_word);
+                if (stuck_word >= 0 && stuck_word < 256) begin
+                    stuck_one_word = 1'b1;
+                    stuck_address = stuck_word[7:0];
+                    $display("fakeram_256x64: bit %0d of word %0d stuck at %0d in %m", stuck_bit, stuck_word,
+                             stuck_value != 0);
+                end else begin
+                    $display("fakeram_256x64: bit %0d stuck at %0d in %m", stuck_bit, stuck_value != 0);
+                end
             end
         end
     end
+
+    // Fault at this access
+    wire stuck_here = stuck_enable && (!stuck_one_word || addr_in == stuck_address);
 
     // A read returns the old word; a write overwrites it. Unknown controls
     // with ce high corrupt the whole array, as the macro gives no guarantee then.
@@ -123,9 +143,9 @@ module fakeram_256x64 (
                     mem[index] <= {64{1'bx}};
                 rd_out <= {64{1'bx}};
             end else begin
-                rd_out <= stuck_enable ? ((mem[addr_in] & ~stuck_mask) | stuck_level) : mem[addr_in];
+                rd_out <= stuck_here ? ((mem[addr_in] & ~stuck_mask) | stuck_level) : mem[addr_in];
                 if (we_in)
-                    mem[addr_in] <= stuck_enable ? ((wd_in & ~stuck_mask) | stuck_level) : wd_in;
+                    mem[addr_in] <= stuck_here ? ((wd_in & ~stuck_mask) | stuck_level) : wd_in;
             end
         end else if (ce_in === 1'b0) begin
             rd_out <= {64{1'bx}};

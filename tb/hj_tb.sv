@@ -333,14 +333,24 @@ module hj_tb;
         endfunction
 
         function void probe(bit [31:0] key, output bit hit, output bit [30:0] payload);
-            bit [7:0] slot;
+            probe_stuck(key, -1, 8'd0, 64'd0, 64'd0, hit, payload);
+        endfunction
+
+        // Probe of a slice in which one word of one way reads with a stuck bit
+        function void probe_stuck(bit [31:0] key, int stuck_way, bit [7:0] stuck_slot, bit [63:0] stuck_mask,
+                                  bit [63:0] stuck_level, output bit hit, output bit [30:0] payload);
+            bit [7:0]  slot;
+            bit [63:0] word;
             hit = 1'b0;
             payload = 31'd0;
             for (int w = 0; w < WAYS; w++) begin
                 slot = hash(w, key);
-                if (way_valid[w][slot] && way_key[w][slot] == key) begin
+                word = {way_valid[w][slot], way_key[w][slot], way_payload[w][slot]};
+                if (w == stuck_way && slot == stuck_slot)
+                    word = (word & ~stuck_mask) | stuck_level;
+                if (word[63] && word[62:31] == key) begin
                     hit = 1'b1;
-                    payload = way_payload[w][slot];
+                    payload = word[30:0];
                     return;
                 end
             end
@@ -364,6 +374,13 @@ module hj_tb;
     bit        use_alt;
     bit        all_match_model;
     bit        all_match_alt;
+
+    // Lane whose slice has a word fault that the expected results follow
+    int        stuck_lane = -1;
+    int        stuck_way;
+    bit [7:0]  stuck_slot;
+    bit [63:0] stuck_mask;
+    bit [63:0] stuck_level;
 
     // Seeds as software last wrote them, and the core's shadow
     bit [31:0] seed_regs [SEED_WORDS];
@@ -722,6 +739,8 @@ module hj_tb;
             if (row_from_case[lane] && (hit != row_case_hit[lane] || (hit && payload != row_case_payload[lane])))
                 fail($sformatf("bench model gives hit %0d payload %h for key %h, the case file hit %0d payload %h",
                                hit, payload, row_key[lane], row_case_hit[lane], row_case_payload[lane]));
+            if (lane == stuck_lane)
+                model.probe_stuck(row_key[lane], stuck_way, stuck_slot, stuck_mask, stuck_level, hit, payload);
             alt_hit = hit;
             alt_payload = payload;
             if (use_alt)
@@ -2472,11 +2491,92 @@ module hj_tb;
         return value;
     endfunction
 
+    // Word fault: a key is built into the stuck word and probed on every
+    // lane, so a hash of that way that is off by any address bit reads a good
+    // word instead. Every other way ignores key bits 31:24, so keys that
+    // differ only there meet in the ways below and fill them in order.
+    task automatic stuck_word_check(int slice, int way, int word, int bit_index, int value);
+        bit [31:0] words [SEED_WORDS];
+        bit [31:0] keys [$];
+        bit [30:0] payloads [$];
+        bit [31:0] probe_keys [$];
+        bit [31:0] key;
+        bit [30:0] payload;
+        bit [63:0] entry;
+        int        tries;
+
+        if (word < 0 || word > 255 || bit_index < 0 || bit_index > 63) begin
+            fail($sformatf("bist_fail: no bit %0d in word %0d of a 256x64 macro", bit_index, word));
+            return;
+        end
+        if (bit_index == 63 && value != 0) begin
+            fail("bist_fail: a valid bit stuck at 1 leaves no free word to build into");
+            return;
+        end
+
+        random_seed_words(words);
+        for (int other = 0; other < WAYS; other++)
+            if (other != way) begin
+                words[8 * other + 6] = 32'd0;
+                words[8 * other + 7] = 32'd0;
+            end
+        write_seeds(words);
+        request_phase(PHASE_CLEAR);
+
+        // The key and payload put the stuck bit at the other level
+        tries = 0;
+        do begin
+            key = $urandom;
+            payload = 31'($urandom);
+            entry = {1'b1, key, payload};
+            entry[bit_index] = (value == 0);
+            {key, payload} = entry[62:0];
+            tries++;
+        end while (model.hash(way, key) != 8'(word) && tries < 100000);
+        if (model.hash(way, key) != 8'(word)) begin
+            fail($sformatf("bist_fail: no key found for word %0d of way %0d", word, way));
+            return;
+        end
+
+        for (int row = 1; row <= way; row++) begin
+            keys.push_back(key ^ {8'(row), 24'd0});
+            payloads.push_back(31'($urandom));
+        end
+        keys.push_back(key);
+        payloads.push_back(payload);
+
+        request_phase(PHASE_BUILD);
+        foreach (keys[index])
+            queue_build(keys[index], payloads[index]);
+        wait_lists(2000);
+        source[0] = SOURCE_OFF;
+        request_phase(PHASE_PROBE);
+        if (!model.way_valid[way][word] || model.way_key[way][word] != key)
+            fail($sformatf("bist_fail: key %h is not at word %0d of way %0d in the bench model", key, word, way));
+
+        stuck_lane = slice;
+        stuck_way = way;
+        stuck_slot = 8'(word);
+        stuck_mask = 64'd1 << bit_index;
+        stuck_level = (value != 0) ? stuck_mask : 64'd0;
+        probe_keys = keys;
+        for (int index = 0; index < 4; index++)
+            probe_keys.push_back($urandom);
+        probe_all(probe_keys);
+        check_counters("stuck word");
+        check_flags("stuck word");
+        request_phase(PHASE_IDLE);
+        note($sformatf("key %h built into word %0d of way %0d, probed on every lane", key, word, way));
+    endtask
+
     task automatic test_bist_fail();
         string path;
         int    slice;
         int    way;
         int    entries;
+        int    word;
+        int    bit_index;
+        int    value;
         bit [STATUS_BITS-1:0] bist_status;
         bit [STATUS_BITS-1:0] expected;
 
@@ -2484,6 +2584,10 @@ module hj_tb;
             fail("bist_fail needs +stuck_macro=, +stuck_bit= and +stuck_value=");
             return;
         end
+        if (!$value$plusargs("stuck_bit=%d", bit_index))
+            bit_index = 0;
+        if (!$value$plusargs("stuck_value=%d", value))
+            value = 0;
         slice = number_after(path, "u_slice_");
         way = number_after(path, "g_way");
         if (slice < 0 || slice > 7 || way < 0 || way >= WAYS) begin
@@ -2506,6 +2610,9 @@ module hj_tb;
             fail($sformatf("BIST_STATUS %b, expected %b (slice %0d way %0d only)", bist_status, expected, slice, way));
         else
             note($sformatf("BIST names slice %0d way %0d", slice, way));
+
+        if ($value$plusargs("stuck_word=%d", word))
+            stuck_word_check(slice, way, word, bit_index, value);
     endtask
 
     // ----------------------------------------------------------------- resets
