@@ -212,6 +212,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 24,724
      - 3,894
 
+   * - 015
+     - hj_top
+     - 6ffed01
+     - routed; ECO route left 3,568 router markers, no sign-off
+     - 10.3 (flow)
+     - 0 (flow)
+     - 5.0 (flow)
+     - 0
+     - 3,568 (router)
+     - 25,343
+     - 3,966
+
 .. toctree::
    :maxdepth: 1
 
@@ -229,3 +241,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    012-top-grid-trunks
    013-south-trunk
    014-shift-eco
+   015-slice-edges
