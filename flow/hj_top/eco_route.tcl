@@ -54,9 +54,14 @@ proc report_eco { title } {
 }
 report_eco "after the shift session"
 
-# Slew, capacitance and fanout with a tenth of each limit to spare, because
-# the router also moves neighbouring nets
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Slew, capacitance and fanout with a fifth of each limit to spare. The
+# repair estimates the nets that it rebuilds, and on M6 and M7 the long
+# nets into the end slices, which the router put lower, looked clean while
+# 47 broke the limit once extracted (run 015). Estimated on M3 and M4, 220
+# were found and one was left.
+set_wire_rc -signal -layers {M3 M4}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_wire_rc -signal -layers $signal_wire_layers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_eco "repaired, new nets estimated"
