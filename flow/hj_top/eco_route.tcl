@@ -1,5 +1,5 @@
 # Slew and func timing repair on the routed top after the shift session, and
-# the detailed route of every net that either session changed. Reads
+# the detailed route of every net again. Reads
 # 5_3_eco_shift.odb and writes 5_3_eco.odb.
 
 source $::env(FLOW_DIR)/common.tcl
@@ -23,17 +23,6 @@ set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-proc signal_nets { inst } {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend nets $net
-    }
-  }
-  return $nets
 }
 
 global_route -start_incremental
@@ -84,22 +73,27 @@ foreach inst $held {
 check_placement -verbose
 puts "ECO: [llength $changed] cells added or resized in func"
 
-# Every net on a changed cell loses its wires and is routed again
-set rerouted [dict create]
-foreach inst $changed {
-  foreach net [signal_nets $inst] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
-puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# The router can stop on a pin of an untouched net that has no access point
-# left (DRT-1231). That net loses its wires too, and the route runs again.
+# Every signal and clock net loses its wires and is routed again from its
+# guides. Routed only where the cells changed, the detailed route met the
+# old wires in the crowded strips and stopped with 3,568 (run 015) and 4,971
+# markers; the full route of the same placements ends clean.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+
+# The router can stop on a pin that has no access point left (DRT-1231). That
+# net loses its wires too, and the route runs again.
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 } message]
