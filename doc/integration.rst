@@ -502,8 +502,9 @@ the same 100 MHz waveform, rising together. A channel that crosses
 between domains does so through a lockup latch. The ``tdo`` flop, which is
 clocked on the falling edge of ``tck``, heads channel 1. Shift hold at FF
 missed by 474 ps in run 009's sign-off. The top's clock tree has been rebuilt
-for it since (Specification, section *Top clock tree*), and run 013's
-sign-off read -52.4 ps at FF on 1,288 endpoints, which stays open.
+for it since (Specification, section *Top clock tree*), and each seed word's
+clock gate is delayed against its shadow registers in ``u_core_ctrl``. Shift
+hold passes in run 016's sign-off at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -607,10 +608,10 @@ of it is the macros' 2.0 mW each (Specification, section *Macro power*).
      - 168.3 mW
      - 267.2 mA
      - 9.5 mA
-   * - Sustained probe, run 013
-     - Not measured: the top's sign-off counts no power for the slices
-     - \-
-     - \-
+   * - Sustained probe, run 016 (estimate)
+     - 135.4 mW
+     - 214.9 mA
+     - 7.7 mA
 
 The static IR drop inside the block is held to 2.4% of the supply at the
 sustained-probe power, 0.6% in the slice and 1.8% in the top (Specification,
@@ -644,18 +645,16 @@ starts unknown, so BIST fails every macro with it.
 Not yet delivered
 -----------------
 
-The block is not signed off. Both levels are routed and have a GDS (run
-009), and the sign-off command has run on both in all three modes (run 009),
-but its misses are open, among them the top's setup on a scan stitch wire,
-its hold at the egress pins and inside the top, the flat skew, shift hold at
-FF and the IR drop. The README and ``signoff/pending`` list each with its
-figure. In particular:
+The block is not signed off. The slice passes its sign-off (run 016). The
+top's sign-off in run 016 misses one setup path (-41.9 ps at SS, from slice
+7's BIST fail flag to the south strip) and slew on 7 slice input pins, and
+flat timing through both levels misses the same setup path, hold at FF at
+input ports and across a slice boundary (-4.7 ps), and the 100 ps skew at SS
+(125.2 ps). The README and ``signoff/pending`` list each with its figure. In
+particular:
 
 * The views that ``make views`` writes describe the layout that it finds, so
   the top's timing views carry its present slack.
-* The power of the whole block at run 013 is not measured, since the top's
-  sign-off counts no power for the slices.
-* ``make views`` stopped on the top in run 013 (its standalone func SDC
-  times three ports differently from the source), so only the slice's views
-  and the scan channel file were written from that layout.
+* The power of the whole block in run 016 counts each slice with the power
+  of its own sign-off run.
 * The pad size behind the IR-drop figures is an assumption (16 um square).

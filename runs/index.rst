@@ -224,6 +224,29 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 25,343
      - 3,966
 
+   * - 016
+     - hj_slice
+     - 4321db7
+     - sign-off again on run 012's layout, new testbench; SIGNOFF PASS
+     - 14.5
+     - 0
+     - 2.8
+     - \-
+     - 0
+     - 17,155
+     - \-
+   * - 016
+     - hj_top
+     - e850ee0
+     - routed; sign-off (whole run)
+     - -41.9
+     - -42
+     - 1.0
+     - 0
+     - 0 (router)
+     - 25,531
+     - 4,024
+
 .. toctree::
    :maxdepth: 1
 
@@ -242,3 +265,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    013-south-trunk
    014-shift-eco
    015-slice-edges
+   016-tree-shift-clocks

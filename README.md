@@ -15,7 +15,7 @@ BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
 <img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed top (run 013, right, north up), 179.6 x 714.2 um: the eight slices
+The routed top (run 016, right, north up), 179.6 x 714.2 um: the eight slices
 in one column with 8.64 um channels, the ingress registers and broadcast in
 the west strip, the egress registers in the east strip and the AHB slave,
 counters, phase control, TAP and scan ports in the south strip. Each slice
@@ -26,9 +26,13 @@ along the north edge. The top's static drop map after the clock tree is
 ## Status
 
 `hj_slice` is signed off: SIGNOFF PASS in all three modes (func, bist,
-shift), run 012, slice flow of commit `5c0cfb8`. `hj_top` is not signed off:
-SIGNOFF FAIL in run 013 (flow of commit `2571916`), with hold, port skew and
-slew still open. Release 1.0 has not been declared.
+shift), run 016 (the layout of the slice flow of commit `5c0cfb8`, signed
+off with the testbench of commit `4321db7`). `hj_top` is not signed off:
+SIGNOFF FAIL in run 016 (flow of commit `e850ee0`). Its only misses are one
+setup path (-41.9 ps at SS) and slew on 7 slice input pins (worst 0.357 ns),
+both listed in `signoff/pending`; the check verdicts `clocks` and `levels`
+failed on two pending rows under which nothing failed any more, and those rows
+are removed. Release 1.0 has not been declared.
 
 ## RTL freeze
 
@@ -46,89 +50,100 @@ utilization gives, for the specification's limits:
 
 ## Targets and results
 
-The slice's figures come from its sign-off in run 012 (slice flow of commit
-`5c0cfb8`, layout identical to run 010's), the top's from its sign-off in
-run 013 (flow of commit `2571916`), unless the row names another run.
+The slice's figures come from its sign-off in run 016 (slice flow of commit
+`5c0cfb8`, layout identical to runs 010 and 012, testbench of commit
+`4321db7`), the top's from its sign-off in run 016 (flow of commit
+`e850ee0`), unless the row names another run.
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 012 | met |
-| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 012 | met |
-| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 012 | met |
-| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, runs 012 and 013 | met |
-| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 012 | met |
-| Mutants caught | the mutants check's bar | passes at both levels; slice 28 of 30, top 28 of 30 | sign-off `mutants`, run 011 | met; survivors listed |
-| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | run 012 | met |
-| Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | run 012 | met |
-| Slice power, sustained-probe window | (figure) | 15.43 mW | run 012 | measured |
-| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks | run 012 | met |
-| Top setup, all modes | at least 0 | -11.7 ps at SS in func and bist, one endpoint (`u_slice_7/ins_dequeue` to `u_core_ctrl/ins_q[39]`) | run 013 | open |
-| Top hold, func and bist | at least 0 | -21.9 ps at FF, 2 endpoints | run 013 | open |
-| Top hold, shift | at least 0 | -52.4 ps at FF, 1,288 endpoints (hclk seed registers into clk_core's gated shadow registers) | run 013 | open (was -474 ps in run 009) |
-| Top port skew at clk_core's port registers | at most 47 ps | 56.2 ps at SS; TT and FF pass | run 013 | open (was 77 ps) |
-| Slew | at most 0.32 ns | slice met; top 13 pins over at SS, worst 0.52 ns | run 013 | open (top) |
-| Top static IR drop | 1.8% (top share) | 0.70% (4.41 mV), worst of both rails | run 012 | met (was 4.73% in run 009) |
-| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.19% (0.506% + 0.680%) | run 013, own check | met (was 5.36%) |
-| DRC, both levels | no class beyond a stock block's | slice met; top met (M6.W.2 and V7.M7.EN.1 gone) | run 012 | met |
-| Timing exceptions match paths | every exception matches | 32 of 32 match | run 012 | met |
-| Top clock insertion, clk_core registers, SS / FF | (figure) | about 530 / 287 ps at the tree (placement estimate); 483 to 561 ps at SS routed, middle 90% | run 013 | measured (was about 690 ps at SS) |
+| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 016 | met |
+| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 016 | met |
+| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 016 | met |
+| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, run 016 | met |
+| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 016 | met |
+| Mutants caught | the mutants check's bar | passes at both levels; slice 29 of 30 (control 17 of 20), top 28 of 30 (control 19 of 20) | sign-off `mutants`, run 016 | met; survivors listed |
+| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | run 016 | met |
+| Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | run 016 | met |
+| Slice power, sustained-probe window | (figure) | 15.43 mW | run 016 | measured |
+| Block power, sustained-probe window | (figure) | 135.4 mW, the eight slices at 15.43 mW each included | run 016 | measured |
+| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks | run 016 | met |
+| Top setup, all modes | at least 0 | -41.9 ps at SS in func and bist, one endpoint (`u_slice_7/bist_fail[3]` to `u_bist_ctrl/fail_in[38]`) | run 016 | open |
+| Top hold, func and bist | at least 0 | +1.0 ps | run 016 | met |
+| Top hold, shift | at least 0 | met | run 016 | met (was -52.4 ps in run 013, -474 ps in run 009) |
+| Top port skew at clk_core's port registers | at most 47 ps | passes at SS, TT and FF | run 016 | met (was 56.2 ps in run 013) |
+| Slew | at most 0.32 ns | slice met; top 7 pins over at SS, worst 0.357 ns, all inputs of slices 0 and 7 | run 016 | open (top) |
+| Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV), worst of both rails, slice power included | run 016 | met (was 4.73% in run 009) |
+| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.56% (0.506% + 1.054%) | run 016, own check | met (was 5.36%) |
+| DRC, both levels | no class beyond a stock block's | slice met; top met | run 016 | met |
+| Timing exceptions match paths | every exception matches | 32 of 32 match | run 016 | met |
+| Top clock insertion, the top's registers, SS | (figure) | 623 ps mean (sign-off `clock_latency_ns`, hclk's delayed seed registers included); clk_core 473 to 598 ps flat | run 016 | measured |
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 010 | under |
-| Top cells (estimate 15,000) | planned size | 23,689 routed | run 013 | over: 2,968 of them hold buffers |
-| Hold buffers, top | under 8% of cell area | 5.68% (216.4 of 3,810.6 um2) | run 013, own count of the routed database | met (was 8.41%) |
+| Top cells (estimate 15,000) | planned size | 25,531 routed | run 016 | over: 4,252 of them hold buffers, 1,492 slew buffers into the slices |
+| Hold buffers, top | under 8% of cell area | 7.70% (310.0 of 4,024.3 um2) | run 016, own count of the routed database | met, thin (5.68% in run 013) |
 | Slice utilization | 54% | 53.5% routed | run 010 | met |
-| Scan balance, 16 channels | longest within 5% of the mean | 1,908 and 1,907 flops (+0.02%, -0.04%) | stitcher, run 012 | met |
-| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.95% | run 013, own check | met |
-| Top channels | at most 12 um | 8.64 um | run 013 | met |
-| Router violations, both levels | 0 | 0 and 0 | runs 010 and 013 | met |
-| LVS, both levels | pass | pass | runs 012 and 013 | met |
-| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 013 | open |
-| Clock skew, flat through both levels | at most 100 ps | 95.6 ps at SS, 67.8 ps at FF over 28,842 registers | run 013, own check | met (was 158.5 / 146.8 ps) |
-| Flat timing across the slice boundary | at least 0 | setup -27.6 ps at SS (21 endpoints), hold -21.9 ps at FF in func, -52.4 ps in shift; every loaded driver annotated | run 013, own check | open |
-| SLVT share | at most 25% | slice 0.5%, top 0.6%, flat 0.5% | run 013, own check | met |
-| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | insertion 10.9 ps early at SS; SS setup up to 166.5 ps optimistic | run 013, own check | open |
-| Macro power counted once | each SRAM's power once | slice met; the top's sign-off counts 0 mW for the slices (their views carry no power) | run 013, own check | open (top) |
+| Scan balance, 16 channels | longest within 5% of the mean | 1,908 to 1,909 shift cycles (0.05%) | run 016, own check | met |
+| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.70% | run 016, own check | met |
+| Top channels | at most 12 um | 8.64 um | run 016 | met |
+| Router violations, both levels | 0 | 0 and 0 | runs 010 and 016 | met |
+| LVS, both levels | pass | pass | run 016 | met |
+| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 016 | open |
+| Clock skew, flat through both levels | at most 100 ps | 125.2 ps at SS, 84.6 ps at FF over 28,842 registers (latest in the south strip) | run 016, own check | open (95.6 / 67.8 ps in run 013) |
+| Flat timing through both levels | at least 0 | setup -45.2 ps at SS (the one path above); hold at FF -30.4 ps on 648 endpoints, at input ports, and -4.7 ps across a slice boundary; every loaded driver annotated | run 016, own check | open |
+| SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | run 016, own check | met |
+| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold and FF insertion within bounds; SS insertion 5.2 ps late on 2 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | run 016, own check | open (166.5 ps setup in run 013) |
+| Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | run 016, own check | met |
 | Hand-off views (`make views` output) | built from the final layout | both levels built from run 013's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 013 | met |
-| Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 013, own check | met |
-| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 013, own check | met |
+| Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 016, own check | met |
+| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 016, own check | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL of both levels,
 the reference model and the self-checking testbench, the constraints of all
-three modes for both levels, the slice's sign-off (SIGNOFF PASS in run 012),
-the top's power grid (IR drop and DRC pass in run 012), the top's timing
-exceptions, and production test hand-off documents (`doc/production_test.rst`:
-TAP instruction map, BIST sequence, scan channel file).
+three modes for both levels, the slice's sign-off (SIGNOFF PASS in run 016),
+the top's power grid, IR drop, DRC and LVS, the top's timing exceptions,
+hold in every mode of the top's sign-off (shift hold was -52 ps on 1,288
+endpoints in run 013), port skew, the count of the slices' power in the top,
+and the production test hand-off documents (`doc/production_test.rst`: TAP
+instruction map, BIST sequence, scan channel file).
 
 Open:
 
-- The top is not signed off (run 013): hold in shift at FF (-52 ps on 1,288
-  endpoints), where hclk's tree and clk_core's gated shadow registers drift
-  apart once routed after the flow's shift hold repair at placement; func
-  setup -11.7 ps on one slice-to-top path and func hold -21.9 ps on two; port
-  skew 56 ps at SS against 47 ps; slew on 13 pins, since the flow's ECO stage
-  does not repair slew. Each is in `signoff/pending` with its figure and
-  cause.
-- The slice's timing views differ from flat timing by more than the stated
-  bounds (SS setup up to 178 ps optimistic, insertion 11 ps early at SS, on
-  run 009's layout), because `write_timing_model` writes checks without the
-  OCV derate and without an input slew. `make own-checks` fails on it.
-- Two slice mutants (the BIST mode compare, twice, and one hash bit) survive;
-  run 011 explains why no port sequence can show them.
-- The top's sign-off power counts 0 mW for the eight slices, whose timing
-  views carry no power, so the top's power figure (11.35 mW) leaves out
-  about 123 mW of slice power. The own macro-power check fails on it.
-- Flat timing through both levels (run 013): setup -27.6 ps across a slice
-  boundary at SS, and the hold misses that the top's sign-off shows.
-- CI passed in 34 minutes (commit `2ce3188`), against an aim of 20; its
-  bench, mutant and flow runs were not reordered this session.
-- The ECO stage with slew repair was tried on run 009's database (18 slew
-  violators down to 5) but left router DRC markers in its second version, so
-  it is not in the flow.
+- The top is not signed off (run 016): setup -41.9 ps at SS on the 600 um
+  net from `u_slice_7/bist_fail[3]` to the south strip, and slew on 7 input
+  pins of slices 0 and 7 (worst 0.357 ns). The ECO repairs on the extracted
+  route and then routes every net again, which moved these nets, and no
+  repair follows that route. Routing only the changed nets left 3,568 and
+  4,971 router markers in the crowded strips (runs 015 and 016). Both items
+  are in `signoff/pending`.
+- Flat clock skew through both levels is 125.2 ps at SS (at most 100), with
+  the south strip's registers latest; it was 95.6 ps in run 013. The ECO of
+  run 016 routed the clock nets again, and whether that alone moved the
+  strip was not checked.
+- Flat timing (run 016): the setup path above, and hold at FF of -30.4 ps on
+  648 endpoints that start at input ports (`scan_in`, `ing*_key`), which the
+  top's sign-off times as passing; the flat run refers the port budgets to
+  the mean arrival of every register, slices included, and that cause is not
+  separated further. Hold across a slice boundary is -4.7 ps at FF, which the
+  fast view's clock-to-output (13 ps later than the earliest paths) hides
+  from the top's sign-off.
+- The slice's fast timing view states the clock-to-output of the latest
+  paths, 13 ps later than flat timing at FF, and the slow view's insertion is
+  5.2 ps late on two values against a bound of 5 ps. `make own-checks` fails
+  on both.
+- Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
+  runs 011 and 016 explain why no port sequence that the interface allows
+  shows them.
+- The hand-off views (`make views`) were built from run 013's layout and not
+  again from run 016's.
+- Top hold buffers are 7.70% of cell area, under the 8% limit with little to
+  spare.
+- CI passed in 35 minutes (commit `e850ee0`), against an aim of 20.
 
-The figures in this README come from commits `5c0cfb8` (slice) and
-`2571916` (top).
+The figures in this README come from commits `5c0cfb8` (the slice's layout),
+`4321db7` (the slice's sign-off) and `e850ee0` (the top).
 
 ## Building and testing
 
@@ -153,8 +168,8 @@ reset simulation, flat timing, BIST on the final netlists and the targets
 that sign-off does not measure). `make views` writes the hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
 channel definition and TAP instruction map) under `build/views/handoff/`.
-Results go under `build/`. CI (`make ci`) passed in 34 minutes on this machine (commit `2ce3188`, in a
-fresh clone with an empty HOME, beside two sign-off runs), against an aim of 20.
+Results go under `build/`. CI (`make ci`) passed in 35 minutes on this machine (commit `e850ee0`, in a
+fresh clone with an empty HOME, beside the top's sign-off), against an aim of 20.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
