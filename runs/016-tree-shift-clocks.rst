@@ -136,6 +136,7 @@ Own checks
    PASS  skew/FF: 84.6 ps over 28842 registers (25512 in the slices), ... (at most 100 ps)
    FAIL  skew/SS: 125.2 ps over 28842 registers (25512 in the slices), from 473.2 ps at u_slice_0/u_seed_regs/g_word[21].word_q[18]$_DFF_P_/CLK to 598.4 ps at u_counters/build_in$_SDFF_PN0_/CLK (at most 100 ps)
    FAIL  func/SS/setup: worst slack -45.2 ps, total -45.2 ps, 1 of 67305 endpoints failing, worst across a slice boundary -45.2 ps
+   FAIL  func/SS/hold: worst slack -17.7 ps, total -191.3 ps, 56 of 67305 endpoints failing, worst across a slice boundary 9.6 ps
    FAIL  func/FF/hold: worst slack -30.4 ps, total -4933.9 ps, 648 of 67305 endpoints failing, worst across a slice boundary -4.7 ps
    FAIL  shift/FF/hold: worst slack -30.4 ps, total -5021.0 ps, 654 of 67296 endpoints failing, worst across a slice boundary -4.7 ps
    PASS  SS/setup_rising: 2816 values, 0 more than 10 ps off; worst -3.8 ps at u_slice_6/probe_key[24] fall (Liberty -29.0, flat -25.3)
@@ -153,6 +154,15 @@ further. The flat skew at SS rose from 95.6 ps (run 013) to 125.2 ps, with
 the south strip's registers latest. The ECO's full route also routed the
 clock nets again, and whether that alone moved the south strip was not
 checked.
+
+The damaged-input cases were rejected, 14 of 14. ``make own-checks`` ended
+with ``own-checks failed: own-flat-timing own-liberty own-targets``.
+
+BIST through the TAP on the final netlists passed all 18 items (the clean
+run, and the stuck bits in slice 7 way 4, slice 5 way 2 and slice 0 way 0,
+each named by its own bit), and the scan shift simulation passed at the
+slice (2 of 2 channels) and the top (16 of 16). ``make views`` wrote every
+view of both levels and the scan channel file from run 016's layout.
 
 Word fault for the hash survivor
 --------------------------------

@@ -90,11 +90,11 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | LVS, both levels | pass | pass | run 016 | met |
 | Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 016 | open |
 | Clock skew, flat through both levels | at most 100 ps | 125.2 ps at SS, 84.6 ps at FF over 28,842 registers (latest in the south strip) | run 016, own check | open (95.6 / 67.8 ps in run 013) |
-| Flat timing through both levels | at least 0 | setup -45.2 ps at SS (the one path above); hold at FF -30.4 ps on 648 endpoints, at input ports, and -4.7 ps across a slice boundary; every loaded driver annotated | run 016, own check | open |
+| Flat timing through both levels | at least 0 | setup -45.2 ps at SS (the one path above); hold at FF -30.4 ps on 648 endpoints and at SS -17.7 ps on 56, starting at input ports, and -4.7 ps across a slice boundary at FF; every loaded driver annotated | run 016, own check | open |
 | SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | run 016, own check | met |
 | Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold and FF insertion within bounds; SS insertion 5.2 ps late on 2 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | run 016, own check | open (166.5 ps setup in run 013) |
 | Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | run 016, own check | met |
-| Hand-off views (`make views` output) | built from the final layout | both levels built from run 013's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 013 | met |
+| Hand-off views (`make views` output) | built from the final layout | both levels built from run 016's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 016 | met |
 | Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 016, own check | met |
 | BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 016, own check | met |
 
@@ -136,8 +136,6 @@ Open:
 - Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
   runs 011 and 016 explain why no port sequence that the interface allows
   shows them.
-- The hand-off views (`make views`) were built from run 013's layout and not
-  again from run 016's.
 - Top hold buffers are 7.70% of cell area, under the 8% limit with little to
   spare.
 - CI passed in 35 minutes (commit `e850ee0`), against an aim of 20.
