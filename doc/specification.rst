@@ -675,6 +675,27 @@ constraints. A second session (``flow/shift_hold.tcl``) then reads the
 two modes are repaired in separate sessions because OpenSTA crashed once the
 ``shift`` input delays were read beside those of ``func``.
 
+With ``scan_en`` held high, OpenSTA passes no edge through a clock gate, so
+the shift session reads run-time copies of the sequential libraries without
+the gates' condition on that arc, as sign-off does. Every seed register in
+``u_ahb_regs`` crosses only into its shadow in ``u_core_ctrl``, whose gated
+taps in the south strip come latest once routed. Each of the 40 seed word
+gates therefore gets ``BUFx4`` cells in front of its clock pin, as many as
+its worst shift hold needs at SS and FF plus an allowance for routing (20 ps
+and 15 ps, measured in run 015). The east taps get cells too where the port
+registers would stand too far from the mean of the top's ``clk_core``
+registers, with the south strip counted 52 ps and 35 ps later for routing.
+
+After routing, the ECO stage measures both again on the extracted
+parasitics (``flow/hj_top/eco_shift.tcl``) and adds what is still missing,
+repairs shift hold, and then repairs slew, setup and hold in ``func``
+(``flow/hj_top/eco_route.tcl``). Every net is then routed again from its
+guides, since a route of only the changed nets stopped with thousands of
+markers in the strips (runs 015 and 016). In run 016 the seed gates needed
+no more cells after routing and the east taps two each, and shift hold
+passed at sign-off. No repair follows that last route, which left one setup
+path and 7 slew pins open.
+
 Run 010 tried the new tree on run 009's placement. The figures below are the
 flow's own, on the placement's parasitic estimate, except the sign-off figure
 of run 009.
