@@ -306,7 +306,8 @@ class Stage:
 # own on the database that the stage wrote
 FOLLOWING_SCRIPTS = {
     ("hj_top", "cts"): ["shift_hold.tcl"],
-    ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl"],
+    ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl", "hj_top/eco_extract.tcl",
+                        "hj_top/eco_trim.tcl"],
 }
 
 # Written separately; the stitch stage sources it once it exists

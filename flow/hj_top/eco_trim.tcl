@@ -1,0 +1,94 @@
+# Setup and slew on the ECO's final route, by threshold voltage alone. The
+# flavours share their layout, so no wire moves. The full route after the
+# repairs made one 600 um net from slice 7 to the south strip 58 ps slower
+# and left 7 slice inputs over the slew limit (run 016).
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $level_dir/5_3_eco.odb
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_3_eco.spef
+}
+set db [ord::get_db]
+report_worst_slack -max
+report_worst_slack -min
+
+proc faster_master { name } {
+  if { [regsub {_R$} $name {_L} faster] || [regsub {_L$} $name {_SL} faster] } {
+    return $faster
+  }
+  return ""
+}
+
+proc worst_hold_through { cell } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A cell goes one flavour faster while that helps its check and keeps every
+# hold check through it above the margin
+proc speed_up { pin check } {
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  while { [set faster [faster_master [[$inst getMaster] getName]]] ne "" } {
+    set master [[$inst getMaster] getName]
+    set before [uplevel 1 $check]
+    $inst swapMaster [$::db findMaster $faster]
+    if { [uplevel 1 $check] <= $before + 0.5 || [worst_hold_through $cell] < $::hold_margin } {
+      $inst swapMaster [$::db findMaster $master]
+      return
+    }
+    puts "Trim: [$inst getName] $master to $faster"
+  }
+}
+
+# Setup: the cells of each path under the margin
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin is_port]
+         || [[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock] } {
+      continue
+    }
+    speed_up $pin { get_property $end slack_max }
+  }
+}
+
+# Slew: the driver of each pin over its limit
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
+  set pin [get_pins $name]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if { [$inst isBlock] } {
+      continue
+    }
+    while { [set faster [faster_master [set master [[$inst getMaster] getName]]]] ne "" } {
+      $inst swapMaster [$db findMaster $faster]
+      if { [worst_hold_through $cell] < $hold_margin } {
+        $inst swapMaster [$db findMaster $master]
+        break
+      }
+      puts "Trim: [$inst getName] $master to $faster for the slew at $name"
+    }
+  }
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+report_cell_mix "Trim"
+write_stage_db 5_3_eco
