@@ -646,10 +646,9 @@ Not yet delivered
 -----------------
 
 The block is not signed off. The slice passes its sign-off (run 016). The
-top's sign-off in run 016 misses one setup path (-41.9 ps at SS, from slice
-7's BIST fail flag to the south strip) and slew on 7 slice input pins, and
-flat timing through both levels misses the same setup path, hold at FF at
-input ports and across a slice boundary (-4.7 ps), and the 100 ps skew at SS
+top's sign-off in run 017 misses slew on 4 slice input pins (worst 0.349 ns
+against 0.32 ns), and flat timing through both levels misses hold at FF at
+input ports and across a slice boundary (-4.7 ps) and the 100 ps skew at SS
 (125.2 ps). The README and ``signoff/pending`` list each with its figure. In
 particular:
 

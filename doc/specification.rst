@@ -693,8 +693,11 @@ repairs shift hold, and then repairs slew, setup and hold in ``func``
 guides, since a route of only the changed nets stopped with thousands of
 markers in the strips (runs 015 and 016). In run 016 the seed gates needed
 no more cells after routing and the east taps two each, and shift hold
-passed at sign-off. No repair follows that last route, which left one setup
-path and 7 slew pins open.
+passed at sign-off. A last session extracts that route again and moves the
+cells of every path under the setup margin, and the drivers of pins over the
+slew limit, to a faster threshold voltage, which moves no wire
+(``flow/hj_top/eco_trim.tcl``). In run 017 it closed the one setup miss
+(-41.9 to +17.9 ps) and left 4 slew pins open.
 
 Run 010 tried the new tree on run 009's placement. The figures below are the
 flow's own, on the placement's parasitic estimate, except the sign-off figure

@@ -247,6 +247,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 25,531
      - 4,024
 
+   * - 017
+     - hj_top
+     - 1a7f0b2
+     - ECO and final again with the trim; sign-off (whole run)
+     - 17.9
+     - 0
+     - 1.0
+     - 0
+     - 0 (router)
+     - 25,531
+     - 4,024
+
 .. toctree::
    :maxdepth: 1
 
@@ -266,3 +278,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    014-shift-eco
    015-slice-edges
    016-tree-shift-clocks
+   017-vt-trim

@@ -29,8 +29,8 @@ hj_top,exceptions,32
 hj_top,hold_slack_ns,0.001019
 hj_top,max_delays_ns,25.7165
 hj_top,period_ns,0.9433
-hj_top,power_mw,135.41
-hj_top,setup_slack_ns,-0.041853
+hj_top,power_mw,135.425
+hj_top,setup_slack_ns,0.017858
 hj_top,synth_cells,17067
 hj_top,timed_endpoints,36444
 hj_top,wire_length_um,354998

@@ -15,7 +15,7 @@ BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
 <img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed top (run 016, right, north up), 179.6 x 714.2 um: the eight slices
+The routed top (run 017, right, north up), 179.6 x 714.2 um: the eight slices
 in one column with 8.64 um channels, the ingress registers and broadcast in
 the west strip, the egress registers in the east strip and the AHB slave,
 counters, phase control, TAP and scan ports in the south strip. Each slice
@@ -28,11 +28,11 @@ along the north edge. The top's static drop map after the clock tree is
 `hj_slice` is signed off: SIGNOFF PASS in all three modes (func, bist,
 shift), run 016 (the layout of the slice flow of commit `5c0cfb8`, signed
 off with the testbench of commit `4321db7`). `hj_top` is not signed off:
-SIGNOFF FAIL in run 016 (flow of commit `e850ee0`). Its only misses are one
-setup path (-41.9 ps at SS) and slew on 7 slice input pins (worst 0.357 ns),
-both listed in `signoff/pending`; the check verdicts `clocks` and `levels`
-failed on two pending rows under which nothing failed any more, and those rows
-are removed. Release 1.0 has not been declared.
+SIGNOFF FAIL in run 017 (flow of commit `1a7f0b2`). Its one miss is slew on
+4 slice input pins (worst 0.349 ns against 0.32 ns), listed in
+`signoff/pending`; the `slack` verdict failed only on its pending row, under
+which nothing failed any more, and that row is removed. Release 1.0 has not
+been declared.
 
 ## RTL freeze
 
@@ -52,8 +52,9 @@ utilization gives, for the specification's limits:
 
 The slice's figures come from its sign-off in run 016 (slice flow of commit
 `5c0cfb8`, layout identical to runs 010 and 012, testbench of commit
-`4321db7`), the top's from its sign-off in run 016 (flow of commit
-`e850ee0`), unless the row names another run.
+`4321db7`), the top's from its sign-off in run 017 (flow of commit
+`1a7f0b2`), unless the row names another run. Run 017 differs from run 016
+only by the threshold-voltage trim at the end of the ECO.
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Specification | Measured | Run | Status |
@@ -69,11 +70,11 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | Slice power, sustained-probe window | (figure) | 15.43 mW | run 016 | measured |
 | Block power, sustained-probe window | (figure) | 135.4 mW, the eight slices at 15.43 mW each included | run 016 | measured |
 | Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks | run 016 | met |
-| Top setup, all modes | at least 0 | -41.9 ps at SS in func and bist, one endpoint (`u_slice_7/bist_fail[3]` to `u_bist_ctrl/fail_in[38]`) | run 016 | open |
+| Top setup, all modes | at least 0 | +17.9 ps at SS | run 017 | met (-41.9 ps in run 016, -11.7 ps in run 013) |
 | Top hold, func and bist | at least 0 | +1.0 ps | run 016 | met |
 | Top hold, shift | at least 0 | met | run 016 | met (was -52.4 ps in run 013, -474 ps in run 009) |
 | Top port skew at clk_core's port registers | at most 47 ps | passes at SS, TT and FF | run 016 | met (was 56.2 ps in run 013) |
-| Slew | at most 0.32 ns | slice met; top 7 pins over at SS, worst 0.357 ns, all inputs of slices 0 and 7 | run 016 | open (top) |
+| Slew | at most 0.32 ns | slice met; top 4 pins over at SS, worst 0.349 ns, all inputs of slices 0 and 7 | run 017 | open (top; 13 pins in run 013) |
 | Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV), worst of both rails, slice power included | run 016 | met (was 4.73% in run 009) |
 | Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.56% (0.506% + 1.054%) | run 016, own check | met (was 5.36%) |
 | DRC, both levels | no class beyond a stock block's | slice met; top met | run 016 | met |
@@ -88,9 +89,9 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | Top channels | at most 12 um | 8.64 um | run 016 | met |
 | Router violations, both levels | 0 | 0 and 0 | runs 010 and 016 | met |
 | LVS, both levels | pass | pass | run 016 | met |
-| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 016 | open |
+| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 017 | open |
 | Clock skew, flat through both levels | at most 100 ps | 125.2 ps at SS, 84.6 ps at FF over 28,842 registers (latest in the south strip) | run 016, own check | open (95.6 / 67.8 ps in run 013) |
-| Flat timing through both levels | at least 0 | setup -45.2 ps at SS (the one path above); hold at FF -30.4 ps on 648 endpoints and at SS -17.7 ps on 56, starting at input ports, and -4.7 ps across a slice boundary at FF; every loaded driver annotated | run 016, own check | open |
+| Flat timing through both levels | at least 0 | setup +18.9 ps at SS (run 017); hold at FF -30.4 ps on 648 endpoints and at SS -17.7 ps on 56, starting at input ports, and -4.7 ps across a slice boundary at FF; every loaded driver annotated | run 016, own check | open |
 | SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | run 016, own check | met |
 | Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold and FF insertion within bounds; SS insertion 5.2 ps late on 2 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | run 016, own check | open (166.5 ps setup in run 013) |
 | Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | run 016, own check | met |
@@ -111,19 +112,19 @@ instruction map, BIST sequence, scan channel file).
 
 Open:
 
-- The top is not signed off (run 016): setup -41.9 ps at SS on the 600 um
-  net from `u_slice_7/bist_fail[3]` to the south strip, and slew on 7 input
-  pins of slices 0 and 7 (worst 0.357 ns). The ECO repairs on the extracted
-  route and then routes every net again, which moved these nets, and no
-  repair follows that route. Routing only the changed nets left 3,568 and
-  4,971 router markers in the crowded strips (runs 015 and 016). Both items
-  are in `signoff/pending`.
+- The top is not signed off (run 017): slew on 4 input pins of slices 0
+  and 7 (worst 0.349 ns). The ECO repairs slew on the extracted route and
+  then routes every net again, which put these nets lower than estimated.
+  The trim after that route made their drivers SLVT, which is not enough,
+  and a buffer on each would need another route. Routing only the changed
+  nets left 3,568 and 4,971 router markers in the crowded strips (runs 015
+  and 016). The item is in `signoff/pending`.
 - Flat clock skew through both levels is 125.2 ps at SS (at most 100), with
   the south strip's registers latest; it was 95.6 ps in run 013. The ECO of
   run 016 routed the clock nets again, and whether that alone moved the
   strip was not checked.
-- Flat timing (run 016): the setup path above, and hold at FF of -30.4 ps on
-  648 endpoints that start at input ports (`scan_in`, `ing*_key`), which the
+- Flat timing (run 017): setup passes (+18.9 ps), but hold at FF misses by
+  -30.4 ps on 648 endpoints that start at input ports (`scan_in`, `ing*_key`), which the
   top's sign-off times as passing; the flat run refers the port budgets to
   the mean arrival of every register, slices included, and that cause is not
   separated further. Hold across a slice boundary is -4.7 ps at FF, which the
@@ -141,7 +142,8 @@ Open:
 - CI passed in 35 minutes (commit `e850ee0`), against an aim of 20.
 
 The figures in this README come from commits `5c0cfb8` (the slice's layout),
-`4321db7` (the slice's sign-off) and `e850ee0` (the top).
+`4321db7` (the slice's sign-off) and `1a7f0b2` (the top, run 017; the
+own checks that did not change with the trim are run 016's, at `e850ee0`).
 
 ## Building and testing
 
