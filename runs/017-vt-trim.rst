@@ -56,7 +56,8 @@ Flat timing and the targets that it feeds, on run 017's sign-off outputs:
 
 The slice views against flat timing give run 016's lines. The scan shift and
 BIST netlist simulations were not run again, since the trim changes no
-connection.
+connection. ``make views`` wrote every view of both levels again from run
+017's layout.
 
 .. list-table::
    :header-rows: 1

@@ -95,7 +95,7 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | run 016, own check | met |
 | Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold and FF insertion within bounds; SS insertion 5.2 ps late on 2 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | run 016, own check | open (166.5 ps setup in run 013) |
 | Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | run 016, own check | met |
-| Hand-off views (`make views` output) | built from the final layout | both levels built from run 016's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 016 | met |
+| Hand-off views (`make views` output) | built from the final layout | both levels built from run 017's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 017 | met |
 | Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 016, own check | met |
 | BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 016, own check | met |
 
