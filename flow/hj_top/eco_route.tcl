@@ -43,14 +43,20 @@ proc report_eco { title } {
 }
 report_eco "after the shift session"
 
-# Slew, capacitance and fanout with a fifth of each limit to spare. The
-# repair estimates the nets that it rebuilds, and on M6 and M7 the long
+# Slew with 30% of the limit to spare, capacitance and fanout with a fifth.
+# The repair finds its nets on the route stage's extraction, but the full
+# route below routes every net again: on run 017's top, the slew of the pins
+# over 220 ps at the route stage came out up to 1.41 times as high once routed
+# again (1.35 at the 99th percentile), and 7 pins that had 230 to 248 ps,
+# under a fifth's margin, broke the 320 ps limit. A margin of 30% (224 ps)
+# takes those nets in.
+#
+# The repair estimates the nets that it rebuilds, and on M6 and M7 the long
 # nets into the end slices, which the router put lower, looked clean while
-# 47 broke the limit once extracted (run 015). Estimated on M3 and M4, 220
-# were found, and 7 still broke the limit once routed again (run 016): the
-# extraction of the crowded west strip reads more per micron than any one
-# layer's figure, so the repair estimates with the wire RC measured there
-# (kohm/um and fF/um, as setRC.tcl gives them). On run 017's extracted route
+# 47 broke the limit once extracted (run 015). The extraction of the crowded
+# west strip reads more per micron than any one layer's figure, so the
+# repair estimates with the wire RC measured there (kohm/um and fF/um, as
+# setRC.tcl gives them). On run 017's extracted route
 # at SS, net1518, the west strip's net into u_slice_0/build_key[18] with the
 # worst slew, had 36.7 fF and 6.0 kohm over the 156 um that the placement
 # estimate gives it, where M3 and M4 give 28.2 ohm/um and 0.172 fF/um. With
@@ -58,7 +64,7 @@ report_eco "after the shift session"
 # the extraction at the 99th percentile of the pins over 150 ps, and read
 # 342 ps for the 349 ps of that pin.
 set_wire_rc -signal -resistance 0.0385 -capacitance 0.235
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 set_wire_rc -signal -layers $signal_wire_layers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
