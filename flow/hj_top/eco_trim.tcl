@@ -50,16 +50,32 @@ proc speed_up { pin check } {
   }
 }
 
-# Setup: the cells of each path under the margin
+# Setup: the cells of each path under the margin. A swap updates the timing
+# and frees the path objects, and reading one after it crashed the session
+# (run 018), so the endpoints and driver pins are taken by name first.
+set setup_paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
-  set end [get_property $path endpoint]
+  set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] ne "output" || [get_property $pin is_port]
          || [[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock] } {
       continue
     }
-    speed_up $pin { get_property $end slack_max }
+    lappend drivers [get_full_name $pin]
+  }
+  set end [get_property $path endpoint]
+  lappend setup_paths [list [get_full_name $end] [get_property $end is_port] $drivers]
+}
+foreach setup_path $setup_paths {
+  lassign $setup_path end_name is_port drivers
+  if { $is_port } {
+    set end [sta::get_port_pin [get_ports $end_name]]
+  } else {
+    set end [get_pins $end_name]
+  }
+  foreach name $drivers {
+    speed_up [get_pins $name] { get_property $end slack_max }
   }
 }
 
