@@ -1,7 +1,7 @@
-# Setup and slew on the ECO's final route, by threshold voltage alone. The
-# flavours share their layout, so no wire moves. The full route after the
-# repairs made one 600 um net from slice 7 to the south strip 58 ps slower
-# and left 7 slice inputs over the slew limit (run 016).
+# Setup, slew and func hold on the ECO's final route, by threshold voltage
+# alone. The flavours share their layout, so no wire moves. The full route
+# after the repairs made one 600 um net from slice 7 to the south strip 58 ps
+# slower and left 7 slice inputs over the slew limit (run 016).
 
 source $::env(FLOW_DIR)/common.tcl
 read_libraries
@@ -102,9 +102,72 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
   }
 }
 
+# Hold: the cells of each func path under the margin go one flavour slower,
+# the launching flop first, while that helps the path and every setup check
+# through the cell keeps the setup margin. The full route before this session
+# moved hold by up to 7.4 ps from the 5 ps that the repair left (run 019),
+# and this session is the last to see the layout. The margin is the one that
+# eco.tcl uses on extracted parasitics.
+proc slower_master { name } {
+  if { [regsub {_SL$} $name {_L} slower] || [regsub {_L$} $name {_R} slower] } {
+    return $slower
+  }
+  return ""
+}
+
+proc worst_setup_through { cell } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_trim_margin 2.0
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_trim_margin] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin is_port]
+         || [[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock] } {
+      continue
+    }
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  set end [get_property $path endpoint]
+  lappend hold_paths [list [get_full_name $end] [get_property $end is_port] $cells]
+}
+foreach hold_path $hold_paths {
+  lassign $hold_path end_name is_port cells
+  if { $is_port } {
+    set end [sta::get_port_pin [get_ports $end_name]]
+  } else {
+    set end [get_pins $end_name]
+  }
+  foreach cell_name $cells {
+    set cell [get_cells $cell_name]
+    set inst [sta::sta_to_db_inst $cell]
+    while { [get_property $end slack_min] < $hold_trim_margin
+            && [set slower [slower_master [set master [[$inst getMaster] getName]]]] ne "" } {
+      set before [get_property $end slack_min]
+      $inst swapMaster [$db findMaster $slower]
+      if { [get_property $end slack_min] <= $before + 0.1 || [worst_setup_through $cell] < $setup_margin } {
+        $inst swapMaster [$db findMaster $master]
+        break
+      }
+      puts "Trim: $cell_name $master to $slower for the hold at $end_name"
+    }
+  }
+}
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 report_cell_mix "Trim"
 write_stage_db 5_3_eco
