@@ -689,7 +689,11 @@ registers, with the south strip counted 52 ps and 35 ps later for routing.
 After routing, the ECO stage measures both again on the extracted
 parasitics (``flow/hj_top/eco_shift.tcl``) and adds what is still missing,
 repairs shift hold, and then repairs slew, setup and hold in ``func``
-(``flow/hj_top/eco_route.tcl``). Every net is then routed again from its
+(``flow/hj_top/eco_route.tcl``). Slew is repaired with 30% of the limit to
+spare, because the full route that follows raised the slew of run 017's
+pins by up to 1.41 times, and the nets that the repair rebuilds are
+estimated with the wire RC that the west strip's extraction reads
+(38.5 ohm/um and 0.235 fF/um, run 018). Every net is then routed again from its
 guides, since a route of only the changed nets stopped with thousands of
 markers in the strips (runs 015 and 016). In run 016 the seed gates needed
 no more cells after routing and the east taps two each, and shift hold
@@ -697,7 +701,9 @@ passed at sign-off. A last session extracts that route again and moves the
 cells of every path under the setup margin, and the drivers of pins over the
 slew limit, to a faster threshold voltage, which moves no wire
 (``flow/hj_top/eco_trim.tcl``). In run 017 it closed the one setup miss
-(-41.9 to +17.9 ps) and left 4 slew pins open.
+(-41.9 to +17.9 ps) and left 4 slew pins open. In run 018 it took the
+flow's setup from -35.3 to +11.2 ps, and no pin was left over the slew
+limit.
 
 Run 010 tried the new tree on run 009's placement. The figures below are the
 flow's own, on the placement's parasitic estimate, except the sign-off figure

@@ -258,6 +258,17 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 0 (router)
      - 25,531
      - 4,024
+   * - 018
+     - hj_top
+     - d93f7dc
+     - ECO (30% slew margin, measured wire RC, trim by name) and final; top sign-off
+     - 11.2
+     - 0
+     - 0.8
+     - 0
+     - 0 (router)
+     - 25,772
+     - 4,086
 
 .. toctree::
    :maxdepth: 1
@@ -279,3 +290,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    015-slice-edges
    016-tree-shift-clocks
    017-vt-trim
+   018-eco-slew-margin
