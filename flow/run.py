@@ -307,7 +307,7 @@ class Stage:
 FOLLOWING_SCRIPTS = {
     ("hj_top", "cts"): ["shift_hold.tcl"],
     ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl", "hj_top/eco_extract.tcl",
-                        "hj_top/eco_trim.tcl"],
+                        "hj_top/eco_trim_shift.tcl", "hj_top/eco_trim.tcl"],
 }
 
 # Written separately; the stitch stage sources it once it exists
@@ -346,7 +346,8 @@ STAGE_SCRIPTS = {
     + existing(os.path.join(FLOW, level, "clock_tree.tcl")) + following_inputs(level, "cts"),
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
-    "eco": lambda level: [os.path.join(FLOW, "eco.tcl")] + following_inputs(level, "eco"),
+    "eco": lambda level: [os.path.join(FLOW, "eco.tcl")] + following_inputs(level, "eco")
+    + existing(os.path.join(FLOW, level, "vt_trim.tcl")),
     "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],
     "abstract": lambda level: [os.path.join(FLOW, "abstract.tcl")],
 }
