@@ -14,3 +14,4 @@ and a JTAG TAP.
    integration
    production_test
    design_review
+   release

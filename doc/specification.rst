@@ -703,7 +703,13 @@ slew limit, to a faster threshold voltage, which moves no wire
 (``flow/hj_top/eco_trim.tcl``). In run 017 it closed the one setup miss
 (-41.9 to +17.9 ps) and left 4 slew pins open. In run 018 it took the
 flow's setup from -35.3 to +11.2 ps, and no pin was left over the slew
-limit.
+limit. The full route also moves hold, by 4.2 to 7.4 ps from the 5 ps that
+the repair leaves (runs 018 and 019), so the two last sessions trim hold as
+well (``flow/hj_top/vt_trim.tcl``): a shift session and then the func
+session move the cells of every hold path under 2 ps one flavour slower, the
+launching flop first, while every setup check through the cell keeps the
+setup margin. In run 019 they took hold from -2.35 to +2.90 ps in ``func``
+and to +2.25 ps in ``shift`` with six flops, and the sign-off read +1.1 ps.
 
 Run 010 tried the new tree on run 009's placement. The figures below are the
 flow's own, on the placement's parasitic estimate, except the sign-off figure

@@ -269,6 +269,17 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 0 (router)
      - 25,772
      - 4,086
+   * - 019
+     - both
+     - e80a1b7
+     - make signoff in a fresh clone (ECO rerun after two fast-forwards from 2a5b2b3); both sign-offs, own checks, --release
+     - 26.4
+     - 0
+     - 1.1
+     - 0
+     - 0 (router)
+     - 25,765
+     - 4,085
 
 .. toctree::
    :maxdepth: 1
@@ -291,3 +302,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    016-tree-shift-clocks
    017-vt-trim
    018-eco-slew-margin
+   019-release-signoff

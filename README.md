@@ -15,7 +15,7 @@ BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
 <img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed top (run 017, right, north up), 179.6 x 714.2 um: the eight slices
+The routed top (run 019, right, north up), 179.6 x 714.2 um: the eight slices
 in one column with 8.64 um channels, the ingress registers and broadcast in
 the west strip, the egress registers in the east strip and the AHB slave,
 counters, phase control, TAP and scan ports in the south strip. Each slice
@@ -25,14 +25,25 @@ along the north edge. The top's static drop map after the clock tree is
 
 ## Status
 
-`hj_slice` is signed off: SIGNOFF PASS in all three modes (func, bist,
-shift), run 016 (the layout of the slice flow of commit `5c0cfb8`, signed
-off with the testbench of commit `4321db7`). `hj_top` is not signed off:
-SIGNOFF FAIL in run 017 (flow of commit `1a7f0b2`). Its one miss is slew on
-4 slice input pins (worst 0.349 ns against 0.32 ns), listed in
-`signoff/pending`; the `slack` verdict failed only on its pending row, under
-which nothing failed any more, and that row is removed. Release 1.0 has not
-been declared.
+Release 1.0. Both levels are signed off: SIGNOFF PASS for `hj_slice` and
+for `hj_top` in all three modes (func, bist, shift), in run 019, `make
+signoff` in a fresh clone on an empty build folder (the record gives its two
+fast-forwards, which reran only the top's ECO and final stages).
+`signoff/pending` is empty, and the sign-off command's release bars
+(`--release`) pass on both levels. The design, flow and checks of release 1.0 are
+those of commit `e80a1b7`; the commits after it add only records and
+documents, and the last of them carries the tag `v1.0`. The release note is
+`doc/release.rst`.
+
+Three of the project's own checks still fail in run 019 (`own-checks
+failed: own-flat-timing own-liberty own-targets`), and the block is handed
+off with them listed (see *What is closed and what is open*): flat hold
+through both levels (at input ports, which the top's sign-off times as
+passing, and -5.0 ps across a slice boundary at FF), the slice's timing
+views against flat timing (the fast view's clock-to-output 13.0 ps late, the
+slow view's insertion 5.2 ps late on 3 of 16 values), and flat clock skew at
+SS (126.7 ps against 100 ps). `make signoff` therefore ends with `make
+signoff failed: own-checks`, while both sign-off runs pass.
 
 ## RTL freeze
 
@@ -50,100 +61,108 @@ utilization gives, for the specification's limits:
 
 ## Targets and results
 
-The slice's figures come from its sign-off in run 016 (slice flow of commit
-`5c0cfb8`, layout identical to runs 010 and 012, testbench of commit
-`4321db7`), the top's from its sign-off in run 017 (flow of commit
-`1a7f0b2`), unless the row names another run. Run 017 differs from run 016
-only by the threshold-voltage trim at the end of the ECO.
-Figures that rest on the SRAM's typical-only timing view are estimates.
+Every figure comes from run 019 (`make signoff` of commit `e80a1b7` in a
+fresh clone: the sign-off of both levels and the own checks), unless the
+row names another run. The slice's layout in run 019 is the one of runs 010,
+012 and 016 to the byte. Figures that rest on the SRAM's typical-only timing
+view are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench`, slice, run 016 | met |
-| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench`, run 016 | met |
-| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench`, run 016 | met |
-| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench`, run 016 | met |
-| Coverage, lines and branches | 90% | slice 99.3% and 99.2% | sign-off `coverage`, run 016 | met |
-| Mutants caught | the mutants check's bar | passes at both levels; slice 29 of 30 (control 17 of 20), top 28 of 30 (control 19 of 20) | sign-off `mutants`, run 016 | met; survivors listed |
-| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | run 016 | met |
-| Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | run 016 | met |
-| Slice power, sustained-probe window | (figure) | 15.43 mW | run 016 | measured |
-| Block power, sustained-probe window | (figure) | 135.4 mW, the eight slices at 15.43 mW each included | run 016 | measured |
-| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks | run 016 | met |
-| Top setup, all modes | at least 0 | +17.9 ps at SS | run 017 | met (-41.9 ps in run 016, -11.7 ps in run 013) |
-| Top hold, func and bist | at least 0 | +1.0 ps | run 016 | met |
-| Top hold, shift | at least 0 | met | run 016 | met (was -52.4 ps in run 013, -474 ps in run 009) |
-| Top port skew at clk_core's port registers | at most 47 ps | passes at SS, TT and FF | run 016 | met (was 56.2 ps in run 013) |
-| Slew | at most 0.32 ns | slice met; top 4 pins over at SS, worst 0.349 ns, all inputs of slices 0 and 7 | run 017 | open (top; 13 pins in run 013) |
-| Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV), worst of both rails, slice power included | run 016 | met (was 4.73% in run 009) |
-| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.56% (0.506% + 1.054%) | run 016, own check | met (was 5.36%) |
-| DRC, both levels | no class beyond a stock block's | slice met; top met | run 016 | met |
-| Timing exceptions match paths | every exception matches | 32 of 32 match | run 016 | met |
-| Top clock insertion, the top's registers, SS | (figure) | 623 ps mean (sign-off `clock_latency_ns`, hclk's delayed seed registers included); clk_core 473 to 598 ps flat | run 016 | measured |
-| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,158 routed | run 010 | under |
-| Top cells (estimate 15,000) | planned size | 25,531 routed | run 016 | over: 4,252 of them hold buffers, 1,492 slew buffers into the slices |
-| Hold buffers, top | under 8% of cell area | 7.70% (310.0 of 4,024.3 um2) | run 016, own count of the routed database | met, thin (5.68% in run 013) |
-| Slice utilization | 54% | 53.5% routed | run 010 | met |
-| Scan balance, 16 channels | longest within 5% of the mean | 1,908 to 1,909 shift cycles (0.05%) | run 016, own check | met |
-| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.70% | run 016, own check | met |
-| Top channels | at most 12 um | 8.64 um | run 016 | met |
-| Router violations, both levels | 0 | 0 and 0 | runs 010 and 016 | met |
-| LVS, both levels | pass | pass | run 016 | met |
-| Sign-off of the top, all three modes | SIGNOFF PASS | FAIL (see Status) | run 017 | open |
-| Clock skew, flat through both levels | at most 100 ps | 125.2 ps at SS, 84.6 ps at FF over 28,842 registers (latest in the south strip) | run 016, own check | open (95.6 / 67.8 ps in run 013) |
-| Flat timing through both levels | at least 0 | setup +18.9 ps at SS (run 017); hold at FF -30.4 ps on 648 endpoints and at SS -17.7 ps on 56, starting at input ports, and -4.7 ps across a slice boundary at FF; every loaded driver annotated | run 016, own check | open |
-| SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | run 016, own check | met |
-| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold and FF insertion within bounds; SS insertion 5.2 ps late on 2 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | run 016, own check | open (166.5 ps setup in run 013) |
-| Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | run 016, own check | met |
-| Hand-off views (`make views` output) | built from the final layout | both levels built from run 017's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 017 | met |
-| Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | run 016, own check | met |
-| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | run 016, own check | met |
+| Probe rate, sustained, 8 lanes | at least 8.0 per cycle | 8.000 | sign-off `bench` | met |
+| Probe latency, west pin to east pin | at most 10 cycles, fixed | 6, every row | sign-off `bench` | met |
+| Build cycles beyond 2 a row and 3 a displacement | at most 0 | 0 | sign-off `bench` | met |
+| Testbench, both levels | all pass | slice 15 of 15, top 17 of 17 items | sign-off `bench` | met |
+| Coverage, lines and branches | 90% | slice 99.3% and 99.2%, top 98.4% and 95.0% | sign-off `coverage` | met |
+| Mutants caught | the mutants check's bar | passes at both levels; slice 29 of 30 (control 17 of 20), top 28 of 30 (control 19 of 20) | sign-off `mutants` | met; survivors listed |
+| Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | sign-off | met |
+| Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | sign-off | met |
+| Slice power, sustained-probe window | (figure) | 15.43 mW | sign-off | measured |
+| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 checks | run 019 | met |
+| Top setup, all modes | at least 0 | +26.4 ps at SS (`ing7_phase` into `u_ingress`) | sign-off | met |
+| Top hold, all modes | at least 0 | +1.1 ps at FF (`hwdata[11]` into a seed word), shift +1.1 ps | sign-off | met, thin |
+| Port skew at clk_core's port registers | at most 47 ps | top 34.2 ps at SS and 29.8 ps at FF, slice 21.6 and 22.7 ps | sign-off | met |
+| Slew | at most 0.32 ns | slice met; top worst 0.289 ns at SS | sign-off | met (4 pins over in run 017) |
+| Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV), worst of both rails, slice power included | sign-off | met |
+| Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.56% (0.506% + 1.054%) | own check | met |
+| Block power, sustained-probe window | (figure) | 135.6 mW, the eight slices at 15.43 mW each included | sign-off | measured |
+| DRC, both levels | no class beyond a stock block's | slice met; top met | sign-off | met |
+| Router violations, both levels | 0 | 0 and 0 | sign-off | met |
+| LVS, both levels | pass | pass | sign-off | met |
+| Timing exceptions match paths | every exception matches | 32 of 32 match | sign-off | met |
+| Sign-off of the top, all three modes | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | run 019 | met |
+| Top clock insertion, the top's registers, SS | (figure) | 532 ps mean for clk_core, 623 ps for hclk (sign-off); clk_core 472 to 599 ps flat | sign-off, own check | measured |
+| Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,155 routed | sign-off | under |
+| Top cells (estimate 15,000) | planned size | 25,765 routed | sign-off | over: 4,257 of them hold buffers, and the slew buffers into the slices |
+| Hold buffers, top | under 8% of cell area | 7.60% (310.3 of 4,085.0 um2) | own count of the routed database | met, thin |
+| Slice utilization | 54% | 53.5% routed | own check | met |
+| Scan balance, 16 channels | longest within 5% of the mean | 1,908 to 1,909 shift cycles (0.05%) | own check | met |
+| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.57% | own check | met |
+| Top channels | at most 12 um | 8.64 um | own check | met |
+| SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | own check | met |
+| Clock skew, flat through both levels | at most 100 ps | 126.7 ps at SS, 85.2 ps at FF over 28,842 registers (latest in the south strip) | own check | open |
+| Flat timing through both levels | at least 0 | setup +22.7 ps at SS; hold at FF -27.4 ps on 658 endpoints and at SS -23.8 ps on 121 (shift SS -41.3 ps), the worst paths starting at input ports, and -5.0 ps across a slice boundary at FF; every loaded driver annotated | own check | open |
+| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold, SS clock-to-output and FF insertion within bounds; SS insertion 5.2 ps late on 3 of 16 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | own check | open |
+| Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | own check | met |
+| Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | own check | met |
+| BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | own check | met |
+| Hand-off views (`make views` output) | built from the final layout | both levels built from run 019's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 019 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL of both levels,
 the reference model and the self-checking testbench, the constraints of all
-three modes for both levels, the slice's sign-off (SIGNOFF PASS in run 016),
-the top's power grid, IR drop, DRC and LVS, the top's timing exceptions,
-hold in every mode of the top's sign-off (shift hold was -52 ps on 1,288
-endpoints in run 013), port skew, the count of the slices' power in the top,
-and the production test hand-off documents (`doc/production_test.rst`: TAP
-instruction map, BIST sequence, scan channel file).
+three modes for both levels, the sign-off of both levels (SIGNOFF PASS in
+run 019, with nothing pending), the top's power grid, IR drop, DRC and LVS,
+its timing exceptions, setup, hold, slew and port skew in every mode, the
+count of the slices' power in the top, BIST and scan shift on the final
+netlists, and the production test hand-off documents
+(`doc/production_test.rst`: TAP instruction map, BIST sequence, scan
+channel file).
 
-Open:
+Open, each an own check that fails in run 019:
 
-- The top is not signed off (run 017): slew on 4 input pins of slices 0
-  and 7 (worst 0.349 ns). The ECO repairs slew on the extracted route and
-  then routes every net again, which put these nets lower than estimated.
-  The trim after that route made their drivers SLVT, which is not enough,
-  and a buffer on each would need another route. Routing only the changed
-  nets left 3,568 and 4,971 router markers in the crowded strips (runs 015
-  and 016). The item is in `signoff/pending`.
-- Flat clock skew through both levels is 125.2 ps at SS (at most 100), with
-  the south strip's registers latest; it was 95.6 ps in run 013. The ECO of
-  run 016 routed the clock nets again, and whether that alone moved the
-  strip was not checked.
-- Flat timing (run 017): setup passes (+18.9 ps), but hold at FF misses by
-  -30.4 ps on 648 endpoints that start at input ports (`scan_in`, `ing*_key`), which the
-  top's sign-off times as passing; the flat run refers the port budgets to
-  the mean arrival of every register, slices included, and that cause is not
-  separated further. Hold across a slice boundary is -4.7 ps at FF, which the
-  fast view's clock-to-output (13 ps later than the earliest paths) hides
-  from the top's sign-off.
-- The slice's fast timing view states the clock-to-output of the latest
-  paths, 13 ps later than flat timing at FF, and the slow view's insertion is
-  5.2 ps late on two values against a bound of 5 ps. `make own-checks` fails
-  on both.
+- Flat clock skew through both levels is 126.7 ps at SS (at most 100); FF
+  passes at 85.2 ps. The south strip's registers are latest (598.8 ps) and
+  the slices' earliest (472.1 ps). Run 018 read the routed top at the route
+  stage and after the ECO: the ECO's full route does not move the south
+  strip, and the skew is set at the tree stage, whose estimate put the
+  slices' flops 35 ps later and the south strip 22 to 25 ps earlier than
+  routing did. The earlier attempts were the tree's redesign from the
+  registers' positions (run 010), the trunks (runs 012 and 013) and the
+  routing allowances of the shift clocks (runs 015 and 016); the next is a
+  tree stage that balances on the routed figures.
+- Flat hold through both levels misses at FF by -27.4 ps on 658 endpoints
+  and at SS by -23.8 ps on 121 (shift at SS -41.3 ps). The 20 worst paths
+  that the flat run writes for each mode and corner all start at input
+  ports, which the top's sign-off times as passing; how many of the other
+  failing endpoints start inside the block was not counted. The port budgets count
+  from the mean clock arrival of the registers, and a flat session, which
+  has no database to name the hardened blocks, takes the mean over every
+  register, the slices' included. Its reference registers in run 019
+  (`u_slice_5/u_insert/g_queue[5].entry_q[29]` at FF,
+  `u_slice_6/u_stash/g_entry[6].key_q[31]` at SS) stand 35.2 ps and
+  57.4 ps earlier than the top's own (`u_core_ctrl/g_shadow[2].way_seed[64]`),
+  more than every port miss. The flat check itself was not changed.
+- Hold across a slice boundary is -5.0 ps at FF in flat timing, which the
+  top's sign-off does not see, since the slice's fast view states the
+  clock-to-output of the latest paths (13.0 ps later than the earliest,
+  `write_timing_model` writes one delay for both). The slow view's
+  insertion is 5.2 ps late on 3 of 16 values against a bound of 5 ps. A
+  fast view written from the earliest paths would change the top from its
+  synthesis on, and was not tried.
+- Top hold passes with 1.1 ps to spare, and top hold buffers are 7.60% of
+  cell area, under the 8% limit with little to spare. The top's tree stage
+  is not exactly repeatable at 8 threads (909 hold buffers in run 019, 908
+  from the same inputs in run 016), and the full route in the ECO moved hold
+  by 4.2 to 7.4 ps, which the hold trims after it take back.
 - Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
   runs 011 and 016 explain why no port sequence that the interface allows
   shows them.
-- Top hold buffers are 7.70% of cell area, under the 8% limit with little to
-  spare.
-- CI passed in 35 minutes (commit `e850ee0`), against an aim of 20.
+- CI took 35 minutes on commit `e850ee0`, against an aim of 20.
 
-The figures in this README come from commits `5c0cfb8` (the slice's layout),
-`4321db7` (the slice's sign-off) and `1a7f0b2` (the top, run 017; the
-own checks that did not change with the trim are run 016's, at `e850ee0`).
+The figures in this README come from run 019, the design, flow and checks
+of commit `e80a1b7`.
 
 ## Building and testing
 
@@ -168,8 +187,9 @@ reset simulation, flat timing, BIST on the final netlists and the targets
 that sign-off does not measure). `make views` writes the hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
 channel definition and TAP instruction map) under `build/views/handoff/`.
-Results go under `build/`. CI (`make ci`) passed in 35 minutes on this machine (commit `e850ee0`, in a
-fresh clone with an empty HOME, beside the top's sign-off), against an aim of 20.
+Results go under `build/`. The release bars of the sign-off command run as
+`signoff run signoff/hj_slice.toml --release --out build/signoff/release_hj_slice`
+and the same for `hj_top`, after `make signoff`.
 
 Tools: the machine's `signoff` command (the project's sign-off: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
