@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of Lynchet-HJ is the design, flow and checks of commit
-``e80a1b7``; the commits after it add only records and documents, and the
-last of them carries the tag ``v1.0``. Its figures come from run 019,
+``e80a1b7``; the release commit carries the tag ``v1.0`` and adds only
+records and documents to it. CI passed on the release commit from a fresh
+clone with an empty HOME in 38 minutes. Its figures come from run 019,
 ``make signoff`` in a fresh clone on an empty build folder (the run's record
 gives the two fast-forwards of its ECO scripts, which reran only the top's
 ECO and final stages), and from ``signoff run --release`` on both levels in

@@ -183,3 +183,6 @@ Timeline (UTC, 25 December): the clone and the first ``make signoff`` at
 route, at 07:37 (``e80a1b7``); the top's ECO and final stages took 1,393 s,
 the sign-off of both levels and the own checks the rest until 09:27; the
 ``--release`` runs ended at 09:12 (slice) and 10:02 (top).
+
+CI (``.ci/run``, the README's test command) passed on the release commit
+``fb4f9de`` from a fresh clone with an empty HOME, in 2,304 s.

@@ -31,9 +31,10 @@ signoff` in a fresh clone on an empty build folder (the record gives its two
 fast-forwards, which reran only the top's ECO and final stages).
 `signoff/pending` is empty, and the sign-off command's release bars
 (`--release`) pass on both levels. The design, flow and checks of release 1.0 are
-those of commit `e80a1b7`; the commits after it add only records and
-documents, and the last of them carries the tag `v1.0`. The release note is
-`doc/release.rst`.
+those of commit `e80a1b7`; the release commit is `fb4f9de` (tag `v1.0`),
+which adds only records and documents to it, as does the commit after it
+with the CI figure. CI passed on `fb4f9de` from a fresh clone with an empty
+HOME in 38 minutes. The release note is `doc/release.rst`.
 
 Three of the project's own checks still fail in run 019 (`own-checks
 failed: own-flat-timing own-liberty own-targets`), and the block is handed
@@ -159,7 +160,7 @@ Open, each an own check that fails in run 019:
 - Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
   runs 011 and 016 explain why no port sequence that the interface allows
   shows them.
-- CI took 35 minutes on commit `e850ee0`, against an aim of 20.
+- CI took 38 minutes on the release commit `fb4f9de`, against an aim of 20.
 
 The figures in this README come from run 019, the design, flow and checks
 of commit `e80a1b7`.
