@@ -18,8 +18,18 @@ own-views:
 own-xcheck:
 	python3 scripts/xcheck.py
 
+# Flat timing reads the top's standalone constraints of each corner, whose
+# port budgets are referenced to the register that at_mean_arrival chose on
+# the top's layout with that corner alone, as in the top's sign-off. Read in
+# the flat netlist, at_mean_arrival would take its mean over the slices'
+# registers too, since the flat session has no database to tell the
+# hardened blocks apart, and time the ports against another budget.
+FLAT_SDC = build/checks/flat_sdc/hj_top
+FLAT_SDCS = $(foreach mode,func bist shift,FLAT_SDC_$(mode)_SS=$(FLAT_SDC)/slow/hj_top_$(mode).sdc \
+  FLAT_SDC_$(mode)_FF=$(FLAT_SDC)/fast/hj_top_$(mode).sdc)
 own-flat-timing:
-	FLAT_JOBS=4 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	python3 scripts/views.py hj_top --sdc-only --corner slow --corner fast --out build/checks/flat_sdc
+	FLAT_JOBS=4 $(FLAT_SDCS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # The slice's timing views against the boundary arcs of the last flat run
 own-liberty:

@@ -15,6 +15,8 @@ proc env_or { name default } {
 # leaves the arrivals of the last real run in place
 set out [env_or FLAT_OUT build/checks/flat_timing]
 
+source [file join $root scripts ungated_liberty.tcl]
+
 proc read_file { path } {
   set handle [open $path]
   set text [read $handle]
@@ -55,7 +57,13 @@ proc parasitics { level corner } {
 }
 
 # Modes and their SDC files as the top's sign-off configuration lists them,
-# unless FLAT_SDC_<mode> replaces them
+# unless FLAT_SDC_<mode> replaces them, or FLAT_SDC_<mode>_<corner> at one
+# corner. make own-flat-timing passes the top's standalone SDCs of each corner
+# (scripts/views.py --sdc-only), whose port budgets count from the register
+# that at_mean_arrival chose on the top's own layout with that corner alone,
+# as in the top's sign-off. Read here, the top's SDCs would take the mean
+# over the slices' registers too, since a flat session has no database to
+# tell the hardened blocks apart.
 proc modes { } {
   set text [read_file signoff/hj_top.toml]
   set found {}
@@ -64,6 +72,10 @@ proc modes { } {
     lappend found $name $sdc
   }
   return $found
+}
+
+proc mode_sdc { mode corner } {
+  env_or FLAT_SDC_${mode}_$corner [dict get [modes] $mode]
 }
 
 # The kit's libraries of every Vt at a corner. The sequential ones are
@@ -79,17 +91,7 @@ proc libraries { corner } {
       lappend libs $platform/lib/NLDM/asap7sc7p5t_$name
     }
     set seq asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-    set copy $out/liberty/$seq
-    if { ![file exists $copy] } {
-      file mkdir $out/liberty
-      set text [read_file $platform/lib/NLDM/$seq]
-      set count [regsub -all -line {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {\1} text]
-      if { $count == 0 } {
-        error "no clock gate condition found in $seq"
-      }
-      write_file $copy "/* Written by scripts/flat_timing.tcl: $seq without the ICG clock arc conditions */\n$text"
-    }
-    lappend libs $copy
+    lappend libs [ungated_liberty $platform/lib/NLDM/$seq $out/liberty scripts/flat_timing.tcl]
   }
   lappend libs $platform/lib/NLDM/fakeram_256x64.lib
   return $libs
@@ -421,7 +423,7 @@ proc worker { mode corner } {
   puts "ANNOTATION $unannotated $partial $loaded"
 
   set ::clock_tree_built 1
-  foreach sdc [dict get [modes] $mode] {
+  foreach sdc [mode_sdc $mode $corner] {
     read_sdc $sdc
   }
 

@@ -62,7 +62,8 @@ class Level:
     def session(self, step, log_name, **variables):
         env = dict(os.environ)
         env.update({"VIEW_STEP": step, "VIEW_LEVEL": self.name, "VIEW_DB": self.database,
-                    "VIEW_ORFS_VARS": self.files["orfs_vars"]})
+                    "VIEW_ORFS_VARS": self.files["orfs_vars"],
+                    "VIEW_LIBERTY_DIR": os.path.join(self.work, "liberty")})
         env.update({f"VIEW_MACRO_LIBS_{corner}": self.macro_libraries(corner) for corner in CORNERS})
         env.update({f"VIEW_{key.upper()}": value for key, value in variables.items()})
         log = os.path.join(self.work, f"{log_name}.log")
@@ -121,12 +122,18 @@ def liberty_comment(path, lines):
         handle.write("/*\n" + "".join(f" * {line}\n" for line in lines) + " */\n" + text)
 
 
-def resolve_sdc(level, mode):
-    """Writes a mode's constraints with at_mean_arrival's choices and every variable in place."""
+def resolve_sdc(level, mode, corner=None):
+    """Writes a mode's constraints with at_mean_arrival's choices and every variable in place.
+
+    With a corner, the session reads that corner alone, as the sign-off command does, and the file goes
+    to CORNER/LEVEL_MODE.sdc under the level's folder; else all three corners pick one register.
+    """
     source = level.files[f"sdc_{mode}"]
-    standalone = os.path.join(level.work, f"standalone_{mode}.sdc")
-    log = level.session("resolve", f"resolve_{mode}", sdc=source, spef=level.spef, standalone=standalone,
-                        slacks=os.path.join(level.work, f"slacks_{mode}_original.txt"))
+    name = f"{mode}_{corner}" if corner else mode
+    standalone = os.path.join(level.work, f"standalone_{name}.sdc")
+    corners = {"corners": corner} if corner else {}
+    log = level.session("resolve", f"resolve_{name}", sdc=source, spef=level.spef, standalone=standalone,
+                        slacks=os.path.join(level.work, f"slacks_{name}_original.txt"), **corners)
     references = dict(re.findall(r"^VIEW reference (\S+) (.+)$", log, re.M))
     arrivals = re.findall(r"^VIEW arrival (\S+) (\S+) (\S+) (\S+)$", log, re.M)
     if not os.path.isfile(standalone):
@@ -153,16 +160,22 @@ def resolve_sdc(level, mode):
         head.append(f"  {clock}: {references[clock]}")
         head += [f"    {corner:8} mean {mean:>8}   reference {own:>8}"
                  for name, corner, mean, own in arrivals if name == clock]
-    target = level.target(f"_{mode}.sdc")
+    if corner:
+        head[4] = (f"whose clock arrival lies nearest the mean, with the {corner} corner read alone as the sign-off "
+                   "command reads it. Clocks are propagated.")
+        target = os.path.join(level.out, corner, f"{level.name}_{mode}.sdc")
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+    else:
+        target = level.target(f"_{mode}.sdc")
     with open(target, "w") as handle:
         handle.write("".join(f"# {line}".rstrip() + "\n" for line in head) + "\n" + text)
 
     # The copy, read without the procedures, must give every port the same slack
     # as the original
-    level.session("check", f"check_{mode}", sdc=target, spef=level.spef,
-                  slacks=os.path.join(level.work, f"slacks_{mode}_resolved.txt"))
-    compare_slacks(os.path.join(level.work, f"slacks_{mode}_original.txt"),
-                   os.path.join(level.work, f"slacks_{mode}_resolved.txt"), target)
+    level.session("check", f"check_{name}", sdc=target, spef=level.spef,
+                  slacks=os.path.join(level.work, f"slacks_{name}_resolved.txt"), **corners)
+    compare_slacks(os.path.join(level.work, f"slacks_{name}_original.txt"),
+                   os.path.join(level.work, f"slacks_{name}_resolved.txt"), target)
     return target
 
 
@@ -379,6 +392,20 @@ def build_level(level):
     manifest(level, sources)
 
 
+def build_constraints(level, corners):
+    """The standalone constraints of every mode and each corner alone, for the flat timing check."""
+    level.files = level.inputs()
+    shutil.rmtree(level.out, ignore_errors=True)
+    shutil.rmtree(level.work, ignore_errors=True)
+    os.makedirs(level.out)
+    os.makedirs(level.work)
+    level.session("physical", "physical", verilog=os.path.join(level.work, f"{level.name}.v"), spef=level.spef,
+                  lef=os.path.join(level.work, f"{level.name}.lef"))
+    for corner in corners:
+        for mode in MODES:
+            resolve_sdc(level, mode, corner)
+
+
 def scan_channels(build, out):
     """The channel definition of both levels, from the script that writes it."""
     script = levels.path("scripts", "scan_channels.py")
@@ -410,6 +437,11 @@ def main():
     parser.add_argument("levels", nargs="*", help=f"some of {', '.join(levels.LEVELS)} (default: both)")
     parser.add_argument("--build", default=levels.path("build"), help="folder that holds the levels' builds")
     parser.add_argument("--out", default=levels.path("build", "views", "handoff"), help="default: build/views/handoff")
+    parser.add_argument("--sdc-only", action="store_true",
+                        help="write only the standalone SDC of every mode, each corner read alone "
+                             "(LEVEL/CORNER/LEVEL_MODE.sdc under --out)")
+    parser.add_argument("--corner", action="append", choices=CORNERS,
+                        help="with --sdc-only, a corner to resolve (default: slow and fast)")
     args = parser.parse_args()
 
     unknown = [name for name in args.levels if name not in levels.LEVELS]
@@ -421,7 +453,10 @@ def main():
         level = Level(name, os.path.abspath(args.build), os.path.abspath(args.out))
         print(f"views: {name}", flush=True)
         try:
-            build_level(level)
+            if args.sdc_only:
+                build_constraints(level, args.corner or ["slow", "fast"])
+            else:
+                build_level(level)
         except Missing as missing:
             failed.append(name)
             shutil.rmtree(level.out, ignore_errors=True)
@@ -433,6 +468,8 @@ def main():
             print(f"views: {name} FAILED: {error}", flush=True)
         else:
             print(f"views: {name} written to {shown(level.out)}", flush=True)
+    if args.sdc_only:
+        return 1 if failed else 0
     print("views: scan channels", flush=True)
     try:
         scan_channels(os.path.abspath(args.build), os.path.abspath(args.out))

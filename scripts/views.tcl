@@ -7,14 +7,29 @@ set step $::env(VIEW_STEP)
 # The kit's Liberty puts timing groups on output pins, once a cell
 suppress_message STA 1212
 
+# The sequential cells come from copies without the clock gates' arc
+# condition, as in the sign-off command's timing: with the kit's files, the
+# registers behind a clock gate are untimed in shift, and at_mean_arrival
+# chose hclk's reference from the ungated registers alone, 80 ps earlier at
+# SS than the one that the sign-off command chose (run 019).
+source [file join [file dirname [info script]] ungated_liberty.tcl]
+
 proc read_libraries { corners } {
   set cell_libraries {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
   define_corners {*}$corners
   foreach corner $corners {
     foreach library [concat $::env([dict get $cell_libraries $corner]) $::env(VIEW_MACRO_LIBS_$corner)] {
-      read_liberty -corner $corner $library
+      read_liberty -corner $corner [ungated_liberty $library $::env(VIEW_LIBERTY_DIR) scripts/views.tcl]
     }
   }
+}
+
+# The corners that a session reads: all three unless VIEW_CORNERS names some
+proc session_corners { } {
+  if { [info exists ::env(VIEW_CORNERS)] && $::env(VIEW_CORNERS) ne "" } {
+    return $::env(VIEW_CORNERS)
+  }
+  return {slow typical fast}
 }
 
 # Fails on any warning, since OpenSTA only warns when an SDC object matches
@@ -236,8 +251,10 @@ switch $step {
 
   resolve {
     # The proc picks the register whose clock arrival lies nearest the mean
-    # at every corner loaded, so all three are read together
-    set corners {slow typical fast}
+    # at every corner loaded, so all three are read together for the
+    # hand-off. The sign-off command reads one corner a session and so picks
+    # a register for each; the flat timing check resolves each corner alone.
+    set corners [session_corners]
     read_libraries $corners
     read_db $::env(VIEW_DB)
     read_parasitics $corners
@@ -260,7 +277,7 @@ switch $step {
   }
 
   check {
-    set corners {slow typical fast}
+    set corners [session_corners]
     read_libraries $corners
     read_db $::env(VIEW_DB)
     read_parasitics $corners
