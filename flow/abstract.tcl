@@ -104,6 +104,120 @@ set lib_path $level_dir/${level}_${corner}.lib
 set source [open $lib_path]
 set text [read $source]
 close $source
+
+# Clock to output of the fast view, from the earliest paths
+#
+# write_timing_model writes the latest arrival at each output, without the
+# derates, and one Liberty arc serves the early and the late side alike. At
+# FF the top's hold checks read it as the earliest, and in run 019 the fast
+# view stood 11 to 13 ps later than the slice's earliest paths in flat
+# timing, which hid hold misses across the slice boundary from the top. The
+# fast view therefore gets the earliest arrival at each load of the tool's
+# table, measured here without derates as the tool measures. The same
+# measurement of the latest arrival must give the tool's own table back
+# within 2.5 ps (1.85 ps at most on run 019's slice), or the stage stops.
+proc clock_edge_arrivals { port } {
+  set found {}
+  set clock [sta::find_clock clk_core]
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { ![regexp {^\S+ \S+ \S+ clk_core ([\^v]) } [$path tag] -> mark] } {
+          continue
+        }
+        set launch [expr { $mark eq "^" ? "rising_edge" : "falling_edge" }]
+        set time [expr { ([$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]]) * 1e12 }]
+        if { abs($time) > 1e6 } {
+          continue
+        }
+        set key [list $launch $edge $side]
+        if { ![dict exists $found $key]
+             || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key]) } {
+          dict set found $key $time
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+if { $corner eq "fast" } {
+  if { ![regexp {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\("([^"]*)"\)} $text -> index] } {
+    error "no clock-to-output table with a load index in $lib_path"
+  }
+  set loads [lmap load [split $index ,] { string trim $load }]
+  unset_input_delay $data_pins
+  foreach side {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+      set_timing_derate $side 1.0 $kind
+    }
+    set_timing_derate $side 1.0 -cell_delay [get_lib_cells */fakeram_256x64]
+  }
+  set outputs [get_ports -filter "direction == output"]
+  set arrivals [dict create]
+  foreach load $loads {
+    set_load $load $outputs
+    find_timing
+    foreach port $outputs {
+      dict set arrivals [get_full_name $port] $load [clock_edge_arrivals $port]
+    }
+  }
+  set rewritten 0
+  set worst_match 0.0
+  dict for {name by_load} $arrivals {
+    set pin [string first "    pin(\"$name\") \{\n" $text]
+    if { $pin < 0 } {
+      error "no pin $name in $lib_path"
+    }
+    set pin_end [string first "\n    \}\n" $text $pin]
+    foreach launch {rising_edge falling_edge} {
+      set group [string first "timing_type : $launch;" $text $pin]
+      if { $group < 0 || $group > $pin_end } {
+        continue
+      }
+      set group_end [string first "\n      \}\n" $text $group]
+      set body [string range $text $group $group_end]
+      foreach edge {rise fall} {
+        if { ![regexp "cell_$edge\\((\\w+)\\) \\{\\s*index_1\\(\"(\[^\"\]*)\"\\);\\s*values\\(\"(\[^\"\]*)\"\\);\\s*\\}" \
+                 $body table template table_index table_values] } {
+          error "no cell_$edge table in the $launch arc of $name in $lib_path"
+        }
+        if { [lmap load [split $table_index ,] { string trim $load }] ne $loads } {
+          error "the $launch arc of $name in $lib_path has the loads $table_index, not $index"
+        }
+        set earliest {}
+        foreach load $loads tool [split $table_values ,] {
+          set times [dict get $by_load $load]
+          if { ![dict exists $times [list $launch $edge max]] || ![dict exists $times [list $launch $edge min]] } {
+            error "no $launch path to a $edge edge at $name"
+          }
+          set mismatch [expr { [dict get $times [list $launch $edge max]] - $tool }]
+          if { abs($mismatch) > abs($worst_match) } {
+            set worst_match $mismatch
+          }
+          lappend earliest [format %.5f [dict get $times [list $launch $edge min]]]
+        }
+        set replacement "cell_$edge\($template\) \{\n          index_1(\"$table_index\");\n          values(\"[join $earliest ,]\");\n        \}"
+        set body [string map [list $table $replacement] $body]
+      }
+      set text [string replace $text $group $group_end $body]
+      set pin_end [string first "\n    \}\n" $text $pin]
+      incr rewritten
+    }
+  }
+  if { abs($worst_match) > 2.5 } {
+    error [format "the latest arrivals measured here differ from write_timing_model's by up to %+.2f ps" $worst_match]
+  }
+  if { $rewritten == 0 } {
+    error "no clock-to-output arc rewritten in $lib_path"
+  }
+  puts [format "Rewrote %d clock-to-output arcs with the earliest arrivals; the latest arrivals match the tool's within %.2f ps" \
+    $rewritten [expr { abs($worst_match) }]]
+}
 set index [join [lmap slew $check_slews { format %.5f $slew }] ", "]
 set template "  lu_table_template(check_template) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
 if { ![regsub {\n  lu_table_template\(template_1\)} $text "\n$template  lu_table_template(template_1)" text] } {
