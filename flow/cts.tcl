@@ -190,18 +190,22 @@ if { $detached_clock_mode eq "leaf" } {
   }
   set_wire_rc -clock -layer M5
   set added 0
+  # Where the blocks' latest flop is aimed against the registers' mean at
+  # this stage's estimate (ps at SS and FF); none unless the settings give it
+  set allowance [expr { [info exists routed_block_allowance] ? $routed_block_allowance : {0 0} }]
   for { set round 1 } { $round <= 4 } { incr round } {
     estimate_parasitics -placement
     lassign [mean_arrivals $register_pins] registers_slow registers_fast
     lassign [mean_arrivals $block_pins] blocks_slow blocks_fast
     set blocks_slow [expr { $blocks_slow + [lindex $insertion 0] }]
     set blocks_fast [expr { $blocks_fast + [lindex $insertion 1] }]
-    set deficits [list [expr { $registers_slow - $blocks_slow }] [expr { $registers_fast - $blocks_fast }]]
+    set deficits [list [expr { $registers_slow + [lindex $allowance 0] - $blocks_slow }] \
+      [expr { $registers_fast + [lindex $allowance 1] - $blocks_fast }]]
     set late_blocks [balance_stages $deficits $clock_delay_steps [expr { $clock_delay_stages_max - $added }]]
     set late_registers [balance_stages [lmap deficit $deficits { expr { -$deficit } }] $clock_delay_steps \
       [expr { $clock_delay_stages_max - $added }]]
-    puts [format "Clock balance, round %d: registers %.1f / %.1f ps, block flops %.1f / %.1f ps at SS / FF (%.1f / %.1f ps inside), %d cells before the blocks, %d before the registers" \
-      $round $registers_slow $registers_fast $blocks_slow $blocks_fast {*}$insertion $late_blocks $late_registers]
+    puts [format "Clock balance, round %d: registers %.1f / %.1f ps, block flops %.1f / %.1f ps at SS / FF (%.1f / %.1f ps inside, aimed %.1f / %.1f ps after the registers), %d cells before the blocks, %d before the registers" \
+      $round $registers_slow $registers_fast $blocks_slow $blocks_fast {*}$insertion {*}$allowance $late_blocks $late_registers]
     if { $late_blocks + $late_registers == 0 } {
       break
     }

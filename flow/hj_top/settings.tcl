@@ -84,6 +84,18 @@ set matched_clock_stages_max 40
 # the rest of the top's registers.
 set routed_seed_allowance {20 15}
 set routed_south_allowance {52 35}
+# Where the slices' branch aims their latest flop against the mean of the
+# top's clk_core registers at the tree stage's estimate (ps at SS and FF).
+# In run 019 the tree stage had it 16.2 ps before the mean at SS and 13.4 ps
+# after it at FF, and flat timing of the routed block 44.5 / 19.2 ps before
+# it: routing moved the slices 28.3 / 32.6 ps earlier against the top's
+# registers. Flat skew through both levels is least when the slices' flops
+# (41 ps from first to last at SS, 40 at FF) sit in the middle of the
+# top's (67 / 46 ps), which puts the slices' latest flop about 10 ps after
+# the top's mean at both corners; run 019's figures put the flat skew at
+# 126.7 ps at SS against 75 ps once centred. The allowance is that target
+# plus the drift: 10 + 28.3 and 9 + 32.6.
+set routed_block_allowance {38 42}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 30
 set cts_cluster_diameter 30
