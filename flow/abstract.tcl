@@ -28,10 +28,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # timer, and the views came out 90 ps fast at the outputs.
 read_spef $level_dir/final/6_final.spef
 
-# Clock transition at the pin, as the top's trunk delivers it in run 013
-# (57 to 63 ps at SS, 44 to 50 ps at FF). With an ideal edge the first
-# clock buffer is fast and the insertion came out 10 ps early at SS.
-set clock_slew [dict get {slow 60 typical 52 fast 47} $corner]
+# Clock transition at the pin, the mean of what the top's tree delivers to
+# the eight slices in run 019's flat timing: 63.3 to 69.6 ps at SS and 53.1
+# to 58.2 ps at FF at the first clock cell inside, which the slice's own wire
+# from the pin raises by 8.8 and 9.5 ps, so 54.5 to 60.8 ps (mean 56.9) and
+# 43.6 to 48.7 ps (mean 45.5) at the pin; TT midway. With an ideal edge the
+# first clock buffer is fast and the insertion came out 10 ps early at SS;
+# with run 013's 60 ps at SS, the slices with the sharpest edges read 5.2 ps
+# late in run 019.
+set clock_slew [dict get {slow 57 typical 51 fast 46} $corner]
 set_input_transition $clock_slew [get_ports clk_core]
 
 write_timing_model -library_name ${level}_${corner} -cell_name $level $level_dir/${level}_${corner}.lib
