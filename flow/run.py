@@ -307,6 +307,7 @@ class Stage:
 FOLLOWING_SCRIPTS = {
     ("hj_top", "cts"): ["shift_hold.tcl"],
     ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl", "hj_top/eco_extract.tcl",
+                        "hj_top/eco_slew.tcl", "hj_top/eco_extract_slew.tcl",
                         "hj_top/eco_trim_shift.tcl", "hj_top/eco_trim.tcl"],
 }
 
