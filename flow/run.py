@@ -348,7 +348,7 @@ STAGE_SCRIPTS = {
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],
     "route": lambda level: [os.path.join(FLOW, "route.tcl")],
     "eco": lambda level: [os.path.join(FLOW, "eco.tcl")] + following_inputs(level, "eco")
-    + existing(os.path.join(FLOW, level, "vt_trim.tcl")),
+    + existing(os.path.join(FLOW, level, "vt_trim.tcl"), os.path.join(FLOW, level, "eco_procs.tcl")),
     "final": lambda level: [os.path.join(FLOW, "final.tcl"), os.path.join(FLOW, "picture.py")],
     "abstract": lambda level: [os.path.join(FLOW, "abstract.tcl")],
 }

@@ -3,6 +3,7 @@
 # 5_3_eco_shift.odb and writes 5_3_eco.odb.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hj_top/eco_procs.tcl
 read_libraries
 read_db $level_dir/5_3_eco_shift.odb
 set ::clock_tree_built 1
@@ -107,27 +108,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets to route again"
 
-# The router can stop on a pin that has no access point left (DRT-1231). That
-# net loses its wires too, and the route runs again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set stuck [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
-  if { $attempt == 3 || [llength $stuck] == 0 } {
-    error $message
-  }
-  foreach {line inst_name term_name} $stuck {
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: [$net getName] routed again, since $inst_name/$term_name had no access point"
-  }
-}
+detailed_route_retrying $report_dir/eco_drc.rpt
 
 report_cell_mix "ECO"
 write_stage_db 5_3_eco

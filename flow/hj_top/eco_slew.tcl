@@ -13,6 +13,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/hj_top/eco_procs.tcl
 read_libraries
 read_db $level_dir/5_3_eco.odb
 set ::clock_tree_built 1
@@ -94,7 +95,7 @@ foreach net [lsort -unique $nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_slew.rpt
-detailed_route -output_drc $report_dir/eco_slew_drc.rpt -verbose 1
+detailed_route_retrying $report_dir/eco_slew_drc.rpt
 puts "ECO slew: [llength $added] buffers added, [llength [lsort -unique $nets]] nets routed again"
 report_cell_mix "ECO slew"
 write_stage_db 5_3_eco
