@@ -134,7 +134,11 @@ procedures and set every port budget against the mean clock arrival at the level
 registers through ``at_mean_arrival``. Integration has neither those procedures
 nor the variables, so the hand-off copies stand alone. We read each file once
 with the procedures in a session that has all three corners and the extracted
-parasitics loaded, then a second time, command by command, in a separate Tcl
+parasitics loaded, with the sequential cells read from copies without the
+clock gates' arc condition as the sign-off command reads them (with the kit's
+files, the registers behind a clock gate are untimed in ``shift``, and the
+hand-off ``shift`` copy of run 019 referenced ``hclk`` to a register 80 ps
+earlier at SS than the one that the sign-off chose), then a second time, command by command, in a separate Tcl
 interpreter whose object queries return their own text. Every command is
 written out with its variables in place, loops are unrolled and conditions
 are decided on this level's netlist. Comments are kept as they stand, so every
@@ -149,7 +153,14 @@ inputs in ``func`` read:
 The reference pin is the clock pin of the register whose arrival lies nearest
 the mean at every corner, and the header gives that register's arrival and
 the mean at each corner, so a tool without ``-reference_pin`` can add that
-arrival to the delays instead. The copy sets its clocks propagated without
+arrival to the delays instead. The sign-off command reads one corner a
+session and so picks a register for each corner (for ``clk_core`` in
+``func``, ``u_counters/overflows[11]`` at SS and ``u_egress/egr_row[191]`` at
+FF in run 019), while the hand-off copy names one register for all three
+corners (``u_core_ctrl/g_shadow[2].way_seed[64]``, within 1.2 ps of the mean
+at every corner in run 019). The flat timing check reads copies resolved with
+each corner alone (``scripts/views.py --sdc-only``), which name the sign-off's
+registers. The copy sets its clocks propagated without
 condition, since it describes the routed layout. The script fails if a
 variable, a loop or a ``source`` is left in a copy, and it reads each copy
 back without the procedures and fails unless every port gets the same setup and
@@ -166,10 +177,24 @@ would otherwise count the driving cell of the clock port (about 25 ps) into
 every arc. The views describe ``func`` only, so in ``shift`` the block is
 timed from its netlist, SPEF and ``shift`` constraints.
 
-The clock pin is given the transition that the top's trunk delivers at the
-slice pins in run 013 (57 to 63 ps at SS, 44 to 50 ps at FF). The views use
-60, 52 and 47 ps at SS, TT and FF. With an ideal edge the first clock buffer
-is fast, and the insertion came out 10 ps early at SS.
+The clock pin is given the transition that the top's tree delivers at the
+slice pins, the mean over the eight slices in run 019's flat timing: 63.3 to
+69.6 ps at SS and 53.1 to 58.2 ps at FF at the first clock cell inside, which
+the slice's own wire from the pin raises by 8.8 and 9.5 ps. The views use 57,
+51 and 46 ps at SS, TT and FF (run 013's figures, 60, 52 and 47 ps, were used
+up to run 019). With an ideal edge the first clock buffer is fast, and the
+insertion came out 10 ps early at SS.
+
+The fast view holds the clock-to-output of the earliest paths, the slow and
+typical views that of the latest. ``write_timing_model`` writes the latest
+arrival at each output, and one Liberty arc serves the early and the late
+side alike; at FF the top's hold checks read it as the earliest, and in run
+019 the fast view stood 11 to 13 ps later than the slice's earliest paths.
+``flow/abstract.tcl`` therefore measures, without derates as the tool does,
+the latest and the earliest arrival at every output at each load of the
+tool's table, stops unless the latest arrivals give the tool's own table back
+within 2.5 ps (1.85 ps at most on run 019's slice), and writes the earliest
+into the fast view.
 
 The delays in a view (clock insertion and clock-to-output) are underated. The
 chip's timing applies its own derates to them, 0.95 early and 1.05 late as

@@ -654,7 +654,14 @@ the trunks.
 The slices' clock pins get a branch of their own from the pin's buffer, built
 like a trunk. A slice's flops are taken at the arrival at its pin plus the
 insertion of the slice's slow or fast timing view, and the branch is balanced
-against the mean arrival of the top's ``clk_core`` registers by the same rule.
+against the mean arrival of the top's ``clk_core`` registers by the same rule,
+with the slices' latest flop aimed 38 ps (SS) and 42 ps (FF) after that mean
+(``routed_block_allowance``). In run 019 the branch was balanced with none,
+and flat timing of the routed block found the slices' latest flop 44.5 ps
+(SS) and 19.2 ps (FF) before the top's mean, 28.3 and 32.6 ps earlier than the
+estimate had it, with flat skew at 126.7 ps. The allowance is that drift plus
+10 ps, which puts the slices' flops, 41 ps from first to last, in the middle
+of the top's registers (67 ps at SS) at both corners (run 020).
 The early side gets the delay cells, the slices' branch in front of its first
 buffer and the top's registers one cell in front of each trunk. A single cell
 after the pin's buffer drove the nets of all three trunks and cost 67 ps in
@@ -710,6 +717,23 @@ session move the cells of every hold path under 2 ps one flavour slower, the
 launching flop first, while every setup check through the cell keeps the
 setup margin. In run 019 they took hold from -2.35 to +2.90 ps in ``func``
 and to +2.25 ps in ``shift`` with six flops, and the sign-off read +1.1 ps.
+
+Run 020 added two things. On its main build the full route made one net
+1.81 times slower than at the route stage (``u_slice_7/build_payload[2]``,
+192.7 to 348.9 ps), beyond what the margin allows, with the fastest
+``BUFx16f`` already driving it. Between the extraction of the full route and
+the trims, ``flow/hj_top/eco_slew.tcl`` now gives each pin over the limit a
+buffer of its own halfway along its wire, legalizes only the new buffers,
+routes only the nets that changed, and ``eco_extract_slew.tcl`` extracts
+again (that pin: 65.5 ps, routed clean). The hold trims count port paths
+against the sign-off's references: the sign-off reads one corner a session,
+so at FF its port budgets count from the register nearest FF's mean, while
+the flow's sessions, with both corners, take the register nearest the mean
+at both. On the main build ``hclk``'s register stood 8.1 ps later at FF than
+that, and the trim read +4.4 ps at ``hwdata[11]`` where the sign-off read
+-3.3 ps. A path from an input port now needs the margin plus that offset of
+its clock, and a path into an output port the margin less it, where that
+favours the flow.
 
 Run 010 tried the new tree on run 009's placement. The figures below are the
 flow's own, on the placement's parasitic estimate, except the sign-off figure
