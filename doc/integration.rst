@@ -239,52 +239,60 @@ is 3 to 5 ps later than flat timing, and the setup and hold checks are about
 3 ps tighter.
 
 The views and flat timing lie this far apart, with the scalar views of run
-013 beside the tables of run 019 (``scripts/slice_liberty_check.py``):
+013, the tables of run 019 and run 020's views, which hold the earliest
+clock-to-output at FF and the measured clock transition
+(``scripts/slice_liberty_check.py``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 25 9 22 22 22
 
    * - Arc
      - Corner
      - Scalar views (run 013)
-     - Tables and clock transition (run 019)
+     - Tables (run 019)
+     - Run 020
    * - ``max_clock_tree_path``
      - SS
      - 10.0 ps early
      - 5.2 ps late (``u_slice_4``, 3 of 16 over 5 ps)
+     - 4.8 ps late
    * - ``max_clock_tree_path``
      - FF
      - \-
      - 3.8 ps late
+     - 3.9 ps late
    * - ``min_clock_tree_path``
      - SS, FF
      - SS 10.9 ps early, FF 5.7 ps early
      - SS 5.0 ps late, FF 3.4 ps late
+     - SS 4.6 ps late, FF 3.4 ps late
    * - Setup arcs
      - SS
      - 166.5 ps optimistic, 2,784 of 2,816 values over 10 ps
      - 3.8 ps optimistic, none over 10 ps
+     - 3.5 ps optimistic
    * - Hold arcs
      - FF
      - 85.2 ps pessimistic, 2,246 of 2,816 values over 5 ps
      - 3.5 ps pessimistic, none over 5 ps
+     - 3.5 ps pessimistic
    * - Clock-to-output
      - SS
      - 16.3 ps early
      - 5.2 ps early (rising), 4.9 ps late (falling, ``scan_out``)
+     - 5.6 ps early (rising), 4.5 ps late (falling)
    * - Clock-to-output
      - FF
      - 7.0 ps late
      - 13.0 ps late (rising), 12.4 ps late (falling), every value over 5 ps
+     - 3.6 ps late (rising), 3.4 ps late (falling)
 
-Two differences remain. The insertion at SS is read with one clock transition
-for all slices, and the slices whose pins see the sharpest edges are up to
-5.2 ps off (``u_slice_3`` in run 013, ``u_slice_4`` in run 019). The fast
-view holds the clock-to-output of the latest paths, because ``write_timing_model`` writes one delay for both, and so it is 13 ps
-later than the earliest paths that a hold check at FF needs. A hold check in
-the top against a slice output is therefore up to 13 ps optimistic until the
-fast view is written from the earliest paths.
+Every value of run 020 is within its bound. The insertion at SS is still read
+with one clock transition for all slices, and the slices whose pins see the
+sharpest edges (``u_slice_4`` to ``u_slice_7``) stand up to 4.8 ps off, of
+which about 3 ps is the wire from the pin to the first cell that the flat
+values leave out.
 
 Port budgets
 ------------
@@ -424,73 +432,84 @@ the eight slices.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 16 16 16 14
+   :widths: 24 8 14 14 14 14 12
 
    * - Figure
      - Corner
      - Run 009
      - Run 013
      - Run 019
+     - Run 020
      - Source
    * - ``clk_core`` mean insertion, top registers
      - SS
      - 634.1 ps
      - 500.3 ps
      - 532.1 ps
+     - 503.5 ps
      - Sign-off, ``clock_arrival_clk_core_func_SS_ns``
    * - ``clk_core`` mean insertion, top registers
      - FF
      - 398.9 ps
      - 313.3 ps
      - 331.4 ps
+     - 315.0 ps
      - Sign-off, ``clock_arrival_clk_core_func_FF_ns``
    * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
      - SS
      - 594.2 to 752.7 ps
      - 475.8 to 571.4 ps
      - 472.1 to 598.8 ps
+     - 499.9 to 570.6 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` insertion, flat, earliest to latest (late arrivals)
      - FF
      - 338.7 to 485.5 ps
      - 292.7 to 360.5 ps
      - 289.1 to 374.3 ps
+     - 305.6 to 361.9 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` skew, flat (limit 100 ps)
      - SS
      - 158.5 ps
      - 95.6 ps
      - 126.7 ps
+     - 70.7 ps
      - ``scripts/flat_timing.tcl``
    * - ``clk_core`` skew, flat (limit 100 ps)
      - FF
      - 146.8 ps
      - 67.8 ps
      - 85.2 ps
+     - 56.3 ps
      - ``scripts/flat_timing.tcl``
    * - ``hclk`` mean insertion
      - SS, FF
      - 278.8 ps, 156.0 ps
      - 518.0 ps, 299.8 ps
      - 623.0 ps, 359.9 ps
+     - 595.7 ps, 344.6 ps
      - Sign-off
    * - ``tck`` mean insertion
      - SS, FF
      - 111.0 ps, 63.5 ps
      - 367.5 ps, 206.9 ps
      - 392.2 ps, 221.3 ps
+     - 367.3 ps, 206.8 ps
      - Sign-off
    * - Slice ``clk_core`` insertion in its view, underated, min to max
      - SS
      - 160.3 to 216.9 ps
      - 160.1 to 252.5 ps
      - 174.2 to 256.4 ps
+     - 173.7 to 255.7 ps
      - ``hj_slice_slow.lib``
    * - Slice ``clk_core`` insertion in its view, underated, min to max
      - FF
      - 99.7 to 145.1 ps
      - 97.5 to 158.7 ps
      - 106.4 to 160.6 ps
+     - 106.3 to 160.5 ps
      - ``hj_slice_fast.lib``
 
 Resets and test controls
@@ -545,8 +564,8 @@ clocked on the falling edge of ``tck``, heads channel 1. Shift hold at FF
 missed by 474 ps in run 009's sign-off. The top's clock tree has been rebuilt
 for it since (Specification, section *Top clock tree*), and each seed word's
 clock gate is delayed against its shadow registers in ``u_core_ctrl``. Shift
-hold passes in the sign-off of runs 016 to 019 at every corner (+1.1 ps at
-FF in run 019).
+hold passes in the sign-off of runs 016 to 020 at every corner (+1.2 ps at
+FF in run 020).
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +677,10 @@ of it is the macros' 2.0 mW each (Specification, section *Macro power*).
      - 135.6 mW
      - 215.2 mA
      - 7.7 mA
+   * - Sustained probe, run 020 (estimate)
+     - 135.4 mW
+     - 214.9 mA
+     - 7.7 mA
 
 The static IR drop inside the block is held to 2.4% of the supply at the
 sustained-probe power, 0.6% in the slice and 1.8% in the top (Specification,
@@ -688,28 +711,26 @@ Netlist simulation needs the project's model of ``fakeram_256x64``
 (``tb/fakeram_256x64.v``). The kit's model ORs each write into the array and
 starts unknown, so BIST fails every macro with it.
 
-Open items at release 1.0
--------------------------
+Open items
+----------
 
-Both levels pass their sign-off in run 019 (release 1.0), with nothing
-pending. Three of the project's own checks fail, and chip integration
-should know what each means (the README lists them with their causes):
+Both levels pass their sign-off in run 020, with nothing pending, and so do
+all of the project's own checks: flat timing through both levels in every
+mode (hold +1.2 ps at FF, +11.5 ps across a slice boundary), flat clock skew
+(70.7 ps at SS, 56.3 ps at FF) and the slice's views against flat timing.
+Chip integration should know where the margins are thin (the README lists
+them):
 
-* Flat clock skew through both levels is 126.7 ps at SS against 100 ps, the
-  south strip latest and the slices' registers earliest; at FF it is
-  85.2 ps. The chip's timing of paths between the top's registers and the
-  slices' sees this skew in full, and the top's and slices' sign-off runs
-  time those paths with it.
-* Flat hold through both levels misses at input ports, which the top's
-  sign-off times as passing; the flat run takes its port reference from the
-  mean of every register, the slices' included (35 to 57 ps earlier than the
-  top's own reference). Across a slice boundary, hold at FF is -5.0 ps in
-  flat timing and passes in the top's sign-off, because the slice's fast view
-  gives the clock-to-output of the latest paths, 13 ps later than the
-  earliest. A chip that times the slice from its fast view should allow
-  13 ps on hold at the slice's outputs, or time the block flat.
-* The slow view's insertion is up to 5.2 ps later than flat timing on 3 of
-  16 values, against a bound of 5 ps.
+* Top hold passes by 1.2 ps at ``hwdata[11]``, an input port path, against
+  the port budget as the sign-off counts it, from the register nearest the
+  mean clock arrival at each corner. The standalone SDC names one register
+  for all three corners (see *Hand-off views*), which at FF stands a few
+  picoseconds from the sign-off's; a chip that times the block with the
+  standalone SDC at FF alone should expect the port hold slack to differ by
+  that much.
+* The worst slew at a slice input is 0.316 ns against 0.32 ns.
+* Run 019's release 1.0 views and this layout differ: the views that
+  ``make views`` writes from run 020's layout replace them.
 
 Also:
 

@@ -225,3 +225,61 @@ path reaches short of its need, where its setup allows one, was tried on
 that database after the fact (three ``hwdata`` seed word inputs, routed
 clean, none left short). Run 020 does not use it, since the clone's ECO
 left hold at +1.2 ps in sign-off without it; it is kept out of the flow.
+
+The run
+-------
+
+``make signoff`` ran in a fresh clone of ``cc1d168`` on an empty build folder
+at 8 flow threads and ``SIGNOFF_CORES=12``. Its first ECO (the scripts of
+``cc1d168``) left ``u_slice_7/cfg_seed_addr[5]`` at 337.1 ps, so the clone
+was fast-forwarded to ``bb4cdda`` and ``make signoff`` started again, which
+reran only the top's ECO and final stages; that ECO's slew session stopped on
+the DRT-1231 above, and the clone was fast-forwarded to ``ad5f5eb`` and
+``make signoff`` started once more, again from the top's ECO. Every stage's
+key matched the content of ``ad5f5eb`` when the run ended. The slice's stages
+ran once: its tree stage differs from run 019's in the orientation of one
+cell (``hold3303``; the main build's rerun mirrored ``g_way[4].u_way/_202_``
+as well), and its sign-off figures equal run 019's.
+
+The ECO of ``ad5f5eb`` in the clone: one pin over the slew limit after the full
+route got its own buffer (``u_slice_7/cfg_seed_addr[5]``), and the retry took
+the untouched net ``net2383`` out once; the trims then took setup from
+-51.1 ps to +10.2 ps and left hold at +1.4 ps in the flow, with the port
+references offset by +7.6 ps (``hclk``), +4.6 ps (``clk_core``) and +1.4 ps
+(``tck``).
+
+Results
+-------
+
+.. code-block:: text
+
+   check                                  run 019                      run 020
+   hj_slice sign-off                      PASS, 28 checks              PASS, 28 checks (same figures)
+   hj_top sign-off                        PASS, 29 checks              PASS, 29 checks
+   top setup, SS                          +26.4 ps                     +10.2 ps (u_ingress/lane_build to ready_q[0])
+   top hold, FF                           +1.1 ps (hwdata[11])         +1.2 ps (hwdata[11])
+   top slew, worst                        0.289 ns                     0.316 ns (u_slice_7/build_payload[22])
+   top port skew, clk_core, SS / FF       34.2 / 29.8 ps               36.5 / 28.4 ps
+   top IR drop                            1.05%                        1.05% (VSS, 6.64 mV)
+   top power                              135.6 mW                     135.4 mW
+   top cells, area                        25,765, 4,085.0 um2          24,908, 4,023.4 um2
+   top hold buffers                       7.60% of cell area           6.20% (3,422 buffers)
+   own-flat-timing                        hold -27.4 ps FF (658),      18 of 18 pass: setup +10.2 ps SS,
+                                          -23.8 SS, shift SS -41.3,    hold +1.2 ps FF and +16.0 ps SS in every
+                                          -5.0 ps across a slice       mode; across a slice boundary setup
+                                                                       +18.3 ps, hold +11.5 ps FF
+   own-liberty                            2 of 10 fail (SS insertion   10 of 10 pass (SS insertion +4.8 ps,
+                                          5.2 ps, FF clock-to-output   FF clock-to-output +3.6 ps)
+                                          13.0 ps)
+   flat skew, SS / FF                     126.7 / 85.2 ps              70.7 / 56.3 ps
+   own-targets                            skew fails                   22 of 22 pass
+   BIST on the final netlists             18 of 18                     18 of 18
+   scan shift, slice / top                2 / 16 channels              2 / 16 channels
+
+``make signoff`` ended with ``own-checks passed`` and ``make signoff
+passed``; every own check on a damaged input was rejected as it must be (14
+of 14). ``make views`` then wrote the hand-off views of both levels from this
+layout (exit 0). The sign-off command's release bars (``--release``) were not
+run on this layout. The run took from 12:29 to 16:45 with the two restarts;
+the ECO of ``ad5f5eb`` and the final stage took 42 minutes, the two sign-offs
+and the own checks 95 minutes.

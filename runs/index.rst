@@ -280,6 +280,17 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 0 (router)
      - 25,765
      - 4,085
+   * - 020
+     - both
+     - ad5f5eb
+     - make signoff in a fresh clone (ECO rerun after two fast-forwards from cc1d168); both sign-offs, every own check passes
+     - 10.2
+     - 0
+     - 1.2
+     - 0
+     - 0 (router)
+     - 24,908
+     - 4,023
 
 .. toctree::
    :maxdepth: 1
@@ -303,3 +314,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    017-vt-trim
    018-eco-slew-margin
    019-release-signoff
+   020-views-references-tree

@@ -15,7 +15,7 @@ BIST of all 40 SRAMs through the TAP, and 16 top-level scan channels.
 
 <img src="doc/images/hj_top_routed.png" alt="Routed hj_top" width="120" align="right">
 
-The routed top (run 019, right, north up), 179.6 x 714.2 um: the eight slices
+The routed top (run 020, right, north up), 179.6 x 714.2 um: the eight slices
 in one column with 8.64 um channels, the ingress registers and broadcast in
 the west strip, the egress registers in the east strip and the AHB slave,
 counters, phase control, TAP and scan ports in the south strip. Each slice
@@ -25,26 +25,22 @@ along the north edge. The top's static drop map after the clock tree is
 
 ## Status
 
-Release 1.0. Both levels are signed off: SIGNOFF PASS for `hj_slice` and
-for `hj_top` in all three modes (func, bist, shift), in run 019, `make
-signoff` in a fresh clone on an empty build folder (the record gives its two
-fast-forwards, which reran only the top's ECO and final stages).
-`signoff/pending` is empty, and the sign-off command's release bars
-(`--release`) pass on both levels. The design, flow and checks of release 1.0 are
-those of commit `e80a1b7`; the release commit is `fb4f9de` (tag `v1.0`),
-which adds only records and documents to it, as does the commit after it
-with the CI figure. CI passed on `fb4f9de` from a fresh clone with an empty
-HOME in 38 minutes. The release note is `doc/release.rst`.
+Both levels are signed off and every one of the project's own checks
+passes. Run 020, `make signoff` of commit `ad5f5eb` in a fresh clone on an
+empty build folder (its record gives the two fast-forwards of the top's ECO
+scripts, which reran only the top's ECO and final stages), gives SIGNOFF
+PASS for `hj_slice` (28 checks) and for `hj_top` (29 checks) in all three
+modes (func, bist, shift), nothing pending, and `own-checks passed`: flat
+timing through both levels, the slice's timing views against flat timing,
+flat clock skew (70.7 ps at SS, 56.3 ps at FF) and every other own target.
+The sign-off command's release bars (`--release`) were not run on run 020.
 
-Three of the project's own checks still fail in run 019 (`own-checks
-failed: own-flat-timing own-liberty own-targets`), and the block is handed
-off with them listed (see *What is closed and what is open*): flat hold
-through both levels (at input ports, which the top's sign-off times as
-passing, and -5.0 ps across a slice boundary at FF), the slice's timing
-views against flat timing (the fast view's clock-to-output 13.0 ps late, the
-slow view's insertion 5.2 ps late on 3 of 16 values), and flat clock skew at
-SS (126.7 ps against 100 ps). `make signoff` therefore ends with `make
-signoff failed: own-checks`, while both sign-off runs pass.
+Release 1.0 (tag `v1.0`, commit `fb4f9de`, the design, flow and checks of
+`e80a1b7`, run 019) passed both sign-offs and left three own checks open;
+`doc/release.rst` is its release note. Run 020 changed the slice's timing
+views, the top's clock tree and ECO, and the flat check's constraints, and
+its layout and hand-off views replace run 019's. No release has been cut
+from it.
 
 ## RTL freeze
 
@@ -62,11 +58,12 @@ utilization gives, for the specification's limits:
 
 ## Targets and results
 
-Every figure comes from run 019 (`make signoff` of commit `e80a1b7` in a
+Every figure comes from run 020 (`make signoff` of commit `ad5f5eb` in a
 fresh clone: the sign-off of both levels and the own checks), unless the
-row names another run. The slice's layout in run 019 is the one of runs 010,
-012 and 016 to the byte. Figures that rest on the SRAM's typical-only timing
-view are estimates.
+row names another run. The slice's tree stage in run 020 differs from run
+019's in the orientation of one cell (`hold3303`), and its sign-off figures
+are run 019's. Figures that rest on the SRAM's typical-only timing view are
+estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -79,91 +76,93 @@ view are estimates.
 | Slice setup / hold, all modes, SS, TT and FF, extracted | at least 0 | +14.5 ps / +2.8 ps | sign-off | met |
 | Slice static IR drop | 0.6% (slice share) | 0.51% (3.19 mV) | sign-off | met |
 | Slice power, sustained-probe window | (figure) | 15.43 mW | sign-off | measured |
-| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 checks | run 019 | met |
-| Top setup, all modes | at least 0 | +26.4 ps at SS (`ing7_phase` into `u_ingress`) | sign-off | met |
-| Top hold, all modes | at least 0 | +1.1 ps at FF (`hwdata[11]` into a seed word), shift +1.1 ps | sign-off | met, thin |
-| Port skew at clk_core's port registers | at most 47 ps | top 34.2 ps at SS and 29.8 ps at FF, slice 21.6 and 22.7 ps | sign-off | met |
-| Slew | at most 0.32 ns | slice met; top worst 0.289 ns at SS | sign-off | met (4 pins over in run 017) |
-| Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV), worst of both rails, slice power included | sign-off | met |
+| Sign-off of the slice, all three modes | SIGNOFF PASS | PASS, 28 checks (run 020); `--release` PASS, 29 checks (run 019) | run 020 | met |
+| Top setup, all modes | at least 0 | +10.2 ps at SS (`u_ingress/lane_build` into `ready_q[0]`) | sign-off | met |
+| Top hold, all modes | at least 0 | +1.2 ps at FF (`hwdata[11]` into a seed word), shift +1.2 ps | sign-off | met, thin |
+| Port skew at clk_core's port registers | at most 47 ps | top 36.5 ps at SS and 28.4 ps at FF, slice 21.6 and 22.7 ps | sign-off | met |
+| Slew | at most 0.32 ns | slice met; top worst 0.316 ns at SS (`u_slice_7/build_payload[22]`) | sign-off | met, thin (1 pin over before the ECO's slew session, run 020) |
+| Top static IR drop | 1.8% (top share) | 1.05% (6.64 mV, VSS), worst of both rails, slice power included | sign-off | met |
 | Static IR drop, sum of both levels | 2.4% at the sustained-probe power | 1.56% (0.506% + 1.054%) | own check | met |
-| Block power, sustained-probe window | (figure) | 135.6 mW, the eight slices at 15.43 mW each included | sign-off | measured |
+| Block power, sustained-probe window | (figure) | 135.4 mW, the eight slices at 15.43 mW each included | sign-off | measured |
 | DRC, both levels | no class beyond a stock block's | slice met; top met | sign-off | met |
 | Router violations, both levels | 0 | 0 and 0 | sign-off | met |
 | LVS, both levels | pass | pass | sign-off | met |
 | Timing exceptions match paths | every exception matches | 32 of 32 match | sign-off | met |
-| Sign-off of the top, all three modes | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | run 019 | met |
-| Top clock insertion, the top's registers, SS | (figure) | 532 ps mean for clk_core, 623 ps for hclk (sign-off); clk_core 472 to 599 ps flat | sign-off, own check | measured |
+| Sign-off of the top, all three modes | SIGNOFF PASS | PASS, 29 checks (run 020); `--release` PASS, 30 checks (run 019, not run on run 020) | run 020 | met |
+| Top clock insertion, the top's registers, SS | (figure) | 504 ps mean for clk_core at its port registers (sign-off); clk_core 500 to 571 ps flat, the slices' flops included | sign-off, own check | measured |
 | Slice cells (estimate 21,000) | planned size | 13,935 synthesized, 17,155 routed | sign-off | under |
-| Top cells (estimate 15,000) | planned size | 25,765 routed | sign-off | over: 4,257 of them hold buffers, and the slew buffers into the slices |
-| Hold buffers, top | under 8% of cell area | 7.60% (310.3 of 4,085.0 um2) | own count of the routed database | met, thin |
+| Top cells (estimate 15,000) | planned size | 24,908 routed | sign-off | over: 3,422 of them hold buffers, and the slew buffers into the slices |
+| Hold buffers, top | under 8% of cell area | 6.20% (249.5 of 4,023.4 um2) | own count of the routed database | met |
 | Slice utilization | 54% | 53.5% routed | own check | met |
 | Scan balance, 16 channels | longest within 5% of the mean | 1,908 to 1,909 shift cycles (0.05%) | own check | met |
-| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.57% | own check | met |
+| Stitch wire | under 10% of routed signal wire | slice 3.76%, top 5.58% | own check | met |
 | Top channels | at most 12 um | 8.64 um | own check | met |
-| SLVT share | at most 25% | slice 0.5%, top 0.8%, flat 0.6% | own check | met |
-| Clock skew, flat through both levels | at most 100 ps | 126.7 ps at SS, 85.2 ps at FF over 28,842 registers (latest in the south strip) | own check | open |
-| Flat timing through both levels | at least 0 | setup +22.7 ps at SS; hold at FF -27.4 ps on 658 endpoints and at SS -23.8 ps on 121 (shift SS -41.3 ps), the worst paths starting at input ports, and -5.0 ps across a slice boundary at FF; every loaded driver annotated | own check | open |
-| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | setup, hold, SS clock-to-output and FF insertion within bounds; SS insertion 5.2 ps late on 3 of 16 values; FF clock-to-output 13.0 ps late (the fast view holds the latest paths) | own check | open |
+| SLVT share | at most 25% | slice 0.5%, top 1.0%, flat 0.6% | own check | met |
+| Clock skew, flat through both levels | at most 100 ps | 70.7 ps at SS, 56.3 ps at FF over 28,842 registers (126.7 and 85.2 ps in run 019) | own check | met |
+| Flat timing through both levels | at least 0 | every mode: setup +10.2 ps at SS, hold +1.2 ps at FF and +16.0 ps at SS; across a slice boundary setup +18.3 ps, hold +11.5 ps at FF (-5.0 ps in run 019); every loaded driver annotated | own check | met |
+| Slice timing views against flat timing | insertion within 5 ps, arcs within 5 to 10 ps | every arc within its bound; worst SS insertion +4.8 ps, FF clock-to-output +3.6 ps (run 019: 5.2 and 13.0 ps) | own check | met, insertion thin |
 | Macro power counted once | each SRAM's power once | slice met; top 123.42 mW for the eight slices, as their runs give | own check | met |
 | Scan shift through every channel, netlists | every flop in place | slice 2 of 2, top 16 of 16 channels | own check | met |
 | BIST on the final netlists, 3 stuck macros | passes, names each stuck macro | clean run passes on all 40 macros; slice 7 way 4, slice 5 way 2 and slice 0 way 0 each named by their own fail bit (18 of 18 items) | own check | met |
-| Hand-off views (`make views` output) | built from the final layout | both levels built from run 019's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack), scan channel file, TAP map | run 019 | met |
+| Hand-off views (`make views` output) | built from the final layout | both levels built from run 020's layout: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC per mode (each read back with equal port slack, resolved with ungated sequential cells), scan channel file, TAP map | run 020 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL of both levels,
 the reference model and the self-checking testbench, the constraints of all
 three modes for both levels, the sign-off of both levels (SIGNOFF PASS in
-run 019, with nothing pending), the top's power grid, IR drop, DRC and LVS,
+run 020, with nothing pending), the top's power grid, IR drop, DRC and LVS,
 its timing exceptions, setup, hold, slew and port skew in every mode, the
-count of the slices' power in the top, BIST and scan shift on the final
-netlists, and the production test hand-off documents
-(`doc/production_test.rst`: TAP instruction map, BIST sequence, scan
-channel file).
+count of the slices' power in the top, flat timing and flat clock skew
+through both levels, the slice's timing views against flat timing, BIST and
+scan shift on the final netlists, and the production test hand-off
+documents (`doc/production_test.rst`: TAP instruction map, BIST sequence,
+scan channel file).
 
-Open, each an own check that fails in run 019:
+Closed in run 020 (its record, `runs/020-views-references-tree.rst`, has the
+readings, the causes and the before-and-after figures):
 
-- Flat clock skew through both levels is 126.7 ps at SS (at most 100); FF
-  passes at 85.2 ps. The south strip's registers are latest (598.8 ps) and
-  the slices' earliest (472.1 ps). Run 018 read the routed top at the route
-  stage and after the ECO: the ECO's full route does not move the south
-  strip, and the skew is set at the tree stage, whose estimate put the
-  slices' flops 35 ps later and the south strip 22 to 25 ps earlier than
-  routing did. The earlier attempts were the tree's redesign from the
-  registers' positions (run 010), the trunks (runs 012 and 013) and the
-  routing allowances of the shift clocks (runs 015 and 016); the next is a
-  tree stage that balances on the routed figures.
-- Flat hold through both levels misses at FF by -27.4 ps on 658 endpoints
-  and at SS by -23.8 ps on 121 (shift at SS -41.3 ps). The 20 worst paths
-  that the flat run writes for each mode and corner all start at input
-  ports, which the top's sign-off times as passing; how many of the other
-  failing endpoints start inside the block was not counted. The port budgets count
-  from the mean clock arrival of the registers, and a flat session, which
-  has no database to name the hardened blocks, takes the mean over every
-  register, the slices' included. Its reference registers in run 019
-  (`u_slice_5/u_insert/g_queue[5].entry_q[29]` at FF,
-  `u_slice_6/u_stash/g_entry[6].key_q[31]` at SS) stand 35.2 ps and
-  57.4 ps earlier than the top's own (`u_core_ctrl/g_shadow[2].way_seed[64]`),
-  more than every port miss. The flat check itself was not changed.
-- Hold across a slice boundary is -5.0 ps at FF in flat timing, which the
-  top's sign-off does not see, since the slice's fast view states the
-  clock-to-output of the latest paths (13.0 ps later than the earliest,
-  `write_timing_model` writes one delay for both). The slow view's
-  insertion is 5.2 ps late on 3 of 16 values against a bound of 5 ps. A
-  fast view written from the earliest paths would change the top from its
-  synthesis on, and was not tried.
-- Top hold passes with 1.1 ps to spare, and top hold buffers are 7.60% of
-  cell area, under the 8% limit with little to spare. The top's tree stage
-  is not exactly repeatable at 8 threads (909 hold buffers in run 019, 908
-  from the same inputs in run 016), and the full route in the ECO moved hold
-  by 4.2 to 7.4 ps, which the hold trims after it take back.
+- Flat hold at the input ports: the flat check took its port references
+  from a mean over every register, the slices' included, and the hand-off
+  copies read the kit's gated Liberty, under which the registers behind a
+  clock gate carry no clock in shift. The flat check now reads the top's
+  standalone constraints resolved one corner at a time with ungated cells,
+  whose registers are the sign-off's at every mode and corner.
+- Hold across a slice boundary: the slice's fast view now holds the
+  earliest clock-to-output (the tool writes the latest), so the top's
+  sign-off and repair see the boundary paths as flat timing does.
+- The slow view's insertion: the views' clock transition comes from the
+  routed top's slews (run 019) instead of run 013's.
+- Flat clock skew: the slices' branch now aims their latest flop after the
+  top's register mean by the drift that routing showed in run 019, which
+  centres the slices' registers in the top's.
+
+Open and thin:
+
+- Top hold passes by 1.2 ps at `hwdata[11]`, a port path: the flow's
+  sessions load both corners and take the port reference nearest the mean at
+  both, 7.6 ps later at FF than the sign-off's, and the trims now allow for
+  that offset but can only slow cells on the path, whose hold buffers are
+  RVT already. A session that adds a hold buffer in front of such a register
+  was tried on run 020's main build and is not in the flow.
+- Top setup passes by 10.2 ps, and the worst top slew is 0.316 ns against
+  0.32 ns. The ECO's full route made single nets 1.8 times slower than at
+  the route stage; the slew session after it mends each such pin.
+- The slow view's insertion is within 5 ps by 0.2 ps (`u_slice_4`); about
+  3 ps of it is the pin-to-first-cell wire that the flat check cannot read
+  (Integration notes, section *Timing views*).
+- The top's tree stage and the slice's are not exactly repeatable at 8
+  threads (one slice cell came out mirrored in run 020's clone against run
+  019, two in the main build).
 - Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
   runs 011 and 016 explain why no port sequence that the interface allows
   shows them.
-- CI took 38 minutes on the release commit `fb4f9de`, against an aim of 20.
+- CI took 32 minutes on commit `0f5cdda` (a fresh clone with an empty HOME,
+  while run 020's sign-off shared the machine), against an aim of 20.
+- `signoff run --release` was not run on run 020's layout.
 
-The figures in this README come from run 019, the design, flow and checks
-of commit `e80a1b7`.
+The figures in this README come from run 020, the design, flow and checks
+of commit `ad5f5eb`.
 
 ## Building and testing
 
