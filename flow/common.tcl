@@ -34,11 +34,101 @@ proc strict { args } {
 }
 
 proc read_constraints { } {
-  strict read_sdc $::env(FLOW_SDC)
+  read_aligned_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   if { [info exists ::signal_wire_layers] } {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
+}
+
+# The first alignment counts from the values in the file
+proc read_aligned_sdc { path } {
+  if { [array exists ::clock_arrival::chosen] } {
+    array unset ::clock_arrival::chosen
+  }
+  set ::port_offsets_applied [dict create]
+  strict read_sdc $path
+  align_port_references
+}
+
+# How much later the register that at_mean_arrival chose for each clock
+# arrives than the register nearest that corner's own mean, at each loaded
+# corner (ps). With both corners loaded, at_mean_arrival takes the register
+# nearest the mean at both, while the sign-off command reads one corner a
+# session and takes the one nearest that corner's mean. On run 020's main
+# build hclk's register here came 7.8 ps later at FF than the sign-off's.
+proc port_reference_offsets { } {
+  sta::worst_slack_cmd max
+  set offsets [dict create]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),} $key -> clock
+    set pin $::clock_arrival::chosen($key)
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set nearest ""
+      dict for {register corners} $pins {
+        if { [dict exists $corners $corner]
+             && ($nearest eq "" || abs([dict get $corners $corner] - $mean) < abs($nearest - $mean)) } {
+          set nearest [dict get $corners $corner]
+        }
+      }
+      dict set offsets $clock $corner \
+        [expr { [sta::time_sta_ui [dict get $arrivals $corner]] - [sta::time_sta_ui $nearest] }]
+    }
+  }
+  return $offsets
+}
+
+# Port budgets as the sign-off command reads them. Every input and output
+# delay against a chosen register moves by that register's offset, the -max
+# delays by the slow corner's and the -min ones by the fast corner's, so that
+# repair here sees the sign-off's port paths: an input starts that much
+# earlier and an output's budget that much later. The offsets follow the
+# parasitics, so a session aligns again once it has estimated or read them.
+# With one corner loaded the offsets are zero.
+proc align_port_references { } {
+  if { [array size ::clock_arrival::chosen] == 0 } {
+    return
+  }
+  set offsets [port_reference_offsets]
+  dict for {clock corners} $offsets {
+    puts [format "Port reference of %s: %s ps from the register nearest each corner's mean" $clock \
+      [join [lmap {corner offset} $corners { format "%s %+.1f" $corner $offset }] ", "]]
+  }
+  set written [file join $::level_dir reports port_delays.sdc]
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set moved 0
+  foreach line $lines {
+    if { ![regexp {^(set_input_delay|set_output_delay) (\S+) (.*-reference_pin .*)$} $line -> command value rest] } {
+      continue
+    }
+    if { ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock] || ![dict exists $offsets $clock] } {
+      error "align_port_references: no offset for: $line"
+    }
+    if { [string match "* -max *" " $rest "] } {
+      set side slow
+    } elseif { [string match "* -min *" " $rest "] } {
+      set side fast
+    } else {
+      error "align_port_references: neither -max nor -min in: $line"
+    }
+    set offset [dict get $offsets $clock $side]
+    set applied 0.0
+    if { [dict exists $::port_offsets_applied $clock $side] } {
+      set applied [dict get $::port_offsets_applied $clock $side]
+    }
+    set sign [expr { $command eq "set_input_delay" ? -1 : 1 }]
+    # Without -add_delay the value replaces the one of the same reference
+    regsub { -add_delay} $rest {} rest
+    eval $command [expr { $value + $sign * ($offset - $applied) }] $rest
+    incr moved
+  }
+  set ::port_offsets_applied $offsets
+  puts "Port references aligned: $moved delays moved"
 }
 
 # Cell counts by kind and threshold voltage, macros apart

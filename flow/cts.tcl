@@ -277,6 +277,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+align_port_references
 report_clock_arrivals
 report_checks -path_delay min -scenes fast -group_path_count 50 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $report_dir/cts_hold_before_repair.rpt
@@ -292,7 +293,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_repair_args
 detailed_placement {*}$detailed_place_args
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -25,6 +25,7 @@ if { $::env(ECO_STEP) eq "extract" } {
 foreach corner {slow fast} {
   read_spef -corner $corner $parasitics
 }
+align_port_references
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -37,6 +37,7 @@ write_spef $final_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final_dir/6_final.spef
 }
+align_port_references
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $report_dir/route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \

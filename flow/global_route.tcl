@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
 global_route -resistance_aware -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+align_port_references
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

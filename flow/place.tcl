@@ -15,7 +15,6 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
 detailed_placement {*}$detailed_place_args
-optimize_mirroring
 check_placement -verbose
 
 # Timing: setup at SS, hold at FF, clocks still ideal
@@ -40,8 +39,3 @@ write_stage_db 3_place
 # is already written, so the guides stay out of it
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -allow_congestion -verbose
-
-# Picture for the documents
-write_def $level_dir/3_place.def
-exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/picture.py $level_dir/3_place.def $level_dir/${level}_placed.png \
-  $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) >@ stdout

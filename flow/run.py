@@ -34,6 +34,10 @@ DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
 # maps to LVT and RVT, and SLVT is left to the repairs after it.
 SYNTH_DONT_USE = DONT_USE + " *_ASAP7_75t_SL"
 
+# What the top reads of the routed slice
+SLICE_OUTPUTS = ["hj_slice.lef", "hj_slice_slow.lib", "hj_slice_typical.lib", "hj_slice_fast.lib",
+                 "scan_channels.txt", os.path.join("final", "6_final.def")]
+
 # Core clock period for the interim constraints (ps)
 CORE_PERIOD = 943.3
 
@@ -174,8 +178,12 @@ class Stage:
             files += sources + includes + [os.path.join(FLOW, level, "config.mk"), sdc_file(level)]
             settings += [f"dont_use={DONT_USE}", f"synth_dont_use={SYNTH_DONT_USE}", tool_versions()]
             if level == "hj_top":
-                settings.append("slice=" + (Stage("hj_slice", "abstract").stored_key() if SLICE_VIEWS else "placed"))
-                if not SLICE_VIEWS:
+                # The slice by what the top reads of it, so that the top is
+                # built again when those files' content changes
+                if SLICE_VIEWS:
+                    files += [os.path.join(level_dir("hj_slice"), name) for name in SLICE_OUTPUTS]
+                else:
+                    settings.append("slice=placed")
                     files += [os.path.join(PLACED_VIEWS, name)
                               for name in ("hj_slice.lef", "hj_slice_slow.lib", "hj_slice_fast.lib")]
         else:
@@ -278,6 +286,7 @@ class Stage:
             "FLOW_SDC": sdc_file(self.level),
             "THREADS": str(THREADS),
             "SLICE_DIR": level_dir("hj_slice"),
+            "STAGE": self.name,
         })
         os.makedirs(os.path.join(self.dir, "reports"), exist_ok=True)
         script = os.path.join(FLOW, f"{self.name}.tcl")
@@ -305,7 +314,10 @@ class Stage:
 # Scripts that a level runs after a stage's own, each in a session of its
 # own on the database that the stage wrote
 FOLLOWING_SCRIPTS = {
-    ("hj_top", "cts"): ["shift_hold.tcl"],
+    ("hj_slice", "place"): ["mirror.tcl"],
+    ("hj_slice", "cts"): ["mirror.tcl"],
+    ("hj_top", "place"): ["mirror.tcl"],
+    ("hj_top", "cts"): ["shift_hold.tcl", "mirror.tcl"],
     ("hj_top", "eco"): ["hj_top/eco_shift.tcl", "hj_top/eco_route.tcl", "hj_top/eco_extract.tcl",
                         "hj_top/eco_slew.tcl", "hj_top/eco_extract_slew.tcl",
                         "hj_top/eco_trim_shift.tcl", "hj_top/eco_trim.tcl"],
@@ -342,7 +354,8 @@ STAGE_SCRIPTS = {
     "global_place": lambda level: [os.path.join(FLOW, "global_place.tcl")]
     + existing(os.path.join(FLOW, level, "regions.tcl")),
     "stitch": lambda level: [os.path.join(FLOW, "stitch.tcl")] + existing(SCAN_STITCH),
-    "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")],
+    "place": lambda level: [os.path.join(FLOW, "place.tcl"), os.path.join(FLOW, "picture.py")]
+    + following_inputs(level, "place"),
     "cts": lambda level: [os.path.join(FLOW, "cts.tcl"), os.path.join(FLOW, "clock_balance.tcl")]
     + existing(os.path.join(FLOW, level, "clock_tree.tcl")) + following_inputs(level, "cts"),
     "global_route": lambda level: [os.path.join(FLOW, "global_route.tcl")],

@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/hj_top/shift_clocks.tcl
 read_libraries_ungated
 read_db $level_dir/4_cts.odb
 set ::clock_tree_built 1
-strict read_sdc $::env(FLOW_SHIFT_SDC)
+read_aligned_sdc $::env(FLOW_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists signal_wire_layers] } {
   set_wire_rc -signal -layers $signal_wire_layers
@@ -21,6 +21,7 @@ if { [info exists signal_wire_layers] } {
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+align_port_references
 
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $report_dir/shift_hold_before_repair.rpt
@@ -30,6 +31,7 @@ report_tns -min
 delay_seed_gates $routed_seed_allowance cts
 delay_east_taps $routed_south_allowance cts
 estimate_parasitics -placement
+align_port_references
 report_worst_slack -min
 report_tns -min
 

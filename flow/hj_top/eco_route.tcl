@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_2_route.spef
 }
+align_port_references
 est::set_parasitics_src placement
 
 set block [ord::get_db_block]
@@ -68,7 +69,7 @@ set_wire_rc -signal -resistance 0.0385 -capacitance 0.235
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 set_wire_rc -signal -layers $signal_wire_layers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 report_eco "repaired, new nets estimated"
 
 # Only new and resized cells move

@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/hj_top/shift_clocks.tcl
 read_libraries_ungated
 read_db $level_dir/5_3_eco.odb
 set ::clock_tree_built 1
-strict read_sdc $::env(FLOW_SHIFT_SDC)
+read_aligned_sdc $::env(FLOW_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists signal_wire_layers] } {
   set_wire_rc -signal -layers $signal_wire_layers
@@ -26,6 +26,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_2_route.spef
 }
+align_port_references
 est::set_parasitics_src placement
 
 # The session routes its changes globally, so that the guides of its nets

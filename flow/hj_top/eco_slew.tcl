@@ -4,7 +4,7 @@
 # than at the route stage (net1564, from wire1564 in the west strip to the
 # build_payload[2] pins of slices 5 to 7: 192.7 ps at u_slice_7 at the route
 # stage, 348.9 ps after the full route), beyond the 1.41 times of run 017,
-# and the driver was already the fastest BUFx16f. Each pin over the limit on
+# and the driver was already the fastest BUFx16f. Each pin over the ECO's limit on
 # the extracted full route therefore gets a buffer of its own halfway along
 # its wire from the driver, only the new cells are legalized, and only the
 # nets that changed are routed again. Reads 5_3_eco.odb and 5_3_eco.spef and
@@ -25,8 +25,10 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_3_eco.spef
 }
+align_port_references
 set block [ord::get_db_block]
 
+set_max_transition $eco_max_slew [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]

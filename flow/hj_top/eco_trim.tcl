@@ -11,6 +11,7 @@ read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_3_eco.spef
 }
+align_port_references
 set db [ord::get_db]
 source $::env(FLOW_DIR)/hj_top/vt_trim.tcl
 report_worst_slack -max
@@ -45,7 +46,8 @@ foreach setup_path $setup_paths {
   }
 }
 
-# Slew: the driver of each pin over its limit
+# Slew: the driver of each pin over the ECO's limit
+set_max_transition $eco_max_slew [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]
@@ -69,9 +71,8 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
 }
 
 # Func hold last, since the full route before these sessions moved hold by
-# up to 7.4 ps from the 5 ps that the repair left (run 019). The margin is
-# the one that eco.tcl uses on extracted parasitics.
-trim_hold 2.0 $setup_margin
+# up to 7.4 ps from what the repair left (run 019)
+trim_hold $trim_hold_margin $setup_margin
 
 report_worst_slack -max
 report_tns -max

@@ -10,17 +10,17 @@ source $::env(FLOW_DIR)/hj_top/shift_clocks.tcl
 read_libraries_ungated
 read_db $level_dir/5_3_eco.odb
 set ::clock_tree_built 1
-strict read_sdc $::env(FLOW_SHIFT_SDC)
+read_aligned_sdc $::env(FLOW_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/5_3_eco.spef
 }
+align_port_references
 set db [ord::get_db]
 source $::env(FLOW_DIR)/hj_top/vt_trim.tcl
 report_worst_slack -min
 
-# The margin is the one that eco.tcl uses on extracted parasitics
-trim_hold 2.0 $setup_margin
+trim_hold $trim_hold_margin $setup_margin
 
 report_worst_slack -max
 report_worst_slack -min

@@ -108,6 +108,14 @@ set clock_repeater_distance 60.0
 # Timing repair margins (ps)
 set setup_margin 10
 set hold_margin 5
+# The ECO's repair is followed by a full route, which lowered hold by 4.2 to
+# 7.4 ps on the paths nearest the margin (run 019), and sign-off wants 3 ps
+# to spare. The trims on the final route then work to the trim margin.
+set eco_hold_margin 8
+set trim_hold_margin 3.5
+# The kit's limit is 320 ps. The ECO works to 300 ps, since the full route
+# raised one pin from 193 to 349 ps (run 020) and left the worst at 316 ps.
+set eco_max_slew 300
 
 # Routing
 set routing_adjustment 0.25

@@ -55,82 +55,13 @@ proc worst_setup_through { cell } {
   return $worst
 }
 
-# How much later, at FF, the register that this session's at_mean_arrival
-# chose for each clock arrives than the one nearest FF's mean (ps). The sign-off
-# command reads one corner a session, so at FF its port budgets count from
-# the register nearest FF's own mean, while a session with both corners
-# takes the one nearest the mean at both. A path from an input port then
-# reads hold here better than in sign-off by this much, and one into an
-# output port worse: on run 020's main build the trim read +4.4 ps at
-# hwdata[11] and the sign-off -3.3 ps, with hclk's register here 7.8 ps
-# later at FF than the sign-off's.
-proc port_reference_offsets { } {
-  # Arrivals are read from the search, which must be up to date
-  sta::worst_slack_cmd max
-  set offsets [dict create]
-  foreach key [array names ::clock_arrival::chosen] {
-    regexp {^([^,]+),} $key -> clock
-    set pin $::clock_arrival::chosen($key)
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if { ![dict exists $arrivals $clock fast] } {
-      error "no FF arrival of $clock at its port reference [get_full_name $pin]"
-    }
-    set own [dict get $arrivals $clock fast]
-    # The register that a session with FF alone would choose: the one whose
-    # arrival lies nearest FF's mean
-    lassign [::clock_arrival::measure $clock] name pins means
-    set mean [dict get $means fast]
-    set nearest ""
-    dict for {register corners} $pins {
-      if { [dict exists $corners fast]
-           && ($nearest eq "" || abs([dict get $corners fast] - $mean) < abs($nearest - $mean)) } {
-        set nearest [dict get $corners fast]
-      }
-    }
-    dict set offsets $clock [expr { [sta::time_sta_ui $own] - [sta::time_sta_ui $nearest] }]
-  }
-  dict for {clock offset} $offsets {
-    puts [format "Trim: %s's port reference %+.1f ps from the register nearest its mean at FF" $clock $offset]
-  }
-  return $offsets
-}
-
-# The hold that a path needs here: the margin, and for a path from or to a
-# port, the offset of its clock's reference where it favours this session
-proc hold_needed { path margin offsets } {
-  set needed $margin
-  foreach {side property sign} {startpoint startpoint_clock 1 endpoint endpoint_clock -1} {
-    if { ![get_property [get_property $path $side] is_port] } {
-      continue
-    }
-    set clock [get_property $path $property]
-    if { $clock eq "" || $clock eq "NULL" } {
-      continue
-    }
-    set name [get_property $clock name]
-    if { [dict exists $offsets $name] } {
-      set needed [expr { $needed + max(0.0, $sign * [dict get $offsets $name]) }]
-    }
-  }
-  return $needed
-}
-
 # Hold: the cells of each path under its margin go one flavour slower, the
 # launching flop first, while that helps the path and every setup check
 # through the cell keeps the setup margin. The path objects are freed by the
 # first swap, so the endpoints and cells are taken by name before it.
 proc trim_hold { margin setup_margin } {
-  set offsets [port_reference_offsets]
-  set widest $margin
-  foreach offset [dict values $offsets] {
-    set widest [expr { max($widest, $margin + abs($offset)) }]
-  }
   set hold_paths {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $widest] {
-    set needed [hold_needed $path $margin $offsets]
-    if { [get_property $path slack] >= $needed } {
-      continue
-    }
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $margin] {
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -141,10 +72,10 @@ proc trim_hold { margin setup_margin } {
       lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
     set end [get_property $path endpoint]
-    lappend hold_paths [list [get_full_name $end] [get_property $end is_port] $cells $needed]
+    lappend hold_paths [list [get_full_name $end] [get_property $end is_port] $cells]
   }
   foreach hold_path $hold_paths {
-    lassign $hold_path end_name is_port cells needed
+    lassign $hold_path end_name is_port cells
     if { $is_port } {
       set end [sta::get_port_pin [get_ports $end_name]]
     } else {
@@ -153,7 +84,7 @@ proc trim_hold { margin setup_margin } {
     foreach cell_name $cells {
       set cell [get_cells $cell_name]
       set inst [sta::sta_to_db_inst $cell]
-      while { [get_property $end slack_min] < $needed
+      while { [get_property $end slack_min] < $margin
               && [set slower [slower_master [set master [[$inst getMaster] getName]]]] ne "" } {
         set before [get_property $end slack_min]
         $inst swapMaster [$::db findMaster $slower]
