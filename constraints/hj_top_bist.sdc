@@ -146,12 +146,12 @@ foreach capture $clocks {
     set_false_path -hold -from $launch -to [get_clocks $capture]
 }
 
-# scan_in also reaches the hclk and tck flops that head some channels. In
-# this mode scan_en keeps SI from those flops, so the bound only keeps the
-# pins constrained. The port's budget starts at the mean clock arrival of
-# clk_core's registers, about 690 ps at SS once the tree's taps are balanced,
-# and one core cycle from there left 60 ps for the wire from the port; the
-# bound is two core cycles. The testbench gives scan_in a new random value
+# scan_in also reaches the hclk and tck flops that head some channels. In this
+# mode scan_en keeps SI from those flops, so the bound only keeps the pins
+# constrained. The port's budget starts at the clk_core register nearest the
+# mean arrival (508.6 ps at SS in run 020), and through scan_in's hold buffers
+# the latest path reached its flop 1,056 ps after the edge, over one core
+# cycle, so the bound is two. The testbench gives scan_in a new random value
 # every core cycle while scan_en is low, and every check of every run holds.
 set_max_delay 1886.6 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {hclk tck}]
 

@@ -512,6 +512,200 @@ the eight slices.
      - 106.3 to 160.5 ps
      - ``hj_slice_fast.lib``
 
+Timing exceptions
+-----------------
+
+Every path of the block is timed as a single-cycle path except those below.
+An asynchronous path gets a ``set_max_delay -ignore_clock_latency`` and loses
+only its hold check. Two kinds of path are not timed at all: those to
+``scan_out`` in ``func`` and ``bist``, and those from the reset pins through
+the clear arcs of the reset synchronizers. ``bist`` has the constraints of
+``func`` under its own name and covers the same endpoints, so one row serves
+both modes. Each reason is written beside its exception in
+``constraints/hj_top_<mode>.sdc``.
+
+The endpoint counts are those of run 020's sign-off, which counts them for
+each exception on the routed top at SS (the ``covers`` rows of
+``build/signoff/hj_top/timing/<mode>/SS/audit.tsv``). The endpoints
+themselves were listed in a separate OpenSTA session on the same database,
+libraries, SS parasitics and constraints. The path exceptions were held back
+while the constraints were read, the delay limits were applied, and then
+``find_timing_paths`` (setup and hold) collected the endpoint of every path
+that each exception's ``-from``, ``-through`` and ``-to`` objects select. It
+gave the sign-off's count for every exception. Where two numbers are given,
+the ``set_max_delay`` and the ``set_false_path -hold`` on the same paths
+cover the same endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 11 30 26
+
+   * - Exception
+     - Modes
+     - Endpoints
+     - Endpoints reached
+     - Reason
+   * - ``set_false_path -to scan_out*``
+     - ``func``, ``bist``
+     - 16
+     - The 16 ``scan_out`` ports
+     - The tester strobes ``scan_out`` only during a shift, which ``shift``
+       times. In these modes the exit latch passes a value that nothing
+       samples.
+   * - ``set_max_delay 943.3`` and ``set_false_path -hold``, from
+       ``rst_core_n``
+     - ``func``, ``bist``
+     - 18 and 18
+     - The eight ``ing*_ready`` ports, ``u_ingress/ready_q[0]``, the clears
+       (``RESETN``) of both flops of ``u_core_reset``, ``u_core_reset_ahb``
+       and ``u_core_reset_tap`` (6) and the reset input of each one's
+       test-mode bypass gate (3)
+     - The pin reaches only reset synchronizers and, through a gate, every
+       ``ing*_ready``. The bound keeps the reset tree short, and the pin has
+       no clock edge to hold against.
+   * - ``set_max_delay 943.3`` and ``set_false_path -hold``, from ``trst_n``
+     - ``func``, ``bist``
+     - 73 and 73
+     - ``tdo_en``, the asynchronous set or clear of the TAP's ten
+       asynchronously reset flops (``state``, ``ir``, ``bist_req``,
+       ``tdo_en``), the data inputs of 58 TAP flops, both clears of
+       ``u_tap_reset_core`` and its bypass gate, and
+       ``u_core_ctrl/u_bist_receiver/u_req_sync/stage1``
+     - TRST must work with ``tck`` running or stopped, and its release is
+       safe on any edge because ``tms`` is high. The bound is one core cycle,
+       the fastest clock that the pin reaches, and the pin has no clock edge
+       to hold against.
+   * - ``set_max_delay 10943.3 -from trst_n -to tdo_en``
+     - ``func``, ``bist``
+     - 1
+     - ``tdo_en``
+     - The outside keeps its 10,000 ps on ``tdo_en``, so the bound is that
+       plus one core cycle.
+   * - ``set_max_delay 943.3`` and ``set_false_path -hold``, from ``hclk``
+       and ``tck`` to ``clk_core``
+     - ``func``, ``bist``
+     - 1,297 and 1,297
+     - The 1,280 seed shadow registers (``u_core_ctrl/g_shadow[*].way_seed``),
+       the two ``u_core_ctrl/target`` flops, the first flops of four
+       synchronizers, the clears of ``u_ahb_reset_core`` and
+       ``u_tap_reset_core`` (4, from ``hresetn`` and ``trst_n``) and 7 ``SI``
+       pins behind the lockup latches where a channel enters ``clk_core``
+     - The clocks are asynchronous. Every crossing goes through a two-flop
+       synchronizer or is held by its sender and captured once on a
+       synchronized request or acknowledge. One core cycle, the shortest
+       period, lets held data settle before its qualifier. Scan paths
+       between domains are timed in ``shift``.
+   * - The same, from ``clk_core`` and ``tck`` to ``hclk``
+     - ``func``, ``bist``
+     - 304 and 304
+     - The 288 counter snapshot copies (``u_ahb_regs/copy_*``), 5 status
+       flops (``status_mismatch``, ``status_overflow``, ``status_phase``),
+       the first flops of three synchronizers, both clears of
+       ``u_core_reset_ahb`` and the ``SI`` pins of the 6 ``hclk`` flops that
+       head a channel
+     - As above
+   * - The same, from ``clk_core`` and ``hclk`` to ``tck``
+     - ``func``, ``bist``
+     - 46 and 46
+     - The 40 bits of ``u_tap/dr_shift`` that capture the macros' fail flags
+       (bits 2 to 41), the first flops of three synchronizers, both clears
+       of ``u_core_reset_tap`` and the ``SI`` pin of ``u_tap/tdo``
+     - As above
+   * - ``set_max_delay 1886.6 -from scan_in* -to {hclk tck}``
+     - ``func``, ``bist``
+     - 7
+     - The ``SI`` pins of the 6 ``hclk`` flops and of ``u_tap/tdo`` that head
+       a channel
+     - ``scan_en`` keeps ``SI`` from these flops, so the bound only keeps the
+       pins constrained. The paths run through the hold buffers on
+       ``scan_in`` and need more than one core cycle.
+   * - ``set_max_delay 1943.3 -from hresetn -to clk_core``
+     - ``func``, ``bist``
+     - 2
+     - The clears of both flops of ``u_ahb_reset_core``
+     - ``hresetn`` also clears its synchronizer into ``clk_core``. The path
+       starts after the 1,000 ps of the AHB side, so the bound is that plus
+       one core cycle.
+   * - ``set_disable_timing -from RESETN -to QN`` on the ten flops of the
+       five reset synchronizers
+     - ``func``, ``bist``
+     - Not counted
+     - No endpoint loses its check. The 669 register inputs in the fanout
+       of these flops are timed from the synchronizers' clocks, and the paths
+       from the reset pins through the clear arcs are not timed.
+     - Through a synchronizer the clear reaches the synchronous resets of a
+       whole domain, which take it on a later edge within the reset's
+       minimum length. Its release is timed from the clock.
+   * - ``set_max_delay 10000`` and ``set_false_path -hold``, from
+       ``rst_core_n``
+     - ``shift``
+     - 678 and 678
+     - The eight ``ing*_ready`` ports, both clears of ``u_core_reset``,
+       ``u_core_reset_ahb`` and ``u_core_reset_tap`` (6) and the data inputs
+       of 664 registers in all three domains, whose synchronous resets
+       ``rst_core_n`` drives directly with ``test_mode`` high
+     - With ``test_mode`` high both resets bypass their synchronizers, and
+       the tester holds them during a shift. Each is bounded to one shift
+       cycle and has no clock edge to hold against.
+   * - ``set_max_delay 10000`` and ``set_false_path -hold``, from ``trst_n``
+     - ``shift``
+     - 9 and 9
+     - Both clears of ``u_tap_reset_core``, the six flops of
+       ``u_core_ctrl/u_bist_receiver`` and the ``trst_n`` input of the
+       TAP's reset gate, which ``test_mode`` holds inactive
+     - As above
+
+The 669 endpoints behind the disabled arcs are a fanout count of the same
+session (``get_fanout -endpoints_only`` from the ten flops' outputs), since
+the sign-off counts no endpoints for a disabled arc. The constraints also set
+``scan_en`` and ``test_mode`` by ``set_case_analysis`` in every mode (0 in
+``func`` and ``bist``, 1 in ``shift``).
+
+The sign-off's figures add these up differently from a count of distinct
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (run 020, SS)
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - Endpoints covered, each exception counted alone
+     - 3,502
+     - 3,502
+     - 1,374
+   * - Distinct endpoints under some path exception
+     - 1,707
+     - 1,707
+     - 681
+   * - Timed endpoints
+     - 12,147
+     - 12,147
+     - 12,150
+
+The sign-off's ``excepted_endpoints`` of 8,378 is the sum of the first row,
+so an endpoint under a ``set_max_delay`` and the ``set_false_path -hold`` on
+the same paths counts twice, and once more in each mode. Its
+``timed_endpoints`` of 36,444 is the sum of the last row. The 16 ``scan_out``
+ports are not timed in ``func`` and ``bist``, so that count leaves them out,
+and 1,691, 1,691 and 681 of the timed endpoints are under a path exception,
+4,063 of the 36,444 (11.1%). The ``exceptions`` figure of 32 counts each line
+of the constraints that sets an exception, case analysis or disabled arc, in
+every mode (13 in ``func``, 13 in ``bist``, 6 in ``shift``). The crossing
+loop counts as two lines, though it applies each of its commands to three
+capture clocks.
+
+The slice has one path exception. ``set_false_path -to scan_out*`` covers
+its two ``scan_out`` ports in ``func`` and in ``bist``, because the tester
+strobes them only during a shift, which is timed in ``shift``. These are the
+4 excepted endpoints of the slice's sign-off in run 020, and the separate
+session listed the same two ports. They are not timed in those modes, so the
+slice's 20,636 timed endpoints (6,878, 6,878 and 6,880) leave them out. Its
+other 6 exceptions are the case analysis on ``scan_en`` and ``test_mode`` in
+each mode.
+
 Resets and test controls
 ------------------------
 

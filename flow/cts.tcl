@@ -233,10 +233,11 @@ if { $detached_clock_mode eq "leaf" } {
     }
   }
 
-  # In shift the three clocks run as one waveform, so hclk's and tck's
-  # registers would be clocked some 500 ps before clk_core's, which their
-  # asynchronous crossings in func don't mind but shift hold does. Their
-  # roots are delayed to clk_core's registers' mean arrival at SS and FF.
+  # In shift the three clocks run as one waveform. Undelayed, hclk's and
+  # tck's registers were clocked at about 300 and 270 ps at SS against 690 ps
+  # for clk_core's (run 009), which their asynchronous crossings in func don't
+  # mind but shift hold does. Their roots are delayed to clk_core's registers'
+  # mean arrival at SS and FF.
   foreach name $matched_clocks {
     set clock_pins [all_registers -clock [get_clocks $name] -clock_pins]
     set port_root [port_net $name]

@@ -1,10 +1,10 @@
 # Top clock trees, in place of the tree builder's own. The top's registers lie
 # in thin strips beside and below the column, where the builder's H-tree ran
-# branch nets of 500 um and clocked some leaves 150 ps late. Here clk_core's
-# sinks are cut into bands along the strips, each band gets a tap buffer, a
-# trunk of buffers at the centroids of its halves joins the taps, and the
-# builder makes only the local trees below the taps and gates. hclk and tck
-# drive the south strip alone and keep the builder's trees.
+# branch nets of 500 um and clocked some leaves 150 ps late (run 008). Here
+# clk_core's sinks are cut into bands along the strips, each band gets a tap
+# buffer, a trunk of buffers at the centroids of its halves joins the taps,
+# and the builder makes only the local trees below the taps and gates. hclk
+# and tck drive the south strip alone and keep the builder's trees.
 
 # Column of slices and the band that each sink falls in
 set column_x1 [$core xMax]
@@ -61,7 +61,8 @@ proc net_driver_xy { net } {
 # repeaters from its driver, along y and then along x. The strips run north
 # and south, so a trunk goes down its strip and then along the south strip;
 # taken the other way it crossed the column, its repeaters were legalized
-# into the channels, and at global route those branches read 150 ps late.
+# into the channels, and at global route those branches read 150 ps late (a
+# trial after run 010).
 proc repeated_net { net x y } {
   set block [ord::get_db_block]
   set step [ord::microns_to_dbu $::clock_repeater_distance]
@@ -268,8 +269,9 @@ clock_balance_round clkbuf_tap_* {} {0 0} $clock_delay_cell $clock_delay_steps 0
 
 # The slices' branch is then balanced against the mean arrival of clk_core's
 # registers alone. The top's hclk and tck registers would count in that mean,
-# and in the first run with balanced taps it read 551 ps against 700 ps at
-# clk_core's taps, so the slices would have been clocked 150 ps early.
+# and in run 009, the first with balanced taps, it read 551 ps against about
+# 690 ps at clk_core's taps, so the slices would have been clocked 150 ps
+# early.
 set other_clock_pins [dict create]
 foreach clock [all_clocks] {
   if { [get_property $clock name] ne "clk_core" } {
