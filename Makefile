@@ -25,8 +25,10 @@ cases-check:
 bench-top:
 	$(SIGNOFF) signoff/hj_top.toml -D slice=rtl --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
 
+SLICE_BENCH_CORES ?= $(SIGNOFF_CORES)
+
 bench-slice:
-	$(SIGNOFF) signoff/hj_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice_bench
+	signoff run -j $(SLICE_BENCH_CORES) signoff/hj_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice_bench
 
 bench: bench-top bench-slice
 
@@ -43,9 +45,11 @@ docs-check:
 	python3 scripts/check_docs.py doc
 	python3 scripts/check_docs.py runs
 
-# The two benches and the flow run side by side: 4 + 4 + 8 threads
+# The two benches and the flow run side by side on the machine's 15 cores,
+# with 4 + 3 + 8 threads. The slice's bench takes the smaller share because
+# it ends minutes ahead of the top's.
 ci: model-test cases-check docs-check
-	$(MAKE) -j 3 --no-print-directory bench-top bench-slice ci-flow
+	$(MAKE) -j 3 --no-print-directory SLICE_BENCH_CORES=3 bench-top bench-slice ci-flow
 
 # Both levels to GDS, the slice first, since the top reads its views
 routed:
