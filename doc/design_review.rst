@@ -44,8 +44,12 @@ records and in the README, not here.
      - Seed writes get ERROR from the CLEAR request to its acknowledge and
        outside IDLE. The core copies them once into a shadow and broadcasts it
        to all slices in one cycle. Seeds and shadow have no reset.
-     - Run ``seeds``, and ``reset_ahb`` for seeds kept through ``hresetn``.
-       No run yet resets a domain during the seed copy.
+     - Run ``seeds``. Runs ``reset_core`` and ``reset_ahb`` assert
+       ``rst_core_n`` and ``hresetn`` in every cycle of a CLEAR request and
+       its seed load, and the table must then hash with the old shadow or
+       the new seeds on every lane. ``reset_ahb`` also reads the seeds back
+       after ``hresetn``. No run resets a domain during the automatic CLEAR's
+       seed load after BIST.
    * - R3
      - A toggle request after a one-sided reset makes a phantom request, and a
        3-bit phase code through level synchronizers can be read as a third
@@ -55,8 +59,14 @@ records and in the README, not here.
        captured once. Each reset is synchronized into the other domains,
        core-side registers give ERROR during a core reset, and the minimum
        reset lengths cover a handshake.
-     - Runs ``reset_core``, ``reset_ahb``, ``reset_tap`` and ``reset_all``.
-       The resets are not yet released in each order.
+     - Runs ``reset_core``, ``reset_ahb`` and ``reset_tap`` assert each
+       reset in every cycle of the phase request, the snapshot, the BIST
+       start and the status delivery that it can hit, ``trst_n`` with
+       ``tck`` running and stopped. ``reset_all`` releases the three resets
+       in each of the six orders after a random scan load. Random flop
+       values reach only the final netlist at gate level, since RTL and the
+       synthesized netlist have no scan chains. Phase requests whose drain
+       waits for inserts (from BUILD) are not swept cycle by cycle.
    * - R4
      - A key stashed after 32 displacements is not found by a later insert of
        the same key, which is then written to a way as well, so a probe
@@ -183,9 +193,13 @@ records and in the README, not here.
        by the core after every change. A phase request is acknowledged only
        after its phase has been delivered.
      - Every phase request of the testbench checks that ``REQ_PENDING`` falls
-       only with the new phase shown, and run ``reset_ahb`` that the phase is
-       delivered again. No run yet
-       reads ``PHASE_STATUS`` in every ``hclk`` cycle from BIST to IDLE.
+       only with the new phase shown. Run ``tap`` reads ``PHASE_STATUS`` in
+       every ``hclk`` cycle from the BIST start to IDLE and allows only IDLE,
+       BIST, CLEAR and IDLE in that order. Runs ``reset_core`` and
+       ``reset_ahb`` assert their reset in every cycle of the delivery of
+       IDLE after a CLEAR while reading it in every cycle, and ``reset_ahb``
+       checks that the phase is delivered again. No reset is swept over the
+       delivery of BIST or of a flag change.
    * - C4
      - A TAP reset through a synchronizer ignores the first two ``tck`` edges
        after ``trst_n`` is released.

@@ -52,14 +52,45 @@ that reset. Resets inside a run have these lengths:
    * - ``rst_core_n``
      - Exactly 4 ``clk_core`` cycles, asserted just after a falling edge
    * - ``hresetn``
-     - Exactly 2 ``hclk`` cycles in ``reset_all``. In ``reset_ahb`` 3 cycles,
-       released at the falling edge where the first transfer after the reset
-       is driven.
+     - Exactly 2 ``hclk`` cycles, from one falling edge to the next but one.
+       In ``reset_ahb`` the first transfer after the reset is driven at the
+       falling edge of the release.
    * - ``trst_n``
-     - 10 ns in ``reset_all``. In ``reset_tap`` 11.2 to about 31 ns, released
-       1 ns after a falling edge of ``tck``. In ``tap`` 12 ns with ``tck``
-       stopped, and once 4 ns with ``tck`` running, which is shorter than the
-       minimum of the Interface specification.
+     - 10 ns with ``tck`` stopped. With ``tck`` running, 10 ns where the
+       release comes at least 3 ns before a rising edge of ``tck``, and
+       otherwise 1 ns after the next falling edge (at most about 21 ns), for
+       the recovery time. In ``tap``, once 12 ns with ``tck`` stopped and once
+       4 ns with ``tck`` running, which is shorter than the minimum of the
+       Interface specification.
+
+The reset sweeps below are measured from a port event: the OKAY of the
+request's write for a phase request or a snapshot, the rising ``tck`` edge
+that leaves Update-IR for a BIST start, and the first read that shows IDLE
+for the delivery of the phase status. Where a sweep runs to a number of
+cycles after ``REQ_PENDING`` or ``SNAP_PENDING`` falls, the run first makes
+the same request without a reset, measures when the bit falls and prints the
+span in its log.
+
+Start states
+~~~~~~~~~~~~
+
+The bench is built by Verilator with ``--x-initial unique``. The RTL runs of
+sign-off pass no ``+verilator+rand+reset`` argument, so every flop, memory
+word and uninitialised bench variable starts at 0 there. The mutants check
+runs the bench with ``+verilator+rand+reset+1`` (all ones). The gate-level
+runs of sign-off repeat every run on the synthesized and the final netlist
+from all ones and from three random starts (``+verilator+rand+reset+2`` with
+seeds 1 to 3), which also fill the SRAM models and the bench's variables and
+reseed ``$urandom``. No check looks at an output before the first reset has
+acted: the lane, ready and egress checks start when ``rst_core_n`` is
+released, and the TAP checks when ``trst_n`` is.
+
+``reset_all`` adds a random start of its own before each of its six resets.
+It shifts 2,048 cycles of random bits into all 16 scan channels, which leaves
+every scan flop of the final netlist at a random value, and only then asserts
+the three resets. In RTL and in the synthesized netlist a channel is only its
+entry and exit latches, so there the start state is that of the random
+traffic before the load.
 
 These checks hold in every run, on every cycle, from the end of the first
 reset:
@@ -156,9 +187,11 @@ Testbench runs
        BUILD and must all be accepted and counted as phase errors. A build of
        64 rows with lane 0 held high must then take no cycle beyond 2 a row
        and 3 a displacement, and the copies and counters are checked. Second,
-       for eight offsets, one core cycle later each time, requests are made
-       against random traffic on all lanes: BUILD to PROBE, PROBE to BUILD,
-       PROBE to PROBE, PROBE to IDLE and PROBE to CLEAR. Every accepted row
+       for 16 offsets, 0 to 15 core cycles after the previous request was
+       seen acknowledged, requests are made against random traffic on all
+       lanes: BUILD to PROBE, PROBE to BUILD, PROBE to PROBE, PROBE to IDLE
+       and PROBE to CLEAR. The next request then meets rows of the new phase
+       at every stage of the 6-cycle lane pipeline and the ready register. Every accepted row
        must give the model's result, and the copies are compared by probing
        the same key on every lane. Third, BUILD is requested while CLEAR runs,
        and again while BIST runs, and must wait until the CLEAR, or the CLEAR
@@ -196,11 +229,14 @@ Testbench runs
        edge after the release. IDCODE is read after a reset by TMS and through
        its instruction. Every other code must act as BYPASS (one bit,
        capturing 0). The ``BIST`` instruction is then held for 6,400 core
-       cycles, twice the run time. ``PHASE_STATUS`` must show BIST exactly
-       once and then IDLE, and a single read of ``BIST_STATUS`` must show
-       done, not running and no fail. Last, ``trst_n`` is pulsed with ``tck``
-       stopped, and IDCODE is shifted out straight after ``tck`` restarts.
-     - R5, R6, C4
+       cycles, twice the run time, while ``PHASE_STATUS`` is read in every
+       ``hclk`` cycle. With ``STATUS_VALID`` set it must show IDLE, BIST,
+       CLEAR and IDLE in that order and nothing else, so BIST runs exactly
+       once and no phase is shown that the core did not pass through. A
+       single read of ``BIST_STATUS`` must then show done, not running and
+       no fail. Last, ``trst_n`` is pulsed with ``tck`` stopped, and IDCODE
+       is shifted out straight after ``tck`` restarts.
+     - R5, R6, C3, C4
    * - ``bist_fail``
      - One macro model is given a stuck-at bit (sign-off uses slice 5, way 3,
        bit 17 at 1 in word 77 alone). After the BIST start, ``BIST_STATUS``
@@ -216,46 +252,87 @@ Testbench runs
        address bit is seen.
      - R7
    * - ``reset_core``
-     - After random build and probe traffic, ``rst_core_n`` is asserted 0 to
-       39 core cycles after a ``PHASE_REQ`` write of PROBE made during BUILD
-       traffic. In turn the run checks that ``CORE_RESET`` reads 1 during the
-       reset, that a ``SNAPSHOT`` write gets ERROR during it, or that a
-       ``PHASE_REQ`` write in the first ``hclk`` cycle after ``rst_core_n``
-       rises is carried out if it gets OKAY (ERROR is accepted too). The core
-       must settle in IDLE, or in the requested phase, and every tenth time a
-       build and probes check the table and counters with the seeds of before
-       the reset. Next, the reset is made 0 to 11 cycles after a snapshot
-       request, and every fourth time a new snapshot must match what the
-       testbench counted since the reset. Next, it is made at 15 offsets from 0
-       to 90 core cycles after an Update-IR of ``BIST``. BIST must not run in
-       the 600 core cycles after the reset, and done and running must read 0.
-       Last, a BIST run and a table check must pass.
-     - R3, C2
+     - After random build and probe traffic, ``rst_core_n`` is asserted in
+       every core cycle of four transfers, one reset each. (1) A CLEAR
+       request made in PROBE traffic after new seeds were written, from the
+       OKAY of its write to 40 cycles after ``REQ_PENDING`` falls, which
+       covers the return of the handshake and the seed load into the slices.
+       Each reset starts a stream of back-to-back pairs of a
+       ``PHASE_STATUS`` read and a ``PHASE_REQ`` write of BUILD, in turn
+       behind a seed write or a ``SNAPSHOT`` write that must get ERROR. The
+       first read must show ``CORE_RESET``, every write after a read without
+       it must be taken, and over the sweep some write must be taken in the
+       first ``hclk`` cycle after ``CORE_RESET`` falls. The core must then
+       reach BUILD through its automatic CLEAR. The new seeds are of the
+       other kind than the shadow, low-byte seeds (as in ``duplicate``) or
+       random ones, and six keys with one low byte are built, which make a
+       32-displacement chain under low-byte seeds and none under random
+       ones. ``DISPLACEMENTS`` must equal the count of one of the two seed
+       sets, the probes on every lane and the other counters must follow
+       that one, and the seed word written during the reset must read back
+       unchanged. (2) A
+       snapshot in probe traffic, from its OKAY to 10 cycles after
+       ``SNAP_PENDING`` falls. The counter registers must then hold the old
+       copy, or a whole new one: ``PROBES`` equal to the bench's count in
+       one cycle before the reset, ``HITS`` and ``PHASE_ERRORS`` within the 6
+       cycles around it, and the other counters at the bench's counts. Every
+       fourth time a new snapshot must match the counts since the reset.
+       (3) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
+       after the edge that raises it. No BIST may show in ``PHASE_STATUS``
+       up to 60 core cycles after the automatic CLEAR, and every 32nd time
+       ``BIST_STATUS`` must read done and running 0. (4) The delivery of
+       IDLE at the end of the automatic CLEAR, from 16 core cycles before to
+       15 after the first read that shows it, each reset in the CLEAR of the
+       one before. ``PHASE_STATUS`` is read in every ``hclk`` cycle, and
+       after each ``CORE_RESET`` it may show CLEAR and then IDLE only. Last,
+       a BIST run and a table check must pass.
+     - R2, R3, C2, C3
    * - ``reset_ahb``
-     - ``hresetn`` is asserted 0 to 23 ``hclk`` cycles after a phase request
-       made during random traffic. During the reset the slave must answer
-       OKAY and ready. In the first cycle after it, an ``ID`` read, a
-       ``PHASE_REQ`` write or a ``SNAPSHOT`` write must be taken, and the
-       counter copy and ``PHASE_REQ`` must read 0. The core must end in the old
-       or the new phase, and in the new one after a request made straight
-       after the reset. The copies and counters are then checked. Next, the
-       reset is made 0 to 7 cycles after a snapshot request, and the counters
-       are checked afterwards. The seeds must read back unchanged.
-     - R3, R5, C2, C3
+     - ``hresetn`` is asserted in every ``hclk`` cycle of three transfers.
+       (1) A BUILD request made in PROBE traffic, from the OKAY of its write
+       to 6 cycles after ``REQ_PENDING`` falls. In the first cycle after the
+       reset, an ``ID`` read, a ``PHASE_REQ`` write or a ``SNAPSHOT`` write
+       must be taken, and the counter copy and ``PHASE_REQ`` must read 0.
+       The core must end in PROBE or BUILD, and in BUILD after a request
+       made straight after the reset. The copies and counters are then
+       checked. (2) A CLEAR request in PROBE traffic after new seeds were
+       written, over the same span. An ``ID`` read in the first cycle after
+       the reset must be taken. The core must end in IDLE, when the CLEAR
+       was carried out, or in PROBE. Six keys with one low byte are then
+       built, with the seeds of the other kind as above, and they and the
+       keys of before, probed on every lane, and the counters must follow
+       the emptied table with the new seeds after IDLE, or the old table
+       with the old seeds after PROBE. (3) The
+       delivery of IDLE at the end of an automatic CLEAR after a core reset,
+       from 8 reads before to 7 after the first read that shows it, with
+       ``PHASE_STATUS`` read in every ``hclk`` cycle through the reset. It
+       may show CLEAR and then IDLE only, and IDLE must be delivered again.
+       Last, a snapshot is hit in every ``hclk`` cycle from its OKAY to 4
+       cycles after ``SNAP_PENDING`` falls, and the counters are checked
+       afterwards. The seeds must read back unchanged.
+     - R2, R3, R5, C2, C3
    * - ``reset_tap``
-     - ``trst_n`` is asserted 0 to 80 core cycles after an Update-IR of
-       ``BIST``, with ``tck`` running. IDCODE must be read straight after the
-       release, BIST must run once or not at all, and ``BIST_STATUS`` must
-       show done with no fail after a run, or stay as it was after a dropped
-       start. Then ``trst_n`` is asserted during a run, which must finish and
-       report as usual, and a table check follows.
+     - ``trst_n`` is asserted in each of the 128 core cycles after the edge
+       that raises a BIST start with ``tck`` running, and in each of the 48
+       after it with ``tck`` stopped from that edge until 5 ns after the
+       release. The TAP must reach Capture-IR from the first ``tck`` edge
+       after the release and capture 0001, and IDCODE is read at offsets 0
+       and 64. The start must run once or not at all. A run that shows in
+       ``PHASE_STATUS`` is cut short by a core reset, after which no BIST may
+       follow, except at offsets 15 and 79, where it must end, show no
+       second run and read done with no fail. Then ``trst_n`` is asserted during a run,
+       which must finish and report as usual, and a table check follows.
      - R3, R5, C4
    * - ``reset_all``
-     - Four times, after random traffic (and in two of them an Update-IR of
-       ``BIST``), the three resets are asserted together, each for its
-       minimum length, and the core must settle in IDLE. Then new seeds, a
-       CLEAR, a build of 96 rows and probe traffic must work, with the copies,
-       counters and flags checked.
+     - Six times, after random traffic (and in three of them an Update-IR
+       of ``BIST``), random bits are shifted into the scan channels and the
+       three resets are asserted together and released in one of the six
+       orders, each on its own clock. The first to be released has its
+       minimum length, and each is first in two orders. The core must settle
+       in IDLE, ``PHASE_REQ`` and ``SNAPSHOT`` must read 0, the TAP must
+       give IDCODE, and new seeds and a CLEAR follow. Then a build of 96
+       rows and probe traffic must work, with the copies, counters and flags
+       checked.
      - R3
 
 What the testbench does not do
@@ -265,25 +342,22 @@ The following are part of this plan and are not done yet:
 
 * ``bist_fail`` makes one BIST run. It does not start a second run to show
   that the fail bits are cleared and set again.
-* No run reads ``PHASE_STATUS`` in every ``hclk`` cycle from BIST to IDLE, and
-  no run checks that it never shows a phase that the core did not pass
-  through. The runs only poll it.
-* ``reset_all`` releases the three resets in one order, the one that their
-  lengths give, and not in each order. Its start state is that of random
-  traffic, not random flop values.
-* No run resets a domain during the seed copy of a CLEAR, and no reset is
-  swept over the delivery of the phase status to ``hclk`` on its own.
-  ``rst_core_n`` is swept over 40, 12 and 15 offsets of the phase request,
-  snapshot and BIST start handshakes, ``hresetn`` over 24 and 8 offsets, and
-  ``trst_n`` over 11, rather than over every cycle of each handshake.
-* Seed writes are not tried during a core reset, and no phase request is made
-  in the first ``hclk`` cycle after ``CORE_RESET`` falls.
-* No run checks that the counter registers show either the old snapshot or a
-  whole new one when a core reset hits a snapshot in flight.
-* Phase requests are made at eight successive offsets against random traffic,
-  not at every offset of the phase pipeline.
-* ``reset_tap`` asserts ``trst_n`` with ``tck`` running only. ``trst_n`` with
-  ``tck`` stopped is tried once, in ``tap``.
+* The reset sweeps use one kind of request each: ``rst_core_n`` a CLEAR
+  request from PROBE, and ``hresetn`` a BUILD and a CLEAR request from
+  PROBE. The handshake is the same for every code, but a request from BUILD,
+  whose drain waits for the inserts, is hit by a reset only at the offsets of
+  the older 0 to 39 core cycles of random traffic, which the runs no longer
+  make.
+* The BIST start is swept over the 128 core cycles after the edge that
+  raises it. The end of its handshake is not seen at the ports, so this
+  window is not measured as the others are.
+* In ``reset_tap`` a BIST run that a ``trst_n`` did not stop is cut short by
+  a core reset, except at three offsets, so a second run after the first is
+  looked for after 3 of the 176 resets only.
+* No reset is swept over the delivery of BIST, of the CLEAR after BIST or of
+  a flag change, nor over the automatic CLEAR's seed load after BIST.
+* In RTL the six release orders of ``reset_all`` start from the state of
+  random traffic, not from random flop values (see `Start states`_).
 
 Figures
 -------
@@ -350,6 +424,18 @@ then the project's own checks. These sign-off checks cover review findings:
      - R10
    * - Hold in ``shift`` at FF across the slice boundary
      - R12
+
+Survivor 93 of the top's control draw makes the acknowledge of the status
+receiver in ``hj_ahb_regs`` (``u_status_receiver.ack``) reset to 0 instead
+of 1. Both ends of the status handshake are reset by either reset. After
+``hresetn`` the ``hclk`` end leaves reset first, and after ``rst_core_n`` the
+core holds its status through the 13 edges of the drain before the switch to
+CLEAR, longer than the ``hclk`` end takes to leave reset. The core therefore
+never has a status to send while the receiver is in reset, and the mutant
+only lets the first delivery after ``hresetn`` start up to two ``hclk``
+cycles earlier, so ``STATUS_VALID`` rises earlier. The Interface
+specification gives no time for that delivery, so no sequence at the ports
+that it allows can tell the mutant from the design, and no run tests for it.
 
 Project checks
 --------------

@@ -1940,26 +1940,28 @@ module hj_tb;
         check_copies(32);
         check_counters("wrong-phase rows");
 
-        // Requests against live traffic, one cycle later each time
-        for (int offset = 0; offset < 8; offset++) begin
+        // Requests against live traffic, 0 to 15 core cycles after the last one
+        // was acknowledged, so rows of the new phase stand at every stage of the
+        // lanes and the queue when the next request is taken
+        for (int offset = 0; offset < 16; offset++) begin
             request_phase(PHASE_BUILD);
             random_traffic(80, 5);
             core_cycles(12 + offset);
             request_phase(PHASE_PROBE);
-            core_cycles(8 + offset);
+            core_cycles(offset);
             request_phase(PHASE_BUILD);
             core_cycles(16);
             request_phase(PHASE_PROBE);
             check_copies(24);
             random_traffic(20, 5);
-            core_cycles(4 + offset);
+            core_cycles(offset);
             request_phase(PHASE_PROBE);
-            core_cycles(4 + offset);
+            core_cycles(offset);
             request_phase(PHASE_IDLE);
             drain();
             request_phase(PHASE_PROBE);
             random_traffic(20, 5);
-            core_cycles(4 + offset);
+            core_cycles(offset);
             request_phase(PHASE_CLEAR);
             drain();
         end
@@ -2294,8 +2296,8 @@ module hj_tb;
         bit        out_en;
         bit [3:0]  ir_bits;
         bit [STATUS_BITS-1:0] bist_status;
-        bit [31:0] last_status;
-        int        entries;
+        bit [31:0] values [$];
+        int        walk [$];
         int unsigned start;
 
         start_up();
@@ -2349,14 +2351,14 @@ module hj_tb;
                 fail($sformatf("instruction %b: bypass shifted %h for %h", code[3:0], captured[23:0], pattern[23:0]));
         end
 
-        // BIST held for twice the run time: one run, status read once
+        // BIST held for twice the run time: one run, PHASE_STATUS read in
+        // every hclk cycle from the start, status read once
         start = core_cycle;
         start_bist();
-        watch_bist(2 * 3200, entries, last_status);
-        if (entries != 1)
-            fail($sformatf("BIST instruction held: %0d runs, expected one", entries));
-        if (last_status[2:0] != PHASE_IDLE)
-            fail($sformatf("PHASE_STATUS %h after BIST, expected IDLE", last_status));
+        stream_status(int'(2 * 3200 * core_period_ns / 2.0), -1, values);
+        walk = '{PHASE_IDLE, PHASE_BIST, PHASE_CLEAR, PHASE_IDLE};
+        if (check_walk(values, walk, "BIST instruction held") != 3)
+            fail($sformatf("BIST instruction held: PHASE_STATUS went no further than %h", values[values.size() - 1]));
         read_bist_status(bist_status);
         if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
             fail($sformatf("BIST_STATUS %b after the held run", bist_status));
@@ -2649,90 +2651,528 @@ module hj_tb;
         set_phase_rules(expected_phase);
     endtask
 
-    task automatic test_reset_core();
-        bit        error;
-        bit [31:0] status;
-        bit [STATUS_BITS-1:0] bist_status;
-        int        phase_after;
-        int        entries;
-        int        offsets [$];
-        bit [31:0] last_status;
-
-        start_up();
-        program_random_seeds();
-        random_start();
-
-        note("reset_core: phase request handshake");
-        for (int offset = 0; offset < 40; offset++) begin
-            if (phase_now != PHASE_BUILD)
-                request_phase(PHASE_BUILD);
-            random_traffic(70, 10);
-            core_cycles($urandom_range(2, 12));
-            allow_probe = 1'b1;
-            probe_steady = 1'b0;
-            ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
-            if (error)
-                fail("PHASE_REQ PROBE got ERROR");
-            core_cycles(offset);
-            core_reset_now(4);
-
-            // In reset a core-side write gets ERROR; in the first cycle after
-            // it a request is taken or refused, and then carried out or not
-            phase_after = PHASE_IDLE;
-            if (offset % 4 == 0) begin
-                read_status(status);
-                if (!status[ST_CORE_RESET])
-                    fail($sformatf("PHASE_STATUS %h during a core reset", status));
-            end else if (offset % 4 == 2) begin
-                ahb_write(REG_SNAPSHOT, 32'h1, error);
-                if (!error)
-                    fail("SNAPSHOT write during a core reset got OKAY");
-            end else begin
-                wait (rst_core_n === 1'b1);
-                ahb_write(REG_PHASE_REQ, PHASE_BUILD, error);
-                if (!error)
-                    phase_after = PHASE_BUILD;
+    // PHASE_STATUS read in every hclk cycle, back to back, straight on the
+    // pins. With pulse_at >= 0, hresetn is low for the two hclk cycles that
+    // start at that read, and the reads go on through the reset.
+    task automatic stream_status(int count, int pulse_at, output bit [31:0] values [$]);
+        bit pending;
+        values.delete();
+        pending = 1'b0;
+        for (int index = 0; index <= count; index++) begin
+            @(negedge hclk);
+            if (index == pulse_at)
+                hresetn = 1'b0;
+            if (pulse_at >= 0 && index == pulse_at + 2)
+                hresetn = 1'b1;
+            if (pending) begin
+                if (hreadyout !== 1'b1 || hresp !== 1'b0)
+                    fail($sformatf("PHASE_STATUS read answered with hreadyout %b hresp %b", hreadyout, hresp));
+                values.push_back(hrdata);
             end
-            wait (rst_core_n === 1'b1);
-            sources_off();
-            settle_after_core_reset(phase_after);
-            if (offset % 10 == 9)
-                table_check("after a core reset during a phase request");
+            pending = (index < count);
+            hsel = pending;
+            htrans = pending ? 2'b10 : 2'b00;
+            haddr = REG_PHASE_STATUS;
+            hwrite = 1'b0;
+            hsize = 3'd2;
+        end
+    endtask
+
+    // Phases shown with STATUS_VALID must follow the walk in order, never
+    // going back. A read that shows CORE_RESET starts the walk again, since
+    // the core then runs its automatic CLEAR. Returns the last position.
+    function automatic int check_walk(bit [31:0] values [$], int walk [$], string what);
+        int position;
+        position = -1;
+        foreach (values[index]) begin
+            if (values[index][ST_CORE_RESET]) begin
+                position = -1;
+                continue;
+            end
+            if (!values[index][ST_VALID])
+                continue;
+            if (position >= 0 && values[index][2:0] == walk[position])
+                continue;
+            if (position + 1 < walk.size() && values[index][2:0] == walk[position + 1]) begin
+                position++;
+                continue;
+            end
+            fail($sformatf("%s: read %0d shows PHASE_STATUS %h, a phase that the core did not pass through",
+                           what, index, values[index]));
+            return position;
+        end
+        return position;
+    endfunction
+
+    // hresetn for exactly two hclk cycles. The AHB call that follows drives
+    // the first transfer in the first cycle after the release.
+    task automatic ahb_reset_min();
+        @(negedge hclk);
+        hresetn = 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("AHB answers hreadyout %b hresp %b during hresetn", hreadyout, hresp));
+        ahb_release_reset = 1'b1;
+    endtask
+
+    // trst_n for 10 ns, or until 1 ns after the next falling tck edge where
+    // the release would come within 3 ns of a rising edge (recovery)
+    task automatic trst_min();
+        trst_n = 1'b0;
+        tms = 1'b1;
+        #5.0;
+        if (tdo_en !== 1'b0)
+            fail("tdo_en high during TRST");
+        #5.0;
+        if (tck_running && (tck !== 1'b0 || $realtime - last_tck_fall > 7.0)) begin
+            @(negedge tck);
+            #1.0;
+        end
+        trst_n = 1'b1;
+    endtask
+
+    // From Run-Test/Idle to Pause-IR with a new instruction shifted in
+    task automatic tap_ir_to_pause(bit [3:0] code);
+        bit       out_bit;
+        bit       out_en;
+        bit [3:0] captured;
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        for (int index = 0; index < 4; index++) begin
+            tap_step(index == 3, code[index], out_bit, out_en);
+            captured[index] = out_bit;
+        end
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+        if (captured != 4'b0001)
+            fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    endtask
+
+    // Pause-IR through Update-IR to Run-Test/Idle. Returns on the rising edge
+    // that leaves Update-IR, the edge that raises a BIST start.
+    task automatic tap_pause_to_run();
+        bit out_bit;
+        bit out_en;
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b1, 1'b0, out_bit, out_en);
+        tap_step(1'b0, 1'b0, out_bit, out_en);
+    endtask
+
+    // After a core reset that hit a BIST start: IDLE after the automatic
+    // CLEAR, and no BIST on the way or in the 60 core cycles after it
+    task automatic settle_without_bist(string what);
+        bit [31:0]   status;
+        bit [31:0]   last_status;
+        int          entries;
+        int unsigned start;
+        start = hclk_cycle;
+        forever begin
+            read_status(status);
+            if (status[ST_VALID] && status[2:0] == PHASE_BIST) begin
+                fail($sformatf("%s: PHASE_STATUS %h shows BIST after the core reset", what, status));
+                break;
+            end
+            if (!status[ST_PENDING] && status[ST_VALID] && !status[ST_CORE_RESET] && status[2:0] == PHASE_IDLE)
+                break;
+            if (hclk_cycle - start > 6000) begin
+                fail($sformatf("%s: PHASE_STATUS %h, no IDLE after the core reset", what, status));
+                break;
+            end
+        end
+        set_phase_rules(PHASE_IDLE);
+        watch_bist(60, entries, last_status);
+        if (entries != 0)
+            fail($sformatf("%s: BIST ran after the core reset", what));
+    endtask
+
+    // Counter registers as they stand, without a new snapshot
+    task automatic read_counters(output bit [31:0] values [9]);
+        for (int index = 0; index < 9; index++) begin
+            ahb_write_q[index] = 1'b0;
+            ahb_addr_q[index] = REG_PROBES_LO + 12'(4 * index);
+            ahb_size_q[index] = 3'd2;
+            ahb_wdata_q[index] = 32'd0;
+        end
+        ahb_run(9);
+        for (int index = 0; index < 9; index++) begin
+            values[index] = ahb_rdata_q[index];
+            if (ahb_error_q[index])
+                fail($sformatf("counter read %h got ERROR", REG_PROBES_LO + 12'(4 * index)));
+        end
+    endtask
+
+    // Bench counts in every core cycle while a snapshot may be taken
+    localparam int SNAP_HISTORY = 512;
+    bit          snap_history_on;
+    int unsigned snap_history_start;
+    int unsigned snap_history_probes [SNAP_HISTORY];
+    int unsigned snap_history_hits [SNAP_HISTORY];
+    int unsigned snap_history_errors [SNAP_HISTORY];
+
+    initial
+        snap_history_on = 1'b0;
+
+    always @(posedge clk_core)
+        if (snap_history_on && core_cycle - snap_history_start < SNAP_HISTORY) begin
+            snap_history_probes[core_cycle - snap_history_start] = count_probes;
+            snap_history_hits[core_cycle - snap_history_start] = count_hits;
+            snap_history_errors[core_cycle - snap_history_start] = count_phase_errors;
         end
 
-        note("reset_core: snapshot handshake");
-        for (int offset = 0; offset < 12; offset++) begin
+    // The counters after a core reset hit a snapshot: the copy from before,
+    // or a whole new one. PROBES gives the cycle of a new copy, and HITS and
+    // PHASE_ERRORS must have their values of the 6 cycles around it.
+    function automatic bit whole_snapshot(bit [31:0] seen [9], bit [31:0] previous [9], bit [31:0] rest [4],
+                                          int length, string what);
+        int probe_index;
+        int low;
+        int high;
+        if (seen == previous)
+            return 1'b0;
+        probe_index = -1;
+        for (int index = 0; index < length && index < SNAP_HISTORY; index++)
+            if (probe_index < 0 && seen[1] == 0 && seen[0] == snap_history_probes[index])
+                probe_index = index;
+        if (probe_index < 0) begin
+            fail($sformatf("%s: PROBES %0d is neither the old copy %0d nor a count of the traffic", what, seen[0], previous[0]));
+            return 1'b1;
+        end
+        low = (probe_index < 6) ? 0 : probe_index - 6;
+        high = (probe_index + 6 < length) ? probe_index + 6 : length - 1;
+        if (seen[3] != 0 || seen[2] < snap_history_hits[low] || seen[2] > snap_history_hits[high])
+            fail($sformatf("%s: HITS %0d does not belong to the copy of PROBES %0d", what, seen[2], seen[0]));
+        if (seen[8] < snap_history_errors[low] || seen[8] > snap_history_errors[high])
+            fail($sformatf("%s: PHASE_ERRORS %0d does not belong to the copy of PROBES %0d", what, seen[8], seen[0]));
+        for (int index = 0; index < 4; index++)
+            if (seen[4 + index] != rest[index])
+                fail($sformatf("%s: counter %h reads %0d in a new copy, expected %0d", what,
+                               REG_BUILDS + 12'(4 * index), seen[4 + index], rest[index]));
+        return 1'b1;
+    endfunction
+
+    // From the start of a core reset: a core-side write that must get ERROR
+    // (lead 1 a seed word, lead 2 SNAPSHOT, lead 0 none), then pairs of a
+    // PHASE_STATUS read and a PHASE_REQ write, back to back. A write that
+    // gets OKAY right after a read that still showed CORE_RESET came in the
+    // first hclk cycle after CORE_RESET fell.
+    task automatic request_after_core_reset(int code, int lead, output bit first_cycle, output int word);
+        bit [31:0] status;
+        int        count;
+        int        first;
+        int        taken;
+        count = 0;
+        word = $urandom_range(SEED_WORDS - 1);
+        if (lead != 0) begin
+            ahb_write_q[0] = 1'b1;
+            ahb_addr_q[0] = (lead == 1) ? REG_SEED + 12'(4 * word) : REG_SNAPSHOT;
+            ahb_wdata_q[0] = ~seed_regs[word];
+            ahb_size_q[0] = 3'd2;
+            count = 1;
+        end
+        first = count;
+        for (int pair = 0; pair < 8; pair++) begin
+            ahb_write_q[count] = 1'b0;
+            ahb_addr_q[count] = REG_PHASE_STATUS;
+            ahb_wdata_q[count] = 32'd0;
+            ahb_size_q[count] = 3'd2;
+            ahb_write_q[count + 1] = 1'b1;
+            ahb_addr_q[count + 1] = REG_PHASE_REQ;
+            ahb_wdata_q[count + 1] = code;
+            ahb_size_q[count + 1] = 3'd2;
+            count += 2;
+        end
+        if (code == PHASE_BUILD)
+            allow_build = 1'b1;
+        if (code == PHASE_PROBE)
+            allow_probe = 1'b1;
+        ahb_run(count);
+
+        if (lead == 1 && !ahb_error_q[0])
+            fail("seed write during a core reset got OKAY");
+        if (lead == 2 && !ahb_error_q[0])
+            fail("SNAPSHOT write during a core reset got OKAY");
+        if (lead == 0 && !ahb_rdata_q[first][ST_CORE_RESET])
+            fail($sformatf("PHASE_STATUS %h during a core reset", ahb_rdata_q[first]));
+        taken = -1;
+        first_cycle = 1'b0;
+        for (int pair = 0; pair < 8; pair++) begin
+            status = ahb_rdata_q[first + 2 * pair];
+            if (taken >= 0) begin
+                if (!ahb_error_q[first + 2 * pair + 1])
+                    fail("PHASE_REQ write got OKAY while a request was in progress");
+            end else if (!ahb_error_q[first + 2 * pair + 1]) begin
+                taken = pair;
+                first_cycle = status[ST_CORE_RESET];
+            end else if (!status[ST_CORE_RESET]) begin
+                fail($sformatf("PHASE_REQ write after CORE_RESET fell got ERROR (PHASE_STATUS %h)", status));
+            end
+        end
+        if (taken < 0)
+            fail("no PHASE_REQ write was taken after a core reset");
+    endtask
+
+    // Seeds that are told apart at the ports: low-byte seeds, under which six
+    // keys with one low byte make a 32-displacement chain, and random seeds,
+    // under which the same keys make none. Each new set is of the other
+    // kind than the shadow, so DISPLACEMENTS shows which one the slices use.
+    bit shadow_low_byte;
+
+    task automatic write_other_seeds();
+        bit [31:0] words [SEED_WORDS];
+        if (shadow_low_byte)
+            random_seed_words(words);
+        else
+            low_byte_seeds($urandom_range(7), words);
+        write_seeds(words);
+    endtask
+
+    task automatic build_group();
+        bit [7:0] low;
+        low = 8'($urandom);
+        for (int row = 0; row < 6; row++)
+            queue_build({24'($urandom), low}, 31'($urandom));
+        wait_lists(2000);
+        source[0] = SOURCE_OFF;
+    endtask
+
+    // rst_core_n in every core cycle of a CLEAR request made in mid-traffic,
+    // from its OKAY to 40 cycles after REQ_PENDING falls, which takes in the
+    // return of the handshake and the seed load. Each time BUILD is
+    // requested as soon as CORE_RESET falls, and a small table shows that
+    // the slices hash with the old shadow or the new seeds, never a mix.
+    task automatic sweep_core_reset_clear();
+        bit          error;
+        bit          first_cycle;
+        bit [31:0]   status;
+        bit [31:0]   old_shadow [SEED_WORDS];
+        int unsigned start;
+        int          span;
+        int          hits;
+        int          word;
+
+        request_phase(PHASE_PROBE);
+        random_traffic(10, 10);
+        core_cycles(4);
+        probe_steady = 1'b0;
+        ahb_write(REG_PHASE_REQ, PHASE_CLEAR, error);
+        start = core_cycle;
+        do
+            read_status(status);
+        while (status[ST_PENDING] && core_cycle - start < 2000);
+        span = core_cycle - start;
+        sources_off();
+        seed_shadow = seed_regs;
+        model.clear();
+        model.load_seeds(seed_shadow);
+        set_phase_rules(PHASE_CLEAR);
+        wait_phase(PHASE_IDLE, 4000);
+        set_phase_rules(PHASE_IDLE);
+        note($sformatf("reset_core: CLEAR request acknowledged %0d core cycles after its OKAY, sweep 0 to %0d",
+                       span, span + 40));
+
+        hits = 0;
+        for (int offset = 0; offset <= span + 40; offset++) begin
+            write_other_seeds();
+            request_phase(PHASE_PROBE);
+            random_traffic(10, 10);
+            core_cycles(4);
+            probe_steady = 1'b0;
+            ahb_write(REG_PHASE_REQ, PHASE_CLEAR, error);
+            if (error)
+                fail("PHASE_REQ CLEAR got ERROR");
+            core_cycles(offset);
+            core_reset_now(4);
+            sources_off();
+            request_after_core_reset(PHASE_BUILD, offset % 3, first_cycle, word);
+            hits += first_cycle;
+
+            old_shadow = seed_shadow;
+            model.load_seeds(seed_regs);
+            alt_model.clear();
+            alt_model.reset_counters();
+            alt_model.load_seeds(old_shadow);
+            use_alt = 1'b1;
+            wait_phase(PHASE_BUILD, 6000);
+            set_phase_rules(PHASE_BUILD);
+            build_group();
+            request_phase(PHASE_PROBE);
+            check_copies(8);
+            use_alt = 1'b0;
+            take_snapshot();
+            if (snap[5] == model.displacements && snap[5] != alt_model.displacements) begin
+                seed_shadow = seed_regs;
+                shadow_low_byte = !shadow_low_byte;
+            end else if (snap[5] == alt_model.displacements && snap[5] != model.displacements) begin
+                seed_shadow = old_shadow;
+                model.copy_from(alt_model);
+            end else begin
+                fail($sformatf("core reset %0d cycles into a CLEAR: DISPLACEMENTS %0d, %0d with the new seeds, %0d with the old",
+                               offset, snap[5], model.displacements, alt_model.displacements));
+            end
+            check_counters("after a core reset during a CLEAR");
+            expect_read(REG_SEED + 12'(4 * word), seed_regs[word], 32'hFFFF_FFFF, "seed after a core reset");
+            request_phase(PHASE_IDLE);
+        end
+        if (hits == 0)
+            fail("no PHASE_REQ write came in the first hclk cycle after CORE_RESET fell");
+        note($sformatf("reset_core: %0d requests in the first hclk cycle after CORE_RESET fell", hits));
+    endtask
+
+    // rst_core_n in every core cycle of a snapshot in mid-traffic, from its
+    // OKAY to 10 cycles after SNAP_PENDING falls
+    task automatic sweep_core_reset_snapshot();
+        bit          error;
+        bit [31:0]   status;
+        bit [31:0]   previous [9];
+        bit [31:0]   seen [9];
+        bit [31:0]   rest [4];
+        int unsigned start;
+        int          span;
+        int          length;
+        int          copies;
+
+        request_phase(PHASE_PROBE);
+        random_traffic(10, 10);
+        core_cycles(8);
+        ahb_write(REG_SNAPSHOT, 32'h1, error);
+        start = core_cycle;
+        do
+            read_status(status);
+        while (status[ST_SNAP_PENDING] && core_cycle - start < 2000);
+        span = core_cycle - start;
+        read_counters(previous);
+        note($sformatf("reset_core: snapshot done %0d core cycles after its OKAY, sweep 0 to %0d", span, span + 10));
+
+        copies = 0;
+        for (int offset = 0; offset <= span + 10; offset++) begin
+            if (phase_now != PHASE_PROBE)
+                request_phase(PHASE_PROBE);
+            random_traffic(10, 10);
+            core_cycles(8);
+            snap_history_start = core_cycle + 1;
+            snap_history_on = 1'b1;
+            core_cycles(2);
             ahb_write(REG_SNAPSHOT, 32'h1, error);
             if (error)
                 fail("SNAPSHOT got ERROR");
             core_cycles(offset);
+            rest = '{count_builds, model.displacements, model.stashed, model.overflows};
+            length = core_cycle - snap_history_start;
+            snap_history_on = 1'b0;
             core_reset_now(4);
-            @(posedge rst_core_n);
+            sources_off();
             settle_after_core_reset(PHASE_IDLE);
-            if (offset % 4 == 3)
-                check_counters("after a core reset during a snapshot");
+            read_counters(seen);
+            copies += whole_snapshot(seen, previous, rest, length,
+                                     $sformatf("core reset %0d cycles into a snapshot", offset));
+            previous = seen;
+            if (offset % 4 == 3) begin
+                check_counters("new snapshot after a core reset during a snapshot");
+                for (int index = 0; index < 9; index++)
+                    previous[index] = snap[index];
+            end
         end
+        note($sformatf("reset_core: %0d of %0d snapshots hit by a core reset were copied", copies, span + 11));
+    endtask
 
-        note("reset_core: BIST start handshake");
-        offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 10, 14, 20, 30, 45, 65, 90};
-        foreach (offsets[index]) begin
-            tap_ir_to_update(IR_BIST);
-            core_cycles(offsets[index]);
+    // rst_core_n in every core cycle of the first 128 after the edge that
+    // raises a BIST start, six tck cycles, in which the start crosses and
+    // its handshake returns. The next start waits in Pause-IR meanwhile.
+    task automatic sweep_core_reset_bist();
+        bit [STATUS_BITS-1:0] bist_status;
+        tap_ir_to_pause(IR_BIST);
+        for (int offset = 0; offset < 128; offset++) begin
+            tap_pause_to_run();
+            core_cycles(offset);
             core_reset_now(4);
-            @(posedge rst_core_n);
-
-            // The TAP went on from Update-IR with TMS high, so bring it back by TMS
-            tap_reset_by_tms();
-            settle_after_core_reset(PHASE_IDLE);
-            watch_bist(600, entries, last_status);
-            if (entries != 0)
-                fail($sformatf("BIST ran after a core reset %0d cycles after its start", offsets[index]));
-            if (index % 5 == 4) begin
+            fork
+                if (offset % 32 != 31)
+                    tap_ir_to_pause(IR_BIST);
+                else
+                    tap_idle(2);
+                begin
+                    wait (rst_core_n === 1'b1);
+                    sources_off();
+                    settle_without_bist($sformatf("core reset %0d cycles after a BIST start", offset));
+                end
+            join
+            if (offset % 32 == 31) begin
                 read_bist_status(bist_status);
                 if (bist_status[1:0] != 2'b00)
                     fail($sformatf("BIST_STATUS %b after a core reset, done and running must read 0", bist_status));
+                if (offset < 127)
+                    tap_ir_to_pause(IR_BIST);
             end
         end
+    endtask
+
+    // rst_core_n in every core cycle from 16 before to 15 after the first
+    // read that shows IDLE at the end of an automatic CLEAR. Each reset
+    // comes in the CLEAR of the one before, and PHASE_STATUS is read in
+    // every hclk cycle from each release to the next reset.
+    task automatic sweep_core_reset_status();
+        bit [31:0]   values [$];
+        bit [31:0]   status;
+        int          walk [$];
+        int          idle_at;
+        int          delay;
+        int          reads;
+        int unsigned start;
+
+        walk = '{PHASE_CLEAR, PHASE_IDLE};
+        core_reset_now(4);
+        wait (rst_core_n === 1'b1);
+        sources_off();
+        start = core_reset_release_cycle;
+        do
+            read_status(status);
+        while (!(status[ST_VALID] && status[2:0] == PHASE_IDLE) && core_cycle - start < 4000);
+        idle_at = core_cycle - start;
+        note($sformatf("reset_core: IDLE shown %0d core cycles after a core reset, sweep %0d to %0d",
+                       idle_at, idle_at - 16, idle_at + 15));
+
+        core_reset_now(4);
+        wait (rst_core_n === 1'b1);
+        for (int step = 0; step < 32; step++) begin
+            delay = idle_at - 16 + step;
+            reads = int'(real'(delay - int'(core_cycle - core_reset_release_cycle)) * core_period_ns / 2.0) + 6;
+            fork
+                begin
+                    while (core_cycle - core_reset_release_cycle < delay)
+                        @(negedge clk_core);
+                    core_reset_now(4);
+                end
+                stream_status(reads, -1, values);
+            join
+            void'(check_walk(values, walk, $sformatf("core reset %0d cycles after the last", delay)));
+            wait (rst_core_n === 1'b1);
+        end
+        stream_status(int'(real'(idle_at + 20) * core_period_ns / 2.0), -1, values);
+        if (check_walk(values, walk, "last automatic CLEAR") != 1)
+            fail("IDLE not shown after the last core reset");
+        settle_after_core_reset(PHASE_IDLE);
+    endtask
+
+    task automatic test_reset_core();
+        bit [STATUS_BITS-1:0] bist_status;
+        int entries;
+
+        start_up();
+        program_random_seeds();
+        shadow_low_byte = 1'b0;
+        random_start();
+
+        note("reset_core: CLEAR request and seed load");
+        sweep_core_reset_clear();
+        note("reset_core: snapshot handshake");
+        sweep_core_reset_snapshot();
+        note("reset_core: BIST start handshake");
+        sweep_core_reset_bist();
+        note("reset_core: phase status delivery");
+        sweep_core_reset_status();
 
         // Both handshakes still work
         start_bist();
@@ -2757,34 +3197,45 @@ module hj_tb;
         ahb_release_reset = 1'b1;
     endtask
 
-    task automatic test_reset_ahb();
-        bit        error;
-        bit [31:0] status;
-        bit [31:0] data;
-        int        old_phase;
-        int        new_phase;
-        int        kind;
+    // hresetn in every hclk cycle of a BUILD request made in PROBE traffic,
+    // from its OKAY to 6 cycles after REQ_PENDING falls, with a transfer in
+    // the first cycle after each reset
+    task automatic sweep_ahb_reset_request();
+        bit          error;
+        bit [31:0]   status;
+        bit [31:0]   data;
+        int unsigned start;
+        int          span;
+        int          kind;
 
-        start_up();
-        program_random_seeds();
-        random_start();
+        request_phase(PHASE_PROBE);
+        random_traffic(10, 10);
+        core_cycles(4);
+        allow_build = 1'b1;
+        probe_steady = 1'b0;
+        ahb_write(REG_PHASE_REQ, PHASE_BUILD, error);
+        start = hclk_cycle;
+        do
+            read_status(status);
+        while (status[ST_PENDING] && hclk_cycle - start < 1000);
+        span = hclk_cycle - start;
+        set_phase_rules(PHASE_BUILD);
+        note($sformatf("reset_ahb: BUILD request acknowledged %0d hclk cycles after its OKAY, sweep 0 to %0d",
+                       span, span + 6));
 
-        // Phase request in flight, in mid-traffic
-        for (int offset = 0; offset < 24; offset++) begin
-            old_phase = phase_now;
-            new_phase = (old_phase == PHASE_PROBE) ? PHASE_BUILD : PHASE_PROBE;
-            random_traffic(60, 10);
-            core_cycles($urandom_range(2, 10));
+        for (int offset = 0; offset <= span + 6; offset++) begin
+            if (phase_now != PHASE_PROBE)
+                request_phase(PHASE_PROBE);
+            random_traffic(10, 10);
+            core_cycles(4);
             allow_build = 1'b1;
-            allow_probe = 1'b1;
             probe_steady = 1'b0;
-            ahb_write(REG_PHASE_REQ, new_phase, error);
+            ahb_write(REG_PHASE_REQ, PHASE_BUILD, error);
             if (error)
-                fail("PHASE_REQ got ERROR");
+                fail("PHASE_REQ BUILD got ERROR");
             repeat (offset) @(negedge hclk);
-            hclk_reset_pulse();
+            ahb_reset_min();
 
-            // First cycle after the release
             kind = offset % 3;
             if (kind == 0) begin
                 ahb_read(REG_ID, data, error);
@@ -2793,7 +3244,7 @@ module hj_tb;
                 expect_read(REG_PROBES_LO, 32'd0, 32'hFFFF_FFFF, "counter copy after hresetn");
                 expect_read(REG_PHASE_REQ, 32'd0, 32'h7, "PHASE_REQ after hresetn");
             end else if (kind == 1) begin
-                ahb_write(REG_PHASE_REQ, new_phase, error);
+                ahb_write(REG_PHASE_REQ, PHASE_BUILD, error);
                 if (error)
                     fail("PHASE_REQ in the first cycle after hresetn got ERROR");
             end else begin
@@ -2802,10 +3253,11 @@ module hj_tb;
                     fail("SNAPSHOT in the first cycle after hresetn got ERROR");
             end
             wait_settled(status, 6000);
-            if (kind == 1 && status[2:0] != new_phase)
+            if (kind == 1 && status[2:0] != PHASE_BUILD)
                 fail($sformatf("request after hresetn not carried out, PHASE_STATUS %h", status));
-            if (status[2:0] != old_phase && status[2:0] != new_phase)
-                fail($sformatf("PHASE_STATUS %h after hresetn, expected phase %0d or %0d", status, old_phase, new_phase));
+            if (status[2:0] != PHASE_PROBE && status[2:0] != PHASE_BUILD)
+                fail($sformatf("PHASE_STATUS %h after hresetn %0d cycles into a request, expected PROBE or BUILD",
+                               status, offset));
             set_phase_rules(status[2:0]);
             if (kind == 2)
                 expect_read(REG_SNAPSHOT, 32'h2, 32'h3, "SNAPSHOT after hresetn");
@@ -2815,20 +3267,162 @@ module hj_tb;
             request_phase(PHASE_PROBE);
         check_copies(32);
         check_counters("after AHB resets during phase requests");
+    endtask
+
+    // hresetn in every hclk cycle of a CLEAR request, from its OKAY to 6
+    // cycles after REQ_PENDING falls. The CLEAR is carried out (the table is
+    // empty and hashes with the new seeds) or dropped (the old table stays).
+    task automatic sweep_ahb_reset_clear();
+        bit          error;
+        bit [31:0]   status;
+        bit [31:0]   words [SEED_WORDS];
+        bit [31:0]   data;
+        int unsigned start;
+        int          span;
+        int          done_count;
+
+        request_phase(PHASE_BUILD);
+        build_group();
+        request_phase(PHASE_PROBE);
+        random_traffic(10, 10);
+        core_cycles(4);
+        probe_steady = 1'b0;
+        ahb_write(REG_PHASE_REQ, PHASE_CLEAR, error);
+        start = hclk_cycle;
+        do
+            read_status(status);
+        while (status[ST_PENDING] && hclk_cycle - start < 1000);
+        span = hclk_cycle - start;
+        sources_off();
+        seed_shadow = seed_regs;
+        model.clear();
+        model.load_seeds(seed_shadow);
+        set_phase_rules(PHASE_CLEAR);
+        wait_phase(PHASE_IDLE, 4000);
+        set_phase_rules(PHASE_IDLE);
+        request_phase(PHASE_BUILD);
+        build_group();
+        request_phase(PHASE_PROBE);
+        note($sformatf("reset_ahb: CLEAR request acknowledged %0d hclk cycles after its OKAY, sweep 0 to %0d",
+                       span, span + 6));
+
+        done_count = 0;
+        for (int offset = 0; offset <= span + 6; offset++) begin
+            request_phase(PHASE_IDLE);
+            write_other_seeds();
+            request_phase(PHASE_PROBE);
+            random_traffic(10, 10);
+            core_cycles(4);
+            allow_probe = 1'b1;
+            probe_steady = 1'b0;
+            ahb_write(REG_PHASE_REQ, PHASE_CLEAR, error);
+            if (error)
+                fail("PHASE_REQ CLEAR got ERROR");
+            repeat (offset) @(negedge hclk);
+            ahb_reset_min();
+            ahb_read(REG_ID, data, error);
+            if (error || data != ID_VALUE)
+                fail($sformatf("ID read in the first cycle after hresetn: %h, error %0d", data, error));
+            sources_off();
+            wait_settled(status, 6000);
+            extra_keys = model.keys;
+            if (status[2:0] == PHASE_IDLE) begin
+                done_count++;
+                seed_shadow = seed_regs;
+                shadow_low_byte = !shadow_low_byte;
+                model.clear();
+                model.load_seeds(seed_shadow);
+            end else if (status[2:0] != PHASE_PROBE) begin
+                fail($sformatf("PHASE_STATUS %h after hresetn %0d cycles into a CLEAR request", status, offset));
+            end
+            set_phase_rules(status[2:0]);
+            request_phase(PHASE_BUILD);
+            build_group();
+            request_phase(PHASE_PROBE);
+            check_copies(8);
+            extra_keys.delete();
+            check_counters("after hresetn during a CLEAR");
+        end
+        request_phase(PHASE_IDLE);
+        note($sformatf("reset_ahb: %0d of %0d CLEAR requests hit by hresetn were carried out", done_count, span + 7));
+    endtask
+
+    // hresetn in every hclk cycle from 8 before to 7 after the first read
+    // that shows IDLE at the end of an automatic CLEAR, with PHASE_STATUS
+    // read in every hclk cycle through it
+    task automatic sweep_ahb_reset_status();
+        bit [31:0] values [$];
+        int        walk [$];
+        int        idle_read;
+        int        position;
+
+        walk = '{PHASE_CLEAR, PHASE_IDLE};
+        core_reset_now(4);
+        wait (rst_core_n === 1'b1);
+        sources_off();
+        stream_status(400, -1, values);
+        idle_read = -1;
+        foreach (values[index])
+            if (idle_read < 0 && values[index][ST_VALID] && values[index][2:0] == PHASE_IDLE)
+                idle_read = index;
+        if (idle_read < 8) begin
+            fail($sformatf("no IDLE within 400 hclk cycles of a core reset (read %0d)", idle_read));
+            return;
+        end
+        note($sformatf("reset_ahb: IDLE shown in read %0d after a core reset, hresetn at reads %0d to %0d",
+                       idle_read, idle_read - 8, idle_read + 7));
+        for (int step = 0; step < 16; step++) begin
+            core_reset_now(4);
+            wait (rst_core_n === 1'b1);
+            stream_status(idle_read + 30, idle_read - 8 + step, values);
+            position = check_walk(values, walk, $sformatf("hresetn %0d reads after a core reset", idle_read - 8 + step));
+            if (position != 1)
+                fail($sformatf("hresetn %0d reads after a core reset: IDLE not delivered again", idle_read - 8 + step));
+        end
+        settle_after_core_reset(PHASE_IDLE);
+    endtask
+
+    task automatic test_reset_ahb();
+        bit          error;
+        bit [31:0]   status;
+        int unsigned start;
+        int          span;
+
+        start_up();
+        program_random_seeds();
+        shadow_low_byte = 1'b0;
+        random_start();
+
+        note("reset_ahb: phase request handshake");
+        sweep_ahb_reset_request();
+        note("reset_ahb: CLEAR request and seed copy");
+        sweep_ahb_reset_clear();
+        note("reset_ahb: phase status delivery");
+        sweep_ahb_reset_status();
 
         // Snapshot in flight, counters at rest
-        for (int offset = 0; offset < 8; offset++) begin
+        ahb_write(REG_SNAPSHOT, 32'h1, error);
+        start = hclk_cycle;
+        do
+            read_status(status);
+        while (status[ST_SNAP_PENDING] && hclk_cycle - start < 1000);
+        span = hclk_cycle - start;
+        note($sformatf("reset_ahb: snapshot done %0d hclk cycles after its OKAY, sweep 0 to %0d", span, span + 4));
+        for (int offset = 0; offset <= span + 4; offset++) begin
             ahb_write(REG_SNAPSHOT, 32'h1, error);
             if (error)
                 fail("SNAPSHOT got ERROR");
             repeat (offset) @(negedge hclk);
-            hclk_reset_pulse();
+            ahb_reset_min();
             check_counters("snapshot after hresetn");
         end
 
         // Seeds survive hresetn
         for (int index = 0; index < SEED_WORDS; index++)
             expect_read(REG_SEED + 12'(4 * index), seed_regs[index], 32'hFFFF_FFFF, "seed after hresetn");
+        request_phase(PHASE_BUILD);
+        build_random_rows(24);
+        request_phase(PHASE_PROBE);
         check_copies(32);
         request_phase(PHASE_IDLE);
     endtask
@@ -2845,83 +3439,110 @@ module hj_tb;
         trst_n = 1'b1;
     endtask
 
+    // trst_n in every core cycle of the first 128 after the edge that raises
+    // a BIST start (tck running), or of the first 48 (tck stopped from that
+    // edge until 5 ns after the release). The start must run once or not at
+    // all. A run is cut short by a core reset once it shows in PHASE_STATUS,
+    // except at offsets 15 and 79, where it must end and report as usual.
+    task automatic sweep_tap_reset(bit stopped, int count, output int runs);
+        bit [STATUS_BITS-1:0] bist_status;
+        bit [31:0]   status;
+        bit [31:0]   last_status;
+        bit [63:0]   captured;
+        int          entries;
+        int unsigned start;
+        bit          seen;
+        bit          parked;
+        bit          full;
+        string       what;
+
+        runs = 0;
+        tap_ir_to_pause(IR_BIST);
+        for (int offset = 0; offset < count; offset++) begin
+            what = $sformatf("trst_n %0d cycles after a BIST start, tck %s", offset, stopped ? "stopped" : "running");
+            tap_pause_to_run();
+            start = core_cycle;
+            if (stopped)
+                tck_running = 1'b0;
+            core_cycles(offset);
+            trst_min();
+            if (stopped) begin
+                #5.0;
+                tck_running = 1'b1;
+            end
+
+            // The first edge after the release follows TMS. The run that is
+            // let finish reads BIST_STATUS first, so its next start waits.
+            full = (offset % 64 == 15);
+            parked = (offset < count - 1) && !full;
+            seen = 1'b0;
+            fork
+                begin
+                    tap_idle(1);
+                    if (offset % 64 == 0) begin
+                        tap_load_ir(IR_IDCODE);
+                        tap_shift(1'b0, 32, 64'd0, captured);
+                        if (captured[31:0] != IDCODE_VALUE)
+                            fail($sformatf("%s: IDCODE shifted %h", what, captured[31:0]));
+                    end
+                    if (parked)
+                        tap_ir_to_pause(IR_BIST);
+                end
+                begin
+                    do begin
+                        read_status(status);
+                        seen = status[ST_VALID] && status[2:0] == PHASE_BIST;
+                    end while (core_cycle - start < 80 && !seen);
+                    if (seen && !full) begin
+                        core_reset_now(4);
+                        wait (rst_core_n === 1'b1);
+                        sources_off();
+                        settle_without_bist(what);
+                    end
+                end
+            join
+            runs += seen;
+            if (full && seen) begin
+                wait_bist_done(20000, entries);
+                if (entries > 1)
+                    fail($sformatf("%s: BIST ran %0d times", what, entries));
+                watch_bist(60, entries, last_status);
+                if (entries != 0)
+                    fail($sformatf("%s: BIST ran again", what));
+                model.clear();
+                read_bist_status(bist_status);
+                if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+                    fail($sformatf("%s: BIST_STATUS %b after the run", what, bist_status));
+            end
+            if (!parked && offset < count - 1)
+                tap_ir_to_pause(IR_BIST);
+        end
+    endtask
+
     task automatic test_reset_tap();
         bit [STATUS_BITS-1:0] bist_status;
-        bit [31:0] status;
-        bit [63:0] captured;
         bit        out_bit;
         bit        out_en;
-        bit        done_before;
         int        entries;
-        int        offsets [$];
-        int unsigned start;
-        bit        seen_idle;
-        bit        in_bist;
+        int        runs;
 
         start_up();
         program_random_seeds();
         random_start();
         drain();
         request_phase(PHASE_IDLE);
-        done_before = 1'b0;
 
-        offsets = '{0, 1, 2, 3, 4, 5, 8, 12, 20, 40, 80};
-
-        foreach (offsets[index]) begin
-            tap_ir_to_update(IR_BIST);
-            core_cycles(offsets[index]);
-            trst_pulse();
-
-            // The first edge after the release follows TMS
-            #2.0;
-            tms = 1'b0;
-            @(posedge tck);
-            tap_load_ir(IR_IDCODE);
-            tap_shift(1'b0, 32, 64'd0, captured);
-            if (captured[31:0] != IDCODE_VALUE)
-                fail($sformatf("IDCODE after trst_n shifted %h", captured[31:0]));
-
-            // The start runs once or not at all
-            entries = 0;
-            in_bist = 1'b0;
-            seen_idle = 1'b0;
-            start = core_cycle;
-            forever begin
-                read_status(status);
-                if (status[2:0] == PHASE_BIST && !in_bist)
-                    entries++;
-                in_bist = (status[2:0] == PHASE_BIST);
-                if (entries == 0 && core_cycle - start > 800)
-                    break;
-                if (entries > 0 && status[2:0] == PHASE_IDLE && !seen_idle) begin
-                    seen_idle = 1'b1;
-                    start = core_cycle;
-                end
-                if (seen_idle && core_cycle - start > 600)
-                    break;
-                if (core_cycle - start > 8000) begin
-                    fail("BIST did not end after trst_n");
-                    break;
-                end
-            end
-            if (entries > 1)
-                fail($sformatf("BIST ran %0d times after trst_n %0d cycles after its start", entries, offsets[index]));
-            read_bist_status(bist_status);
-            if (entries == 1) begin
-                done_before = 1'b1;
-                if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
-                    fail($sformatf("BIST_STATUS %b after a run", bist_status));
-            end else if (bist_status[1] || bist_status[0] != done_before) begin
-                fail($sformatf("BIST_STATUS %b after a dropped start", bist_status));
-            end
-            if (entries == 1)
-                model.clear();
-        end
+        note("reset_tap: BIST start handshake, tck running");
+        sweep_tap_reset(1'b0, 128, runs);
+        note($sformatf("reset_tap: BIST ran after %0d of 128 resets", runs));
+        note("reset_tap: BIST start handshake, tck stopped");
+        sweep_tap_reset(1'b1, 48, runs);
+        note($sformatf("reset_tap: BIST ran after %0d of 48 resets", runs));
 
         // TRST while BIST runs
         start_bist();
         tap_idle(30);
-        trst_pulse();
+        trst_min();
         tap_step(1'b0, 1'b0, out_bit, out_en);
         wait_bist_done(20000, entries);
         read_bist_status(bist_status);
@@ -2931,41 +3552,126 @@ module hj_tb;
         table_check("after TAP resets");
     endtask
 
-    task automatic test_reset_all();
-        bit [31:0] words [SEED_WORDS];
-        start_up();
-        program_random_seeds();
-        for (int iteration = 0; iteration < 4; iteration++) begin
-            random_start();
-            if (iteration % 2 == 1)
-                tap_ir_to_update(IR_BIST);
-            core_cycles($urandom_range(0, 40));
-            fork
-                core_reset_now(4);
-                begin
+    // The three resets asserted together and released in one of the six
+    // orders, each one on its own clock once it has had its minimum length
+    task automatic reset_in_order(int order);
+        int          release_order [3];
+        realtime     asserted_ns;
+        int unsigned asserted_core;
+        int unsigned asserted_hclk;
+        release_order = '{0, 1, 2};
+        case (order)
+            1: release_order = '{0, 2, 1};
+            2: release_order = '{1, 0, 2};
+            3: release_order = '{1, 2, 0};
+            4: release_order = '{2, 0, 1};
+            5: release_order = '{2, 1, 0};
+            default: ;
+        endcase
+
+        @(negedge clk_core);
+        #0.01;
+        ready_sampled = 8'h00;
+        rst_core_n = 1'b0;
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        tms = 1'b1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        #0;
+        on_core_reset();
+        asserted_ns = $realtime;
+        asserted_core = core_cycle;
+        asserted_hclk = hclk_cycle;
+        foreach (release_order[index]) begin
+            case (release_order[index])
+                0: begin
+                    if (core_cycle - asserted_core < 4)
+                        repeat (4 - (core_cycle - asserted_core)) @(negedge clk_core);
+                    else
+                        @(negedge clk_core);
+                    #0.01;
+                    rst_core_n = 1'b1;
+                    checks_on = 1'b1;
+                    scan_checks_on = 1'b1;
+                end
+                1: begin
+                    while (hclk_cycle - asserted_hclk < 2)
+                        @(posedge hclk);
                     @(negedge hclk);
-                    hresetn = 1'b0;
-                    hsel = 1'b0;
-                    htrans = 2'b00;
-                    repeat (2) @(negedge hclk);
                     hresetn = 1'b1;
                 end
-                begin
-                    trst_n = 1'b0;
-                    tms = 1'b1;
-                    #10.0;
+                default: begin
+                    if ($realtime - asserted_ns < 10.0)
+                        #(10.0 - ($realtime - asserted_ns));
+                    if (tck !== 1'b0 || $realtime - last_tck_fall > 7.0) begin
+                        @(negedge tck);
+                        #1.0;
+                    end
                     trst_n = 1'b1;
+                    tap_checks_on = 1'b1;
                 end
-            join
+            endcase
+        end
+        note($sformatf("resets released in the order %0d %0d %0d (0 core, 1 AHB, 2 TAP)",
+                       release_order[0], release_order[1], release_order[2]));
+    endtask
+
+    // Random flop values from a scan load of random bits, which only the
+    // scan-stitched netlist has. In RTL a channel is its two latches.
+    task automatic scan_randomize();
+        drain();
+        checks_on = 1'b0;
+        tap_checks_on = 1'b0;
+        scan_checks_on = 1'b0;
+        @(negedge clk_core);
+        shift_clocks = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        for (int cycle = 0; cycle < 2048; cycle++) begin
+            @(negedge clk_core);
+            #(core_period_ns / 4.0);
+            scan_in = 16'($urandom);
+        end
+        @(negedge clk_core);
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        shift_clocks = 1'b0;
+    endtask
+
+    task automatic test_reset_all();
+        bit [31:0] words [SEED_WORDS];
+        bit [31:0] status;
+        bit [63:0] captured;
+        start_up();
+        program_random_seeds();
+        for (int order = 0; order < 6; order++) begin
+            random_start();
+            if (order % 2 == 1)
+                tap_ir_to_update(IR_BIST);
+            core_cycles($urandom_range(0, 40));
+            scan_randomize();
+            reset_in_order(order);
             sources_off();
-            settle_after_core_reset(PHASE_IDLE);
+            wait_settled(status, 6000);
+            if (status[2:0] != PHASE_IDLE)
+                fail($sformatf("PHASE_STATUS %h after the three resets, expected IDLE", status));
+            set_phase_rules(PHASE_IDLE);
+            expect_read(REG_PHASE_REQ, 32'd0, 32'h7, "PHASE_REQ after the three resets");
+            expect_read(REG_SNAPSHOT, 32'd0, 32'h3, "SNAPSHOT after the three resets");
             tap_idle(1);
+            tap_load_ir(IR_IDCODE);
+            tap_shift(1'b0, 32, 64'd0, captured);
+            if (captured[31:0] != IDCODE_VALUE)
+                fail($sformatf("IDCODE after the three resets shifted %h", captured[31:0]));
+
+            // Seeds are undefined after a scan load
+            random_seed_words(words);
+            write_seeds(words);
+            request_phase(PHASE_CLEAR);
         end
 
         // Full sequence
-        random_seed_words(words);
-        write_seeds(words);
-        request_phase(PHASE_CLEAR);
         request_phase(PHASE_BUILD);
         build_random_rows(96);
         request_phase(PHASE_PROBE);
