@@ -291,6 +291,17 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 0 (router)
      - 24,908
      - 4,023
+   * - 021
+     - hj_top
+     - 15d81b9
+     - RTL testbench only (reset sweeps, twelve runs pass)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 .. toctree::
    :maxdepth: 1
@@ -315,3 +326,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    018-eco-slew-margin
    019-release-signoff
    020-views-references-tree
+   021-reset-sweeps

@@ -1,0 +1,174 @@
+021: reset sweeps in the testbench
+==================================
+
+The Verification plan listed eight reset cases that no run made. The resets
+were swept over a sample of offsets of each handshake (40, 12 and 15 core
+cycles for ``rst_core_n``, 24 and 8 ``hclk`` cycles for ``hresetn``, 11 for
+``trst_n``), ``reset_all`` released the three resets in one order, and no
+run read ``PHASE_STATUS`` in every ``hclk`` cycle. The runs ``reset_core``,
+``reset_ahb``, ``reset_tap``, ``reset_all``, ``phase`` and ``tap`` were
+rewritten so that each case is checked by a run, inside the twelve runs of
+the bench. The RTL was not changed.
+
+What the runs do now
+--------------------
+
+Each reset is pulsed at its minimum length, and each sweep first makes the
+same request without a reset to find its span. The spans that the RTL runs
+printed:
+
+.. code-block:: text
+
+   reset_core: CLEAR request acknowledged 38 core cycles after its OKAY, sweep 0 to 78
+   reset_core: 43 requests in the first hclk cycle after CORE_RESET fell
+   reset_core: snapshot done 16 core cycles after its OKAY, sweep 0 to 26
+   reset_core: 19 of 27 snapshots hit by a core reset were copied
+   reset_ahb: BUILD request acknowledged 18 hclk cycles after its OKAY, sweep 0 to 24
+   reset_ahb: CLEAR request acknowledged 18 hclk cycles after its OKAY, sweep 0 to 24
+   reset_ahb: 24 of 25 CLEAR requests hit by hresetn were carried out
+   reset_ahb: IDLE shown in read 135 after a core reset, hresetn at reads 127 to 142
+   reset_ahb: snapshot done 6 hclk cycles after its OKAY, sweep 0 to 10
+   reset_tap: BIST ran after 126 of 128 resets
+   reset_tap: BIST ran after 46 of 48 resets
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Transfer
+     - Offsets
+   * - ``rst_core_n``
+     - CLEAR request and seed load
+     - Every core cycle, 0 to 78 after the OKAY (79 resets)
+   * - ``rst_core_n``
+     - Snapshot
+     - Every core cycle, 0 to 26 (27 resets)
+   * - ``rst_core_n``
+     - BIST start
+     - Every core cycle, 0 to 127 after the edge that raises it (128 resets)
+   * - ``rst_core_n``
+     - Delivery of IDLE
+     - Every core cycle, 16 before to 15 after the first read of IDLE (32 resets)
+   * - ``hresetn``
+     - BUILD request
+     - Every ``hclk`` cycle, 0 to 24 (25 resets)
+   * - ``hresetn``
+     - CLEAR request and seed copy
+     - Every ``hclk`` cycle, 0 to 24 (25 resets)
+   * - ``hresetn``
+     - Delivery of IDLE
+     - Every ``hclk`` cycle, reads 127 to 142 (16 resets)
+   * - ``hresetn``
+     - Snapshot
+     - Every ``hclk`` cycle, 0 to 10 (11 resets)
+   * - ``trst_n``
+     - BIST start, ``tck`` running
+     - Every core cycle, 0 to 127 (128 resets)
+   * - ``trst_n``
+     - BIST start, ``tck`` stopped
+     - Every core cycle, 0 to 47 (48 resets)
+
+A table built after a reset cannot show which seeds the slices use, since
+every slice inserts and probes with the same seeds and every key is found
+under any of them. The first version of the CLEAR sweep compared 8 random
+rows with both seed sets, and every reset failed with "the table follows
+both seed sets". The sweeps now write seeds of the other kind than the
+shadow (low-byte or random) and build six keys with one low byte, which make
+a 32-displacement chain under low-byte seeds and none under random ones, so
+``DISPLACEMENTS`` tells the two apart.
+
+Run times
+---------
+
+Walltimes of the RTL runs from the runs' logs, before (the bench of run 020)
+and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, s
+     - After, s
+     - Simulated, before / after
+   * - ``workload``
+     - 0.22
+     - 0.15
+     - 4 / 4 us
+   * - ``build``
+     - 0.12
+     - 0.10
+     - 2 / 2 us
+   * - ``duplicate``
+     - 0.23
+     - 0.18
+     - 5 / 5 us
+   * - ``phase``
+     - 0.54
+     - 0.61
+     - 12 / 17 us
+   * - ``ahb``
+     - 0.07
+     - 0.12
+     - 2 / 2 us
+   * - ``seeds``
+     - 0.33
+     - 0.32
+     - 7 / 7 us
+   * - ``tap``
+     - 0.98
+     - 0.97
+     - 26 / 26 us
+   * - ``bist_fail``
+     - 0.20
+     - 0.18
+     - 5 / 5 us
+   * - ``reset_core``
+     - 1.73
+     - 5.16
+     - 44 / 147 us
+   * - ``reset_ahb``
+     - 0.13
+     - 1.16
+     - 4 / 28 us
+   * - ``reset_tap``
+     - 1.55
+     - 3.57
+     - 44 / 102 us
+   * - ``reset_all``
+     - 0.23
+     - 1.21
+     - 5 / 25 us
+   * - All twelve
+     - 6.33
+     - 13.74
+     - 160 / 370 us
+
+Both columns come from one pass of the two bench builds of
+``signoff run signoff/hj_top.toml -D slice=rtl --only lock,design,bench``
+(before and after), run one after the other on each test while the machine
+was loaded (a load average of about 12 on 15 cores). The sign-off run of the
+new bench itself passed all 17 bench items, with the twelve runs at 22.3 s
+in all under a load average near 25. The simulated time grows from 160 to
+370 us, and the RTL runs stay well under the 40 s of the bench's budget.
+
+Checks that failed, and what is not covered
+-------------------------------------------
+
+No run found a fault of the design. Every new run passes at RTL, also
+started from all ones and from random values (``+verilator+rand+reset+1``
+and ``+2``). The mutant bench of the top, rebuilt with the new testbench,
+showed the new checks failing on some mutants: the phase walk of ``tap``
+(mutants 14, 15, 19, 91, 98, 100, 105), the seed choice by
+``DISPLACEMENTS`` in ``reset_core`` (mutant 97), and the BIST status after a
+``trst_n`` or a core reset. No mutant of the draw reached the check of the
+request in the first ``hclk`` cycle after ``CORE_RESET``, the whole-snapshot
+check or the check that no BIST follows a core reset, because every mutant
+that touches those handshakes already fails at the first reset of the run.
+
+Survivor 93 of the control draw passes all twelve new runs from all ones, as
+the mutants check runs them. The Verification plan gives the reason why no
+sequence that the Interface specification allows can show it.
+
+The items that remain open are listed in the Verification plan, section
+*What the testbench does not do*.
