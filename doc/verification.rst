@@ -191,9 +191,9 @@ Testbench runs
        seen acknowledged, requests are made against random traffic on all
        lanes: BUILD to PROBE, PROBE to BUILD, PROBE to PROBE, PROBE to IDLE
        and PROBE to CLEAR. The next request then meets rows of the new phase
-       at every stage of the 6-cycle lane pipeline and the ready register. Every accepted row
-       must give the model's result, and the copies are compared by probing
-       the same key on every lane. Third, BUILD is requested while CLEAR runs,
+       at every stage of the 6-cycle lane pipeline and the ready register.
+       Every accepted row must give the model's result, and the copies are
+       compared by probing the same key on every lane. Third, BUILD is requested while CLEAR runs,
        and again while BIST runs, and must wait until the CLEAR, or the CLEAR
        after BIST, has finished. Keys from before must then miss, and after
        BIST, ``BIST_STATUS`` must show done with no fail.
@@ -270,9 +270,8 @@ Testbench runs
        ones. ``DISPLACEMENTS`` must equal the count of one of the two seed
        sets, the probes on every lane and the other counters must follow
        that one, and the seed word written during the reset must read back
-       unchanged. (2) A
-       snapshot in probe traffic, from its OKAY to 10 cycles after
-       ``SNAP_PENDING`` falls. The counter registers must then hold the old
+       unchanged. (2) A snapshot in probe traffic, from its OKAY to 10
+       cycles after ``SNAP_PENDING`` falls. The counter registers must then hold the old
        copy, or a whole new one: ``PROBES`` equal to the bench's count in
        one cycle before the reset, ``HITS`` and ``PHASE_ERRORS`` within the 6
        cycles around it, and the other counters at the bench's counts. Every
@@ -302,10 +301,10 @@ Testbench runs
        built, with the seeds of the other kind as above, and they and the
        keys of before, probed on every lane, and the counters must follow
        the emptied table with the new seeds after IDLE, or the old table
-       with the old seeds after PROBE. (3) The
-       delivery of IDLE at the end of an automatic CLEAR after a core reset,
-       from 8 reads before to 7 after the first read that shows it, with
-       ``PHASE_STATUS`` read in every ``hclk`` cycle through the reset. It
+       with the old seeds after PROBE. (3) The delivery of IDLE at the end
+       of an automatic CLEAR after a core reset, from 8 reads before to 7
+       after the first read that shows it, with ``PHASE_STATUS`` read in
+       every ``hclk`` cycle through the reset. It
        may show CLEAR and then IDLE only, and IDLE must be delivered again.
        Last, a snapshot is hit in every ``hclk`` cycle from its OKAY to 4
        cycles after ``SNAP_PENDING`` falls, and the counters are checked
@@ -319,16 +318,18 @@ Testbench runs
        after the release and capture 0001, and IDCODE is read at offsets 0
        and 64. The start must run once or not at all. A run that shows in
        ``PHASE_STATUS`` is cut short by a core reset, after which no BIST may
-       follow, except at offsets 15 and 79, where it must end, show no
-       second run and read done with no fail. Then ``trst_n`` is asserted during a run,
-       which must finish and report as usual, and a table check follows.
+       follow, except at offsets 15 and 79 (15 with ``tck`` stopped), where
+       it must end, show no second run and read done with no fail. Then
+       ``trst_n`` is asserted during a run, which must finish and report as
+       usual, and a table check follows.
      - R3, R5, C4
    * - ``reset_all``
      - Six times, after random traffic (and in three of them an Update-IR
        of ``BIST``), random bits are shifted into the scan channels and the
        three resets are asserted together and released in one of the six
        orders, each on its own clock. The first to be released has its
-       minimum length, and each is first in two orders. The core must settle
+       minimum length (``trst_n`` as in the table of lengths above), and each
+       is first in two orders. The core must settle
        in IDLE, ``PHASE_REQ`` and ``SNAPSHOT`` must read 0, the TAP must
        give IDCODE, and new seeds and a CLEAR follow. Then a build of 96
        rows and probe traffic must work, with the copies, counters and flags
@@ -344,10 +345,8 @@ The following are part of this plan and are not done yet:
   that the fail bits are cleared and set again.
 * The reset sweeps use one kind of request each: ``rst_core_n`` a CLEAR
   request from PROBE, and ``hresetn`` a BUILD and a CLEAR request from
-  PROBE. The handshake is the same for every code, but a request from BUILD,
-  whose drain waits for the inserts, is hit by a reset only at the offsets of
-  the older 0 to 39 core cycles of random traffic, which the runs no longer
-  make.
+  PROBE. The handshake is the same for every code, but no reset is swept
+  over a request from BUILD, whose drain waits for the inserts.
 * The BIST start is swept over the 128 core cycles after the edge that
   raises it. The end of its handshake is not seen at the ports, so this
   window is not measured as the others are.
