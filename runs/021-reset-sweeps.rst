@@ -152,6 +152,29 @@ new bench itself passed all 17 bench items, with the twelve runs at 22.3 s
 in all under a load average near 25. The simulated time grows from 160 to
 370 us, and the RTL runs stay well under the 40 s of the bench's budget.
 
+The slice's configuration (the same twelve runs, judged at
+``dut.u_slice_0``) passed its 15 bench items at RTL.
+
+Gate level
+----------
+
+``signoff run signoff/hj_top.toml --only gatesim`` on run 020's netlists
+passed (``PASS gatesim 24 of 24 items passed, 1611 s`` at ``-j 4``). All 48
+runs on each netlist pass: the twelve runs from all ones and from three
+random starts. On the final netlist the longest runs take 31 to 36 s
+(``reset_core``) and 22 to 28 s (``reset_tap``) for each start, against 1.5
+and 1.4 s for the old runs on RTL. In ``reset_all`` the scan load leaves the
+final netlist's flops at random before each of the six releases, and every
+release order settles. The counts vary with the start, since each start
+reseeds ``$urandom``: 42 to 46 requests in the first ``hclk`` cycle after
+``CORE_RESET`` fell, 24 or 25 of 25 CLEAR requests carried out after
+``hresetn``, 15 to 19 snapshots copied, and BIST runs after 125 or 126 of 128
+and 45 or 46 of 48 ``trst_n`` pulses. The measured spans moved by one read
+at most (the ``hresetn`` snapshot span 8 ``hclk`` cycles there, 6 on RTL),
+because the calibration polls ``PHASE_STATUS`` with one read every two
+``hclk`` cycles. The margin after each span (6 ``hclk`` or 10 to 40 core
+cycles, 4 for the ``hresetn`` snapshot) covers that step.
+
 Checks that failed, and what is not covered
 -------------------------------------------
 
