@@ -3184,19 +3184,6 @@ module hj_tb;
         table_check("after the core resets");
     endtask
 
-    task automatic hclk_reset_pulse();
-        @(negedge hclk);
-        hresetn = 1'b0;
-        hsel = 1'b0;
-        htrans = 2'b00;
-        repeat (2) begin
-            @(negedge hclk);
-            if (hreadyout !== 1'b1 || hresp !== 1'b0)
-                fail($sformatf("AHB answers hreadyout %b hresp %b during hresetn", hreadyout, hresp));
-        end
-        ahb_release_reset = 1'b1;
-    endtask
-
     // hresetn in every hclk cycle of a BUILD request made in PROBE traffic,
     // from its OKAY to 6 cycles after REQ_PENDING falls, with a transfer in
     // the first cycle after each reset
@@ -3425,18 +3412,6 @@ module hj_tb;
         request_phase(PHASE_PROBE);
         check_copies(32);
         request_phase(PHASE_IDLE);
-    endtask
-
-    task automatic trst_pulse();
-        trst_n = 1'b0;
-        #5.0;
-        if (tdo_en !== 1'b0)
-            fail("tdo_en high during TRST");
-        #5.2;
-        @(negedge tck);
-        #1.0;
-        tms = 1'b1;
-        trst_n = 1'b1;
     endtask
 
     // trst_n in every core cycle of the first 128 after the edge that raises
