@@ -191,7 +191,19 @@ that touches those handshakes already fails at the first reset of the run.
 
 Survivor 93 of the control draw passes all twelve new runs from all ones, as
 the mutants check runs them. The Verification plan gives the reason why no
-sequence that the Interface specification allows can show it.
+sequence that the Interface specification allows can show it. The top's
+mutants check with the new bench (``signoff run signoff/hj_top.toml -D
+slice=rtl --only mutants``, 1,116 s at ``-j 4``) passed with the same draw
+and the same three survivors as before:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1116 s
+   note: survivor 5 (all): rtl/hj_h3_hash.v:21: bit 15 of 'key & column' stuck at 0 ...
+   note: survivor 26 (all): rtl/hj_bist.v:111: '!rst_n || start' stuck at 1 ...
+   note: survivor 93 (control): rtl/hj_handshake_receiver.v:31: bit 0 of a constant inverted in 'if (!rst_n) begin', ...
+
+That is 28 of 30 over all modules and 19 of 20 in control logic.
 
 The items that remain open are listed in the Verification plan, section
 *What the testbench does not do*.
