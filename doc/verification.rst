@@ -357,6 +357,11 @@ The following are part of this plan and are not done yet:
   a flag change, nor over the automatic CLEAR's seed load after BIST.
 * In RTL the six release orders of ``reset_all`` start from the state of
   random traffic, not from random flop values (see `Start states`_).
+* Three checks of ``reset_core`` have not been seen to fail on a bad input:
+  the request in the first ``hclk`` cycle after ``CORE_RESET`` falls, the
+  old-or-whole snapshot, and no BIST after a core reset that hit its start.
+  Every mutant of the draw that touches those handshakes fails earlier in
+  the run.
 
 Figures
 -------

@@ -1,7 +1,7 @@
 021: reset sweeps in the testbench
 ==================================
 
-The Verification plan listed eight reset cases that no run made. The resets
+The Verification plan listed seven reset cases that no run made. The resets
 were swept over a sample of offsets of each handshake (40, 12 and 15 core
 cycles for ``rst_core_n``, 24 and 8 ``hclk`` cycles for ``hresetn``, 11 for
 ``trst_n``), ``reset_all`` released the three resets in one order, and no
@@ -186,8 +186,10 @@ showed the new checks failing on some mutants: the phase walk of ``tap``
 ``DISPLACEMENTS`` in ``reset_core`` (mutant 97), and the BIST status after a
 ``trst_n`` or a core reset. No mutant of the draw reached the check of the
 request in the first ``hclk`` cycle after ``CORE_RESET``, the whole-snapshot
-check or the check that no BIST follows a core reset, because every mutant
-that touches those handshakes already fails at the first reset of the run.
+check or the check that no BIST follows a core reset. The mutants that were
+tried on those handshakes (1, 15, 16, 18, 19, 91, 101 and 105) fail earlier,
+at the first reset or the first request of the run, so these three checks
+have not yet been seen to fail on a bad input.
 
 Survivor 93 of the control draw passes all twelve new runs from all ones, as
 the mutants check runs them. The Verification plan gives the reason why no
