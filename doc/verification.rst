@@ -360,8 +360,8 @@ The following are part of this plan and are not done yet:
 * Three checks of ``reset_core`` have not been seen to fail on a bad input:
   the request in the first ``hclk`` cycle after ``CORE_RESET`` falls, the
   old-or-whole snapshot, and no BIST after a core reset that hit its start.
-  Every mutant of the draw that touches those handshakes fails earlier in
-  the run.
+  No mutant of the top's draw reaches them, since those that touch these
+  handshakes fail earlier in the run.
 
 Figures
 -------
