@@ -159,7 +159,9 @@ Gate level
 ----------
 
 ``signoff run signoff/hj_top.toml --only gatesim`` on run 020's netlists
-passed (``PASS gatesim 24 of 24 items passed, 1611 s`` at ``-j 4``). All 48
+passed (``PASS gatesim 24 of 24 items passed, 1611 s`` at ``-j 4``), and so
+did the slice's (``PASS gatesim 24 of 24 items passed, 1772 s``, all 48 runs
+on each of its netlists). All 48
 runs on each netlist pass: the twelve runs from all ones and from three
 random starts. On the final netlist the longest runs take 31 to 36 s
 (``reset_core``) and 22 to 28 s (``reset_tap``) for each start, against 1.5
