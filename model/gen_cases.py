@@ -172,6 +172,69 @@ def seeds_full_case(rng):
     return case
 
 
+def chain_case(rng):
+    """Rows up to the first chain of 25 to 31 displacements, each ending in a free slot, so nothing is stashed."""
+    while True:
+        case = Case("chain", random_seeds(rng, key_bits=7))
+        for key in unique_keys(rng, 600):
+            count = case.build(key, rng.getrandbits(31), rng)
+            if case.table.stashed or case.table.overflows:
+                break
+            if 25 <= count < hj.DISPLACEMENT_LIMIT:
+                inserted = [row[1] for row in case.rows]
+                case.probe_keys(inserted)
+                mixed_probes(case, rng, 32, 0.0)
+                return case
+
+
+class StuckHashTable(hj.Table):
+    """A table whose way's hash loses one key bit from one address bit."""
+
+    def __init__(self, seeds, way, key_bit, address_bit):
+        super().__init__(seeds)
+        self.stuck = (way, key_bit, address_bit)
+
+    def address(self, way, key):
+        value = super().address(way, key)
+        stuck_way, key_bit, address_bit = self.stuck
+        if way == stuck_way and (key >> key_bit) & 1 and (self.seeds[way][key_bit] >> address_bit) & 1:
+            value ^= 1 << address_bit
+        return value
+
+
+def insert_counts(table, keys):
+    """Displacements, stashed victims and overflows after the keys are built."""
+    for key in keys:
+        table.insert(key, 0)
+    return table.displacements, table.stashed, table.overflows
+
+
+def hash_bits_case(rng):
+    """Every seed row 0xFF, so keys of even parity meet at address 0 of every way.
+
+    Where one key bit is stuck at 0 in one address bit of one way's hash, the
+    keys with that bit set move to another address in that way, and the
+    table ends with other counts. A copy with such a fault then raises the
+    copy-mismatch flag, and with the fault in every copy the counters differ.
+    The keys are drawn until that holds for every way, key bit and address bit.
+    """
+    seeds = [[0xFF] * hj.SEED_ROWS for _ in range(hj.WAYS)]
+    while True:
+        keys = [key for key in unique_keys(rng, 40) if bin(key).count("1") % 2 == 0][:hj.WAYS + 1]
+        if len(keys) < hj.WAYS + 1:
+            continue
+        reference = insert_counts(hj.Table(seeds), keys)
+        if all(insert_counts(StuckHashTable(seeds, way, key_bit, address_bit), keys) != reference
+               for way in range(hj.WAYS) for key_bit in range(hj.SEED_ROWS) for address_bit in range(8)):
+            break
+    case = Case("hash_bits", seeds)
+    for key in keys:
+        case.build(key, rng.getrandbits(31), rng)
+    case.probe_keys(keys)
+    mixed_probes(case, rng, 8, 0.0)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -179,7 +242,8 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    builders = [(workload_case, 101), (build_case, 202), (duplicate_case, 303), (seeds_full_case, 404)]
+    builders = [(workload_case, 101), (build_case, 202), (duplicate_case, 303), (seeds_full_case, 404),
+                (chain_case, 505), (hash_bits_case, 606)]
     for builder, seed in builders:
         case = builder(random.Random(seed))
         summary = case.write(arguments.out)
