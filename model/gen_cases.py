@@ -188,16 +188,17 @@ def chain_case(rng):
 
 
 class StuckHashTable(hj.Table):
-    """A table whose way's hash loses one key bit from one address bit."""
+    """A table in which one way's hash takes one term (key bit AND seed bit) of one address bit as stuck."""
 
-    def __init__(self, seeds, way, key_bit, address_bit):
+    def __init__(self, seeds, way, key_bit, address_bit, level):
         super().__init__(seeds)
-        self.stuck = (way, key_bit, address_bit)
+        self.stuck = (way, key_bit, address_bit, level)
 
     def address(self, way, key):
         value = super().address(way, key)
-        stuck_way, key_bit, address_bit = self.stuck
-        if way == stuck_way and (key >> key_bit) & 1 and (self.seeds[way][key_bit] >> address_bit) & 1:
+        stuck_way, key_bit, address_bit, level = self.stuck
+        term = (key >> key_bit) & (self.seeds[way][key_bit] >> address_bit) & 1
+        if way == stuck_way and term != level:
             value ^= 1 << address_bit
         return value
 
@@ -212,11 +213,12 @@ def insert_counts(table, keys):
 def hash_bits_case(rng):
     """Every seed row 0xFF, so keys of even parity meet at address 0 of every way.
 
-    Where one key bit is stuck at 0 in one address bit of one way's hash, the
-    keys with that bit set move to another address in that way, and the
-    table ends with other counts. A copy with such a fault then raises the
-    copy-mismatch flag, and with the fault in every copy the counters differ.
-    The keys are drawn until that holds for every way, key bit and address bit.
+    Where one key bit is stuck at 0 or 1 in one address bit of one way's
+    hash, the keys with that bit at the other level move to another address
+    in that way, and the table ends with other counts. A copy with such a
+    fault then raises the copy-mismatch flag, and with the fault in every
+    copy the counters differ. The keys are drawn until that holds for every
+    way, key bit, address bit and level.
     """
     seeds = [[0xFF] * hj.SEED_ROWS for _ in range(hj.WAYS)]
     while True:
@@ -224,8 +226,9 @@ def hash_bits_case(rng):
         if len(keys) < hj.WAYS + 1:
             continue
         reference = insert_counts(hj.Table(seeds), keys)
-        if all(insert_counts(StuckHashTable(seeds, way, key_bit, address_bit), keys) != reference
-               for way in range(hj.WAYS) for key_bit in range(hj.SEED_ROWS) for address_bit in range(8)):
+        if all(insert_counts(StuckHashTable(seeds, way, key_bit, address_bit, level), keys) != reference
+               for way in range(hj.WAYS) for key_bit in range(hj.SEED_ROWS) for address_bit in range(8)
+               for level in (0, 1)):
             break
     case = Case("hash_bits", seeds)
     for key in keys:
