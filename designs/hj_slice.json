@@ -61,7 +61,7 @@
       "+test=ahb",
       "+test=seeds",
       "+test=tap",
-      "+test=bist_fail +stuck_macro=u_slice_5.g_way_3 +stuck_bit=17 +stuck_value=1 +stuck_word=77",
+      "+test=bist_fail +stuck_macro=u_slice_5.g_way_3 +stuck_bit=17 +stuck_value=1 +stuck_word=77 +second_stuck_macro=u_slice_6 +second_stuck_bit=40 +second_stuck_value=0 +second_stuck_until_ns=5000",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_tap",

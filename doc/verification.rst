@@ -6,7 +6,7 @@ The block is verified at the top level by one self-checking testbench
 ports, as the Interface specification describes them, and it is written from
 that specification, independently of the RTL. The reference model
 (``model/hj_model.py``) implements the table format, the hashes and the insert
-order of the Interface specification, and ``model/gen_cases.py`` writes four
+order of the Interface specification, and ``model/gen_cases.py`` writes six
 cases from it into ``tests/cases/``: seeds, build rows with the displacements
 that each must make, probe keys with their expected results, and a summary of
 the counts. Where the rows that reach the table depend on timing (random
@@ -19,7 +19,11 @@ top's sustained-probe workload. Every simulation uses the project's own model
 of ``fakeram_256x64``, because the kit's model ORs writes into the array. The
 project's model can give one instance a stuck-at bit, chosen by the plusargs
 ``+stuck_macro=``, ``+stuck_bit=`` and ``+stuck_value=``. The bit is stuck in
-every word, or with ``+stuck_word=`` in that word alone.
+every word, or with ``+stuck_word=`` in that word alone. A second instance can
+be given a stuck-at bit in every word that heals at a set simulation time
+(``+second_stuck_macro=``, ``+second_stuck_bit=``, ``+second_stuck_value=``
+and ``+second_stuck_until_ns=``), so that a later BIST run finds that macro
+good again.
 
 Results of the runs and checks below are kept in ``runs/`` (the run table and
 its records) and in the README's table of targets. This document gives none.
@@ -132,6 +136,14 @@ Testbench runs
        must match the case. Then all 214 keys and 64 absent keys are probed on
        every lane, the counters must match the model and the overflow flag
        must be set. The run prints ``build_extra_cycles``.
+       Since that case's chains are all 0 or 32 moves long, the case
+       ``chain`` follows after a new CLEAR (seeds on the low seven key bits,
+       197 rows). Its chains end in a free slot, among them after 24, 25 and
+       32 moves, so nothing may be stashed, and the run fails if the case
+       lacks a chain of 25 to 31 moves or stashes. Its keys and 32 absent
+       ones are probed on every lane, and the counters and flags must match
+       the model. A displacement limit that ends a chain early, or a chain of
+       32 whose last move fills a free slot and still stashes, is then seen.
      - R16
    * - ``duplicate``
      - The case ``duplicate`` (seeds on five key bits) builds until one key
@@ -187,9 +199,17 @@ Testbench runs
        after the request. Seeds must read back as accepted, writes in BUILD
        and PROBE must get ERROR, and a table of 48 rows built afterwards must
        hash with the seeds that were captured at the request, on every lane.
-       Last, the case ``seeds_full`` builds 960 rows (three quarters of the
+       Next, the case ``seeds_full`` builds 960 rows (three quarters of the
        1,280 entries) on seeds written once, with no cycle beyond 2 a row and
-       3 a displacement, and probes 400 keys.
+       3 a displacement, and probes 400 keys. Last, the case ``hash_bits``
+       writes every seed row as 0xFF, so that every key of even parity hashes
+       to address 0 in every way. Five such keys fill address 0 of the five
+       ways and the sixth ends a chain of 32 in the stash. The generator
+       draws the keys so that a table whose hash takes any one key bit as
+       stuck at 0 or 1 in any address bit of any way ends with other counts.
+       A slice with such a fault inserts differently from the others, which
+       raises the copy-mismatch flag, so the flag must stay clear, and the
+       counters must match the model.
      - R2, R13
    * - ``tap``
      - ``trst_n`` is pulsed and Shift-IR is reached from the first ``tck``
@@ -202,10 +222,16 @@ Testbench runs
        stopped, and IDCODE is shifted out straight after ``tck`` restarts.
      - R5, R6, C4
    * - ``bist_fail``
-     - One macro model is given a stuck-at bit (sign-off uses slice 5, way 3,
-       bit 17 at 1 in word 77 alone). After the BIST start, ``BIST_STATUS``
-       must show running alone, and after the run, done and exactly the fail
-       bit of that macro (bit 2 + 5 s + w). With the fault in one word, new
+     - One macro model is given a stuck-at bit, and every macro of a second
+       slice one that heals. Sign-off uses slice 5, way 3, bit 17 at 1 in
+       word 77 alone, and bit 40 at 0 in every word of the five macros of
+       slice 6 until 5,000 ns. After the BIST start, ``BIST_STATUS`` must
+       show running alone, and after the run, done and exactly the fail bits
+       of those six macros (bit 2 + 5 s + w). Once the second fault has
+       healed, a second run must again show running alone, and then done and
+       the fail bit of slice 5 way 3 alone. A fail bit that is not cleared at
+       the start of a run, or not set again, is then seen. With the fault in
+       one word, new
        seeds follow under which every other way ignores key bits 31:24. Keys
        that differ only in those bits then fill the lower ways at one set of
        addresses, and the last of them is built into the faulty way at the
@@ -258,13 +284,80 @@ Testbench runs
        counters and flags checked.
      - R3
 
+Surviving mutants
+-----------------
+
+The mutants check of sign-off draws mutants at each level and counts one as
+caught when some run fails or hangs. At the slice level every instance of
+``hj_slice`` carries the mutant, and at the top level the draw names one
+instance. The table gives each survivor of the draw in run 020 and the run
+that now catches it, or the reason why no sequence that the Interface
+specification allows can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 40 44
+
+   * - Level
+     - Mutant
+     - Change
+     - Test or reason
+   * - ``hj_top``
+     - 5
+     - Bit 15 of ``key & column`` stuck at 0 in the hash of way 1 of
+       ``u_slice_1``
+     - ``seeds``, case ``hash_bits``. The keys that slice 1 places apart in
+       way 1 change its insert counts, and the copy-mismatch flag rises.
+   * - ``hj_top``
+     - 26
+     - The fail flag of way 0 in the BIST engine of ``u_slice_6`` cleared in
+       every cycle
+     - ``bist_fail``. The first run must name all five macros of slice 6.
+   * - ``hj_top``
+     - 93
+     - Reset value of the acknowledge in the status handshake's receiver
+       inverted (control draw)
+     - No better test yet
+   * - ``hj_slice``
+     - 96
+     - Bit 3 of the displacement count's next value inverted (control draw)
+     - No sequence shows it (below)
+   * - ``hj_slice``
+     - 1, 95
+     - ``mode_bist`` stuck at 0, so each way's select follows the BIST chip
+       enable alone
+     - No sequence at the top's ports shows it (below)
+   * - ``hj_slice``
+     - 107
+     - The BIST chip enable of a way stuck at 1 in its chip enable mux
+       (control draw)
+     - No sequence at the top's ports shows it (below)
+
+Mutant 96 inverts bit 3 of the count's next value in every cycle outside
+reset and CLEAR, and not only at the start of a chain. The count is read in
+one place, the write cycle of a displacement, where it decides between
+going on and stashing the victim. The write cycle of a row sets it to 1
+(9 with the mutant), and each displacement takes exactly three cycles, so the
+mutant's count in the write cycle of the k-th displacement depends on k
+alone. For k = 1 to 9 it reads 9, 2, 11, 4, 13, 6, 15, 24 and 17. It first
+reads 32 at the 32nd displacement, as the design's count does, so every chain
+goes on and stops exactly as in the design. A scan capture would show the
+changed count, but the Interface specification gives no outcome for one.
+
+Mutants 1 and 95 leave a way's select following the BIST engine's chip
+enable alone, and mutant 107 reads the macros in the idle cycles of BIST. At
+the slice's ports 1 and 95 show only when ``cfg_clear`` pulses while
+``cfg_phase`` is BIST, a sequence that the top never makes, and nothing uses
+the data that 107 reads. The run record *016: shift clocks at the tree stage,
+a full route after the ECO, and the slice signed off again* (section *BIST
+mode compare*) gives the details. A monitor on each way's select would catch
+1 and 95, but the bench may not reach inside ``dut``.
+
 What the testbench does not do
 ------------------------------
 
 The following are part of this plan and are not done yet:
 
-* ``bist_fail`` makes one BIST run. It does not start a second run to show
-  that the fail bits are cleared and set again.
 * No run reads ``PHASE_STATUS`` in every ``hclk`` cycle from BIST to IDLE, and
   no run checks that it never shows a phase that the core did not pass
   through. The runs only poll it.

@@ -23,6 +23,16 @@ module fakeram_256x64 (
     integer      stuck_word;
     integer      index;
 
+    // A second stuck-at bit that heals at a given time, so that a later
+    // BIST run finds this macro good again
+    reg          second_enable;
+    reg [63:0]   second_mask;
+    reg [63:0]   second_level;
+    reg [8*256-1:0] second_path;
+    integer      second_bit;
+    integer      second_value;
+    integer      second_until_ns;
+
     // Names are compared as runs of whole alphanumeric tokens, so that
     // g_way[2], g_way_2 and the flattened g_way[2].u_way/u_sram agree while
     // slice 5 never matches slice 50. A lone u token is dropped on both
@@ -129,10 +139,43 @@ module fakeram_256x64 (
                 end
             end
         end
+
+        second_enable = 1'b0;
+        second_mask = 64'd0;
+        second_level = 64'd0;
+        second_path = {8*256{1'b0}};
+        second_bit = 0;
+        second_value = 0;
+        second_until_ns = 0;
+        if ($value$plusargs("second_stuck_macro=%s", second_path)) begin
+            if (!$value$plusargs("second_stuck_bit=%d", second_bit))
+                second_bit = 0;
+            if (!$value$plusargs("second_stuck_value=%d", second_value))
+                second_value = 0;
+            if (!$value$plusargs("second_stuck_until_ns=%d", second_until_ns))
+                second_until_ns = 0;
+            $sformat(own_path, "%m");
+            if (contains(canonical(own_path), canonical(second_path))) begin
+                second_enable = 1'b1;
+                second_mask = 64'd1 << second_bit;
+                second_level = (second_value != 0) ? second_mask : 64'd0;
+                $display("fakeram_256x64: second fault, bit %0d stuck at %0d until %0d ns in %m", second_bit,
+                         second_value != 0, second_until_ns);
+            end
+        end
     end
 
-    // Fault at this access
+    // Faults at this access
     wire stuck_here = stuck_enable && (!stuck_one_word || addr_in == stuck_address);
+
+    function [63:0] faulty;
+        input [63:0] word;
+        begin
+            faulty = stuck_here ? ((word & ~stuck_mask) | stuck_level) : word;
+            if (second_enable && $realtime < second_until_ns)
+                faulty = (faulty & ~second_mask) | second_level;
+        end
+    endfunction
 
     // A read returns the old word; a write overwrites it. Unknown controls
     // with ce high corrupt the whole array, as the macro gives no guarantee then.
@@ -143,9 +186,9 @@ module fakeram_256x64 (
                     mem[index] <= {64{1'bx}};
                 rd_out <= {64{1'bx}};
             end else begin
-                rd_out <= stuck_here ? ((mem[addr_in] & ~stuck_mask) | stuck_level) : mem[addr_in];
+                rd_out <= faulty(mem[addr_in]);
                 if (we_in)
-                    mem[addr_in] <= stuck_here ? ((wd_in & ~stuck_mask) | stuck_level) : wd_in;
+                    mem[addr_in] <= faulty(wd_in);
             end
         end else if (ce_in === 1'b0) begin
             rd_out <= {64{1'bx}};

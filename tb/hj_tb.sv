@@ -1656,6 +1656,53 @@ module hj_tb;
         request_phase(PHASE_IDLE);
     endtask
 
+    // A further case in the same run. The counters run on from the reset,
+    // so the case's counts are compared as increments of the bench model.
+    task automatic run_next_case(string name);
+        int unsigned displacements_before;
+        int unsigned stashed_before;
+        int unsigned overflows_before;
+        load_case(name);
+        write_seeds(case_seeds);
+        request_phase(PHASE_CLEAR);
+        displacements_before = model.displacements;
+        stashed_before = model.stashed;
+        overflows_before = model.overflows;
+        request_phase(PHASE_BUILD);
+        run_case_build();
+        request_phase(PHASE_PROBE);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            probe_cursor[lane] = lane * case_probes / LANES;
+            source[lane] = SOURCE_CASE_PROBE;
+        end
+        core_cycles(case_probes);
+        drain();
+
+        if (model.displacements - displacements_before != case_summary[2] || model.stashed - stashed_before != case_summary[3]
+                || model.overflows - overflows_before != case_summary[4])
+            fail($sformatf("case %s: bench model counts %0d/%0d/%0d, the case file %0d/%0d/%0d", name,
+                           model.displacements - displacements_before, model.stashed - stashed_before,
+                           model.overflows - overflows_before, case_summary[2], case_summary[3], case_summary[4]));
+        check_counters(name);
+        check_flags(name);
+        request_phase(PHASE_IDLE);
+    endtask
+
+    // The build case's chains are all 0 or 32 long, so a second case adds
+    // chains that end in a free slot after 24, 25 and 32 moves and must not stash
+    task automatic test_build();
+        bit long_chain;
+        run_case_table("build", 1'b1);
+        run_next_case("chain");
+        long_chain = 1'b0;
+        for (int row = 0; row < case_rows; row++)
+            if (case_build[row][95:80] >= 25 && case_build[row][95:80] < 32)
+                long_chain = 1'b1;
+        if (!long_chain || case_summary[3] != 0 || case_summary[4] != 0)
+            fail("chain case lacks a chain of 25 to 31 displacements, or stashes");
+    endtask
+
     // ------------------------------------------------------------------- stash
     TableModel plan_model;
     TableModel trial_model;
@@ -2284,6 +2331,11 @@ module hj_tb;
         check_counters("seeds");
         check_flags("seeds");
         request_phase(PHASE_IDLE);
+
+        // Every key bit must reach every address bit of every way in every
+        // slice: on seeds of all ones, a slice whose hash loses one of them
+        // inserts these rows with other counts and raises the copy-mismatch flag
+        run_next_case("hash_bits");
     endtask
 
     // --------------------------------------------------------------------- tap
@@ -2569,15 +2621,35 @@ module hj_tb;
         note($sformatf("key %h built into word %0d of way %0d, probed on every lane", key, word, way));
     endtask
 
+    // One BIST run from Update-IR to the read of its result
+    task automatic bist_run(bit [STATUS_BITS-1:0] expected, string what);
+        int entries;
+        bit [STATUS_BITS-1:0] bist_status;
+        start_bist();
+        tap_idle(10);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b10)
+            fail($sformatf("%s: BIST_STATUS %b while BIST runs, expected running only", what, bist_status));
+        wait_bist_done(20000, entries);
+        read_bist_status(bist_status);
+        if (bist_status != expected)
+            fail($sformatf("%s: BIST_STATUS %b, expected %b", what, bist_status, expected));
+        else
+            note($sformatf("%s: BIST_STATUS %b as expected", what, bist_status));
+    endtask
+
     task automatic test_bist_fail();
         string path;
+        string second_path;
         int    slice;
         int    way;
-        int    entries;
+        int    second_slice;
+        int    second_way;
+        bit [WAYS-1:0] second_ways;
+        int    until_ns;
         int    word;
         int    bit_index;
         int    value;
-        bit [STATUS_BITS-1:0] bist_status;
         bit [STATUS_BITS-1:0] expected;
 
         if (!$value$plusargs("stuck_macro=%s", path)) begin
@@ -2595,21 +2667,44 @@ module hj_tb;
             return;
         end
 
+        // The second fault heals at +second_stuck_until_ns=, between the two
+        // runs. A path without a way puts it in every way of that slice.
+        second_slice = -1;
+        second_ways = '0;
+        until_ns = 0;
+        if ($value$plusargs("second_stuck_macro=%s", second_path)) begin
+            second_slice = number_after(second_path, "u_slice_");
+            second_way = number_after(second_path, "g_way");
+            if (!$value$plusargs("second_stuck_until_ns=%d", until_ns))
+                until_ns = 0;
+            if (second_way < 0)
+                second_ways = '1;
+            else if (second_way < WAYS)
+                second_ways[second_way] = 1'b1;
+            if (second_slice < 0 || second_slice > 7 || second_ways == 0 || (second_slice == slice && second_ways[way])) begin
+                fail($sformatf("+second_stuck_macro=%s must name macros other than the first", second_path));
+                return;
+            end
+        end
+
         start_up();
-        start_bist();
-        tap_idle(10);
-        read_bist_status(bist_status);
-        if (bist_status[1:0] != 2'b10)
-            fail($sformatf("BIST_STATUS %b while BIST runs, expected running only", bist_status));
-        wait_bist_done(20000, entries);
-        read_bist_status(bist_status);
         expected = '0;
         expected[0] = 1'b1;
         expected[2 + WAYS * slice + way] = 1'b1;
-        if (bist_status != expected)
-            fail($sformatf("BIST_STATUS %b, expected %b (slice %0d way %0d only)", bist_status, expected, slice, way));
-        else
-            note($sformatf("BIST names slice %0d way %0d", slice, way));
+        if (second_slice >= 0)
+            expected[2 + WAYS * second_slice +: WAYS] |= second_ways;
+        bist_run(expected, "first BIST run");
+
+        // The second run must clear every fail bit at its start and set
+        // only that of the macro that is still faulty
+        if (second_slice >= 0) begin
+            if ($realtime >= until_ns)
+                fail($sformatf("bist_fail: the second fault healed at %0d ns, before the first run was read", until_ns));
+            while ($realtime < until_ns)
+                core_cycles(16);
+            expected[2 + WAYS * second_slice +: WAYS] &= ~second_ways;
+            bist_run(expected, "second BIST run");
+        end
 
         if ($value$plusargs("stuck_word=%d", word))
             stuck_word_check(slice, way, word, bit_index, value);
@@ -3048,7 +3143,7 @@ module hj_tb;
         note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
         case (test_name)
             "workload": test_workload();
-            "build": run_case_table("build", 1'b1);
+            "build": test_build();
             "duplicate": begin
                 run_case_table("duplicate", 1'b0);
                 test_stash();
