@@ -292,6 +292,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 24,908
      - 4,023
 
+   * - 021
+     - both
+     - 18fa6f4
+     - bench, coverage and mutants at RTL, gate-level simulation of the top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. toctree::
    :maxdepth: 1
 
@@ -315,3 +327,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    018-eco-slew-margin
    019-release-signoff
    020-views-references-tree
+   021-bist-data-path-tests

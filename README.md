@@ -154,9 +154,10 @@ Open and thin:
 - The top's tree stage and the slice's are not exactly repeatable at 8
   threads (one slice cell came out mirrored in run 020's clone against run
   019, two in the main build).
-- Two slice mutants (the BIST mode compare, survivors 1 and 95) survive;
-  runs 011 and 016 explain why no port sequence that the interface allows
-  shows them.
+- In run 021 the slice's draws leave survivors 1, 95, 96 and 107 and the
+  top's leaves 93. The Verification plan (section *Surviving mutants*)
+  explains why no port sequence that the interface allows shows the slice's
+  four, and 93 has no better test yet.
 - CI took 32 minutes on commit `0f5cdda` (a fresh clone with an empty HOME,
   while run 020's sign-off shared the machine), against an aim of 20.
 - `signoff run --release` was not run on run 020's layout.
