@@ -7,7 +7,7 @@ draws (1 over all modules, 95, 96 and 107 in control). ``bist_fail`` also made
 one BIST run only, so no run showed that the fail bits are cleared at a start
 and set again. This run adds the tests and gives the reason for the survivors
 that no port sequence can show. The RTL is that of run 020. The bench is that
-of commit ``18fa6f4``, and the case files those of ``2eb1c96``.
+of commit ``18fa6f4``, and the case files those of ``2eb1dc0``.
 
 Second BIST run
 ---------------
