@@ -303,6 +303,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - \-
      - \-
 
+   * - 022
+     - both
+     - 18fa6f4
+     - bench, coverage and mutants at RTL, gate-level simulation of the top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. toctree::
    :maxdepth: 1
 
@@ -327,3 +339,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    019-release-signoff
    020-views-references-tree
    021-reset-sweeps
+   022-bist-data-path-tests
