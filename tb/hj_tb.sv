@@ -3822,22 +3822,28 @@ module hj_tb;
         join_none
 
         note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
+
+        // Every task is inlined into the process that calls it, and g++ took
+        // about 450 s for the one coroutine that this made of all the tests.
+        // A fork around each test gives it a coroutine of its own.
         case (test_name)
-            "workload": test_workload();
-            "build": test_build();
-            "duplicate": begin
-                run_case_table("duplicate", 1'b0);
-                test_stash();
-            end
-            "phase": test_phase();
-            "ahb": test_ahb();
-            "seeds": test_seeds();
-            "tap": test_tap();
-            "bist_fail": test_bist_fail();
-            "reset_core": test_reset_core();
-            "reset_ahb": test_reset_ahb();
-            "reset_tap": test_reset_tap();
-            "reset_all": test_reset_all();
+            "workload": fork test_workload(); join
+            "build": fork test_build(); join
+            "duplicate": fork
+                begin
+                    run_case_table("duplicate", 1'b0);
+                    test_stash();
+                end
+            join
+            "phase": fork test_phase(); join
+            "ahb": fork test_ahb(); join
+            "seeds": fork test_seeds(); join
+            "tap": fork test_tap(); join
+            "bist_fail": fork test_bist_fail(); join
+            "reset_core": fork test_reset_core(); join
+            "reset_ahb": fork test_reset_ahb(); join
+            "reset_tap": fork test_reset_tap(); join
+            "reset_all": fork test_reset_all(); join
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         core_cycles(20);
