@@ -51,30 +51,51 @@ proc read_aligned_sdc { path } {
   align_port_references
 }
 
-# How much later the register that at_mean_arrival chose for each clock
-# arrives than the register nearest that corner's own mean, at each loaded
-# corner (ps). With both corners loaded, at_mean_arrival takes the register
-# nearest the mean at both, while the sign-off command reads one corner a
-# session and takes the one nearest that corner's mean. On run 020's main
-# build hclk's register here came 7.8 ps later at FF than the sign-off's.
+# How much later the register that at_mean_arrival chose for each clock is
+# clocked than the one that it would choose with one corner loaded (ps), at
+# the slow corner's late arrival and the fast corner's early one, which the
+# -max and -min delays count from. With both corners loaded it takes the
+# register nearest the mean at both, while the sign-off command reads one
+# corner a session and takes the one nearest that corner's mean. On run 020's
+# main build hclk's register here came 7.8 ps later at FF than the
+# sign-off's. The choice is made as at_mean_arrival makes it: by the midway
+# arrival, among the registers that the clock reaches upright, ties going to
+# the first name.
 proc port_reference_offsets { } {
   sta::worst_slack_cmd max
   set offsets [dict create]
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),} $key -> clock
-    set pin $::clock_arrival::chosen($key)
-    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set chosen [sta::get_full_name $::clock_arrival::chosen($key)]
     lassign [::clock_arrival::measure $clock] name pins means
-    dict for {corner mean} $means {
+    set midway [dict create]
+    set vertices [dict create]
+    foreach pin [dict keys $pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+      if { [dict exists $arrivals $clock] } {
+        dict set midway [sta::get_full_name $pin] [dict get $arrivals $clock]
+        dict set vertices [sta::get_full_name $pin] $vertex
+      }
+    }
+    foreach {corner side} {slow max fast min} {
+      if { ![dict exists $means $corner] } {
+        continue
+      }
+      set mean [dict get $means $corner]
       set nearest ""
-      dict for {register corners} $pins {
-        if { [dict exists $corners $corner]
-             && ($nearest eq "" || abs([dict get $corners $corner] - $mean) < abs($nearest - $mean)) } {
-          set nearest [dict get $corners $corner]
+      foreach name [lsort [dict keys $midway]] {
+        set time [dict get $midway $name $corner]
+        if { $nearest eq "" || abs($time - $mean) < abs([dict get $midway $nearest $corner] - $mean) } {
+          set nearest $name
         }
       }
-      dict set offsets $clock $corner \
-        [expr { [sta::time_sta_ui [dict get $arrivals $corner]] - [sta::time_sta_ui $nearest] }]
+      set times {}
+      foreach name [list $chosen $nearest] {
+        set edge [::clock_arrival::edges [dict get $vertices $name] rise $side]
+        lappend times [sta::time_sta_ui [dict get $edge [list $clock $corner rise]]]
+      }
+      dict set offsets $clock $corner [expr { [lindex $times 0] - [lindex $times 1] }]
     }
   }
   return $offsets
@@ -86,7 +107,9 @@ proc port_reference_offsets { } {
 # repair here sees the sign-off's port paths: an input starts that much
 # earlier and an output's budget that much later. The offsets follow the
 # parasitics, so a session aligns again once it has estimated or read them.
-# With one corner loaded the offsets are zero.
+# With one corner loaded the offsets are zero. A bound that ignores clock
+# latency (the reset pins into ing*_ready) still sees the moved delay, so
+# this session reads those paths up to the offset away from sign-off.
 proc align_port_references { } {
   if { [array size ::clock_arrival::chosen] == 0 } {
     return
