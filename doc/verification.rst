@@ -65,8 +65,9 @@ that reset. Resets inside a run have these lengths:
 
 The reset sweeps below are measured from a port event: the OKAY of the
 request's write for a phase request or a snapshot, the rising ``tck`` edge
-that leaves Update-IR for a BIST start, and the first read that shows IDLE
-for the delivery of the phase status. Where a sweep runs to a number of
+that leaves Update-IR for a BIST start, and the first read that shows the
+delivered phase (IDLE, BIST, or the CLEAR after BIST) for the delivery of the
+phase status. Where a sweep runs to a number of
 cycles after ``REQ_PENDING`` or ``SNAP_PENDING`` falls, the run first makes
 the same request without a reset, measures when the bit falls and prints the
 span in its log.
@@ -253,7 +254,7 @@ Testbench runs
      - R7
    * - ``reset_core``
      - After random build and probe traffic, ``rst_core_n`` is asserted in
-       every core cycle of four transfers, one reset each. (1) A CLEAR
+       every core cycle of five transfers, one reset each. (1) A CLEAR
        request made in PROBE traffic after new seeds were written, from the
        OKAY of its write to 40 cycles after ``REQ_PENDING`` falls, which
        covers the return of the handshake and the seed load into the slices.
@@ -270,16 +271,23 @@ Testbench runs
        ones. ``DISPLACEMENTS`` must equal the count of one of the two seed
        sets, the probes on every lane and the other counters must follow
        that one, and the seed word written during the reset must read back
-       unchanged. (2) A snapshot in probe traffic, from its OKAY to 10
-       cycles after ``SNAP_PENDING`` falls. The counter registers must then hold the old
+       unchanged. (2) A PROBE request made in BUILD while lane 0 offers a
+       build row in every cycle, so that the build queues are full and the
+       drain waits for the inserts, from the OKAY of its write to 20 cycles
+       after ``REQ_PENDING`` falls. The same stream of reads and writes
+       follows each reset, with the same checks, and the core must reach
+       BUILD. Every eighth time 16 rows are then built and probed on every
+       lane, and the counters are checked. (3) A snapshot in probe traffic,
+       from its OKAY to 10 cycles after ``SNAP_PENDING`` falls. The counter registers must then hold the old
        copy, or a whole new one: ``PROBES`` equal to the bench's count in
        one cycle before the reset, ``HITS`` and ``PHASE_ERRORS`` within the 6
        cycles around it, and the other counters at the bench's counts. Every
        fourth time a new snapshot must match the counts since the reset.
-       (3) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
-       after the edge that raises it. No BIST may show in ``PHASE_STATUS``
+       (4) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
+       after the edge that raises it, which include the delivery of BIST to
+       ``hclk``. No BIST may show in ``PHASE_STATUS``
        up to 60 core cycles after the automatic CLEAR, and every 32nd time
-       ``BIST_STATUS`` must read done and running 0. (4) The delivery of
+       ``BIST_STATUS`` must read done and running 0. (5) The delivery of
        IDLE at the end of the automatic CLEAR, from 16 core cycles before to
        15 after the first read that shows it, each reset in the CLEAR of the
        one before. ``PHASE_STATUS`` is read in every ``hclk`` cycle, and
@@ -287,7 +295,7 @@ Testbench runs
        a BIST run and a table check must pass.
      - R2, R3, C2, C3
    * - ``reset_ahb``
-     - ``hresetn`` is asserted in every ``hclk`` cycle of three transfers.
+     - ``hresetn`` is asserted in every ``hclk`` cycle of five transfers.
        (1) A BUILD request made in PROBE traffic, from the OKAY of its write
        to 6 cycles after ``REQ_PENDING`` falls. In the first cycle after the
        reset, an ``ID`` read, a ``PHASE_REQ`` write or a ``SNAPSHOT`` write
@@ -306,6 +314,19 @@ Testbench runs
        after the first read that shows it, with ``PHASE_STATUS`` read in
        every ``hclk`` cycle through the reset. It
        may show CLEAR and then IDLE only, and IDLE must be delivered again.
+       (4) A PROBE request made in BUILD with lane 0 at full rate, as in
+       ``reset_core``, from the OKAY of its write to 6 cycles after
+       ``REQ_PENDING`` falls, with the transfers of (1) in the first cycle
+       after the reset. The core must end in PROBE or BUILD,
+       and in PROBE after a request made straight after the reset. Every
+       eighth time the copies and counters are checked and the table is
+       cleared. (5) The deliveries of BIST and of the CLEAR after it, from 8
+       reads before to 7 after the first read that shows each, with one BIST
+       run for each of the 16 offsets and one reset in each delivery.
+       ``PHASE_STATUS`` is read in every ``hclk`` cycle from the edge that
+       raises the start and must show IDLE, BIST, CLEAR and IDLE in that
+       order and nothing else, so each phase that a reset hit is delivered
+       again. ``BIST_STATUS`` must then show done with no fail.
        Last, a snapshot is hit in every ``hclk`` cycle from its OKAY to 4
        cycles after ``SNAP_PENDING`` falls, and the counters are checked
        afterwards. The seeds must read back unchanged.

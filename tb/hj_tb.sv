@@ -2653,16 +2653,17 @@ module hj_tb;
 
     // PHASE_STATUS read in every hclk cycle, back to back, straight on the
     // pins. With pulse_at >= 0, hresetn is low for the two hclk cycles that
-    // start at that read, and the reads go on through the reset.
-    task automatic stream_status(int count, int pulse_at, output bit [31:0] values [$]);
+    // start at that read, and the reads go on through the reset. A second
+    // pulse can follow at pulse_again.
+    task automatic stream_status(int count, int pulse_at, output bit [31:0] values [$], input int pulse_again = -1);
         bit pending;
         values.delete();
         pending = 1'b0;
         for (int index = 0; index <= count; index++) begin
             @(negedge hclk);
-            if (index == pulse_at)
+            if (index == pulse_at || index == pulse_again)
                 hresetn = 1'b0;
-            if (pulse_at >= 0 && index == pulse_at + 2)
+            if ((pulse_at >= 0 && index == pulse_at + 2) || (pulse_again >= 0 && index == pulse_again + 2))
                 hresetn = 1'b1;
             if (pending) begin
                 if (hreadyout !== 1'b1 || hresp !== 1'b0)
@@ -2702,6 +2703,14 @@ module hj_tb;
             return position;
         end
         return position;
+    endfunction
+
+    // Whether a read from the given one on shows the phase with STATUS_VALID
+    function automatic bit shown_after(bit [31:0] values [$], int first, int code);
+        for (int index = first; index < values.size(); index++)
+            if (values[index][ST_VALID] && values[index][2:0] == code)
+                return 1'b1;
+        return 1'b0;
     endfunction
 
     // hresetn for exactly two hclk cycles. The AHB call that follows drives
@@ -3021,6 +3030,69 @@ module hj_tb;
         note($sformatf("reset_core: %0d requests in the first hclk cycle after CORE_RESET fell", hits));
     endtask
 
+    // rst_core_n in every core cycle of a PROBE request made while lane 0
+    // builds at full rate, from its OKAY to 20 cycles after REQ_PENDING
+    // falls. The build queues are full when the request is taken, so the
+    // resets meet the drain while it waits for the inserts. BUILD is
+    // requested again as soon as CORE_RESET falls, and every eighth time the
+    // table is built, probed and counted.
+    task automatic sweep_core_reset_build();
+        bit          error;
+        bit          first_cycle;
+        bit [31:0]   status;
+        int unsigned start;
+        int          span;
+        int          hits;
+        int          word;
+
+        request_phase(PHASE_BUILD);
+        random_traffic(100, 10);
+        core_cycles(16);
+        allow_probe = 1'b1;
+        ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+        start = core_cycle;
+        do
+            read_status(status);
+        while (status[ST_PENDING] && core_cycle - start < 2000);
+        span = core_cycle - start;
+        set_phase_rules(PHASE_PROBE);
+        note($sformatf("reset_core: PROBE request from BUILD acknowledged %0d core cycles after its OKAY, sweep 0 to %0d",
+                       span, span + 20));
+
+        hits = 0;
+        for (int offset = 0; offset <= span + 20; offset++) begin
+            if (phase_now != PHASE_BUILD)
+                request_phase(PHASE_BUILD);
+            random_traffic(100, 10);
+            core_cycles(16);
+            allow_probe = 1'b1;
+            ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+            if (error)
+                fail("PHASE_REQ PROBE got ERROR");
+            core_cycles(offset);
+            core_reset_now(4);
+            sources_off();
+            request_after_core_reset(PHASE_BUILD, offset % 3, first_cycle, word);
+            hits += first_cycle;
+            wait_phase(PHASE_BUILD, 6000);
+            set_phase_rules(PHASE_BUILD);
+            expect_read(REG_SEED + 12'(4 * word), seed_regs[word], 32'hFFFF_FFFF, "seed after a core reset");
+            if (offset % 8 == 7) begin
+                build_random_rows(16);
+                request_phase(PHASE_PROBE);
+                check_copies(8);
+                check_counters("after a core reset during a PROBE request from BUILD");
+            end
+        end
+        if (hits == 0)
+            fail("no PHASE_REQ write came in the first hclk cycle after CORE_RESET fell in a build");
+        note($sformatf("reset_core: %0d requests in the first hclk cycle after CORE_RESET fell in a build", hits));
+        drain();
+        if (phase_now != PHASE_PROBE)
+            request_phase(PHASE_PROBE);
+        request_phase(PHASE_IDLE);
+    endtask
+
     // rst_core_n in every core cycle of a snapshot in mid-traffic, from its
     // OKAY to 10 cycles after SNAP_PENDING falls
     task automatic sweep_core_reset_snapshot();
@@ -3167,6 +3239,8 @@ module hj_tb;
 
         note("reset_core: CLEAR request and seed load");
         sweep_core_reset_clear();
+        note("reset_core: PROBE request from BUILD");
+        sweep_core_reset_build();
         note("reset_core: snapshot handshake");
         sweep_core_reset_snapshot();
         note("reset_core: BIST start handshake");
@@ -3369,6 +3443,144 @@ module hj_tb;
         settle_after_core_reset(PHASE_IDLE);
     endtask
 
+    // hresetn in every hclk cycle of a PROBE request made while lane 0
+    // builds at full rate, from its OKAY to 6 cycles after REQ_PENDING
+    // falls, with a transfer in the first cycle after each reset. Every
+    // eighth time the table is probed and counted and then cleared.
+    task automatic sweep_ahb_reset_build();
+        bit          error;
+        bit [31:0]   status;
+        bit [31:0]   data;
+        int unsigned start;
+        int          span;
+        int          kind;
+
+        request_phase(PHASE_CLEAR);
+        request_phase(PHASE_BUILD);
+        random_traffic(100, 10);
+        core_cycles(16);
+        allow_probe = 1'b1;
+        ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+        start = hclk_cycle;
+        do
+            read_status(status);
+        while (status[ST_PENDING] && hclk_cycle - start < 1000);
+        span = hclk_cycle - start;
+        set_phase_rules(PHASE_PROBE);
+        note($sformatf("reset_ahb: PROBE request from BUILD acknowledged %0d hclk cycles after its OKAY, sweep 0 to %0d",
+                       span, span + 6));
+
+        for (int offset = 0; offset <= span + 6; offset++) begin
+            if (phase_now != PHASE_BUILD)
+                request_phase(PHASE_BUILD);
+            random_traffic(100, 10);
+            core_cycles(16);
+            allow_probe = 1'b1;
+            ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+            if (error)
+                fail("PHASE_REQ PROBE got ERROR");
+            repeat (offset) @(negedge hclk);
+            ahb_reset_min();
+
+            kind = offset % 3;
+            if (kind == 0) begin
+                ahb_read(REG_ID, data, error);
+                if (error || data != ID_VALUE)
+                    fail($sformatf("ID read in the first cycle after hresetn: %h, error %0d", data, error));
+            end else if (kind == 1) begin
+                ahb_write(REG_PHASE_REQ, PHASE_PROBE, error);
+                if (error)
+                    fail("PHASE_REQ in the first cycle after hresetn got ERROR");
+            end else begin
+                ahb_write(REG_SNAPSHOT, 32'h1, error);
+                if (error)
+                    fail("SNAPSHOT in the first cycle after hresetn got ERROR");
+            end
+            sources_off();
+            wait_settled(status, 6000);
+            if (kind == 1 && status[2:0] != PHASE_PROBE)
+                fail($sformatf("request after hresetn not carried out, PHASE_STATUS %h", status));
+            if (status[2:0] != PHASE_PROBE && status[2:0] != PHASE_BUILD)
+                fail($sformatf("PHASE_STATUS %h after hresetn %0d cycles into a request from BUILD, expected PROBE or BUILD",
+                               status, offset));
+            set_phase_rules(status[2:0]);
+            if (kind == 0)
+                expect_read(REG_PHASE_REQ, 32'd0, 32'h7, "PHASE_REQ after hresetn");
+            if (kind == 2)
+                expect_read(REG_SNAPSHOT, 32'h2, 32'h3, "SNAPSHOT after hresetn");
+            if (offset % 8 == 7 || offset == span + 6) begin
+                drain();
+                if (phase_now != PHASE_PROBE)
+                    request_phase(PHASE_PROBE);
+                check_copies(8);
+                check_counters("after hresetn during a PROBE request from BUILD");
+                request_phase(PHASE_CLEAR);
+            end
+        end
+    endtask
+
+    // hresetn in every hclk cycle from 8 reads before to 7 after the first
+    // read that shows BIST, and again around the first read that shows the
+    // CLEAR after it, both in one BIST run for each offset. PHASE_STATUS is
+    // read in every hclk cycle from the edge that raises the start.
+    task automatic sweep_ahb_reset_bist();
+        bit [STATUS_BITS-1:0] bist_status;
+        bit [31:0] values [$];
+        int        walk [$];
+        int        bist_read;
+        int        clear_read;
+        int        idle_read;
+        string     what;
+
+        walk = '{PHASE_IDLE, PHASE_BIST, PHASE_CLEAR, PHASE_IDLE};
+        tap_ir_to_pause(IR_BIST);
+        tap_pause_to_run();
+        stream_status(int'(3400.0 * core_period_ns / 2.0), -1, values);
+        bist_read = -1;
+        clear_read = -1;
+        idle_read = -1;
+        foreach (values[index]) begin
+            if (!values[index][ST_VALID])
+                continue;
+            if (bist_read < 0 && values[index][2:0] == PHASE_BIST)
+                bist_read = index;
+            if (bist_read >= 0 && clear_read < 0 && values[index][2:0] == PHASE_CLEAR)
+                clear_read = index;
+            if (clear_read >= 0 && idle_read < 0 && values[index][2:0] == PHASE_IDLE)
+                idle_read = index;
+        end
+        model.clear();
+        if (bist_read < 8 || idle_read < 0) begin
+            fail($sformatf("BIST reads: BIST at %0d, CLEAR at %0d, IDLE at %0d", bist_read, clear_read, idle_read));
+            return;
+        end
+        note($sformatf("reset_ahb: BIST shown in read %0d, CLEAR in read %0d, IDLE in read %0d, hresetn at reads %0d to %0d and %0d to %0d",
+                       bist_read, clear_read, idle_read, bist_read - 8, bist_read + 7, clear_read - 8, clear_read + 7));
+
+        tap_ir_to_pause(IR_BIST);
+        for (int step = 0; step < 16; step++) begin
+            what = $sformatf("hresetn at reads %0d and %0d of a BIST run", bist_read - 8 + step, clear_read - 8 + step);
+            tap_pause_to_run();
+            fork
+                stream_status(idle_read + 30, bist_read - 8 + step, values, clear_read - 8 + step);
+                if (step < 15)
+                    tap_ir_to_pause(IR_BIST);
+            join
+            if (check_walk(values, walk, what) != 3)
+                fail($sformatf("%s: IDLE not delivered after the run", what));
+            if (!shown_after(values, bist_read - 6 + step, PHASE_BIST))
+                fail($sformatf("%s: BIST not delivered again after the first reset", what));
+            if (!shown_after(values, clear_read - 6 + step, PHASE_CLEAR))
+                fail($sformatf("%s: CLEAR not delivered again after the second reset", what));
+        end
+        model.clear();
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b01 || bist_status[STATUS_BITS-1:2] != 0)
+            fail($sformatf("BIST_STATUS %b after the BIST runs with hresetn", bist_status));
+        wait_phase(PHASE_IDLE, 4000);
+        set_phase_rules(PHASE_IDLE);
+    endtask
+
     task automatic test_reset_ahb();
         bit          error;
         bit [31:0]   status;
@@ -3386,6 +3598,10 @@ module hj_tb;
         sweep_ahb_reset_clear();
         note("reset_ahb: phase status delivery");
         sweep_ahb_reset_status();
+        note("reset_ahb: PROBE request from BUILD");
+        sweep_ahb_reset_build();
+        note("reset_ahb: BIST and CLEAR status delivery");
+        sweep_ahb_reset_bist();
 
         // Snapshot in flight, counters at rest
         ahb_write(REG_SNAPSHOT, 32'h1, error);
