@@ -357,6 +357,59 @@ Testbench runs
        checked.
      - R3
 
+Reset checks seen to fail
+-------------------------
+
+Three checks of ``reset_core`` were reached by no mutant of the top's draw,
+because the mutants that touch these handshakes fail earlier in the run, and
+one check of ``reset_ahb`` is new. Each was seen to fail on a fault put into
+the RTL of a scratch copy of the repository, which was then discarded. The
+rows marked *sign-off* come from ``signoff run signoff/hj_top.toml -D
+slice=rtl --only design,bench`` on the copy. The rows marked *by hand* come
+from the bench built with sign-off's Verilator command and run alone, with
+``+max_errors=2000`` for the last one, since with that fault ``reset_ahb``
+reaches its twelfth error in earlier sweeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Check
+     - Fault
+     - Run
+     - Message
+   * - A ``PHASE_REQ`` write is taken in the first ``hclk`` cycle after
+       ``CORE_RESET`` falls
+     - ``PHASE_REQ`` writes refused for one more ``hclk`` cycle after the
+       core's reset ends
+     - ``reset_core``, sign-off
+     - ``no PHASE_REQ write came in the first hclk cycle after CORE_RESET
+       fell``
+   * - The same
+     - The phase request sender held in reset for two more ``hclk`` cycles,
+       so a write taken in the first cycle gets OKAY and is lost
+     - ``reset_core``, by hand
+     - ``PHASE_REQ write got OKAY while a request was in progress``
+   * - The counters show the old snapshot or a whole new one after a core
+       reset hit a snapshot
+     - The ``hclk`` counter copy reset by the core's reset as well as by
+       ``hresetn``
+     - ``reset_core``, sign-off
+     - ``core reset 0 cycles into a snapshot: PROBES 0 is neither the old
+       copy 136 nor a count of the traffic``
+   * - No BIST after a core reset that hit its start
+     - The phase controller keeps a BIST target across the core reset and
+       runs BIST before the automatic CLEAR
+     - ``reset_core`` and ``reset_tap``, sign-off
+     - ``core reset 3 cycles after a BIST start: PHASE_STATUS 00000044 shows
+       BIST after the core reset``
+   * - Each phase that ``hresetn`` hit during a BIST run is delivered again
+     - The status word forced out again after a core reset only, not after
+       ``hresetn``
+     - ``reset_ahb``, by hand
+     - ``hresetn at reads 12 and 1231 of a BIST run: BIST not delivered
+       again after the first reset``
+
 What the testbench does not do
 ------------------------------
 
@@ -364,25 +417,30 @@ The following are part of this plan and are not done yet:
 
 * ``bist_fail`` makes one BIST run. It does not start a second run to show
   that the fail bits are cleared and set again.
-* The reset sweeps use one kind of request each: ``rst_core_n`` a CLEAR
-  request from PROBE, and ``hresetn`` a BUILD and a CLEAR request from
-  PROBE. The handshake is the same for every code, but no reset is swept
-  over a request from BUILD, whose drain waits for the inserts.
+* The request sweeps cover a CLEAR request from PROBE and a PROBE request
+  from BUILD with ``rst_core_n``, and a BUILD and a CLEAR request from PROBE
+  and a PROBE request from BUILD with ``hresetn``. No reset is swept over a
+  request for IDLE or a request made in IDLE. The handshake is the same for
+  every code.
 * The BIST start is swept over the 128 core cycles after the edge that
   raises it. The end of its handshake is not seen at the ports, so this
   window is not measured as the others are.
 * In ``reset_tap`` a BIST run that a ``trst_n`` did not stop is cut short by
   a core reset, except at three offsets, so a second run after the first is
   looked for after 3 of the 176 resets only.
-* No reset is swept over the delivery of BIST, of the CLEAR after BIST or of
-  a flag change, nor over the automatic CLEAR's seed load after BIST.
+* ``rst_core_n`` is not swept over the delivery of the CLEAR after BIST,
+  because each offset would need a whole BIST run of 2,560 cycles. A core
+  reset there restarts the automatic CLEAR, whose delivery of IDLE is swept
+  in ``reset_core`` (5). No reset is swept over the delivery of a flag
+  change or over the automatic CLEAR's seed load after BIST.
 * In RTL the six release orders of ``reset_all`` start from the state of
   random traffic, not from random flop values (see `Start states`_).
-* Three checks of ``reset_core`` have not been seen to fail on a bad input:
-  the request in the first ``hclk`` cycle after ``CORE_RESET`` falls, the
-  old-or-whole snapshot, and no BIST after a core reset that hit its start.
-  No mutant of the top's draw reaches them, since those that touch these
-  handshakes fail earlier in the run.
+* No run sees a counter copy in ``hclk`` that is loaded in every cycle of
+  the snapshot handshake instead of once at its end. In RTL the core's held
+  snapshot changes in one cycle and does not change during a core reset, so
+  every copy taken from it is whole, and ``reset_core`` (3) passes with that
+  fault. No run reads the counter registers while ``SNAP_PENDING`` is set,
+  and the Interface specification does not say which copy they show then.
 
 Figures
 -------

@@ -211,3 +211,116 @@ That is 28 of 30 over all modules and 19 of 20 in control logic.
 
 The items that remain open are listed in the Verification plan, section
 *What the testbench does not do*.
+
+Second part: requests from BUILD and the BIST deliveries
+--------------------------------------------------------
+
+Three sweeps that the reset list of the specification implies were still
+missing, and are now folded into the existing runs, so the run list stays
+at twelve. ``reset_core`` and ``reset_ahb`` each gained a PROBE request made
+in BUILD while lane 0 offers a build row in every cycle. The request is
+written 16 cycles after the traffic starts, when the eight credits of the
+build queue are taken, so the drain has to wait for the inserts. After each
+core reset the bench sends the same stream of ``PHASE_STATUS`` reads and
+``PHASE_REQ`` writes as in the CLEAR sweep, so the request in the first
+``hclk`` cycle after ``CORE_RESET`` is tried there as well.
+
+``reset_ahb`` also gained ``hresetn`` over the delivery of BIST and of the
+CLEAR after it. Each of 16 BIST runs takes one reset at the same offset
+from each delivery, from 8 reads before to 7 after the read that first
+shows the phase, with ``PHASE_STATUS`` read in every ``hclk`` cycle. The
+first version checked only the order of the phases. A fault put in to test
+it (no forced delivery after ``hresetn``) failed only 4 of the 16 runs,
+because the walk was already complete where BIST had been shown once before
+the reset. The sweep now also requires BIST to be shown again after the
+first reset and CLEAR after the second, and the same fault fails 11 of the
+16 runs. In the other 5 the reset ends before BIST reaches ``hclk``, and
+BIST is then delivered as a change.
+``rst_core_n`` over the BIST delivery was already in ``reset_core``, whose
+BIST start sweep runs 128 core cycles past the edge.
+
+The spans that the RTL run printed:
+
+.. code-block:: text
+
+   reset_core: PROBE request from BUILD acknowledged 47 core cycles after its OKAY, sweep 0 to 67
+   reset_core: 33 requests in the first hclk cycle after CORE_RESET fell in a build
+   reset_ahb: PROBE request from BUILD acknowledged 20 hclk cycles after its OKAY, sweep 0 to 26
+   reset_ahb: BIST shown in read 11, CLEAR in read 1230, IDLE in read 1354, hresetn at reads 3 to 18 and 1222 to 1237
+
+No new sweep found a fault of the design. Both also pass in a build of the
+bench made by hand, started from all ones and from random values
+(``+verilator+rand+reset+1`` and ``+2``).
+
+Checks seen failing on a bad input
+----------------------------------
+
+The three checks of ``reset_core`` that no mutant had reached, and the new
+redelivery check, were each run against a fault put into the RTL of a
+scratch copy made with ``git archive``. No faulty RTL was committed. The
+first, third and fourth lines below are from ``signoff run
+signoff/hj_top.toml -D slice=rtl --only design,bench`` on the copy (each
+``FAIL bench``). The second and fifth are from the bench built by hand with
+sign-off's Verilator command at ``-O0``, with ``+max_errors=2000`` for the
+fifth.
+
+.. code-block:: text
+
+   PHASE_REQ refused one hclk cycle longer after the core reset:
+     fail run/test=reset_core: BENCH FAIL at 58563.710 ns (core cycle 62037): no PHASE_REQ write came in the first hclk cycle after CORE_RESET fell
+   phase request sender held in reset two hclk cycles longer:
+     BENCH FAIL at 2211.710 ns (core cycle 2343): PHASE_REQ write got OKAY while a request was in progress
+   hclk counter copy also reset by the core reset:
+     fail run/test=reset_core: BENCH FAIL at 58959.710 ns (core cycle 62457): core reset 0 cycles into a snapshot: PROBES 0 is neither the old copy 136 nor a count of the traffic
+   BIST target kept across the core reset:
+     fail run/test=reset_core: BENCH FAIL at 70273.710 ns (core cycle 74442): core reset 3 cycles after a BIST start: PHASE_STATUS 00000044 shows BIST after the core reset
+     fail run/test=reset_tap: BENCH FAIL at 2897.710 ns (core cycle 3069): trst_n 2 cycles after a BIST start, tck running: PHASE_STATUS 00000044 shows BIST after the core reset
+   status word forced out after a core reset only:
+     BENCH FAIL ... hresetn at reads 12 and 1231 of a BIST run: BIST not delivered again after the first reset
+
+A fault of the kind first proposed for the snapshot check, the ``hclk``
+counter copy loaded in every cycle while the handshake is busy instead of
+once at its end, was not seen. ``reset_core`` passed with it (23 of 27
+snapshots copied). The core's held snapshot changes in one cycle and does
+not change during a core reset, so in RTL every copy taken from it is whole.
+The only sign at the ports would be a counter read while ``SNAP_PENDING``
+is set, which no run makes, and the Interface specification does not say
+which copy such a read shows. This stays open in the Verification plan.
+
+Run times of the second part
+----------------------------
+
+Walltimes of the RTL runs of ``signoff run signoff/hj_top.toml -D slice=rtl
+--only lock,design,bench``, before (the bench of the first part) and after,
+each a sign-off run of its own at a load average of 10 to 16 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, s
+     - After, s
+     - Simulated, before / after
+   * - ``reset_core``
+     - 5.64
+     - 7.05
+     - 147 / 172 us
+   * - ``reset_ahb``
+     - 1.13
+     - 3.43
+     - 28 / 83 us
+   * - The other ten
+     - 9.01
+     - 9.06
+     - 195 / 195 us
+   * - All twelve
+     - 15.78
+     - 19.54
+     - 370 / 450 us
+
+The 17 BIST runs (one to measure, 16 swept) take 50 us of the 55 us that
+``reset_ahb`` gained, because a run cannot be shorter than its 2,560 March
+cycles. The top's run passed
+all 17 bench items (``PASS bench 17 of 17 items passed, 985 s``, nearly all
+of it the compilation), and the slice's all 15 (``PASS bench 15 of 15
+items passed, 974 s``).
