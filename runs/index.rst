@@ -294,7 +294,7 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    * - 021
      - hj_top
      - 15d81b9
-     - RTL testbench only (reset sweeps, twelve runs pass)
+     - RTL testbench only (reset sweeps, twelve runs pass; requests from BUILD and BIST deliveries added in 86c4f41)
      - \-
      - \-
      - \-
