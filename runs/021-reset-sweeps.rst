@@ -324,3 +324,9 @@ cycles. The top's run passed
 all 17 bench items (``PASS bench 17 of 17 items passed, 985 s``, nearly all
 of it the compilation), and the slice's all 15 (``PASS bench 15 of 15
 items passed, 974 s``).
+
+The top's mutants check with this bench (``signoff run signoff/hj_top.toml
+-D slice=rtl --only mutants``) passed with the same draw and survivors as in
+the first part, 28 of 30 over all modules and 19 of 20 in control logic
+(survivors 5, 26 and 93). It took 1,345 s at ``-j 4`` against 1,116 s for
+the first part, while the gate-level check ran beside it.
