@@ -69,8 +69,9 @@ that reset. Resets inside a run have these lengths:
 
 The reset sweeps below are measured from a port event: the OKAY of the
 request's write for a phase request or a snapshot, the rising ``tck`` edge
-that leaves Update-IR for a BIST start, and the first read that shows IDLE
-for the delivery of the phase status. Where a sweep runs to a number of
+that leaves Update-IR for a BIST start, and the first read that shows the
+delivered phase (IDLE, BIST, or the CLEAR after BIST) for the delivery of the
+phase status. Where a sweep runs to a number of
 cycles after ``REQ_PENDING`` or ``SNAP_PENDING`` falls, the run first makes
 the same request without a reset, measures when the bit falls and prints the
 span in its log.
@@ -279,7 +280,7 @@ Testbench runs
      - R7
    * - ``reset_core``
      - After random build and probe traffic, ``rst_core_n`` is asserted in
-       every core cycle of four transfers, one reset each. (1) A CLEAR
+       every core cycle of five transfers, one reset each. (1) A CLEAR
        request made in PROBE traffic after new seeds were written, from the
        OKAY of its write to 40 cycles after ``REQ_PENDING`` falls, which
        covers the return of the handshake and the seed load into the slices.
@@ -296,16 +297,23 @@ Testbench runs
        ones. ``DISPLACEMENTS`` must equal the count of one of the two seed
        sets, the probes on every lane and the other counters must follow
        that one, and the seed word written during the reset must read back
-       unchanged. (2) A snapshot in probe traffic, from its OKAY to 10
-       cycles after ``SNAP_PENDING`` falls. The counter registers must then hold the old
+       unchanged. (2) A PROBE request made in BUILD while lane 0 offers a
+       build row in every cycle, so that the build queues are full and the
+       drain waits for the inserts, from the OKAY of its write to 20 cycles
+       after ``REQ_PENDING`` falls. The same stream of reads and writes
+       follows each reset, with the same checks, and the core must reach
+       BUILD. Every eighth time 16 rows are then built and probed on every
+       lane, and the counters are checked. (3) A snapshot in probe traffic,
+       from its OKAY to 10 cycles after ``SNAP_PENDING`` falls. The counter registers must then hold the old
        copy, or a whole new one: ``PROBES`` equal to the bench's count in
        one cycle before the reset, ``HITS`` and ``PHASE_ERRORS`` within the 6
        cycles around it, and the other counters at the bench's counts. Every
        fourth time a new snapshot must match the counts since the reset.
-       (3) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
-       after the edge that raises it. No BIST may show in ``PHASE_STATUS``
+       (4) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
+       after the edge that raises it, which include the delivery of BIST to
+       ``hclk``. No BIST may show in ``PHASE_STATUS``
        up to 60 core cycles after the automatic CLEAR, and every 32nd time
-       ``BIST_STATUS`` must read done and running 0. (4) The delivery of
+       ``BIST_STATUS`` must read done and running 0. (5) The delivery of
        IDLE at the end of the automatic CLEAR, from 16 core cycles before to
        15 after the first read that shows it, each reset in the CLEAR of the
        one before. ``PHASE_STATUS`` is read in every ``hclk`` cycle, and
@@ -313,7 +321,7 @@ Testbench runs
        a BIST run and a table check must pass.
      - R2, R3, C2, C3
    * - ``reset_ahb``
-     - ``hresetn`` is asserted in every ``hclk`` cycle of three transfers.
+     - ``hresetn`` is asserted in every ``hclk`` cycle of five transfers.
        (1) A BUILD request made in PROBE traffic, from the OKAY of its write
        to 6 cycles after ``REQ_PENDING`` falls. In the first cycle after the
        reset, an ``ID`` read, a ``PHASE_REQ`` write or a ``SNAPSHOT`` write
@@ -332,6 +340,19 @@ Testbench runs
        after the first read that shows it, with ``PHASE_STATUS`` read in
        every ``hclk`` cycle through the reset. It
        may show CLEAR and then IDLE only, and IDLE must be delivered again.
+       (4) A PROBE request made in BUILD with lane 0 at full rate, as in
+       ``reset_core``, from the OKAY of its write to 6 cycles after
+       ``REQ_PENDING`` falls, with the transfers of (1) in the first cycle
+       after the reset. The core must end in PROBE or BUILD,
+       and in PROBE after a request made straight after the reset. Every
+       eighth time the copies and counters are checked and the table is
+       cleared. (5) The deliveries of BIST and of the CLEAR after it, from 8
+       reads before to 7 after the first read that shows each, with one BIST
+       run for each of the 16 offsets and one reset in each delivery.
+       ``PHASE_STATUS`` is read in every ``hclk`` cycle from the edge that
+       raises the start and must show IDLE, BIST, CLEAR and IDLE in that
+       order and nothing else, so each phase that a reset hit is delivered
+       again. ``BIST_STATUS`` must then show done with no fail.
        Last, a snapshot is hit in every ``hclk`` cycle from its OKAY to 4
        cycles after ``SNAP_PENDING`` falls, and the counters are checked
        afterwards. The seeds must read back unchanged.
@@ -443,30 +464,88 @@ cycles earlier, so ``STATUS_VALID`` rises earlier. The Interface
 specification gives no time for that delivery, so no sequence at the ports
 that it allows can tell the mutant from the design, and no run tests for it.
 
+Reset checks seen to fail
+-------------------------
+
+Three checks of ``reset_core`` were reached by no mutant of the top's draw,
+because the mutants that touch these handshakes fail earlier in the run, and
+one check of ``reset_ahb`` is new. Each was seen to fail on a fault put into
+the RTL of a scratch copy of the repository, which was then discarded. The
+rows marked *sign-off* come from ``signoff run signoff/hj_top.toml -D
+slice=rtl --only design,bench`` on the copy. The rows marked *by hand* come
+from the bench built with sign-off's Verilator command and run alone, with
+``+max_errors=2000`` for the last one, since with that fault ``reset_ahb``
+reaches its twelfth error in earlier sweeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Check
+     - Fault
+     - Run
+     - Message
+   * - A ``PHASE_REQ`` write is taken in the first ``hclk`` cycle after
+       ``CORE_RESET`` falls
+     - ``PHASE_REQ`` writes refused for one more ``hclk`` cycle after the
+       core's reset ends
+     - ``reset_core``, sign-off
+     - ``no PHASE_REQ write came in the first hclk cycle after CORE_RESET
+       fell``
+   * - The same
+     - The phase request sender held in reset for two more ``hclk`` cycles,
+       so a write taken in the first cycle gets OKAY and is lost
+     - ``reset_core``, by hand
+     - ``PHASE_REQ write got OKAY while a request was in progress``
+   * - The counters show the old snapshot or a whole new one after a core
+       reset hit a snapshot
+     - The ``hclk`` counter copy reset by the core's reset as well as by
+       ``hresetn``
+     - ``reset_core``, sign-off
+     - ``core reset 0 cycles into a snapshot: PROBES 0 is neither the old
+       copy 136 nor a count of the traffic``
+   * - No BIST after a core reset that hit its start
+     - The phase controller keeps a BIST target across the core reset and
+       runs BIST before the automatic CLEAR
+     - ``reset_core`` and ``reset_tap``, sign-off
+     - ``core reset 3 cycles after a BIST start: PHASE_STATUS 00000044 shows
+       BIST after the core reset``
+   * - Each phase that ``hresetn`` hit during a BIST run is delivered again
+     - The status word forced out again after a core reset only, not after
+       ``hresetn``
+     - ``reset_ahb``, by hand
+     - ``hresetn at reads 12 and 1231 of a BIST run: BIST not delivered
+       again after the first reset``
+
 What the testbench does not do
 ------------------------------
 
 The following are part of this plan and are not done yet:
 
-* The reset sweeps use one kind of request each: ``rst_core_n`` a CLEAR
-  request from PROBE, and ``hresetn`` a BUILD and a CLEAR request from
-  PROBE. The handshake is the same for every code, but no reset is swept
-  over a request from BUILD, whose drain waits for the inserts.
+* The request sweeps cover a CLEAR request from PROBE and a PROBE request
+  from BUILD with ``rst_core_n``, and a BUILD and a CLEAR request from PROBE
+  and a PROBE request from BUILD with ``hresetn``. No reset is swept over a
+  request for IDLE or a request made in IDLE. The handshake is the same for
+  every code.
 * The BIST start is swept over the 128 core cycles after the edge that
   raises it. The end of its handshake is not seen at the ports, so this
   window is not measured as the others are.
 * In ``reset_tap`` a BIST run that a ``trst_n`` did not stop is cut short by
   a core reset, except at three offsets, so a second run after the first is
   looked for after 3 of the 176 resets only.
-* No reset is swept over the delivery of BIST, of the CLEAR after BIST or of
-  a flag change, nor over the automatic CLEAR's seed load after BIST.
+* ``rst_core_n`` is not swept over the delivery of the CLEAR after BIST,
+  because each offset would need a whole BIST run of 2,560 cycles. A core
+  reset there restarts the automatic CLEAR, whose delivery of IDLE is swept
+  in ``reset_core`` (5). No reset is swept over the delivery of a flag
+  change or over the automatic CLEAR's seed load after BIST.
 * In RTL the six release orders of ``reset_all`` start from the state of
   random traffic, not from random flop values (see `Start states`_).
-* Three checks of ``reset_core`` have not been seen to fail on a bad input:
-  the request in the first ``hclk`` cycle after ``CORE_RESET`` falls, the
-  old-or-whole snapshot, and no BIST after a core reset that hit its start.
-  No mutant of the top's draw reaches them, since those that touch these
-  handshakes fail earlier in the run.
+* No run sees a counter copy in ``hclk`` that is loaded in every cycle of
+  the snapshot handshake instead of once at its end. In RTL the core's held
+  snapshot changes in one cycle and does not change during a core reset, so
+  every copy taken from it is whole, and ``reset_core`` (3) passes with that
+  fault. No run reads the counter registers while ``SNAP_PENDING`` is set,
+  and the Interface specification does not say which copy they show then.
 
 Figures
 -------
