@@ -330,3 +330,17 @@ The top's mutants check with this bench (``signoff run signoff/hj_top.toml
 the first part, 28 of 30 over all modules and 19 of 20 in control logic
 (survivors 5, 26 and 93). It took 1,345 s at ``-j 4`` against 1,116 s for
 the first part, while the gate-level check ran beside it.
+
+Gate level of the second part
+-----------------------------
+
+``signoff run signoff/hj_top.toml --only gatesim`` on run 020's netlists
+passed with this bench (``PASS gatesim 24 of 24 items passed, 2004 s`` at
+``-j 4``, beside the mutants check). All 96 runs pass, the twelve runs on
+both netlists from all ones and from three random starts. On the final
+netlist ``reset_ahb`` now takes 15.0 to 16.4 s for each start and
+``reset_core`` 31.8 to 33.4 s. The measured spans were those of RTL but for
+one start of the synthesized netlist (seed 3), where the PROBE request from
+BUILD met a long displacement chain and was acknowledged after 140 core
+cycles, so that sweep ran over 161 offsets and passed. The slice's
+gate-level check was not rerun with this bench.
