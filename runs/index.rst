@@ -315,6 +315,18 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - \-
      - \-
 
+   * - 023
+     - both
+     - dec9355, 0c23404
+     - two builds of both levels from empty folders, identical at every stage; build A signed off without --record (setup, hold as given), build C the top's ECO and final of 0c23404 (sign-off timing checks only: setup +12.0, hold +3.2)
+     - 26.9
+     - 0
+     - 1.9
+     - 0
+     - 0 (router)
+     - 25,016
+     - 3,995
+
 .. toctree::
    :maxdepth: 1
 
@@ -340,3 +352,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    020-views-references-tree
    021-reset-sweeps
    022-bist-data-path-tests
+   023-repeatable-builds-port-references

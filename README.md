@@ -42,6 +42,22 @@ views, the top's clock tree and ECO, and the flat check's constraints, and
 its layout and hand-off views replace run 019's. No release has been cut
 from it.
 
+Since run 020 the testbench and the flow have changed, and no `make
+signoff` of the current commit has been run, so the figures below are still
+run 020's. Release 1.1 is to be cut from one such run.
+
+- Runs 021 and 022: the reset sweeps, a second BIST run and tests for three
+  mutant survivors (testbench only; the RTL is unchanged). Every run passes
+  at RTL and on run 020's netlists.
+- Run 023: the flow repeats exactly (two builds of commit `dec9355` from
+  empty build folders agree at every stage of both levels), every session
+  of the flow reads the port budgets as the sign-off does, and CI's bench
+  compiles in about a tenth of the time. Build A of run 023 passed every
+  sign-off check of both levels but the two that a run without `--record`
+  fails; build C (build A's top with the ECO of `0c23404`) passed the
+  sign-off's timing checks with top hold +3.2 ps, setup +12.0 ps and the
+  worst slew 0.287 ns. The project's own checks were not run on build C.
+
 ## RTL freeze
 
 The RTL was frozen at commit `729d6d5`. One change followed, at commit
@@ -137,33 +153,44 @@ readings, the causes and the before-and-after figures):
   top's register mean by the drift that routing showed in run 019, which
   centres the slices' registers in the top's.
 
+Closed in runs 021 to 023, without a complete `make signoff` yet:
+
+- The reset cases that the Verification plan listed as not done, each now
+  checked by a run (section *What the testbench does not do* lists what is
+  left), a second BIST run that clears and sets the fail bits, and tests
+  that catch the top's mutants 5 and 26.
+- Builds that repeat exactly: the mirroring step runs in a session of its
+  own (`flow/mirror.tcl`), and the top is rebuilt when what it reads of the
+  slice changes. `scripts/stage_digests.py` compares two build folders.
+- Port budgets: the flow's sessions move every port delay by the offset
+  between the register that a two-corner session picks and the sign-off's,
+  so the repairs and trims see the sign-off's port paths (equal to 0.01 ps
+  on run 023's layout).
+- CI's time: each test of the bench in a fork of its own, so the bench
+  compiles in about 50 s instead of 450 s. CI passed on commit `d71a6b8` in
+  9.2 minutes (a fresh clone with an empty HOME, beside other runs), against
+  32 minutes on `0f5cdda` and an aim of 20.
+
 Open and thin:
 
-- Top hold passes by 1.2 ps at `hwdata[11]`, a port path: the flow's
-  sessions load both corners and take the port reference nearest the mean at
-  both, 7.6 ps later at FF than the sign-off's, and the trims now allow for
-  that offset but can only slow cells on the path, whose hold buffers are
-  RVT already. A session that adds a hold buffer in front of such a register
-  was tried on run 020's main build and is not in the flow.
-- Top setup passes by 10.2 ps, and the worst top slew is 0.316 ns against
-  0.32 ns. The ECO's full route made single nets 1.8 times slower than at
-  the route stage; the slew session after it mends each such pin.
+- Top hold passes by 1.2 ps at `hwdata[11]` in run 020. Run 023's build C
+  gives +3.2 ps (`ing1_key[0]`), but in shift the trims after the full route
+  still close hold (-1.3 ps before them).
+- Top setup passes by 10.2 ps in run 020 (12.0 ps in build C), and the worst
+  top slew is 0.316 ns against 0.32 ns (0.287 ns in build C, where the ECO
+  works to 300 ps).
 - The slow view's insertion is within 5 ps by 0.2 ps (`u_slice_4`); about
   3 ps of it is the pin-to-first-cell wire that the flat check cannot read
   (Integration notes, section *Timing views*).
-- The top's tree stage and the slice's are not exactly repeatable at 8
-  threads (one slice cell came out mirrored in run 020's clone against run
-  019, two in the main build).
-- In run 022 the slice's draws leave survivors 1, 95, 96 and 107 and the
-  top's leaves 93. The Verification plan (section *Surviving mutants*)
-  explains why no port sequence that the interface allows shows any of the
-  five.
-- CI took 32 minutes on commit `0f5cdda` (a fresh clone with an empty HOME,
-  while run 020's sign-off shared the machine), against an aim of 20.
-- `signoff run --release` was not run on run 020's layout.
+- The slice's draws leave survivors 1, 95, 96 and 107 and the top's leaves
+  93. The Verification plan (section *Surviving mutants*) explains why no
+  port sequence that the interface allows shows any of the five.
+- `signoff run --release` was not run on run 020's layout, and release 1.1
+  is not cut.
 
 The figures in this README come from run 020, the design, flow and checks
-of commit `ad5f5eb`.
+of commit `ad5f5eb`, unless they name run 023 (commits `dec9355` and
+`0c23404`).
 
 ## Building and testing
 
