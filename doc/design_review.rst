@@ -65,8 +65,10 @@ records and in the README, not here.
        ``tck`` running and stopped. ``reset_all`` releases the three resets
        in each of the six orders after a random scan load. Random flop
        values reach only the final netlist at gate level, since RTL and the
-       synthesized netlist have no scan chains. Phase requests whose drain
-       waits for inserts (from BUILD) are not swept cycle by cycle.
+       synthesized netlist have no scan chains. ``rst_core_n`` and
+       ``hresetn`` are also swept over a PROBE request made from BUILD, whose
+       drain waits for the inserts. No reset is swept over a request for
+       IDLE or one made in IDLE.
    * - R4
      - A key stashed after 32 displacements is not found by a later insert of
        the same key, which is then written to a way as well, so a probe
@@ -198,8 +200,10 @@ records and in the README, not here.
        BIST, CLEAR and IDLE in that order. Runs ``reset_core`` and
        ``reset_ahb`` assert their reset in every cycle of the delivery of
        IDLE after a CLEAR while reading it in every cycle, and ``reset_ahb``
-       checks that the phase is delivered again. No reset is swept over the
-       delivery of BIST or of a flag change.
+       checks that the phase is delivered again, also when ``hresetn`` hits
+       the delivery of BIST or of the CLEAR after it. ``rst_core_n`` is not
+       swept over the delivery of the CLEAR after BIST, and no reset over
+       the delivery of a flag change.
    * - C4
      - A TAP reset through a synchronizer ignores the first two ``tck`` edges
        after ``trst_n`` is released.
