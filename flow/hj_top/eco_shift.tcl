@@ -52,7 +52,7 @@ report_tns -min
 if { ![info exists hold_repair_args] } {
   set hold_repair_args {}
 }
-repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_repair_args
+repair_timing -hold -hold_margin $eco_hold_margin -verbose {*}$hold_repair_args
 
 # Only new and resized cells move
 set changed {}

@@ -108,9 +108,10 @@ set clock_repeater_distance 60.0
 # Timing repair margins (ps)
 set setup_margin 10
 set hold_margin 5
-# The ECO's repair is followed by a full route, which lowered hold by 4.2 to
-# 7.4 ps on the paths nearest the margin (run 019), and sign-off wants 3 ps
-# to spare. The trims on the final route then work to the trim margin.
+# The ECO's repairs in shift and func are followed by a full route, which
+# lowered hold by 4.2 to 7.4 ps on the paths nearest the margin (run 019),
+# and sign-off wants 3 ps to spare. The trims on the final route then work
+# to the trim margin.
 set eco_hold_margin 8
 set trim_hold_margin 3.5
 # The kit's limit is 320 ps. The ECO works to 300 ps, since the full route
