@@ -10,7 +10,8 @@ testbench's test dispatch (``ed4d22f``), built both levels twice from commit
 ``dec9355`` in fresh clones on empty build folders (builds A and B, 8
 threads each, side by side), signed off build A at both levels, and
 repeated the top's ECO and final stages on build A's routed database with
-the offsets of ``0c23404`` (build C).
+the offsets of ``0c23404`` (build C) and with the shift repair margin of
+``e0cdd70`` (build D).
 
 Repeatable builds
 -----------------
@@ -178,8 +179,26 @@ parasitics as the final stage), and the shift trim, which runs first,
 slowed 26 cells from LVT to RVT: 19 input buffers and one AND4 on ingress
 paths and six seed shadow registers that launch shift paths. The func trim
 then found no path that a slower cell would help (worst +3.2 ps). The trims
-therefore still close hold in shift, and in func they lift the ingress
+therefore still closed hold in shift, and in func they lifted the ingress
 paths from about +1.9 ps to +3.2 ps.
+
+The ECO's shift session then got the same 8 ps of hold as its func session
+(commit ``e0cdd70``, build D: build A's routed top with that ECO and final).
+Shift hold came out of the full route at +0.5 ps, so the trims no longer
+close it. They slowed eight cells (five ingress input buffers and three seed
+shadow registers) and left +3.7 ps. The sign-off's timing checks on build D
+all passed:
+
+.. code-block:: text
+
+   figure (sign-off)               build C           build D
+   top setup, SS                   +12.0 ps          +14.3 ps
+   top hold, FF                    +3.2 ps           +3.7 ps (ing1_key[15])
+   top hold, shift at SS           +9.1 ps           +11.7 ps
+   worst slew                      0.287 ns          0.290 ns (u_core_ctrl/_4305_/B)
+   cells, cell area                25,015, 3,995.0   25,019, 3,995.6 um2
+   hold before the trims, shift    -1.3 ps           +0.5 ps (flow's reading)
+   cells the trims slowed          26                8
 
 CI
 --
@@ -231,14 +250,11 @@ What was not checked
 
 - Builds A and B were compared at commit ``dec9355``. The offsets of
   ``0c23404`` and the comment changes of later commits were not built twice.
-- The project's own checks (flat timing, flat skew, the slice's views,
-  hold-buffer share and the rest) were not run on build C, and on build A
-  they were started but their figures are not used here. Build C's IR drop,
-  DRC, LVS, bench and mutants were not run.
 - Flat clock skew rose from 70.7 to 85.1 ps at SS in build A (within the
   100 ps bound); the cause was not looked into.
-- The shift trim still closes hold after the ECO's full route. Repairing
-  shift hold in the ECO to a larger margin, as func now is, was not tried.
+- Build C's and build D's own checks (the hold-buffer share, flat timing
+  and flat skew among them), IR drop, DRC, LVS, bench and mutants were not
+  run.
 - The top's tree stage was run three times from one placed database, not
   more; the slice's mirroring was seen to vary in two of four runs before
   the change and was not rerun as often after it beyond builds A and B.

@@ -54,9 +54,9 @@ run 020's. Release 1.1 is to be cut from one such run.
   of the flow reads the port budgets as the sign-off does, and CI's bench
   compiles in about a tenth of the time. Build A of run 023 passed every
   sign-off check of both levels but the two that a run without `--record`
-  fails; build C (build A's top with the ECO of `0c23404`) passed the
-  sign-off's timing checks with top hold +3.2 ps, setup +12.0 ps and the
-  worst slew 0.287 ns. The project's own checks were not run on build C.
+  fails. Build D (build A's top with the ECO of `e0cdd70`) passed the
+  sign-off's timing checks with top hold +3.7 ps, setup +14.3 ps and the
+  worst slew 0.290 ns. The project's own checks were not run on build D.
 
 ## RTL freeze
 
@@ -173,12 +173,14 @@ Closed in runs 021 to 023, without a complete `make signoff` yet:
 
 Open and thin:
 
-- Top hold passes by 1.2 ps at `hwdata[11]` in run 020. Run 023's build C
-  gives +3.2 ps (`ing1_key[0]`), but in shift the trims after the full route
-  still close hold (-1.3 ps before them).
-- Top setup passes by 10.2 ps in run 020 (12.0 ps in build C), and the worst
-  top slew is 0.316 ns against 0.32 ns (0.287 ns in build C, where the ECO
+- Top hold passes by 1.2 ps at `hwdata[11]` in run 020. Run 023's build D
+  gives +3.7 ps (`ing1_key[15]`), with hold met before the trims in every
+  mode (shift +0.5 ps), but it is not yet a `make signoff` run.
+- Top setup passes by 10.2 ps in run 020 (14.3 ps in build D), and the worst
+  top slew is 0.316 ns against 0.32 ns (0.290 ns in build D, where the ECO
   works to 300 ps).
+- Flat clock skew rose from 70.7 to 85.1 ps at SS in run 023's build A
+  (within 100 ps), and hold across a slice boundary from +11.5 to +6.0 ps.
 - The slow view's insertion is within 5 ps by 0.2 ps (`u_slice_4`); about
   3 ps of it is the pin-to-first-cell wire that the flat check cannot read
   (Integration notes, section *Timing views*).
@@ -189,8 +191,8 @@ Open and thin:
   is not cut.
 
 The figures in this README come from run 020, the design, flow and checks
-of commit `ad5f5eb`, unless they name run 023 (commits `dec9355` and
-`0c23404`).
+of commit `ad5f5eb`, unless they name run 023 (commits `dec9355`,
+`0c23404` and `e0cdd70`).
 
 ## Building and testing
 
