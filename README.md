@@ -164,8 +164,8 @@ Closed in runs 021 to 023, without a complete `make signoff` yet:
   slice changes. `scripts/stage_digests.py` compares two build folders.
 - Port budgets: the flow's sessions move every port delay by the offset
   between the register that a two-corner session picks and the sign-off's,
-  so the repairs and trims see the sign-off's port paths (equal to 0.01 ps
-  on run 023's layout).
+  so the repairs and trims see the sign-off's port paths (the same slack
+  as sign-off at the paths compared on run 023's layout).
 - CI's time: each test of the bench in a fork of its own, so the bench
   compiles in about 50 s instead of 450 s. CI passed on commit `d71a6b8` in
   9.2 minutes (a fresh clone with an empty HOME, beside other runs), against
