@@ -158,7 +158,8 @@ constraints, exceptions, SDC), which all passed.
 The project's own checks on build A (``make own-checks`` in its clone) passed
 all but one, the top's count of the slices' power, which reads the slice's
 power from a top run whose ``levels`` check had failed for want of a
-recorded slice run:
+recorded slice run. BIST on the final netlists passed 18 of 18 items, scan
+shift every channel of both levels, and the damaged inputs 14 of 14:
 
 .. code-block:: text
 
