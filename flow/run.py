@@ -332,6 +332,7 @@ def following_inputs(level, stage):
     scripts = [os.path.join(FLOW, script) for script in FOLLOWING_SCRIPTS.get((level, stage), [])]
     shared = [os.path.join(ROOT, "constraints", f"{level}_shift.sdc")]
     shared += existing(os.path.join(FLOW, level, "shift_clocks.tcl"))
+    shared += [os.path.join(ROOT, "scripts", "ungated_liberty.tcl")] * bool(shared[1:])
     return scripts + shared * bool(scripts)
 
 

@@ -5,31 +5,19 @@
 
 # OpenSTA passes no edge through a clock gate whose enable is held at 1, so
 # in shift every gated register would be untimed. The sequential libraries
-# are read as run-time copies without the gates' condition on that arc.
+# are read as run-time copies without the gates' condition on that arc, the
+# same copies that the flat check and the hand-off views read.
+source [file join [file dirname $::env(FLOW_DIR)] scripts ungated_liberty.tcl]
 proc read_libraries_ungated { } {
   source $::env(PLATFORM_TCL)
   define_corners slow fast
-  file mkdir $::level_dir/liberty
   foreach corner {slow fast} {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
-      if { [string match *_SEQ_* [file tail $lib]] } {
-        set copy $::level_dir/liberty/[file tail $lib]
-        set source [open $lib]
-        set text [read $source]
-        close $source
-        if { [regsub -all -line {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {\1} text] == 0 } {
-          error "No clock gate condition in $lib"
-        }
-        set sink [open $copy w]
-        puts $sink "/* Written by flow/hj_top/shift_clocks.tcl: [file tail $lib] without the clock gates' arc condition */"
-        puts $sink $text
-        close $sink
-        set lib $copy
-      }
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner [ungated_liberty $lib $::level_dir/liberty flow/hj_top/shift_clocks.tcl]
     }
   }
 }
+
 proc worst_hold { pins scene } {
   set paths [find_timing_paths -from $pins -path_delay min -scenes $scene -group_path_count 1]
   if { [llength $paths] == 0 } {
