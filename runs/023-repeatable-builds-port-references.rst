@@ -65,7 +65,11 @@ threads each:
    stage_digests: 28 of 28 results the same
 
 (an excerpt; every stage's database, the synthesized netlists and the
-slice's LEF and Liberty views agree). The GDS is left out, since it holds the
+slice's LEF and Liberty views agree). The top's tree stage was then run
+three more times from build A's placed database, once at commit ``a15fa1b``
+with the shift sessions' own copy of the ungated Liberty and twice at
+``8be66f3`` with the shared ``scripts/ungated_liberty.tcl`` (once on fresh
+copies), and wrote the same database each time (DEF digest ``20c7912d``). The GDS is left out, since it holds the
 date of its writing. Later commits changed the offsets of the next section
 and comments; the release run is to repeat the comparison at its commit.
 

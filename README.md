@@ -162,6 +162,8 @@ Closed in runs 021 to 023, without a complete `make signoff` yet:
 - Builds that repeat exactly: the mirroring step runs in a session of its
   own (`flow/mirror.tcl`), and the top is rebuilt when what it reads of the
   slice changes. `scripts/stage_digests.py` compares two build folders.
+  The top's shift sessions read the ungated Liberty through the shared
+  `scripts/ungated_liberty.tcl`.
 - Port budgets: the flow's sessions move every port delay by the offset
   between the register that a two-corner session picks and the sign-off's,
   so the repairs and trims see the sign-off's port paths (the same slack
