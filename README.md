@@ -189,6 +189,8 @@ Open and thin:
 - The slice's draws leave survivors 1, 95, 96 and 107 and the top's leaves
   93. The Verification plan (section *Surviving mutants*) explains why no
   port sequence that the interface allows shows any of the five.
+- Two whole builds were compared at commit `dec9355`; the flow's later
+  commits were checked for repeatability on the top's tree stage alone.
 - `signoff run --release` was not run on run 020's layout, and release 1.1
   is not cut.
 
