@@ -246,7 +246,8 @@ run from a fresh clone with an empty HOME while build A's own checks and
 another sign-off shared the machine, passed in 552 s (9.2 minutes). Its
 mutants checks: the top 30 of 30 over all modules and 19 of 20 in control
 logic (survivor 93), the slice 29 of 30 and 17 of 20; coverage of the top
-98.6% of lines. With the same bench (commit ``4c74cac``), the gate-level
+98.6% of lines. CI on commit ``b5abb20``, on an otherwise idle machine,
+passed in 581 s (9.7 minutes). With the same bench (commit ``4c74cac``), the gate-level
 checks on build A's netlists passed, 24 of 24 items at each level (349 s
 for the top and 548 s for the slice, at ``-j 4``).
 

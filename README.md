@@ -169,9 +169,9 @@ Closed in runs 021 to 023, without a complete `make signoff` yet:
   so the repairs and trims see the sign-off's port paths (the same slack
   as sign-off at the paths compared on run 023's layout).
 - CI's time: each test of the bench in a fork of its own, so the bench
-  compiles in about 50 s instead of 450 s. CI passed on commit `d71a6b8` in
-  9.2 minutes (a fresh clone with an empty HOME, beside other runs), against
-  32 minutes on `0f5cdda` and an aim of 20.
+  compiles in about 50 s instead of 450 s. CI passed on commit `b5abb20` in
+  9.7 minutes (a fresh clone with an empty HOME, the machine otherwise
+  idle), against 32 minutes on `0f5cdda` and an aim of 20.
 
 Open and thin:
 
