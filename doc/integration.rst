@@ -393,6 +393,8 @@ The block makes no clock of its own. All three clocks are inputs, driven by
 the chip in ``func`` and ``bist`` and by the tester in ``shift``. They are
 mutually asynchronous except in ``shift``, where they run with one waveform.
 Their uncertainties are in the Specification (section *Clocks and modes*).
+Each clock may run at a lower frequency than given here, at any ratio to the
+others. The fixed-time BIST wait assumes ``clk_core`` at 943.3 ps.
 
 .. list-table::
    :header-rows: 1

@@ -78,7 +78,8 @@ east ports likewise.
    * - ``egr<i>_valid``
      - out
      - 1
-     - Result valid on lane ``i``, one cycle per result
+     - Result valid on lane ``i``, one cycle per result. Row, payload and hit
+       have no meaning while ``egr<i>_valid`` is low.
    * - ``egr<i>_row``
      - out
      - 32
@@ -290,12 +291,12 @@ data phase. Writes take ``hwdata`` in the data phase.
 A write to ``PHASE_REQ`` is the one exception: it takes one wait state, because
 its response depends on the code in ``hwdata``, which arrives only in the data
 phase. It then completes with OKAY, or with the two-cycle ERROR. A
-``PHASE_REQ`` write refused because a request is in progress or the core is in
-reset gets ERROR with no wait state.
+``PHASE_REQ`` write of the wrong size or alignment, or refused because a
+request is in progress or the core is in reset, gets ERROR with no wait state.
 
 Every transfer must be a 32-bit access (``hsize`` = 2) to an aligned address.
 Other sizes, unaligned addresses, unmapped addresses and writes to read-only
-registers get ERROR.
+registers get ERROR. Bits that the tables do not name read 0.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,8 @@ registers get ERROR.
      - ``SNAPSHOT``
      - RW
      - 0
-     - Write any value: take a counter snapshot. Read [0] pending, [1] valid
+     - Write any value: take a counter snapshot. Read [0] pending, [1] valid:
+       a snapshot has landed since ``hresetn``; a core reset keeps the last one.
    * - 0x020, 0x024
      - ``PROBES_LO``, ``PROBES_HI``
      - RO
@@ -388,7 +390,9 @@ registers get ERROR.
      - The core is in reset, as seen in the ``hclk`` domain
    * - 6
      - ``STATUS_VALID``
-     - A phase has been delivered since the last ``hresetn`` or core reset
+     - A phase has been delivered since the last ``hresetn`` or core reset.
+       ``PHASE``, ``OVERFLOW`` and ``MISMATCH`` read 0 while ``STATUS_VALID``
+       is 0.
    * - 7
      - ``SNAP_PENDING``
      - A snapshot request is in progress
@@ -450,7 +454,8 @@ A BIST start is taken by the core in IDLE only, after any phase request that
 is already pending. A start made in another phase waits until software
 returns the core to IDLE. Each slice then runs March C- on all its macros in
 parallel (10 operations an address, 2,560 cycles), all slices in step. Done and
-the fail bits stay set until the next start, and a run is never repeated
+the fail bits stay set until the next start or a core reset, which clears them,
+and a run is never repeated
 without a new Update-IR. Running is high from the start until done. Fail bits
 read 0 while done is 0. After the run the core runs an automatic CLEAR and
 returns to IDLE. An Update-IR of ``BIST`` while an earlier start is still
@@ -478,8 +483,9 @@ and the TAP stays in Test-Logic-Reset during ``trst_n``.
        seed shadow.
      - AHB keeps running. Core-side writes get ERROR and ``CORE_RESET`` reads 1
        until the reset ends; a phase or snapshot request in progress is dropped.
-       A BIST start that has not reached the core is dropped, and a running BIST
-       is abandoned: done and running read 0.
+       A BIST start that has not reached the core is dropped, and a core reset
+       abandons a running BIST and clears the status: done, running and the
+       fail bits read 0.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - AHB registers, phase request, snapshot copy and ``PHASE_STATUS``. Not the

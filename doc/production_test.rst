@@ -119,7 +119,8 @@ BIST status register
 
 The status register is loaded in Capture-DR from two-flop synchronizers in
 the ``tck`` domain, so it shows the core's state two to three ``tck`` cycles
-late. Done, running and the fail bits stay as they are until the next start.
+late. Done, running and the fail bits stay as they are until the next start
+or a core reset, which clears them.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,8 @@ late. Done, running and the fail bits stay as they are until the next start.
    * - Bit
      - Meaning
    * - 0
-     - Done. Set when every slice has finished, cleared by the next start.
+     - Done. Set when every slice has finished, cleared by the next start or
+       a core reset.
        It reads 0 while a start request is crossing to the core.
    * - 1
      - Running. Set from the start until every slice is done.
@@ -255,7 +257,8 @@ passing block gives done 1, running 0 and no fail bit. When a macro fails,
 its bit from the table above reads 1. For example, with a stuck bit in way 2
 of ``u_slice_5`` the status read gives 1 0 first and a 1 as its 30th bit
 (bit 29). If done reads 0, the run has not finished, and the tester reads the
-status again later rather than starting BIST anew.
+status again later rather than starting BIST anew. After a core reset BIST
+must be started again.
 
 Scan
 ----
