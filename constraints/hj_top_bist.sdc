@@ -123,9 +123,10 @@ set_false_path -hold -from [get_ports trst_n]
 # asynchronous clear or preset until those arcs are enabled.
 set ::sta_preset_clear_arcs_enabled 1
 # The reset synchronizers keep their clear arcs off. Through them the clear
-# reaches the synchronous resets of a whole domain, which take it on a later
-# edge within the reset's minimum length, and their release is timed from the
-# clock.
+# reaches only synchronous resets, which take it on a later edge within the
+# reset's minimum length, and the first flop of the hj_sync that carries the
+# core reset on to every other use in hclk and tck. The release is timed from
+# the clock.
 set_disable_timing -from RESETN -to QN [get_cells u_*reset*/stage*_n*]
 # The outside keeps its 10,000 ps on tdo_en, so the bound is that plus one
 # core cycle.

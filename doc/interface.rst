@@ -481,9 +481,8 @@ and the TAP stays in Test-Logic-Reset during ``trst_n``.
      - Core phase to CLEAR (automatic CLEAR, then IDLE), counters, flags,
        insert engines, pipelines and handshakes of the core domain. Not the
        seed shadow.
-     - AHB keeps running. Core-side writes get ERROR and ``CORE_RESET`` reads 1
-       until the reset ends; a phase or snapshot request in progress is dropped.
-       A BIST start that has not reached the core is dropped, and a core reset
+     - AHB keeps running. While ``CORE_RESET`` reads 1, core-side writes get
+       ERROR. A phase or snapshot request in progress is dropped. A BIST start that has not reached the core is dropped, and a core reset
        abandons a running BIST and clears the status: done, running and the
        fail bits read 0.
    * - ``hresetn``
@@ -507,6 +506,17 @@ cycle after the reset ends: an AHB transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is taken, the TAP follows ``tms`` from the first ``tck`` edge,
 and lanes become ready as soon as the automatic CLEAR has finished and
 software has requested a phase.
+
+In ``hclk`` and ``tck`` the core reset also decides transfers, the phase status
+and the BIST status read, and for that it passes a two-flop synchronizer after
+its reset synchronizer, so that every flop takes it on the same edge.
+``CORE_RESET`` therefore reads 1 for the transfers whose address phase ends
+from the third ``hclk`` edge after ``rst_core_n`` falls through the fourth edge
+after it rises, or one edge later where a pin edge comes close to a clock
+edge. While it reads 1, ``PHASE``, ``STATUS_VALID``, ``OVERFLOW`` and
+``MISMATCH`` read 0. A transfer before that is answered as if the core were
+running: a seed write stays, and a phase or snapshot request that it starts is
+dropped as one in progress.
 
 Where requests meet
 -------------------

@@ -391,7 +391,8 @@ code passes through a plain synchronizer.
    * - ``clk_core``
      - ``hclk``, ``tck``
      - Core in reset
-     - ``hj_reset_sync``
+     - ``hj_reset_sync`` for the handshakes' resets, then ``hj_sync`` for
+       every other use
    * - ``tck``
      - ``clk_core``
      - BIST start
@@ -399,10 +400,12 @@ code passes through a plain synchronizer.
    * - ``clk_core``
      - ``tck``
      - BIST done and running, fail flags
-     - Done and running through ``hj_sync``. The fail flags are held and read
-       only while the synchronized done is high.
+     - Done and running through ``hj_sync``. The fail flags change only at a
+       start, while the start masks done, and as done rises. A core reset
+       clears done but leaves them. They are read only with the
+       synchronized done high.
 
-Two rules keep a reset of one domain from corrupting a value that the other
+Three rules keep a reset of one domain from corrupting a value that the other
 domain is capturing. First, the held phase code and the held counter snapshot
 have no reset, and each is loaded only while its handshake is idle and its
 sender is out of reset. A reset can then drop a request, but never change the
@@ -415,7 +418,13 @@ If the status changes while a delivery is in flight, the core starts the next
 delivery once the current one has completed. A phase request is acknowledged
 only after the delivery that carries its phase has completed, so software
 never sees ``REQ_PENDING`` fall before ``PHASE`` shows the new phase. After
-``hresetn`` ends, the core delivers its status again.
+``hresetn`` ends, the core delivers its status again. Third, a copy of another
+domain's reset, which asserts at any time, is only the synchronous reset of a
+handshake's flops. Where several flops must agree on it, as those that answer
+an AHB transfer, hold the phase status or read the BIST status do, it passes an
+``hj_sync`` first, so that all of them take it on the same edge. In the core
+the status word's load enable takes the link's reset through one flop for the
+same reason.
 
 Every synchronizer input and every held value is bounded by a
 ``set_max_delay -ignore_clock_latency`` of one period of the faster clock, with
@@ -484,8 +493,8 @@ start request in the ``tck`` domain. The request crosses into ``clk_core``,
 waits for IDLE behind any pending phase request, and ``hj_bist_ctrl`` then
 sends a one-cycle ``bist_start`` to all slices through a pipeline of equal
 depth. Done, running and the fail flags are collected in the top and stay set
-until the next start, so a tester can read the status at any time after the
-run. A run is never repeated without a new Update-IR. A fixed-time tester
+until the next start or a core reset, so a tester can read the status at any
+time after the run. A run is never repeated without a new Update-IR. A fixed-time tester
 pattern that starts BIST with the core in IDLE waits at least 128 ``tck``
 cycles (2.56 us) in Run-Test/Idle after the Update-IR before it reads
 ``BIST_STATUS``. This covers the 2.41 us run and about 150 core cycles for the

@@ -78,9 +78,25 @@ module hj_ahb_regs #(
     localparam [9:0] WORD_SEED          = 10'h040;
     localparam [9:0] WORD_SEED_END      = WORD_SEED + SEED_WORDS;
 
-    // Handshakes are reset by either side
+    // Handshakes are reset by either side, from the first edge of a core reset
     wire link_rst_n = hresetn & core_rst_n;
-    wire core_in_reset = ~core_rst_n;
+
+    // The core reset as hclk data. The copy from the top asserts at any time,
+    // so it passes two more flops, and the flops that answer a transfer or
+    // hold the phase status all take it on one edge. It rises two cycles
+    // after the handshakes leave reset, so a write that it lets through finds
+    // them ready.
+    wire core_active;
+
+    hj_sync u_core_reset_flag (
+        .clk(hclk),
+        .rst_n(1'b1),
+        .d(core_rst_n),
+        .q(core_active)
+    );
+
+    wire core_in_reset = ~core_active;
+    wire status_rst_n = hresetn & core_active;
 
     // Phase status as last delivered
     reg [2:0] status_phase;
@@ -101,7 +117,7 @@ module hj_ahb_regs #(
     );
 
     always @(posedge hclk) begin
-        if (!link_rst_n) begin
+        if (!status_rst_n) begin
             status_phase <= PHASE_IDLE;
             status_overflow <= 1'b0;
             status_mismatch <= 1'b0;
@@ -130,9 +146,9 @@ module hj_ahb_regs #(
     wire phase_busy;
     wire snap_busy;
 
-    wire seed_write_allowed = (status_phase == PHASE_IDLE) & status_valid & ~phase_busy & core_rst_n;
-    wire phase_write_allowed = ~phase_busy & core_rst_n;
-    wire snap_write_allowed = ~snap_busy & core_rst_n;
+    wire seed_write_allowed = (status_phase == PHASE_IDLE) & status_valid & ~phase_busy & core_active;
+    wire phase_write_allowed = ~phase_busy & core_active;
+    wire snap_write_allowed = ~snap_busy & core_active;
 
     wire write_refused = (is_seed & ~seed_write_allowed) | (is_phase_req & ~phase_write_allowed) | (is_snapshot & ~snap_write_allowed);
     wire refused = ~well_formed | (hwrite & write_refused);
@@ -146,7 +162,7 @@ module hj_ahb_regs #(
     // held through the wait state, as AHB requires.
     wire in_wait = ~hreadyout & ~hresp;
     wire in_error_first = ~hreadyout & hresp;
-    wire okay_phase_write = hresetn & in_wait & ~hwdata[2] & core_rst_n;
+    wire okay_phase_write = hresetn & in_wait & ~hwdata[2] & core_active;
 
     // Response
     always @(posedge hclk) begin
@@ -283,6 +299,10 @@ module hj_ahb_regs #(
     wire [63:0]      seed_write_padded = {{(64-SEED_WORDS){1'b0}}, seed_write};
     wire [31:0]      seed_read = seed_write_padded[seed_index] ? hwdata : seed_padded[{seed_index, 5'b00000} +: 32];
 
+    // The status reads as reset from the cycle that CORE_RESET is seen
+    wire [2:0] phase_shown = status_phase & {3{core_active}};
+    wire [2:0] flags_shown = {status_mismatch, status_overflow, status_valid} & {3{core_active}};
+
     reg [31:0] read_value;
 
     always @(*) begin
@@ -290,7 +310,7 @@ module hj_ahb_regs #(
             WORD_ID:            read_value = ID_VALUE;
             WORD_CONFIG:        read_value = CONFIG_VALUE;
             WORD_PHASE_REQ:     read_value = {30'd0, phase_readback};
-            WORD_PHASE_STATUS:  read_value = {22'd0, status_mismatch, status_overflow, snap_busy, status_valid, core_in_reset, phase_busy, 1'b0, status_phase};
+            WORD_PHASE_STATUS:  read_value = {22'd0, flags_shown[2:1], snap_busy, flags_shown[0], core_in_reset, phase_busy, 1'b0, phase_shown};
             WORD_SNAPSHOT:      read_value = {30'd0, snap_valid, snap_busy};
             WORD_PROBES_LO:     read_value = copy_probes[31:0];
             WORD_PROBES_HI:     read_value = copy_probes[63:32];

@@ -1,5 +1,8 @@
 // BIST status of all slices: running from the start until every slice is
-// done, then done and the fail flags held until the next start
+// done, then done and the fail flags held until the next start. A core reset
+// clears running and done but not the fail flags: the TAP reads the flags
+// only with its synchronized done, so they must not change while that done
+// may still be high.
 `include "hj_params.vh"
 
 module hj_bist_ctrl #(
@@ -33,7 +36,6 @@ module hj_bist_ctrl #(
             guard <= 3'd0;
             running <= 1'b0;
             done <= 1'b0;
-            fail <= {LANES*WAYS{1'b0}};
         end else begin
             start_q <= bist_start;
             done_in <= slice_done;

@@ -91,6 +91,7 @@ module hj_core_ctrl #(
     reg       overflow_flag;
     reg       mismatch_flag;
     reg       status_force;
+    reg       status_link_up;
 
     // Slice status collection
     reg [LANES*5-1:0] ins_q;
@@ -131,7 +132,7 @@ module hj_core_ctrl #(
     wire [4:0] status_now = {mismatch_flag, overflow_flag, cfg_phase};
     wire       status_changed = status_now != status_word;
     wire       status_hold = (state == ST_DRAIN) | (state == ST_SWITCH);
-    wire       status_start = ahb_link_rst_n & (status_force | status_changed) & ~status_busy & ~status_hold;
+    wire       status_start = status_link_up & (status_force | status_changed) & ~status_busy & ~status_hold;
     wire       delivered = ~status_force & ~status_changed & ~status_busy;
 
     wire ready_to_take = (state == ST_RUN) & ~ack_wait;
@@ -169,6 +170,16 @@ module hj_core_ctrl #(
         .done()
         /* verilator lint_on PINCONNECTEMPTY */
     );
+
+    // Deliveries start one cycle after the link leaves reset. The flop keeps
+    // the other side's reset, which may assert at any time, out of the status
+    // word's load enable.
+    always @(posedge clk_core) begin
+        if (!ahb_link_rst_n)
+            status_link_up <= 1'b0;
+        else
+            status_link_up <= 1'b1;
+    end
 
     // Held status word, no reset
     always @(posedge clk_core) begin

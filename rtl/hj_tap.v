@@ -93,9 +93,21 @@ module hj_tap #(
         endcase
     end
 
-    // BIST status from the core. Fail bits are stable while done is high,
-    // and done is masked while a start is in its handshake, because the core
-    // clears done before it acknowledges the start.
+    // The core reset as tck data. The copy from the top asserts at any time,
+    // so it passes two more flops and every flop below takes it on one edge.
+    wire core_active;
+
+    hj_sync u_core_reset_flag (
+        .clk(tck),
+        .rst_n(1'b1),
+        .d(core_rst_n),
+        .q(core_active)
+    );
+
+    // BIST status from the core. Fail bits change only at a start and when
+    // done rises, never in a core reset, and done is masked while a start is
+    // in its handshake, because the core clears done before it acknowledges
+    // the start.
     wire ack_sync;
     wire done_sync;
     wire running_sync;
@@ -103,27 +115,27 @@ module hj_tap #(
 
     hj_sync u_ack_sync (
         .clk(tck),
-        .rst_n(core_rst_n),
+        .rst_n(core_active),
         .d(bist_ack),
         .q(ack_sync)
     );
 
     hj_sync u_done_sync (
         .clk(tck),
-        .rst_n(core_rst_n),
+        .rst_n(core_active),
         .d(bist_done),
         .q(done_sync)
     );
 
     hj_sync u_running_sync (
         .clk(tck),
-        .rst_n(core_rst_n),
+        .rst_n(core_active),
         .d(bist_running),
         .q(running_sync)
     );
 
     always @(posedge tck) begin
-        if (!core_rst_n)
+        if (!core_active)
             settle <= 2'b00;
         else
             settle <= {settle[0], 1'b1};
@@ -146,7 +158,7 @@ module hj_tap #(
                 ir <= IR_IDCODE;
             else if (state == UPDATE_IR)
                 ir <= ir_shift;
-            if (!core_rst_n)
+            if (!core_active)
                 bist_req <= 1'b0;
             else if (ack_sync)
                 bist_req <= 1'b0;

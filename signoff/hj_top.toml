@@ -56,7 +56,7 @@ reason = "held words: the phase code and the seeds, the status word and the coun
 scheme = "other"
 from = ["u_bist_ctrl.fail"]
 to = ["u_tap.dr_shift"]
-reason = "BIST fail bits change only while BIST runs; Capture-DR of BIST_STATUS takes them with the synchronized done bit, and software reads them once done is set"
+reason = "BIST fail bits change only at a start, while the TAP masks done for the start's handshake, and as done rises; a core reset clears done and leaves them. Capture-DR of BIST_STATUS takes them only with the synchronized done bit high"
 
 [[crossing]]
 scheme = "reset"
