@@ -88,7 +88,7 @@ module hj_ahb_regs #(
     // them ready.
     wire core_active;
 
-    hj_sync u_core_reset_flag (
+    hj_sync u_core_active_sync (
         .clk(hclk),
         .rst_n(1'b1),
         .d(core_rst_n),

@@ -97,7 +97,7 @@ module hj_tap #(
     // so it passes two more flops and every flop below takes it on one edge.
     wire core_active;
 
-    hj_sync u_core_reset_flag (
+    hj_sync u_core_active_sync (
         .clk(tck),
         .rst_n(1'b1),
         .d(core_rst_n),
