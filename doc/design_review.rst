@@ -5,8 +5,9 @@ The plan of the block was reviewed against its requirements before any RTL was
 written. Each finding below comes with a case that fails, worked through the
 plan step by step, and the specification was fixed as the table says. Findings
 R1 to R16 come from that review, and C1 to C4 from a second reading of the
-plan. A later change to the architecture is reviewed in the same way and added
-here.
+plan. D1 and D2 were found in the RTL and constraints of the laid-out design,
+and their fix went through a new layout of the top. A later change to the
+architecture is reviewed in the same way and added here.
 
 Two changes came after the review, both inside the plan's limits. ``WAYS`` was
 set to 5, the value in the accepted range of 3 to 5 nearest the slice estimate
@@ -212,3 +213,30 @@ records and in the README, not here.
        start flop asynchronously and directly. ``tms`` is high at the release,
        and recovery and removal are timed against ``tck``.
      - Runs ``tap`` and ``reset_tap``
+   * - D1
+     - BIST ends with a stuck bit in one macro, and ``rst_core_n`` is
+       asserted in the ``tck`` cycle before a Capture-DR of
+       ``BIST_STATUS``. The core clears done and the fail flags on its next
+       edge, the TAP's synchronized done is still 1, and the capture reads
+       done 1 with the failing macro's bit at 0, a false pass.
+     - Serious
+     - A core reset clears done and running but not the fail flags, which
+       change only at a start (done masked) and as done rises. In ``tck``
+       the core reset passes an ``hj_sync``, and every TAP flop takes it from
+       there, on one edge.
+     - Run ``bist_fail`` sweeps the reset over that ``tck`` cycle
+   * - D2
+     - ``rst_core_n`` asserts within the setup and hold window of the
+       ``hclk`` edge that ends a seed, ``SNAPSHOT`` or ``PHASE_REQ`` write.
+       ``hreadyout``, ``hresp``, the seed write enables, the snapshot start
+       and the phase code each take the asynchronous copy of the reset on
+       their own, which can give a one-cycle ERROR, a seed written under
+       ERROR, or OKAY with nothing written.
+     - Serious
+     - In ``hclk`` the copy passes an ``hj_sync``, and every flop that answers
+       a transfer or holds the phase status takes it from there. The copy
+       itself is only the synchronous reset of the handshakes' flops.
+       ``CORE_RESET`` reads 1 two edges later than before.
+     - No simulation shows it. The own check ``reset_uses`` proves, on the
+       RTL, that each cross-domain copy reaches flops only as their
+       synchronous reset or as a synchronizer's input

@@ -635,9 +635,11 @@ cover the same endpoints.
      - No endpoint loses its check. The 669 register inputs in the fanout
        of these flops are timed from the synchronizers' clocks, and the paths
        from the reset pins through the clear arcs are not timed.
-     - Through a synchronizer the clear reaches the synchronous resets of a
-       whole domain, which take it on a later edge within the reset's
-       minimum length. Its release is timed from the clock.
+     - Through a synchronizer the clear reaches only synchronous resets,
+       which take it on a later edge within the reset's minimum length, and
+       the first flop of the ``hj_sync`` (``u_core_active_sync``) that
+       carries the core reset on to every other use in ``hclk`` and
+       ``tck``. Its release is timed from the clock.
    * - ``set_max_delay 10000`` and ``set_false_path -hold``, from
        ``rst_core_n``
      - ``shift``
