@@ -48,7 +48,7 @@ docs-check:
 # The two benches and the flow run side by side on the machine's 15 cores,
 # with 4 + 3 + 8 threads. The slice's bench takes the smaller share because
 # it ends minutes ahead of the top's.
-ci: model-test cases-check docs-check
+ci: model-test cases-check docs-check own-reset-uses
 	$(MAKE) -j 3 --no-print-directory SLICE_BENCH_CORES=3 bench-top bench-slice ci-flow
 
 # Both levels to GDS, the slice first, since the top reads its views

@@ -68,7 +68,9 @@ records and in the README, not here.
        synthesized netlist have no scan chains. ``rst_core_n`` and
        ``hresetn`` are also swept over a PROBE request made from BUILD, whose
        drain waits for the inserts. No reset is swept over a request for
-       IDLE or one made in IDLE.
+       IDLE or one made in IDLE. The reset-use check (``reset_uses.py``)
+       proves on the RTL that no copy of another domain's reset reaches a
+       flop as data.
    * - R4
      - A key stashed after 32 displacements is not found by a later insert of
        the same key, which is then written to a way as well, so a probe

@@ -617,10 +617,11 @@ Project checks
 --------------
 
 The project's own scripts cover what the ``signoff`` command does not
-measure. The first eight in the table are collected as ``own-checks`` in
+measure. The first nine in the table are collected as ``own-checks`` in
 ``scripts/checks.mk``. Of these, ``sram_power_free_lib.py`` and
-``bump_sources.py`` write views that sign-off reads, and the other six run on
-the final netlists and databases after sign-off. ``scan_channels.py`` runs
+``bump_sources.py`` write views that sign-off reads, ``reset_uses.py`` reads
+the top's RTL and also runs in CI, and the other six run on the final netlists
+and databases after sign-off. ``scan_channels.py`` runs
 when ``make views`` writes the hand-off, and no make target runs
 ``slice_liberty_check.py`` yet. A check whose input is missing fails.
 
@@ -631,6 +632,19 @@ when ``make views`` writes the hand-off, and no make target runs
    * - Script
      - What it does
      - Covers
+   * - ``reset_uses.py``
+     - Holds the top's RTL to the third rule in the Specification (section
+       *Clock domain crossings*). Yosys flattens the top, with the slice as a
+       black box, and for each copy of another domain's reset
+       (``u_ahb_reset_core``, ``u_tap_reset_core``, ``u_core_reset_ahb`` and
+       ``u_core_reset_tap``) finds every flop that the copy's output reaches
+       through gates alone. SAT must prove the flop's next state constant with
+       the copy at 0, or the same with the copy at 0 and at 1, unless the flop
+       is the first stage of an ``hj_sync`` whose input is the copy itself. A
+       flop that fails the proof, a clock, asynchronous reset or black-box pin
+       that the copy reaches, a missing copy and a Yosys error all fail the
+       check.
+     - R3
    * - ``xcheck.py``
      - Four-state reset simulation (Icarus) of each level's final netlist.
        The resets are asserted together and each is released after its
@@ -791,6 +805,11 @@ well. ``--only TEXT`` runs the cases whose name contains the text.
      - The slice's placement held to settings with 60% utilization and M7
        for signals (``check_floorplan_bad_settings.tcl``)
      - ``check_floorplan: hj_slice FAILED ...``
+   * - ``reset_uses.py``
+     - A copy of the RTL in which the ``PHASE_REQ`` refusal takes the core
+       reset's ``hclk`` copy instead of its synchronized value
+       (``reset_uses_ahb_regs.sed``)
+     - ``FAIL  u_core_reset_ahb reaches u_ahb_regs.hresp``
    * - ``check_docs.py``
      - A document folder with one title whose underline is too short, made
        at run time

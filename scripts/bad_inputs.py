@@ -13,6 +13,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -34,6 +35,14 @@ def sed_copy(script, source, target):
                 sys.exit(f"bad_inputs: {levels.relative(script)} changes nothing in {source}")
     with open(target, "w") as handle:
         handle.write(text)
+
+
+def edited_rtl(script, name, folder):
+    """A copy of rtl/ with one file edited by a sed script."""
+    os.makedirs(folder, exist_ok=True)
+    for file in os.listdir(levels.path("rtl")):
+        shutil.copy(levels.path("rtl", file), folder)
+    sed_copy(script, levels.path("rtl", name), os.path.join(folder, name))
 
 
 def swapped_channels(source, target):
@@ -126,6 +135,7 @@ def cases():
     slice_final = levels.path("build", "signoff", "hj_slice", "layout", "final.v")
     slow_view = levels.path("build", "hj_slice", "hj_slice_slow.lib")
     slow_copy = os.path.join(WORK, "hj_slice_slow_late_insertion.lib")
+    rtl_copy = os.path.join(WORK, "reset_uses_rtl")
     return [
         ("xcheck.py, a slice whose result valid has no reset",
          ["python3", "scripts/xcheck.py", "--level", "hj_slice",
@@ -188,6 +198,10 @@ def cases():
         ("slice_liberty_check.py, a slow view with its clock insertion 50 ps late",
          ["python3", "scripts/slice_liberty_check.py", "--liberty", f"SS={slow_copy}"], {},
          r"FAIL  SS/max_clock_tree_path: .* off; worst \+[3-9]\d\.\d ps", lambda: later_insertion(slow_view, slow_copy)),
+        ("reset_uses.py, a PHASE_REQ refusal that takes the core reset's hclk copy as data",
+         ["python3", "scripts/reset_uses.py", "--rtl", rtl_copy, "--work", os.path.join(WORK, "reset_uses")], {},
+         r"FAIL  u_core_reset_ahb reaches u_ahb_regs\.hresp\n",
+         lambda: edited_rtl(os.path.join(CASES, "reset_uses_ahb_regs.sed"), "hj_ahb_regs.v", rtl_copy)),
     ]
 
 

@@ -1,9 +1,9 @@
 # own-checks: the project's checks of what signoff does not measure, on
-# the final netlists and databases of both levels
+# the top's RTL and on the final netlists and databases of both levels
 
 SLICE_FINAL = build/signoff/hj_slice/layout/final.v
 TOP_FINAL = build/signoff/hj_top/layout/final.v
-OWN_CHECKS = own-views own-xcheck own-flat-timing own-liberty own-targets own-bist own-scan own-bad-inputs
+OWN_CHECKS = own-views own-reset-uses own-xcheck own-flat-timing own-liberty own-targets own-bist own-scan own-bad-inputs
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -14,6 +14,10 @@ own-views:
 	python3 scripts/sram_power_free_lib.py || status=1; \
 	python3 scripts/bump_sources.py || status=1; \
 	exit $$status
+
+# Copies of another domain's reset in the top's RTL, used only as resets
+own-reset-uses:
+	python3 scripts/reset_uses.py
 
 own-xcheck:
 	python3 scripts/xcheck.py

@@ -204,8 +204,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the reference model and its case files, parses the documents, runs
-the testbench at both levels with the mutants and coverage through the
+It checks the reference model and its case files, parses the documents,
+checks that the top's RTL uses every copy of another domain's reset only as a
+reset, runs the testbench at both levels with the mutants and coverage through the
 sign-off tool,
 builds the slice through placement and the top's synthesized netlist, checks
 the slice's floorplan against its targets, and runs the sign-off tool's early
@@ -216,8 +217,8 @@ checks at both levels. Individual stages are `make slice-synth`,
 redone only when the content of its inputs changes. `make routed` builds
 both levels to GDS; `make signoff` does that, runs the sign-off command in
 full on each level with `--record` (into `runs/signoff.csv`) and then the
-project's own checks (`make own-checks`: scan shift simulation, four-state
-reset simulation, flat timing, BIST on the final netlists and the targets
+project's own checks (`make own-checks`: reset uses in the RTL, scan shift
+simulation, four-state reset simulation, flat timing, BIST on the final netlists and the targets
 that sign-off does not measure). `make views` writes the hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode, scan
 channel definition and TAP instruction map) under `build/views/handoff/`.
