@@ -638,12 +638,16 @@ when ``make views`` writes the hand-off, and no make target runs
        black box, and for each copy of another domain's reset
        (``u_ahb_reset_core``, ``u_tap_reset_core``, ``u_core_reset_ahb`` and
        ``u_core_reset_tap``) finds every flop that the copy's output reaches
-       through gates alone. SAT must prove the flop's next state constant with
-       the copy at 0, or the same with the copy at 0 and at 1, unless the flop
-       is the first stage of an ``hj_sync`` whose input is the copy itself. A
-       flop that fails the proof, a clock, asynchronous reset or black-box pin
-       that the copy reaches, a missing copy and a Yosys error all fail the
-       check.
+       through gates alone. SAT must prove the flop's next state the same
+       with the copy at 0 and at 1, or constant with the copy at 0, and a flop
+       of the second kind must lie inside a handshake (``hj_handshake_sender``
+       or ``hj_handshake_receiver``) or be one of four named flops that take
+       the reset alone (the script gives each one's reason). The first stage
+       of an ``hj_sync`` whose input is the copy itself passes without a
+       proof. Any other flop, a clock, asynchronous reset or black-box pin
+       that the copy reaches, a missing copy and a Yosys error fail the
+       check. It reads each flop alone, and the core's own reset is not
+       checked.
      - R3
    * - ``xcheck.py``
      - Four-state reset simulation (Icarus) of each level's final netlist.

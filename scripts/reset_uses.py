@@ -14,6 +14,15 @@ import levels
 COPIES = ("u_ahb_reset_core", "u_tap_reset_core", "u_core_reset_ahb", "u_core_reset_tap")
 SEQUENTIAL_LIBERTY = os.path.join(levels.PLATFORM, "lib", "NLDM", "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
 
+# Flops outside the handshakes that may take a copy as their synchronous
+# reset, each alone: no other flop has to take the same edge
+OWN_RESET = {
+    "u_core_ctrl.status_force": "set by the reset, so that the core delivers its status once the link is out of reset",
+    "u_core_ctrl.status_link_up": "the one flop through which the link reset reaches the status word's load enable",
+    "u_counters.snap_low": "snapshot copy strobe of the core's receiver, held off by the reset",
+    "u_counters.snap_high": "snapshot copy strobe of the core's receiver, held off by the reset",
+}
+
 # Flop cells are named after their register before flattening, with this suffix
 FLOP_SUFFIX = "_flop"
 
@@ -174,7 +183,18 @@ def check_copy(top, drivers, instance, fresh, work):
     data, other = reached(top, copy_bit)
 
     synchronizers = {f"{name}.stage1" for name in instances(top, "hj_sync")}
+    handshakes = tuple(f"{name}." for module in ("hj_handshake_sender", "hj_handshake_receiver")
+                       for name in instances(top, module))
     uses = {"unaffected": 0, "reset": 0, "synchronizer": 0}
+    failures = []
+
+    # A reset use passes inside a handshake, or on a flop of OWN_RESET
+    def reset_use(label):
+        if label.startswith(handshakes) or re.sub(r"\[\d+\]$", "", label) in OWN_RESET:
+            uses["reset"] += 1
+        else:
+            failures.append(f"{label} (as a synchronous reset outside a handshake)")
+
     to_prove = []
     for name, index in sorted(data):
         cell = top["cells"][name]
@@ -183,11 +203,10 @@ def check_copy(top, drivers, instance, fresh, work):
         if label in synchronizers and data_bit == copy_bit:
             uses["synchronizer"] += 1
         elif data_bit == copy_bit:
-            uses["reset"] += 1
+            reset_use(label)
         else:
             to_prove.append((label, data_bit))
 
-    failures = []
     if to_prove:
         verdicts, log = prove([cone(top, drivers, copy_bit, data_bit, fresh) for label, data_bit in to_prove], work)
         if verdicts is None:
@@ -195,7 +214,7 @@ def check_copy(top, drivers, instance, fresh, work):
             verdicts = [set()] * len(to_prove)
         for (label, data_bit), proven in zip(to_prove, verdicts):
             if proven & {"zero", "one"}:
-                uses["reset"] += 1
+                reset_use(label)
             elif "same" in proven:
                 uses["unaffected"] += 1
             else:
@@ -210,8 +229,10 @@ def check_copy(top, drivers, instance, fresh, work):
 def grouped(labels):
     bits = {}
     for label in labels:
-        bits.setdefault(re.sub(r"\[\d+\]$", "", label), []).append(label)
-    return [labels[0] if len(labels) == 1 else f"{base} ({len(labels)} bits)" for base, labels in bits.items()]
+        name, note = re.match(r"(\S+)(.*)", label).groups()
+        bits.setdefault((re.sub(r"\[\d+\]$", "", name), note), []).append(label)
+    return [labels[0] if len(labels) == 1 else f"{base} ({len(labels)} bits){note}"
+            for (base, note), labels in bits.items()]
 
 
 def main():
