@@ -239,6 +239,9 @@ records and in the README, not here.
        a transfer or holds the phase status takes it from there. The copy
        itself is only the synchronous reset of the handshakes' flops.
        ``CORE_RESET`` reads 1 two edges later than before.
-     - No simulation shows it. The own check ``reset_uses`` proves, on the
-       RTL, that each cross-domain copy reaches flops only as their
-       synchronous reset or as a synchronizer's input
+     - No simulation shows it. The own check ``reset_uses.py`` proves, on
+       the RTL, that each copy of another domain's reset reaches flops only as
+       the synchronous reset of a handshake's flops (or of four named flops
+       that take it alone) or as a synchronizer's input. On the RTL before
+       the fix it names ``hreadyout``, ``hresp``, ``seed_write`` and the
+       TAP's flops.
