@@ -435,16 +435,22 @@ module hj_tb;
     logic hclk_free;
     logic tck_free;
 
+    // hclk edges in ps, also used to count edges from a core reset pin edge
+    localparam longint HCLK_FIRST_PS = 710;
+    localparam longint HCLK_PERIOD_PS = 2000;
+
     initial begin
         hclk_free = 1'b0;
-        #0.71;
+        #(HCLK_FIRST_PS / 1000.0);
         forever begin
             hclk_free = 1'b1;
-            #1.0;
+            #(HCLK_PERIOD_PS / 2000.0);
             hclk_free = 1'b0;
-            #1.0;
+            #(HCLK_PERIOD_PS / 2000.0);
         end
     end
+
+    localparam real TCK_PERIOD_NS = 20.0;
 
     initial begin
         tck_free = 1'b0;
@@ -452,9 +458,9 @@ module hj_tb;
         forever begin
             if (tck_running) begin
                 tck_free = 1'b1;
-                #10.0;
+                #(TCK_PERIOD_NS / 2.0);
                 tck_free = 1'b0;
-                #10.0;
+                #(TCK_PERIOD_NS / 2.0);
             end else begin
                 #1.3;
             end
@@ -474,6 +480,114 @@ module hj_tb;
 
     always @(posedge hclk)
         hclk_cycle++;
+
+    // The core reset as the AHB side must show it (Interface specification,
+    // section Resets). CORE_RESET reads 1 for transfers whose address phase
+    // ends from the third hclk edge after rst_core_n falls through the
+    // fourth edge after it rises. Either bound may be one edge later where
+    // the pin edge comes within CORE_RESET_NEAR_PS of an hclk edge, and an
+    // hclk edge at the very time of the pin edge counts as before it. The
+    // two latest resets are kept, so a transfer that ends just after a new
+    // fall is still held to the window of the one before.
+    localparam longint CORE_RESET_NEAR_PS = 50;
+    localparam int     EITHER = 2;
+
+    // Every run holds rst_core_n low from time 0
+    longint core_reset_fall_ps [2] = '{0, -1};
+    longint core_reset_rise_ps [2] = '{-1, -1};
+
+    // The simulator (5.046) takes $realtime in a product as whole ns, so it
+    // is read into a variable first
+    function automatic longint now_ps();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    // Rising hclk edges at or before a time
+    function automatic longint hclk_edges_by(longint time_ps);
+        if (time_ps < HCLK_FIRST_PS)
+            return 0;
+        return (time_ps - HCLK_FIRST_PS) / HCLK_PERIOD_PS + 1;
+    endfunction
+
+    function automatic bit near_hclk_edge(longint time_ps);
+        longint phase;
+        phase = (time_ps + HCLK_PERIOD_PS - HCLK_FIRST_PS) % HCLK_PERIOD_PS;
+        return phase < CORE_RESET_NEAR_PS || HCLK_PERIOD_PS - phase < CORE_RESET_NEAR_PS;
+    endfunction
+
+    always @(negedge rst_core_n) begin
+        core_reset_fall_ps[1] = core_reset_fall_ps[0];
+        core_reset_rise_ps[1] = core_reset_rise_ps[0];
+        core_reset_fall_ps[0] = now_ps();
+        core_reset_rise_ps[0] = -1;
+    end
+
+    always @(posedge rst_core_n)
+        core_reset_rise_ps[0] = now_ps();
+
+    // CORE_RESET at one hclk edge for one reset: 0, 1 or EITHER
+    function automatic int window_value(longint hclk_edge, longint fall_ps, longint rise_ps);
+        longint after_fall;
+        longint after_rise;
+        int     opened;
+        if (fall_ps < 0)
+            return 0;
+        after_fall = hclk_edge - hclk_edges_by(fall_ps);
+        if (after_fall < 3)
+            return 0;
+        opened = (after_fall == 3 && near_hclk_edge(fall_ps)) ? EITHER : 1;
+        if (rise_ps < 0)
+            return opened;
+        after_rise = hclk_edge - hclk_edges_by(rise_ps);
+        if (after_rise <= 4)
+            return opened;
+        if (after_rise == 5 && near_hclk_edge(rise_ps))
+            return EITHER;
+        return 0;
+    endfunction
+
+    function automatic int core_reset_expected(longint hclk_edge);
+        int latest;
+        int earlier;
+        latest = window_value(hclk_edge, core_reset_fall_ps[0], core_reset_rise_ps[0]);
+        earlier = window_value(hclk_edge, core_reset_fall_ps[1], core_reset_rise_ps[1]);
+        if (latest == 1 || earlier == 1)
+            return 1;
+        if (latest == EITHER || earlier == EITHER)
+            return EITHER;
+        return 0;
+    endfunction
+
+    function automatic bit core_reset_over(longint hclk_edge);
+        return core_reset_rise_ps[0] >= 0 && hclk_edge - hclk_edges_by(core_reset_rise_ps[0]) > 5;
+    endfunction
+
+    function automatic string edge_from_reset(longint hclk_edge);
+        string text;
+        text = $sformatf("hclk edge %0d after rst_core_n fell", hclk_edge - hclk_edges_by(core_reset_fall_ps[0]));
+        if (core_reset_rise_ps[0] >= 0)
+            text = {text, $sformatf(", %0d after it rose", hclk_edge - hclk_edges_by(core_reset_rise_ps[0]))};
+        return text;
+    endfunction
+
+    // Every PHASE_STATUS read against the window. While CORE_RESET reads 1,
+    // PHASE, STATUS_VALID, OVERFLOW and MISMATCH read 0 (Interface
+    // specification, section Resets).
+    function automatic void check_status_read(bit [31:0] value, longint hclk_edge, string what);
+        int expected;
+        expected = core_reset_expected(hclk_edge);
+        if (expected != EITHER && value[ST_CORE_RESET] != expected[0])
+            fail($sformatf("%s: PHASE_STATUS %h at the %s, CORE_RESET must read %0d",
+                           what, value, edge_from_reset(hclk_edge), expected));
+        if (value[ST_CORE_RESET] && (value[2:0] != 3'd0 || value[ST_VALID] || value[ST_OVERFLOW] || value[ST_MISMATCH]))
+            fail($sformatf("%s: PHASE_STATUS %h shows a phase or a flag with CORE_RESET", what, value));
+    endfunction
+
+    function automatic bit core_side_register(bit [11:0] addr);
+        return addr == REG_PHASE_REQ || addr == REG_SNAPSHOT || (addr >= REG_SEED && addr < REG_SEED + 12'(4 * SEED_WORDS));
+    endfunction
 
     // Stimulus and expected values from tests/cases
     bit [95:0] case_build [0:1023];
@@ -934,6 +1048,7 @@ module hj_tb;
     bit        ahb_error_q [AHB_MAX];
     int        ahb_cycles_q [AHB_MAX];
     bit [31:0] ahb_rdata_q [AHB_MAX];
+    longint    ahb_edge_q [AHB_MAX];
     int unsigned ahb_done_cycle_q [AHB_MAX];
     bit        ahb_release_reset;
     bit        ahb_last_write_phase_ok;
@@ -1001,6 +1116,15 @@ module hj_tb;
                             fail($sformatf("AHB: OKAY at %h after %0d wait states", ahb_addr_q[data_slot], data_cycles - 1));
                         ahb_error_q[data_slot] = 1'b0;
                         ahb_rdata_q[data_slot] = read_now;
+                        if (!ahb_write_q[data_slot] && ahb_addr_q[data_slot] == REG_PHASE_STATUS)
+                            check_status_read(read_now, ahb_edge_q[data_slot], "AHB read");
+
+                        // While CORE_RESET reads 1, core-side writes get ERROR
+                        // (Interface specification, table of resets)
+                        if (ahb_write_q[data_slot] && core_side_register(ahb_addr_q[data_slot])
+                                && core_reset_expected(ahb_edge_q[data_slot]) == 1)
+                            fail($sformatf("AHB: write to %h got OKAY at the %s, while CORE_RESET reads 1",
+                                           ahb_addr_q[data_slot], edge_from_reset(ahb_edge_q[data_slot])));
                     end
                     ahb_done_cycle_q[data_slot] = core_cycle;
                     ahb_cycles_q[data_slot] = data_cycles;
@@ -1028,6 +1152,7 @@ module hj_tb;
                 haddr = ahb_addr_q[presented];
                 hwrite = ahb_write_q[presented];
                 hsize = ahb_size_q[presented];
+                ahb_edge_q[presented] = hclk_edges_by(now_ps()) + 1;
                 data_slot = presented;
                 data_cycles = 0;
                 phase_write = ahb_write_q[presented] && ahb_addr_q[presented] == REG_PHASE_REQ;
@@ -1375,15 +1500,22 @@ module hj_tb;
         tap_step(1'b0, 1'b0, out_bit, out_en);
     endtask
 
-    // From Run-Test/Idle through Shift-xR and back to Run-Test/Idle
-    task automatic tap_shift(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+    // From Run-Test/Idle to Capture-xR. Returns on the rising edge that
+    // enters it, one tck period before the edge that captures.
+    task automatic tap_to_capture(bit ir);
         bit out_bit;
         bit out_en;
-        data_out = 64'd0;
         tap_step(1'b1, 1'b0, out_bit, out_en);
         if (ir)
             tap_step(1'b1, 1'b0, out_bit, out_en);
         tap_step(1'b0, 1'b0, out_bit, out_en);
+    endtask
+
+    // From Capture-xR through Shift-xR and back to Run-Test/Idle
+    task automatic tap_shift_captured(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+        bit out_bit;
+        bit out_en;
+        data_out = 64'd0;
         tap_step(1'b0, 1'b0, out_bit, out_en);
         for (int index = 0; index < length; index++) begin
             tap_step(index == length - 1, data_in[index], out_bit, out_en);
@@ -1397,6 +1529,12 @@ module hj_tb;
         tap_step(1'b0, 1'b0, out_bit, out_en);
     endtask
 
+    // From Run-Test/Idle through Shift-xR and back to Run-Test/Idle
+    task automatic tap_shift(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+        tap_to_capture(ir);
+        tap_shift_captured(ir, length, data_in, data_out);
+    endtask
+
     task automatic tap_load_ir(bit [3:0] code);
         bit [63:0] captured;
         tap_shift(1'b1, 4, {60'd0, code}, captured);
@@ -1404,17 +1542,23 @@ module hj_tb;
             fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
     endtask
 
-    task automatic read_bist_status(output bit [STATUS_BITS-1:0] status);
+    // BIST_STATUS from Capture-DR, with BIST_STATUS in the instruction register
+    task automatic shift_bist_status(output bit [STATUS_BITS-1:0] status);
         bit [63:0] pattern;
         bit [63:0] captured;
-        tap_load_ir(IR_BIST_STATUS);
         pattern = {$urandom, $urandom};
-        tap_shift(1'b0, STATUS_BITS + 6, pattern, captured);
+        tap_shift_captured(1'b0, STATUS_BITS + 6, pattern, captured);
         status = captured[STATUS_BITS-1:0];
         if (captured[STATUS_BITS +: 6] != pattern[5:0])
             fail($sformatf("BIST_STATUS register is not %0d bits long", STATUS_BITS));
         if (!status[0] && status[STATUS_BITS-1:2] != 0)
             fail($sformatf("BIST_STATUS %b: fail bits set while done is 0", status));
+    endtask
+
+    task automatic read_bist_status(output bit [STATUS_BITS-1:0] status);
+        tap_load_ir(IR_BIST_STATUS);
+        tap_to_capture(1'b0);
+        shift_bist_status(status);
     endtask
 
     task automatic start_bist();
@@ -1479,10 +1623,9 @@ module hj_tb;
             fail($sformatf("Capture-IR gave %b, expected 0001", captured));
     endtask
 
-    // Core reset at the next falling clk_core edge, released by the lane process
-    task automatic core_reset_now(int cycles);
-        @(negedge clk_core);
-        #0.01;
+    // Core reset from now, released by the lane process at its cycles-th
+    // falling clk_core edge
+    task automatic core_reset_assert(int cycles);
         ready_sampled = 8'h00;
         rst_core_n = 1'b0;
         // The simulator (5.046) loses this falling edge for the asynchronous
@@ -1492,6 +1635,13 @@ module hj_tb;
         on_core_reset();
         core_reset_left = cycles;
         note($sformatf("core reset for %0d cycles", cycles));
+    endtask
+
+    // Core reset at the next falling clk_core edge
+    task automatic core_reset_now(int cycles);
+        @(negedge clk_core);
+        #0.01;
+        core_reset_assert(cycles);
     endtask
 
     task automatic start_up();
@@ -2623,21 +2773,86 @@ module hj_tb;
         note($sformatf("key %h built into word %0d of way %0d, probed on every lane", key, word, way));
     endtask
 
-    // One BIST run from Update-IR to the read of its result
-    task automatic bist_run(bit [STATUS_BITS-1:0] expected, string what);
+    // The end of a started run and the read of its result
+    task automatic bist_result(bit [STATUS_BITS-1:0] expected, string what);
         int entries;
         bit [STATUS_BITS-1:0] bist_status;
-        start_bist();
-        tap_idle(10);
-        read_bist_status(bist_status);
-        if (bist_status[1:0] != 2'b10)
-            fail($sformatf("%s: BIST_STATUS %b while BIST runs, expected running only", what, bist_status));
         wait_bist_done(20000, entries);
         read_bist_status(bist_status);
         if (bist_status != expected)
             fail($sformatf("%s: BIST_STATUS %b, expected %b", what, bist_status, expected));
         else
             note($sformatf("%s: BIST_STATUS %b as expected", what, bist_status));
+    endtask
+
+    // One BIST run from Update-IR to the read of its result
+    task automatic bist_run(bit [STATUS_BITS-1:0] expected, string what);
+        bit [STATUS_BITS-1:0] bist_status;
+        start_bist();
+        tap_idle(10);
+        read_bist_status(bist_status);
+        if (bist_status[1:0] != 2'b10)
+            fail($sformatf("%s: BIST_STATUS %b while BIST runs, expected running only", what, bist_status));
+        bist_result(expected, what);
+    endtask
+
+    // BIST_STATUS captured across a core reset. Each point starts a fresh
+    // run and reads its status, then asserts rst_core_n a lead time before
+    // the rising tck edge that leaves Capture-DR and holds it for 4 to 12
+    // core cycles in turn. The leads run from 0.1 to 18.85 ns in steps of
+    // 1.25 ns, so no part of the tck cycle is more than 1.25 ns from a
+    // point. Each point costs a BIST run, so the step is kept above the
+    // core period to hold the run's time down. At 1.25 ns (about 1.3 core
+    // periods) the assertion moves by one or two clk_core edges from point
+    // to point, and since the step is no multiple of the core or hclk
+    // period it meets those clocks at phases spread over their cycles.
+    localparam int  BIST_RESET_POINTS = 16;
+    localparam real BIST_RESET_STEP_NS = 1.25;
+
+    task automatic sweep_bist_status_reset(bit [STATUS_BITS-1:0] expected);
+        bit [STATUS_BITS-1:0] bist_status;
+        real   lead_ns;
+        int    length;
+        int    kept;
+        string what;
+
+        kept = 0;
+        for (int point = 0; point < BIST_RESET_POINTS; point++) begin
+            lead_ns = 0.1 + BIST_RESET_STEP_NS * point;
+            length = 4 + point % 9;
+            what = $sformatf("rst_core_n %0.1f ns before the capture of BIST_STATUS for %0d core cycles", lead_ns, length);
+
+            start_bist();
+            bist_result(expected, {what, ", the run before it"});
+
+            // The reset is asserted between falling clk_core edges, so the
+            // lane process counts one edge more to hold it for the full length
+            tap_load_ir(IR_BIST_STATUS);
+            tap_to_capture(1'b0);
+            fork
+                begin
+                    #(TCK_PERIOD_NS - lead_ns);
+                    core_reset_assert(length + 1);
+                    sources_off();
+                    settle_without_bist(what);
+                end
+                shift_bist_status(bist_status);
+            join
+
+            // The finished run's status, or done 0 with every fail bit 0
+            if (bist_status[0] && bist_status != expected)
+                fail($sformatf("%s: BIST_STATUS %b with done, expected %b", what, bist_status, expected));
+            if (!bist_status[0] && bist_status != '0)
+                fail($sformatf("%s: BIST_STATUS %b without done, expected every bit 0", what, bist_status));
+            kept += bist_status[0];
+
+            tap_to_capture(1'b0);
+            shift_bist_status(bist_status);
+            if (bist_status != '0)
+                fail($sformatf("%s: BIST_STATUS %b after the reset and its CLEAR, expected every bit 0", what, bist_status));
+        end
+        note($sformatf("bist_fail: %0d of %0d captures across a core reset gave the run's status, the others every bit 0",
+                       kept, BIST_RESET_POINTS));
     endtask
 
     task automatic test_bist_fail();
@@ -2708,6 +2923,8 @@ module hj_tb;
             bist_run(expected, "second BIST run");
         end
 
+        sweep_bist_status_reset(expected);
+
         if ($value$plusargs("stuck_word=%d", word))
             stuck_word_check(slice, way, word, bit_index, value);
     endtask
@@ -2735,11 +2952,31 @@ module hj_tb;
         request_phase(PHASE_IDLE);
     endtask
 
+    // Polls PHASE_STATUS until it shows CORE_RESET, unless the window of the
+    // last core reset is over. A transfer before the window is answered as
+    // if the core were running (Interface specification, section Resets),
+    // so such a read says nothing about the reset.
+    task automatic wait_core_reset_shown(string what);
+        bit [31:0] status;
+        if (core_reset_over(hclk_edges_by(now_ps()) + 1))
+            return;
+        forever begin
+            read_status(status);
+            if (status[ST_CORE_RESET])
+                return;
+            if (core_reset_over(ahb_edge_q[0])) begin
+                fail($sformatf("%s: CORE_RESET never read 1 for the core reset", what));
+                return;
+            end
+        end
+    endtask
+
     // After a core reset: IDLE, or the phase of a request that was taken
     task automatic settle_after_core_reset(int expected_phase);
         bit [31:0] status;
         if (expected_phase == PHASE_BUILD)
             allow_build = 1'b1;
+        wait_core_reset_shown("after a core reset");
         wait_settled(status, 6000);
         if (status[2:0] != expected_phase)
             fail($sformatf("after a core reset PHASE_STATUS %h, expected phase %0d", status, expected_phase));
@@ -2751,9 +2988,13 @@ module hj_tb;
     // start at that read, and the reads go on through the reset. A second
     // pulse can follow at pulse_again.
     task automatic stream_status(int count, int pulse_at, output bit [31:0] values [$], input int pulse_again = -1);
-        bit pending;
+        bit     pending;
+        bit     in_ahb_reset;
+        longint hclk_edge;
         values.delete();
         pending = 1'b0;
+        in_ahb_reset = 1'b0;
+        hclk_edge = 0;
         for (int index = 0; index <= count; index++) begin
             @(negedge hclk);
             if (index == pulse_at || index == pulse_again)
@@ -2764,7 +3005,11 @@ module hj_tb;
                 if (hreadyout !== 1'b1 || hresp !== 1'b0)
                     fail($sformatf("PHASE_STATUS read answered with hreadyout %b hresp %b", hreadyout, hresp));
                 values.push_back(hrdata);
+                if (!in_ahb_reset)
+                    check_status_read(hrdata, hclk_edge, $sformatf("PHASE_STATUS read %0d of a stream", values.size() - 1));
             end
+            hclk_edge = hclk_edges_by(now_ps()) + 1;
+            in_ahb_reset = (hresetn !== 1'b1);
             pending = (index < count);
             hsel = pending;
             htrans = pending ? 2'b10 : 2'b00;
@@ -2866,12 +3111,16 @@ module hj_tb;
     endtask
 
     // After a core reset that hit a BIST start: IDLE after the automatic
-    // CLEAR, and no BIST on the way or in the 60 core cycles after it
+    // CLEAR, and no BIST on the way or in the 60 core cycles after it. Reads
+    // count from the first that shows CORE_RESET, since a transfer before
+    // that is answered as if the core were running (Interface
+    // specification, section Resets) and may still show BIST.
     task automatic settle_without_bist(string what);
         bit [31:0]   status;
         bit [31:0]   last_status;
         int          entries;
         int unsigned start;
+        wait_core_reset_shown(what);
         start = hclk_cycle;
         forever begin
             read_status(status);
@@ -2957,25 +3206,45 @@ module hj_tb;
         return 1'b1;
     endfunction
 
-    // From the start of a core reset: a core-side write that must get ERROR
-    // (lead 1 a seed word, lead 2 SNAPSHOT, lead 0 none), then pairs of a
-    // PHASE_STATUS read and a PHASE_REQ write, back to back. A write that
-    // gets OKAY right after a read that still showed CORE_RESET came in the
-    // first hclk cycle after CORE_RESET fell.
-    task automatic request_after_core_reset(int code, int lead, output bit first_cycle, output int word);
+    function automatic bit phase_in(int code, int phases [$]);
+        foreach (phases[index])
+            if (phases[index] == code)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Called at once after rst_core_n falls. PHASE_STATUS is read back to
+    // back from the second hclk edge after the fall through the third, where
+    // CORE_RESET starts. The transfer at the fourth edge is inside the window
+    // for every placement of the fall: a core-side write that must get ERROR
+    // (lead 1 a seed word, lead 2 SNAPSHOT) or, with lead 0, one more read.
+    // Then come pairs of a PHASE_STATUS read and a PHASE_REQ write, back to
+    // back. A write that gets OKAY right after a read that still showed
+    // CORE_RESET came in the first hclk cycle after CORE_RESET fell.
+    task automatic request_after_core_reset(int code, int lead, int shown [$], output bit first_cycle, output int word);
         bit [31:0] status;
+        longint    fall_edges;
+        longint    after_fall;
         int        count;
         int        first;
         int        taken;
+
+        @(posedge hclk);
+        fall_edges = hclk_edges_by(core_reset_fall_ps[0]);
         count = 0;
-        word = $urandom_range(SEED_WORDS - 1);
-        if (lead != 0) begin
-            ahb_write_q[0] = 1'b1;
-            ahb_addr_q[0] = (lead == 1) ? REG_SEED + 12'(4 * word) : REG_SNAPSHOT;
-            ahb_wdata_q[0] = ~seed_regs[word];
-            ahb_size_q[0] = 3'd2;
-            count = 1;
+        for (longint hclk_edge = hclk_edges_by(now_ps()) + 1; hclk_edge < fall_edges + 4; hclk_edge++) begin
+            ahb_write_q[count] = 1'b0;
+            ahb_addr_q[count] = REG_PHASE_STATUS;
+            ahb_wdata_q[count] = 32'd0;
+            ahb_size_q[count] = 3'd2;
+            count++;
         end
+        word = $urandom_range(SEED_WORDS - 1);
+        ahb_write_q[count] = (lead != 0);
+        ahb_addr_q[count] = (lead == 0) ? REG_PHASE_STATUS : (lead == 1) ? REG_SEED + 12'(4 * word) : REG_SNAPSHOT;
+        ahb_wdata_q[count] = ~seed_regs[word];
+        ahb_size_q[count] = 3'd2;
+        count++;
         first = count;
         for (int pair = 0; pair < 8; pair++) begin
             ahb_write_q[count] = 1'b0;
@@ -2994,12 +3263,32 @@ module hj_tb;
             allow_probe = 1'b1;
         ahb_run(count);
 
-        if (lead == 1 && !ahb_error_q[0])
-            fail("seed write during a core reset got OKAY");
-        if (lead == 2 && !ahb_error_q[0])
-            fail("SNAPSHOT write during a core reset got OKAY");
-        if (lead == 0 && !ahb_rdata_q[first][ST_CORE_RESET])
-            fail($sformatf("PHASE_STATUS %h during a core reset", ahb_rdata_q[first]));
+        // A transfer before the window is answered as if the core were
+        // running (Interface specification, section Resets), so a read there
+        // shows the status as last delivered. The AHB engine holds every
+        // read to the window as well.
+        for (int index = 0; index < first - 1; index++) begin
+            status = ahb_rdata_q[index];
+            after_fall = ahb_edge_q[index] - fall_edges;
+            if (status[ST_CORE_RESET])
+                continue;
+            if (!status[ST_VALID] || status[ST_MISMATCH] || !phase_in(int'(status[2:0]), shown))
+                fail($sformatf("PHASE_STATUS %h at hclk edge %0d after rst_core_n fell, before CORE_RESET: not the status as last delivered",
+                               status, after_fall));
+        end
+        if (ahb_edge_q[first - 1] - fall_edges != 4 || ahb_edge_q[first - 2] - fall_edges != 3)
+            fail($sformatf("bench: transfers at hclk edges %0d and %0d after rst_core_n fell, expected 3 and 4",
+                           ahb_edge_q[first - 2] - fall_edges, ahb_edge_q[first - 1] - fall_edges));
+
+        // CORE_RESET reads 1 at the fourth edge after the fall wherever the
+        // fall comes (Interface specification, section Resets)
+        if (lead == 1 && !ahb_error_q[first - 1])
+            fail("seed write at the fourth hclk edge of a core reset got OKAY");
+        if (lead == 2 && !ahb_error_q[first - 1])
+            fail("SNAPSHOT write at the fourth hclk edge of a core reset got OKAY");
+        if (lead == 0 && !ahb_rdata_q[first - 1][ST_CORE_RESET])
+            fail($sformatf("PHASE_STATUS %h at the fourth hclk edge of a core reset", ahb_rdata_q[first - 1]));
+
         taken = -1;
         first_cycle = 1'b0;
         for (int pair = 0; pair < 8; pair++) begin
@@ -3090,7 +3379,7 @@ module hj_tb;
             core_cycles(offset);
             core_reset_now(4);
             sources_off();
-            request_after_core_reset(PHASE_BUILD, offset % 3, first_cycle, word);
+            request_after_core_reset(PHASE_BUILD, offset % 3, '{PHASE_PROBE, PHASE_CLEAR}, first_cycle, word);
             hits += first_cycle;
 
             old_shadow = seed_shadow;
@@ -3167,7 +3456,7 @@ module hj_tb;
             core_cycles(offset);
             core_reset_now(4);
             sources_off();
-            request_after_core_reset(PHASE_BUILD, offset % 3, first_cycle, word);
+            request_after_core_reset(PHASE_BUILD, offset % 3, '{PHASE_BUILD, PHASE_PROBE}, first_cycle, word);
             hits += first_cycle;
             wait_phase(PHASE_BUILD, 6000);
             set_phase_rules(PHASE_BUILD);
@@ -4026,7 +4315,8 @@ module hj_tb;
             test_name = "workload";
         case (test_name)
             "workload", "ahb", "duplicate": watchdog_ns = 40000.0;
-            "build", "bist_fail": watchdog_ns = 60000.0;
+            "build": watchdog_ns = 60000.0;
+            "bist_fail": watchdog_ns = 200000.0;
             default: watchdog_ns = 1500000.0;
         endcase
         fork
