@@ -35,8 +35,8 @@ A run is chosen with ``+test=NAME``. It prints ``BENCH FAIL`` with the time,
 the core cycle, what it expected and what it saw for each mismatch, and stops
 after 12 of them (``+max_errors=N`` changes the count). A run that ends
 without a failure prints ``BENCH PASS``. A watchdog ends a run that hangs,
-after 40 us (``workload``, ``ahb``, ``duplicate``), 60 us (``build``,
-``bist_fail``) or 1.5 ms (the others). The three clocks run at 943.3 ps, 2 ns
+after 40 us (``workload``, ``ahb``, ``duplicate``), 60 us (``build``), 200 us
+(``bist_fail``) or 1.5 ms (the others). The three clocks run at 943.3 ps, 2 ns
 and 20 ns from unrelated start offsets, and ``tck`` can be stopped. Lane inputs
 change on the falling edge of ``clk_core``, AHB and JTAG inputs on the falling
 edge of their clock.
@@ -45,7 +45,13 @@ Every run starts the same way. The three resets are asserted together for at
 least 40 ns and released in the order ``trst_n``, ``hresetn``, ``rst_core_n``,
 each on its own clock, and the run waits until ``PHASE_STATUS`` shows IDLE
 after the automatic CLEAR. The testbench sets no flop values of its own before
-that reset. Resets inside a run have these lengths:
+that reset. Every ``PHASE_STATUS`` read of every run is held to the window of
+``CORE_RESET`` that the Interface specification gives (section *Resets*),
+counted in ``hclk`` edges from the edges of ``rst_core_n``. A bound may come
+one edge later where the pin edge lies within 50 ps of an ``hclk`` edge, a
+margin that the specification leaves open. While ``CORE_RESET`` reads 1,
+``PHASE``, ``STATUS_VALID``, ``OVERFLOW`` and ``MISMATCH`` must read 0 and a
+core-side write must get ERROR. Resets inside a run have these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +273,14 @@ Testbench runs
        of those six macros (bit 2 + 5 s + w). Once the second fault has
        healed, a second run must again show running alone, and then done and
        the fail bit of slice 5 way 3 alone. A fail bit that is not cleared at
-       the start of a run, or not set again, is then seen. With the fault in
+       the start of a run, or not set again, is then seen. Then a core reset
+       is swept over the ``tck`` cycle before a Capture-DR of
+       ``BIST_STATUS``, at 16 leads from 0.1 to 18.85 ns before the capture
+       edge in steps of 1.25 ns, with lengths of 4 to 12 core cycles in turn,
+       each after a fresh run that shows done and slice 5 way 3's bit. Each
+       capture must give that run's status whole, or done 0 with every bit 0,
+       and a read after the reset and its automatic CLEAR every bit 0, with
+       no BIST run on the way. With the fault in
        one word, new
        seeds follow under which every other way ignores key bits 31:24. Keys
        that differ only in those bits then fill the lower ways at one set of
@@ -284,12 +297,14 @@ Testbench runs
        request made in PROBE traffic after new seeds were written, from the
        OKAY of its write to 40 cycles after ``REQ_PENDING`` falls, which
        covers the return of the handshake and the seed load into the slices.
-       Each reset starts a stream of back-to-back pairs of a
-       ``PHASE_STATUS`` read and a ``PHASE_REQ`` write of BUILD, in turn
-       behind a seed write or a ``SNAPSHOT`` write that must get ERROR. The
-       first read must show ``CORE_RESET``, every write after a read without
-       it must be taken, and over the sweep some write must be taken in the
-       first ``hclk`` cycle after ``CORE_RESET`` falls. The core must then
+       Each reset starts, at the second ``hclk`` edge after the fall, a
+       stream of back-to-back pairs of a ``PHASE_STATUS`` read and a
+       ``PHASE_REQ`` write of BUILD, in turn behind a seed write or a
+       ``SNAPSHOT`` write, placed at the fourth edge, that must get ERROR.
+       Reads before the window of ``CORE_RESET`` must show the status as last
+       delivered, every write after a read without it must be taken, and
+       over the sweep some write must be taken in the first ``hclk`` cycle
+       after ``CORE_RESET`` falls. The core must then
        reach BUILD through its automatic CLEAR. The new seeds are of the
        other kind than the shadow, low-byte seeds (as in ``duplicate``) or
        random ones, and six keys with one low byte are built, which make a
@@ -510,6 +525,32 @@ reaches its twelfth error in earlier sweeps.
      - ``reset_core`` and ``reset_tap``, sign-off
      - ``core reset 3 cycles after a BIST start: PHASE_STATUS 00000044 shows
        BIST after the core reset``
+   * - A capture of ``BIST_STATUS`` across a core reset gives the run's
+       status or done 0 with every bit 0
+     - The RTL before the fix of design review D1 (the fail flags cleared by
+       the core reset, the TAP's synchronizers reset from the asynchronous
+       copy)
+     - ``bist_fail``, sign-off
+     - ``rst_core_n 0.1 ns before the capture of BIST_STATUS for 4 core
+       cycles: BIST_STATUS 0...01 with done, expected 0...010...01`` (at
+       every one of the 16 leads with ``+max_errors=500``)
+   * - ``CORE_RESET`` within its window, and no phase or flag with it
+     - The RTL before the fix (``CORE_RESET`` from the asynchronous copy);
+       in scratch copies, the bit tied to 0, and the status masked from the
+       pin
+     - Every run, sign-off
+     - ``PHASE_STATUS 00000000 at the hclk edge 32 after rst_core_n fell, 4
+       after it rose, CORE_RESET must read 1``
+   * - A core-side write inside the window gets ERROR
+     - ``SNAPSHOT`` writes let through during a core reset
+     - ``reset_core``, sign-off
+     - ``AHB: write to 010 got OKAY at the hclk edge 4 after rst_core_n fell,
+       2 after it rose, while CORE_RESET reads 1`` and ``SNAPSHOT write at
+       the fourth hclk edge of a core reset got OKAY``
+   * - Fail bits read 0 while done is 0
+     - The TAP's fail bits not masked by done
+     - ``bist_fail``, sign-off
+     - ``BIST_STATUS ... without done, expected every bit 0``
    * - Each phase that ``hresetn`` hit during a BIST run is delivered again
      - The status word forced out again after a core reset only, not after
        ``hresetn``
@@ -522,6 +563,10 @@ What the testbench does not do
 
 The following are part of this plan and are not done yet:
 
+* The seed write that ``reset_core`` makes inside the window of
+  ``CORE_RESET`` comes outside IDLE, where a seed write gets ERROR anyway,
+  so that check cannot fail. No run writes a seed in the window after IDLE
+  with ``STATUS_VALID`` set.
 * The request sweeps cover a CLEAR request from PROBE and a PROBE request
   from BUILD with ``rst_core_n``, and a BUILD and a CLEAR request from PROBE
   and a PROBE request from BUILD with ``hresetn``. No reset is swept over a
