@@ -535,12 +535,12 @@ reaches its twelfth error in earlier sweeps.
        cycles: BIST_STATUS 0...01 with done, expected 0...010...01`` (at
        every one of the 16 leads with ``+max_errors=500``)
    * - ``CORE_RESET`` within its window, and no phase or flag with it
-     - The RTL before the fix (``CORE_RESET`` from the asynchronous copy);
-       in scratch copies, the bit tied to 0, and the status masked from the
-       pin
+     - The RTL before the fix (``CORE_RESET`` from the asynchronous copy),
+       and ``CORE_RESET`` tied to 0
      - Every run, sign-off
-     - ``PHASE_STATUS 00000000 at the hclk edge 32 after rst_core_n fell, 4
-       after it rose, CORE_RESET must read 1``
+     - ``AHB read: PHASE_STATUS 00000000 at the hclk edge 30 after rst_core_n
+       fell, 2 after it rose, CORE_RESET must read 1`` (``ahb``, with the bit
+       tied to 0)
    * - A core-side write inside the window gets ERROR
      - ``SNAPSHOT`` writes let through during a core reset
      - ``reset_core``, sign-off
@@ -550,7 +550,10 @@ reaches its twelfth error in earlier sweeps.
    * - Fail bits read 0 while done is 0
      - The TAP's fail bits not masked by done
      - ``bist_fail``, sign-off
-     - ``BIST_STATUS ... without done, expected every bit 0``
+     - ``BIST_STATUS 000000000001000000000000000000000000000000: fail bits
+       set while done is 0`` and ``rst_core_n 0.1 ns before the capture of
+       BIST_STATUS for 4 core cycles: BIST_STATUS 0000000000010...0 after the
+       reset and its CLEAR, expected every bit 0``
    * - Each phase that ``hresetn`` hit during a BIST run is delivered again
      - The status word forced out again after a core reset only, not after
        ``hresetn``
