@@ -41,6 +41,14 @@ if { [llength $pins] == 0 } {
 
 global_route -start_incremental
 set buffer_master BUFx16f_ASAP7_75t_R
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend slices $inst
+  }
+}
+set halo [ord::microns_to_dbu $slice_keepout]
+set buffer_width [[[ord::get_db] findMaster $buffer_master] getWidth]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -58,10 +66,24 @@ foreach name $pins {
   if { $driver eq "" } {
     error "ECO slew: the net of $name has no driving cell"
   }
-  lassign [center_of [[$driver getInst] getBBox]] driver_x driver_y
+  lassign [center_of [$driver getBBox]] driver_x driver_y
   lassign [center_of [$iterm getBBox]] pin_x pin_y
   set x [expr { ($driver_x + $pin_x) / 2 }]
   set y [expr { ($driver_y + $pin_y) / 2 }]
+
+  # Halfway may fall inside a slice, which the net goes round through a side
+  # strip. The legalizer would move such a buffer to the slice's nearest
+  # edge, next to one end of the net (run 024: 40 um south, beside the load,
+  # and 0.39 ns on the buffer's input), so it goes into the strip of the
+  # shorter way round.
+  foreach macro $slices {
+    set box [$macro getBBox]
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      set west [expr { $driver_x + $pin_x - 2 * [$box xMin] }]
+      set east [expr { 2 * [$box xMax] - $driver_x - $pin_x }]
+      set x [expr { $west <= $east ? [$box xMin] - $halo - $buffer_width : [$box xMax] + $halo }]
+    }
+  }
   # The tool appends a number to the names that it is given
   insert_buffer -buffer_cell $buffer_master -load_pins [list [get_pins $name]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
