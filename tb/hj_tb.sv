@@ -517,11 +517,16 @@ module hj_tb;
         return phase < CORE_RESET_NEAR_PS || HCLK_PERIOD_PS - phase < CORE_RESET_NEAR_PS;
     endfunction
 
+    // A fall before the latest reset has risen belongs to that reset. This
+    // is the falling edge at time 0 when rst_core_n starts at 1, which would
+    // otherwise leave a reset behind that never rises.
     always @(negedge rst_core_n) begin
-        core_reset_fall_ps[1] = core_reset_fall_ps[0];
-        core_reset_rise_ps[1] = core_reset_rise_ps[0];
-        core_reset_fall_ps[0] = now_ps();
-        core_reset_rise_ps[0] = -1;
+        if (core_reset_rise_ps[0] >= 0) begin
+            core_reset_fall_ps[1] = core_reset_fall_ps[0];
+            core_reset_rise_ps[1] = core_reset_rise_ps[0];
+            core_reset_fall_ps[0] = now_ps();
+            core_reset_rise_ps[0] = -1;
+        end
     end
 
     always @(posedge rst_core_n)
