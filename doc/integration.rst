@@ -526,11 +526,13 @@ the clear arcs of the reset synchronizers. ``bist`` has the constraints of
 both modes. Each reason is written beside its exception in
 ``constraints/hj_top_<mode>.sdc``.
 
-The endpoint counts are those of run 020's sign-off, which counts them for
+The endpoint counts are those of run 024's sign-off, which counts them for
 each exception on the routed top at SS (the ``covers`` rows of
-``build/signoff/hj_top/timing/<mode>/SS/audit.tsv``). The endpoints
-themselves were listed in a separate OpenSTA session on the same database,
-libraries, SS parasitics and constraints. The path exceptions were held back
+``build/signoff/hj_top/timing/<mode>/SS/audit.tsv``). They equal run 020's
+but for the first row of ``shift``. The endpoints
+themselves were listed in a separate OpenSTA session on run 020's database,
+libraries, SS parasitics and constraints, and the changed row again on run
+024's netlist. The path exceptions were held back
 while the constraints were read, the delay limits were applied, and then
 ``find_timing_paths`` (setup and hold) collected the endpoint of every path
 that each exception's ``-from``, ``-through`` and ``-to`` objects select. It
@@ -632,9 +634,10 @@ cover the same endpoints.
        five reset synchronizers
      - ``func``, ``bist``
      - Not counted
-     - No endpoint loses its check. The 669 register inputs in the fanout
-       of these flops are timed from the synchronizers' clocks, and the paths
-       from the reset pins through the clear arcs are not timed.
+     - No endpoint loses its check. The RESETN_FANOUT register inputs in
+       the fanout of these flops are timed from the synchronizers' clocks,
+       and the paths from the reset pins through the clear arcs are not
+       timed.
      - Through a synchronizer the clear reaches only synchronous resets,
        which take it on a later edge within the reset's minimum length, and
        the first flop of the ``hj_sync`` (``u_core_active_sync``) that
@@ -643,11 +646,13 @@ cover the same endpoints.
    * - ``set_max_delay 10000`` and ``set_false_path -hold``, from
        ``rst_core_n``
      - ``shift``
-     - 678 and 678
+     - 615 and 615
      - The eight ``ing*_ready`` ports, both clears of ``u_core_reset``,
        ``u_core_reset_ahb`` and ``u_core_reset_tap`` (6) and the data inputs
-       of 664 registers in all three domains, whose synchronous resets
-       ``rst_core_n`` drives directly with ``test_mode`` high
+       of 601 registers: 581 in ``clk_core``, 19 in ``hclk`` (the
+       handshakes and the first flop of ``u_ahb_regs/u_core_active_sync``)
+       and the first flop of ``u_tap/u_core_active_sync``, which
+       ``rst_core_n`` reaches directly with ``test_mode`` high
      - With ``test_mode`` high both resets bypass their synchronizers, and
        the tester holds them during a shift. Each is bounded to one shift
        cycle and has no clock edge to hold against.
@@ -659,9 +664,10 @@ cover the same endpoints.
        TAP's reset gate, which ``test_mode`` holds inactive
      - As above
 
-The 669 endpoints behind the disabled arcs are a fanout count of the same
-session (``get_fanout -endpoints_only`` from the ten flops' outputs), since
-the sign-off counts no endpoints for a disabled arc. The constraints also set
+The RESETN_FANOUT endpoints behind the disabled arcs are a fanout count on
+run 024's final netlist (``scripts/reset_arc_fanout.tcl``, ``get_fanout
+-endpoints_only`` from the ten flops' outputs), since the sign-off counts no
+endpoints for a disabled arc. The constraints also set
 ``scan_en`` and ``test_mode`` by ``set_case_analysis`` in every mode (0 in
 ``func`` and ``bist``, 1 in ``shift``).
 
@@ -672,30 +678,29 @@ endpoints:
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run 020, SS)
+   * - Figure (SS)
      - ``func``
      - ``bist``
      - ``shift``
-   * - Endpoints covered, each exception counted alone
+   * - Endpoints covered, each exception counted alone (run 024)
      - 3,502
      - 3,502
-     - 1,374
+     - 1,248
    * - Distinct endpoints under some path exception
      - 1,707
      - 1,707
-     - 681
-   * - Timed endpoints
-     - 12,147
-     - 12,147
-     - 12,150
+     - 618
 
-The sign-off's ``excepted_endpoints`` of 8,378 is the sum of the first row,
-so an endpoint under a ``set_max_delay`` and the ``set_false_path -hold`` on
-the same paths counts twice, and once more in each mode. Its
-``timed_endpoints`` of 36,444 is the sum of the last row. The 16 ``scan_out``
-ports are not timed in ``func`` and ``bist``, so that count leaves them out,
-and 1,691, 1,691 and 681 of the timed endpoints are under a path exception,
-4,063 of the 36,444 (11.1%). The ``exceptions`` figure of 32 counts each line
+The sign-off's ``excepted_endpoints`` of 8,252 in run 024 is the sum of the
+first row, so an endpoint under a ``set_max_delay`` and the
+``set_false_path -hold`` on the same paths counts twice, and once more in
+each mode. The distinct counts of ``func`` and ``bist`` are run 020's, whose
+exceptions covered the same counts. That of ``shift`` is the union of the
+fanouts of ``rst_core_n`` (615) and ``trst_n`` (9) on run 024's netlist, which
+share the six flops of ``u_core_ctrl/u_bist_receiver``. The 16 ``scan_out``
+ports are not timed in ``func`` and ``bist``, so 1,691, 1,691 and 618 timed
+endpoints are under a path exception, 4,000 of the sign-off's
+``timed_endpoints`` of 36,474 (11.0%). The ``exceptions`` figure of 32 counts each line
 of the constraints that sets an exception, case analysis or disabled arc, in
 every mode (13 in ``func``, 13 in ``bist``, 6 in ``shift``). The crossing
 loop counts as two lines, though it applies each of its commands to three
