@@ -634,7 +634,7 @@ cover the same endpoints.
        five reset synchronizers
      - ``func``, ``bist``
      - Not counted
-     - No endpoint loses its check. The RESETN_FANOUT register inputs in
+     - No endpoint loses its check. The 634 register inputs in
        the fanout of these flops are timed from the synchronizers' clocks,
        and the paths from the reset pins through the clear arcs are not
        timed.
@@ -664,7 +664,7 @@ cover the same endpoints.
        TAP's reset gate, which ``test_mode`` holds inactive
      - As above
 
-The RESETN_FANOUT endpoints behind the disabled arcs are a fanout count on
+The 634 endpoints behind the disabled arcs are a fanout count on
 run 024's final netlist (``scripts/reset_arc_fanout.tcl``, ``get_fanout
 -endpoints_only`` from the ten flops' outputs), since the sign-off counts no
 endpoints for a disabled arc. The constraints also set

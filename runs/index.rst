@@ -326,6 +326,17 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
      - 0 (router)
      - 25,016
      - 3,995
+   * - 024
+     - both
+     - 94e8955 to 8a64423
+     - RTL fix of design review D1 and D2; slice built at 5fdfa0e (unchanged inputs), top from synthesis, ECO and final again after the slew fix (36ea811), make signoff at 8a64423: both sign-offs pass
+     - 12.8
+     - 0
+     - 2.2
+     - 0
+     - 0 (router)
+     - 25,375
+     - 4,019
 
 .. toctree::
    :maxdepth: 1
@@ -353,3 +364,4 @@ fix; rebuilding from a later commit reruns the slice from the clock tree. Each r
    021-reset-sweeps
    022-bist-data-path-tests
    023-repeatable-builds-port-references
+   024-core-reset-crossings
