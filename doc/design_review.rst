@@ -238,7 +238,7 @@ records and in the README, not here.
      - In ``hclk`` the copy passes an ``hj_sync``, and every flop that answers
        a transfer or holds the phase status takes it from there. The copy
        itself is only the synchronous reset of the handshakes' flops.
-       ``CORE_RESET`` reads 1 two edges later than before.
+       ``CORE_RESET`` rises and falls two edges later than before.
      - No simulation shows it. The own check ``reset_uses.py`` proves, on
        the RTL, that each copy of another domain's reset reaches flops only as
        the synchronous reset of a handshake's flops (or of four named flops

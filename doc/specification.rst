@@ -332,8 +332,9 @@ edges after the release.
 
 Each reset also reaches the other domains that share a handshake with it,
 through an ``hj_reset_sync`` that asserts at once. ``rst_core_n`` goes into
-``hclk`` (``CORE_RESET`` and the AHB side of the phase, status and snapshot
-handshakes) and into ``tck`` (the BIST start handshake). ``hresetn`` and
+``hclk`` (the AHB side of the phase, status and snapshot handshakes, and
+through a further ``hj_sync`` ``CORE_RESET`` and the slave's decisions) and
+into ``tck`` (the TAP, through a further ``hj_sync``). ``hresetn`` and
 ``trst_n`` go into ``clk_core``. Because assertion is immediate, even the
 shortest allowed reset is seen in every domain, and the synchronized copy stays
 asserted until two edges of the receiving clock after the release. The
