@@ -188,7 +188,8 @@ records and in the README, not here.
        while the other domain captures it.
      - Serious
      - The phase code and the held snapshot have no reset and are loaded only
-       while their handshake is idle and the sender is out of reset.
+       while their handshake is idle and the sender is out of reset, or, for
+       the phase code, while the core is in reset.
      - Runs ``reset_core`` and ``reset_ahb``
    * - C3
      - The phase status, crossing to ``hclk`` through plain synchronizers, can

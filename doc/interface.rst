@@ -415,8 +415,8 @@ Access rules:
   core is in reset.
 * A seed write gets OKAY only when ``PHASE`` is IDLE, ``STATUS_VALID`` is 1, no
   phase request is in progress, the core is not in reset, and the previous
-  transfer was not an OKAY ``PHASE_REQ`` write. Otherwise it gets ERROR. Seeds
-  read back as written.
+  transfer was not an OKAY ``PHASE_REQ`` write that started a request.
+  Otherwise it gets ERROR. Seeds read back as written.
 
 TAP
 ---
@@ -515,8 +515,11 @@ from the third ``hclk`` edge after ``rst_core_n`` falls through the fourth edge
 after it rises, or one edge later where a pin edge comes close to a clock
 edge. While it reads 1, ``PHASE``, ``STATUS_VALID``, ``OVERFLOW`` and
 ``MISMATCH`` read 0. A transfer before that is answered as if the core were
-running: a seed write stays, and a phase or snapshot request that it starts is
-dropped as one in progress.
+running, except that a ``PHASE_REQ`` write is decided at the end of its wait
+state and gets ERROR when that is the third edge or later. A phase or snapshot
+request that such a transfer starts is dropped as one in progress, and the
+dropped request does not refuse the seed write right after it. A seed write
+stays.
 
 Where requests meet
 -------------------

@@ -409,9 +409,10 @@ code passes through a plain synchronizer.
 Three rules keep a reset of one domain from corrupting a value that the other
 domain is capturing. First, the held phase code and the held counter snapshot
 have no reset, and each is loaded only while its handshake is idle and its
-sender is out of reset. A reset can then drop a request, but never change the
-value under a capture that is already under way. The ``PHASE_REQ`` read-back,
-which resets to 0, is kept in its own register for this reason. Second, the
+sender is out of reset, or, for the phase code, while the core is in reset. A
+reset can then drop a request, but never change the value under a capture that
+is already under way. The ``PHASE_REQ`` read-back, which resets to 0, is kept
+in its own register for this reason. Second, the
 phase status crosses as a held value with its own handshake rather than through
 synchronizers. A 3-bit code through plain synchronizers can be read for one
 cycle as a third code, for example IDLE on the way from BIST (4) to CLEAR (1).

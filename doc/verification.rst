@@ -570,6 +570,11 @@ The following are part of this plan and are not done yet:
   ``CORE_RESET`` comes outside IDLE, where a seed write gets ERROR anyway,
   so that check cannot fail. No run writes a seed in the window after IDLE
   with ``STATUS_VALID`` set.
+* The bench checks that no core-side write gets OKAY while ``CORE_RESET``
+  reads 1, and no answer to a write before that window. No check expects the
+  ERROR of a ``PHASE_REQ`` write whose wait state ends at the third edge, or
+  the OKAY of a seed write right after a ``PHASE_REQ`` write whose request
+  the reset dropped (Interface specification, section Resets).
 * The request sweeps cover a CLEAR request from PROBE and a PROBE request
   from BUILD with ``rst_core_n``, and a BUILD and a CLEAR request from PROBE
   and a PROBE request from BUILD with ``hresetn``. No reset is swept over a
