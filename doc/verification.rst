@@ -327,8 +327,10 @@ Testbench runs
        (4) A BIST start, in each of the 128 core cycles (six ``tck`` cycles)
        after the edge that raises it, which include the delivery of BIST to
        ``hclk``. No BIST may show in ``PHASE_STATUS``
-       up to 60 core cycles after the automatic CLEAR, and every 32nd time
-       ``BIST_STATUS`` must read done and running 0. (5) The delivery of
+       up to 60 core cycles after the automatic CLEAR. After every reset
+       ``BIST_STATUS`` must read done and running 0, also where the reset's
+       first ``clk_core`` edge meets the start in the broadcast register,
+       and every 32nd time the whole register is read. (5) The delivery of
        IDLE at the end of the automatic CLEAR, from 16 core cycles before to
        15 after the first read that shows it, each reset in the CLEAR of the
        one before. ``PHASE_STATUS`` is read in every ``hclk`` cycle, and
@@ -490,7 +492,13 @@ rows marked *sign-off* come from ``signoff run signoff/hj_top.toml -D
 slice=rtl --only design,bench`` on the copy. The rows marked *by hand* come
 from the bench built with sign-off's Verilator command and run alone, with
 ``+max_errors=2000`` for the last one, since with that fault ``reset_ahb``
-reaches its twelfth error in earlier sweeps.
+reaches its twelfth error in earlier sweeps. The check of done and running
+after every reset of ``reset_core`` (4) came later, for a fault that passed
+every run before it: the BIST start in the broadcast register
+(``hj_build_bcast``) without its reset value. A core reset whose first edge
+meets that start then keeps it, the BIST collection takes it as the reset
+ends, and ``BIST_STATUS`` reads running 1 until the next start, while the
+slices, whose reset ends two edges later, never start.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +508,12 @@ reaches its twelfth error in earlier sweeps.
      - Fault
      - Run
      - Message
+   * - Done and running read 0 after a core reset that hit a BIST start
+     - The broadcast register's BIST start kept through a core reset (the
+       line that resets it removed)
+     - ``reset_core``, sign-off
+     - ``core reset 16 cycles after a BIST start: BIST_STATUS done 0
+       running 1 after the reset, both must read 0``, and the same at offset 17
    * - A ``PHASE_REQ`` write is taken in the first ``hclk`` cycle after
        ``CORE_RESET`` falls
      - ``PHASE_REQ`` writes refused for one more ``hclk`` cycle after the
@@ -582,7 +596,13 @@ The following are part of this plan and are not done yet:
   every code.
 * The BIST start is swept over the 128 core cycles after the edge that
   raises it. The end of its handshake is not seen at the ports, so this
-  window is not measured as the others are.
+  window is not measured as the others are. Nor is the cycle in which the
+  start stands in the broadcast register: in the RTL run two of the 128
+  resets meet it, as a scratch copy of the bench that printed the register
+  showed, at offsets 16 and 17, and which ones do depends on the
+  phase of ``tck`` against ``clk_core`` at each start. A change of the
+  bench's timing may move them, and no check would show that none was
+  left.
 * In ``reset_tap`` a BIST run that a ``trst_n`` did not stop is cut short by
   a core reset, except at three offsets, so a second run after the first is
   looked for after 3 of the 176 resets only.

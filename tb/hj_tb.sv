@@ -3539,25 +3539,50 @@ module hj_tb;
         note($sformatf("reset_core: %0d of %0d snapshots hit by a core reset were copied", copies, span + 11));
     endtask
 
+    // Done and running alone: Capture-DR of BIST_STATUS and the first two
+    // bits shifted out, with BIST_STATUS loaded from Run-Test/Idle
+    task automatic read_bist_flags(output bit [1:0] flags);
+        bit [63:0] captured;
+        tap_load_ir(IR_BIST_STATUS);
+        tap_to_capture(1'b0);
+        tap_shift_captured(1'b0, 2, 64'd0, captured);
+        flags = captured[1:0];
+    endtask
+
     // rst_core_n in every core cycle of the first 128 after the edge that
     // raises a BIST start, six tck cycles, in which the start crosses and
-    // its handshake returns. The next start waits in Pause-IR meanwhile.
+    // its handshake returns. After each reset done and running must read 0
+    // (Interface specification, section Resets), also when the reset's
+    // first clk_core edge comes while the start stands in the broadcast
+    // register: a start that the reset let through would leave running 1
+    // until the next start. The capture is at the 13th rising tck edge
+    // after the release, well past the six that the TAP's copy of the core
+    // reset and the running bit's synchronizer take. The next start waits
+    // in Pause-IR meanwhile.
     task automatic sweep_core_reset_bist();
         bit [STATUS_BITS-1:0] bist_status;
+        bit [1:0]             flags;
+        string                what;
         tap_ir_to_pause(IR_BIST);
         for (int offset = 0; offset < 128; offset++) begin
+            what = $sformatf("core reset %0d cycles after a BIST start", offset);
             tap_pause_to_run();
             core_cycles(offset);
             core_reset_now(4);
             fork
-                if (offset % 32 != 31)
-                    tap_ir_to_pause(IR_BIST);
-                else
-                    tap_idle(2);
+                begin
+                    wait (rst_core_n === 1'b1);
+                    read_bist_flags(flags);
+                    if (flags != 2'b00)
+                        fail($sformatf("%s: BIST_STATUS done %b running %b after the reset, both must read 0",
+                                       what, flags[0], flags[1]));
+                    if (offset % 32 != 31)
+                        tap_ir_to_pause(IR_BIST);
+                end
                 begin
                     wait (rst_core_n === 1'b1);
                     sources_off();
-                    settle_without_bist($sformatf("core reset %0d cycles after a BIST start", offset));
+                    settle_without_bist(what);
                 end
             join
             if (offset % 32 == 31) begin

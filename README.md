@@ -157,6 +157,13 @@ failing cases, the fix and the runs):
   0, egress outputs without a result, slower clocks) and how a core reset
   clears the BIST status.
 
+Closed after run 024: `reset_core` reads done and running in
+`BIST_STATUS` after each of its 128 core resets around a BIST start, which
+must read 0. The broadcast register's BIST start without its reset value, a
+fault that passed every run before, fails it at the two resets whose first
+edge meets the start (Verification plan, section *Reset checks seen to
+fail*). Run 024's sign-off ran the bench before this check was added.
+
 Open and thin:
 
 - Top hold passes by 2.2 ps at FF (a scan `SI` path in `u_ingress`), flat
@@ -174,6 +181,9 @@ Open and thin:
   comes outside IDLE, where it would get ERROR anyway, so that check cannot
   fail (Verification plan, section *What the testbench does not do*, with
   the other reset cases left).
+- Which of `reset_core`'s resets meet the BIST start in the broadcast
+  register depends on the phase of `tck` against `clk_core`; no check shows
+  that one still does after a change of the bench's timing.
 - `reset_uses.py` reads each flop alone and the RTL, not the netlist, and
   the core's own reset is not checked.
 - Run 024 was not one `make signoff` pass from a fresh clone, and the two
