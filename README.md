@@ -38,9 +38,8 @@ from synthesis at `6541cc8`, its ECO and final stages again after the ECO's
 slew session was fixed (`36ea811`), and the sign-off ran at `8a64423`. Its
 record, `runs/024-core-reset-crossings.rst`, gives each step. The sign-off
 command's release bars (`--release`) were not run on run 024. CI passed
-on commit `fc33625` from a fresh clone with an empty HOME in 15.5 minutes
-(the bench's run `bist_fail` now sweeps 16 BIST runs); the later commits
-change documents only.
+on commit `3bdc036`, which adds a check to the bench's run `reset_core`,
+from a fresh clone with an empty HOME in 18 minutes, beside no other run.
 
 Release 1.0 (tag `v1.0`, commit `fb4f9de`, run 019) is the last release,
 and its note is `doc/release.rst`. It has the faults of D1 and D2. Run 020
